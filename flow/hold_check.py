@@ -2,6 +2,7 @@
 # Hold check on routed SDF files
 import argparse
 import json
+import os
 import re
 import sys
 
@@ -15,6 +16,17 @@ GLOBAL_BUFFERS = ("DCCA", "DCSC")
 # runs/hold-check explains.
 GLOBAL_SKEW = 0.45
 GLOBAL_INSERTION = 2.5
+
+# The network reaches a tile from a spine over the vertical wire of its tap column
+# and then the horizontal branch of its row. Two tiles on the wires of one tap and
+# one spine are taken to differ by the wire between them, at the slowest per-tile
+# delay of span-6 general routing in the Trellis database (grade 7 vertical, 267 ps
+# over six rows), plus a spread of the branch drivers and tile multiplexers. The
+# dedicated clock wires are faster than general routing. Both figures are assumed.
+TREE_BASE = 0.10
+TREE_PER_TILE = 0.045
+GLOBALS = os.path.join(os.environ.get("TRELLIS_DB", "/usr/local/share/trellis/database"),
+                       "ECP5", "LFE5U-85F", "globals.json")
 
 
 class SdfError(Exception):
@@ -396,6 +408,47 @@ def read_tiles(path):
     return tiles
 
 
+def read_taps(path):
+    """Return a function that gives the tap tree of a tile and the tile's distance along it."""
+    try:
+        device = json.load(open(path))
+        spans = []
+        for name, tap in device["taps"].items():
+            column = int(name[1:])
+            spans.append((tap["lx0"], tap["rx1"], column))
+        halves = sorted((spine["y"], quadrant["y0"], quadrant["y1"])
+                        for spine, quadrant in ((spine, device["quadrants"][name[:2]])
+                                                for name, spine in device["spines"].items()))
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise SdfError(f"{path}: no clock taps ({error})")
+    if not spans or not halves:
+        raise SdfError(f"{path}: no clock taps")
+
+    def tree(x, y):
+        column = next((tap for low, high, tap in spans if low <= x <= high), None)
+        spine = next((row for row, low, high in halves if low <= y <= high), None)
+        if column is None or spine is None:
+            raise SdfError(f"{path}: tile X{x}/Y{y} is on no clock tap")
+        return (column, spine), abs(x - column), abs(y - spine)
+    return tree
+
+
+def tile_skew(launch_tile, capture_tile, skew, tree):
+    """Return the skew margin and its name between the tiles of two registers."""
+    if launch_tile is None or capture_tile is None:
+        return skew, "global clock skew"
+    if launch_tile == capture_tile:
+        return 0.0, "global clock skew, same tile"
+    launch_tree, launch_across, launch_along = tree(*launch_tile)
+    capture_tree, capture_across, capture_along = tree(*capture_tile)
+    if launch_tree == capture_tree:
+        tiles = abs(launch_across - capture_across) + abs(launch_along - capture_along)
+        term = TREE_BASE + TREE_PER_TILE * tiles
+        if term < skew:
+            return term, "global clock skew, one tap"
+    return skew, "global clock skew"
+
+
 def launches_within(design, data_pin, starts, limit):
     """Return (launch output, arrival) for every launch that reaches a pin before limit."""
     earliest = min(starts.values())
@@ -418,7 +471,7 @@ def launches_within(design, data_pin, starts, limit):
     return found
 
 
-def check(path, margin, skew, insertion, shown, tiles=None):
+def check(path, margin, skew, insertion, shown, tiles=None, tree=None):
     print(f"hold: reading {path}")
     cells, nets = read_sdf(path)
     design = Design(cells, nets)
@@ -472,20 +525,20 @@ def check(path, margin, skew, insertion, shown, tiles=None):
             clock_term, term_name = clock_margin(launch_network, capture_network, skew, insertion)
             slack = arrival[data_pin] - clock_arrival - hold - margin - clock_term
 
-            # Two registers in one tile take their clock from one branch wire, so the
-            # skew applies only to launches from other tiles. Look for each launch that
-            # fails with the skew and keep the worst slack of them.
+            # Registers in one tile or on the wires of one tap see less than the full skew. Take
+            # the skew of each launch that fails with the full figure, and keep the
+            # worst slack of them.
             if tiles is not None and term_name == "global clock skew" and slack < 0:
                 capture_tile = tiles.get(data_pin[0])
                 limit = clock_arrival + hold + margin + skew
                 slack = float("inf")
                 for output, time in launches_within(design, data_pin, starts[group], limit):
-                    same_tile = capture_tile is not None and tiles.get(output[0]) == capture_tile
-                    slack = min(slack, time - clock_arrival - hold - margin - (0.0 if same_tile else skew))
+                    term, name = tile_skew(tiles.get(output[0]), capture_tile, skew, tree)
+                    if time - clock_arrival - hold - margin - term < slack:
+                        slack = time - clock_arrival - hold - margin - term
+                        clock_term, term_name = term, name
                 if slack == float("inf"):
                     raise SdfError(f"{pin_name(data_pin)}: no launch found for a failing hold path")
-                if slack >= 0:
-                    term_name = "global clock skew, same tile"
             key = (data_pin, clock_pin)
             if key not in worst or slack < worst[key][0]:
                 worst[key] = (slack, group, data_pin, clock_pin, clock_arrival, edge, hold,
@@ -583,6 +636,8 @@ def check(path, margin, skew, insertion, shown, tiles=None):
         print(f"hold:   {hold:8.3f}  hold limit")
         if term_name == "global clock skew, same tile":
             print(f"hold:   {0.0:8.3f}  no global clock skew, launch and capture in one tile")
+        elif term_name == "global clock skew, one tap":
+            print(f"hold:   {clock_term:8.3f}  global clock skew within one tap, assumed")
         elif term_name:
             print(f"hold:   {clock_term:8.3f}  {term_name}, assumed")
         if margin:
@@ -610,7 +665,9 @@ def main():
                         help="insertion delay of the global clock network in ns, taken from paths whose "
                              f"capture clock alone is on it (default {GLOBAL_INSERTION}, assumed)")
     parser.add_argument("--placement", help="placed design written by nextpnr --write; the skew is then left "
-                                            "out between two registers of one tile")
+                                            "out between two registers of one tile and reduced within one tap")
+    parser.add_argument("--globals", default=GLOBALS,
+                        help="clock taps of the device from the Trellis database, read with --placement")
     args = parser.parse_args()
     for name in ("margin", "skew", "insertion"):
         if getattr(args, name) < 0:
@@ -618,17 +675,20 @@ def main():
     sys.setrecursionlimit(100000)
 
     passed = True
-    tiles = None
+    tiles = tree = None
     if args.placement:
         try:
             tiles = read_tiles(args.placement)
-            print(f"hold: {len(tiles)} placed cells from {args.placement}")
+            tree = read_taps(args.globals)
+            print(f"hold: {len(tiles)} placed cells from {args.placement}, clock taps from {args.globals}")
+            print(f"hold: skew within one tap {TREE_BASE:.3f} ns + {TREE_PER_TILE:.3f} ns per tile "
+                  f"(assumed), none within one tile")
         except SdfError as error:
             print(f"hold: ERROR {error}")
             return 1
     for path in args.sdf:
         try:
-            passed = check(path, args.margin, args.skew, args.insertion, args.paths, tiles) and passed
+            passed = check(path, args.margin, args.skew, args.insertion, args.paths, tiles, tree) and passed
         except SdfError as error:
             print(f"hold: ERROR {error}")
             passed = False

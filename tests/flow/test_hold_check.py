@@ -310,14 +310,14 @@ def test_skew_is_left_out_within_one_tile(tmp_path):
 
 
 def test_skew_stays_between_tiles(tmp_path):
-    placed = placement(tmp_path, {"launch": (10, 20), "capture": (11, 20)})
+    placed = placement(tmp_path, {"launch": (10, 20), "capture": (30, 20)})
     code, out = run(tmp_path, global_flops(), "--placement", placed)
     assert code == 1, out
     assert "worst slack -0.270 ns" in out
 
 
 def test_same_tile_launch_does_not_hide_another_tile(tmp_path):
-    # A second launch from another tile, 0.05 ns later, still fails with the skew
+    # A second launch from another tap, 0.05 ns later, still fails with the skew
     text = global_flops().replace('("launch/Q", "capture/DI", "100:120:140")', "")
     connections = [("clk\\$tr_io/O", "gbuf/CLKI", "250:260:270"),
                    ("gbuf/CLKO", "near/CLK", "0:0:0"), ("gbuf/CLKO", "far/CLK", "0:0:0"),
@@ -325,7 +325,7 @@ def test_same_tile_launch_does_not_hide_another_tile(tmp_path):
                    ("near/Q", "join/A", "100:100:100"), ("far/Q", "join/B", "150:150:150"),
                    ("join/F", "capture/DI", "0:0:0")]
     text = design(connections, [pad(), buffer("gbuf"), lut("join"), flop("near"), flop("far"), flop("capture")])
-    placed = placement(tmp_path, {"near": (5, 5), "far": (6, 5), "capture": (5, 5), "join": (5, 5)})
+    placed = placement(tmp_path, {"near": (5, 5), "far": (22, 5), "capture": (5, 5), "join": (5, 5)})
     code, out = run(tmp_path, text, "--placement", placed)
     assert code == 1, out
     # 0.250 + 0.300 + 0.150 + 0.150 - 0.250 - 0.220 - 0.450
@@ -338,3 +338,50 @@ def test_unreadable_placement_fails(tmp_path):
     code, out = run(tmp_path, global_flops(), "--placement", str(path))
     assert code == 1, out
     assert "no placed top module" in out
+
+
+def test_skew_within_one_tap_grows_with_distance(tmp_path):
+    # Columns 14 and 15 are both on the right branch of the tap in column 13
+    placed = placement(tmp_path, {"launch": (14, 20), "capture": (15, 20)})
+    code, out = run(tmp_path, global_flops(), "--placement", placed)
+    assert code == 0, out
+    # 0.180 - (0.100 + 0.045)
+    assert "worst slack 0.035 ns" in out
+    assert "global clock skew, one tap: 1 checks" in out
+
+
+def test_skew_within_one_tap_counts_rows(tmp_path):
+    placed = placement(tmp_path, {"launch": (15, 20), "capture": (16, 21)})
+    code, out = run(tmp_path, global_flops(), "--placement", placed)
+    assert code == 1, out
+    # 0.180 - (0.100 + 2 * 0.045)
+    assert "worst slack -0.010 ns" in out
+
+
+def test_full_skew_across_taps(tmp_path):
+    # Column 21 ends the right branch of column 13, column 22 starts the left branch of column 31
+    placed = placement(tmp_path, {"launch": (21, 20), "capture": (22, 20)})
+    code, out = run(tmp_path, global_flops(), "--placement", placed)
+    assert code == 1, out
+    assert "worst slack -0.270 ns" in out
+
+
+def test_full_skew_across_spines(tmp_path):
+    placed = placement(tmp_path, {"launch": (15, 46), "capture": (15, 47)})
+    code, out = run(tmp_path, global_flops(), "--placement", placed)
+    assert code == 1, out
+    assert "worst slack -0.270 ns" in out
+
+
+def test_skew_within_one_tap_is_capped(tmp_path):
+    placed = placement(tmp_path, {"launch": (13, 0), "capture": (21, 40)})
+    code, out = run(tmp_path, global_flops(), "--placement", placed)
+    assert code == 1, out
+    assert "worst slack -0.270 ns" in out
+
+
+def test_missing_clock_taps_fail(tmp_path):
+    placed = placement(tmp_path, {"launch": (14, 20), "capture": (15, 20)})
+    code, out = run(tmp_path, global_flops(), "--placement", placed, "--globals", str(tmp_path / "none.json"))
+    assert code == 1, out
+    assert "no clock taps" in out
