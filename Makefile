@@ -88,7 +88,7 @@ pack: synth
 pnr: synth
 	@for seed in $(SEEDS); do \
 	  $(PYTHON) flow/stage.py --stamp $(BUILD)/pnr-g$(SPEED)-s$$seed/stamp \
-	    --inputs $(BUILD)/synth/ivus_top.json $(LPF) flow/pnr.sh flow/floorplan.py \
+	    --inputs $(BUILD)/synth/ivus_top.json $(LPF) flow/pnr.sh flow/floorplan.py flow/hold_fix.py flow/hold_check.py \
 	    --outputs $(BUILD)/pnr-g$(SPEED)-s$$seed/nextpnr.log $(BUILD)/pnr-g$(SPEED)-s$$seed/hold.log \
 	    --run "bash flow/pnr.sh $(BUILD)/synth/ivus_top.json $(BUILD)/pnr-g$(SPEED)-s$$seed $$seed $(SPEED); true" & \
 	done; wait

@@ -22,8 +22,8 @@ fi
 # 35 to 60 minutes, and some seeds never leave the static placer's spreading loop.
 echo "pnr: $json seed $seed grade $speed into $out"
 start=$(date +%s)
-timeout 5400 nextpnr-ecp5 "${args[@]}" --pre-place flow/floorplan.py --textcfg "$out/ivus_top.config" \
-  --write "$out/placed.json" --sdf "$out/ivus_top.sdf" -q
+HOLD_FIX_LOG="$out/hold_fix.log" timeout 5400 nextpnr-ecp5 "${args[@]}" --pre-place flow/floorplan.py --post-route flow/hold_fix.py \
+  --textcfg "$out/ivus_top.config" --write "$out/placed.json" --sdf "$out/ivus_top.sdf" -q
 status=$?
 if [ $status -eq 124 ]; then
   echo "pnr: seed $seed stopped after 5400 s" | tee -a "$out/nextpnr.log"
@@ -32,10 +32,11 @@ echo "$status" > "$out/exit_code"
 echo $(( $(date +%s) - start )) > "$out/seconds"
 echo "pnr: nextpnr exit code $status after $(cat "$out/seconds") s"
 
-# Check hold on the routed delays
+# Check hold on the routed delays, after the detours of flow/hold_fix.py
 if [ -f "$out/ivus_top.sdf" ]; then
   python3 flow/hold_check.py "$out/ivus_top.sdf" --placement "$out/placed.json" --paths 3 > "$out/hold.log"
   echo $? > "$out/hold_exit"
+  grep -E "direct arcs|not rerouted" "$out/hold_fix.log"
   grep -E "^hold: (clock source|  |[A-Za-z_$].* ns$)|PASS|FAIL" "$out/hold.log" | head -12
 fi
 
