@@ -45,7 +45,20 @@ echo "hold-plant: variant 0 with global clock skew margins of 0.30 and 0.40 ns"
 expect plant0-skew030 0 "$out/plant0.sdf" --skew 0.30
 expect plant0-skew040 1 "$out/plant0.sdf" --skew 0.40
 
+# Variant 0 again with every direct arc detoured by flow/hold_fix.py, which must then
+# clear the full 0.45 ns skew that the plain route misses
+echo "hold-plant: variant 0 with every direct arc rerouted by the hold repair"
+HOLD_FIX_EVERY_TREE=1 HOLD_FIX_LOG="$out/plant0-fix.log" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+  --json "$out/plant0.json" --lpf flow/hold_plant/hold_plant.lpf --seed 1 --placer static \
+  --post-route flow/hold_fix.py --sdf "$out/plant0-fix.sdf" --textcfg "$out/plant0-fix.config" \
+  --log "$out/plant0-fix.pnr.log" -q 2> /dev/null || status=1
+grep -E "direct arcs|not rerouted" "$out/plant0-fix.log" || status=1
+grep -q "not rerouted" "$out/plant0-fix.log" && status=1
+ecppack "$out/plant0-fix.config" "$out/plant0-fix.bit" || status=1
+expect plant0-skew045 1 "$out/plant0.sdf" --skew 0.45
+expect plant0-fix-skew045 0 "$out/plant0-fix.sdf" --skew 0.45
+
 if [ "$status" = 0 ]; then
-  echo "hold-plant: both clean variants pass, both planted violations caught, the skew margin is applied"
+  echo "hold-plant: both clean variants pass, both planted violations caught, the skew margin is applied, the repair clears it"
 fi
 exit $status
