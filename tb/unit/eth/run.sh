@@ -71,5 +71,31 @@ else
   failed=$((failed + 1))
 fi
 
+# Hand ARP and register requests over around the end of eth_tx and eth_rx resets
+echo "eth: domain_reset"
+eth_rtl=$(ls rtl/eth/*.sv | grep -v eth_pkg.sv)
+
+domain_build() {
+  local name=$1
+  shift
+  verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -Itb/unit/eth \
+    --top-module tb_domain_reset -Mdir "$out/obj_$name" -o tb_domain_reset \
+    rtl/eth/eth_pkg.sv rtl/common/*.sv sim/prims/IDDRX1F.sv sim/prims/ODDRX1F.sv "$@" \
+    tb/unit/eth/tb_domain_reset.sv > "$out/${name}_build.log" 2>&1
+}
+
+if domain_build domain_reset $eth_rtl &&
+   timeout 600 "$out/obj_domain_reset/tb_domain_reset" > "$out/domain_reset.log" 2>&1 &&
+   grep -v "^- " "$out/domain_reset.log" | grep -v "^  FAIL" &&
+   grep -q "^[0-9]* passed, 0 failed$" "$out/domain_reset.log"; then
+  echo "eth: domain_reset passed"
+  passed=$((passed + 1))
+else
+  grep -h -E "^%Error|^  FAIL" "$out/domain_reset_build.log" "$out/domain_reset.log" | head -8
+  grep -h "passed, [0-9]* failed" "$out/domain_reset.log"
+  echo "eth: domain_reset FAILED"
+  failed=$((failed + 1))
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
