@@ -302,7 +302,8 @@ keep copying the address registers, which keep their values through a ctrl reset
    * - ARP requests (80 bits), PAUSE quanta (16 bits)
      - eth_rx
      - eth_tx
-     - ``cdc_handshake`` ``u_eth.u_core.u_arp_cross``, ``u_pause_cross``
+     - ``cdc_handshake`` ``u_eth.u_core.u_arp_cross``, ``u_pause_cross``, each fed
+       from a register that keeps its request until the crossing takes it
      - data under 8 ns
      - check, Ethernet unit tests
    * - Counter snapshots of eth_tx and eth_rx

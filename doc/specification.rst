@@ -180,9 +180,15 @@ values through a ctrl reset.
        with the reset, so line datagrams can leave as soon as the transmitter is out
        of reset while the host's pause time is still running. A PAUSE received during
        the reset waits in its crossing and starts its full hold when the reset ends.
+       An ARP request received during the reset, or in the two receive cycles after
+       it, waits in the same way and is answered when the reset ends. The copy of the
+       network addresses is kept, so the first frame after the reset already carries
+       the set addresses.
    * - eth_rx
-     - The frame being received and the register requests queued for ``ctrl_clk`` are
-       dropped.
+     - The frame being received, an ARP request that its crossing has not yet taken
+       and the register requests queued for ``ctrl_clk`` are dropped. The copy of the
+       network addresses is kept, so a frame whose delimiter comes in the first
+       cycles after the reset is compared with the set addresses.
 
 Only the power-on reset loads the default codes and weights and clears the stop
 number.

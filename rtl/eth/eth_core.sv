@@ -88,7 +88,8 @@ module eth_core
   stream_word_t    request_word;
   logic            request_stream_valid, request_stream_ready, request_flush;
   stream_word_t    request_stream_data;
-  logic            arp_valid, unused_arp_ready;
+  logic            arp_valid, arp_waiting, arp_ready;
+  logic [79:0]     arp_hold;
   logic [79:0]     unused_rx_hosts;
   logic [47:0]     arp_mac;
   logic [31:0]     arp_ip;
@@ -148,12 +149,22 @@ module eth_core
     .rd_addr(reply_rd_addr), .rd_data(reply_rd_data), .reply_taken(reply_taken),
     .replies_dropped(local_counters.replies_dropped));
 
-  // ARP requests and PAUSE frames from the receiver. The ARP crossing is
-  // free again long before the next minimum-size frame can end, so its
-  // ready is not watched.
+  // Keep the newest ARP request until the crossing takes it, because the
+  // crossing refuses it during an eth_tx reset and two cycles after
+  always_ff @(posedge eth_rx_clk or posedge eth_rx_rst)
+    if (eth_rx_rst) begin
+      arp_waiting <= 1'b0;
+      arp_hold    <= '0;
+    end else if (arp_valid) begin
+      arp_waiting <= 1'b1;
+      arp_hold    <= {arp_mac, arp_ip};
+    end else if (arp_ready) begin
+      arp_waiting <= 1'b0;
+    end
+
   cdc_handshake #(.WIDTH(80)) u_arp_cross (
-    .src_clk(eth_rx_clk), .src_rst(eth_rx_rst), .src_valid(arp_valid), .src_ready(unused_arp_ready),
-    .src_data({arp_mac, arp_ip}),
+    .src_clk(eth_rx_clk), .src_rst(eth_rx_rst), .src_valid(arp_waiting), .src_ready(arp_ready),
+    .src_data(arp_hold),
     .dst_clk(eth_tx_clk), .dst_rst(eth_tx_rst), .dst_valid(arp_event), .dst_data(arp_event_data));
 
   // Keep the newest ARP request, since a repeated reply changes nothing
