@@ -108,7 +108,9 @@ Checks seen to fail
      - A flipped expected point fails. An inter-packet gap of 11 bytes, an urgent age
        of 9,000 cycles, a wrong CRC polynomial, a ring that never fills, a missing
        priority rule, a removed reset and a request tail kept through a
-       ``ctrl_clk`` reset each fail.
+       ``ctrl_clk`` reset each fail. The domain reset testbench fails on an ARP
+       crossing that ignores its ready and on address copies cleared by their
+       domain's reset (below).
    * - Control
      - A flipped bit in the command stream gives four code or CRC errors. A late
        limit of 2,250 cycles fails the coast-down check. A sequence number cleared by
@@ -370,3 +372,60 @@ The other instances of the last seven checks (window buffer write, buffer 1 poin
 ring write and read pointer, time high half, transmit time, and the write and read
 checks of the other 18 FIFO and handshake crossings) share their check module with a
 row above and were not failed one by one.
+
+Ethernet domain reset checks seen to fail
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The domain reset testbench (``tb/unit/eth/tb_domain_reset.sv``) runs the Ethernet unit
+with network addresses other than the power-on ones. It hands an ARP request to the
+crossing into ``eth_tx_clk`` in every receive cycle from 40 before to 12 after the end
+of an eth_tx reset, and it sends register requests whose delimiter is taken in receive
+cycles 5 to 16 after an eth_rx reset, cycle 5 being a frame that starts with its
+delimiter on the first edge. ``tb/unit/eth/run.sh`` builds it again on the two faulty
+copies below and fails unless each copy fails with the line quoted. It also fails when
+a copy cannot be made, which was seen once with the ARP hold register renamed. Neither
+copy can be written with the operators of ``flow/mutants.py``, so neither is a row of
+``tests/mutants.csv``.
+
+The ARP crossing fed straight from the receiver, its ready ignored, was the design up
+to ``f2a9679``. At that commit ``bash tb/unit/eth/run.sh`` reported ``eth:
+domain_reset FAILED`` with 61 checks passed and 40 failed. The 39 requests handed over
+during the reset and the one handed over 0.4 ns after it got no reply (``FAIL ARP probe
+49, handed over 0.4 ns after the eth_tx reset ends, with the crossing still held, is
+answered once (0 replies)``), and the 13 later ones were answered. The copy
+``domain_reset_arp_direct`` gives the same result.
+
+Address copies cleared by their own domain's reset were the design before ``7871036``.
+A copy of ``585e21b`` with the ``eth_settings_sync.sv`` of that time gave 91 checks
+passed and 50 failed. After an eth_rx reset the settings crossing loads the copy in
+receive cycle 9 to 11, and the 10 register requests whose delimiter was taken by then
+were dropped (``FAIL request probe 119, delimiter taken in receive cycle 5 after the
+eth_rx reset, reaches ctrl_clk once and intact (0)``). The 40 ARP requests that waited
+for the end of an eth_tx reset were answered from the power-on addresses, because the
+copy reaches ``eth_tx_clk`` in transmit cycle 9, after the reply has taken its
+addresses. A frame with a full preamble that starts on the first edge after an eth_rx
+reset has its delimiter taken in cycle 12 and passes on both designs, so the fault
+shows only for a delimiter that comes earlier, after a shortened preamble or a
+preamble begun during the reset. The copy ``domain_reset_copy_reset`` gives the same
+result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Design
+     - ARP probes answered
+     - Request probes through
+     - Checks failed
+   * - ARP crossing without its ready (``f2a9679``)
+     - 13 of 53
+     - 20 of 20
+     - 40
+   * - Address copies cleared by their domain's reset
+     - 53 of 53, 40 from the power-on addresses
+     - 10 of 20
+     - 50
+   * - Both fixed (``585e21b``)
+     - 53 of 53
+     - 20 of 20
+     - 0

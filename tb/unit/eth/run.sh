@@ -97,5 +97,41 @@ else
   failed=$((failed + 1))
 fi
 
+# Require a failure on two earlier designs, each built from its own copy:
+# the ARP crossing fed straight from the receiver with its ready ignored,
+# and address copies cleared by their own domain's reset
+mkdir -p "$out/variants"
+arp_direct=$out/variants/eth_core.sv
+sed -e "s/\.src_valid(arp_waiting), \.src_ready(arp_ready),/.src_valid(arp_valid), .src_ready(arp_ready),/" \
+    -e "s/\.src_data(arp_hold),/.src_data({arp_mac, arp_ip}),/" rtl/eth/eth_core.sv > "$arp_direct"
+copy_reset=$out/variants/eth_settings_sync.sv
+sed -e "s/posedge eth_clk or posedge eth_por_rst/posedge eth_clk or posedge eth_rst/" \
+    -e "s/if (eth_por_rst) eth_settings/if (eth_rst)     eth_settings/" rtl/eth/eth_settings_sync.sv > "$copy_reset"
+
+# Run a variant and look for its failure
+variant() {
+  local name=$1 changed=$2 original=$3 copy=$4 expected=$5
+  echo "eth: $name"
+  if [ "$(diff "$original" "$copy" | grep -c '^>')" -eq "$changed" ] &&
+     domain_build "$name" ${eth_rtl/$original/$copy} &&
+     { timeout 600 "$out/obj_$name/tb_domain_reset" > "$out/$name.log" 2>&1; true; } &&
+     grep -q "^[0-9]* passed, [1-9][0-9]* failed$" "$out/$name.log" &&
+     grep -q -E "$expected" "$out/$name.log"; then
+    grep -h -E -m 1 "$expected" "$out/$name.log"
+    grep -h "passed, [0-9]* failed" "$out/$name.log"
+    echo "eth: $name failed as required"
+    passed=$((passed + 1))
+  else
+    grep -h -E "^%Error|passed, [0-9]* failed" "$out/${name}_build.log" "$out/$name.log" 2>/dev/null | head -5
+    echo "eth: $name FAILED, the variant was not built or not caught"
+    failed=$((failed + 1))
+  fi
+}
+
+variant domain_reset_arp_direct 2 rtl/eth/eth_core.sv "$arp_direct" \
+  "FAIL ARP probe [0-9]*, handed over .* with the crossing still held, is answered once \(0 replies\)"
+variant domain_reset_copy_reset 2 rtl/eth/eth_settings_sync.sv "$copy_reset" \
+  "FAIL request probe [0-9]*, delimiter taken in receive cycle 5 .*\(0\)"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

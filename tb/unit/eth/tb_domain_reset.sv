@@ -374,8 +374,8 @@ module tb_domain_reset;
     first = 10;
     last  = first;
     for (int k = -40; k <= 12; k++) begin
+      if (k % 8 == 0) $display("domain_reset: ARP probe %0d aimed at receive cycle %0d", last, k);
       probe(1'b1, reset_delay + real'(k) * RX_NS - arp_delay, last, arp_request(last));
-      if (k % 8 == 0) $display("domain_reset: ARP probe %0d sent", k);
       last++;
     end
 
@@ -418,10 +418,12 @@ module tb_domain_reset;
              during, held, free);
     check(during > 0 && held > 0 && free > 0, "the ARP probes fall in, just after and well after the eth_tx reset");
     check(first_cycle > 0, "an ARP probe reaches the crossing in the first receive cycle after the eth_tx reset");
+    foreach (replies[n])
+      check(n == 1 || (n >= first && n < last), $sformatf("ARP reply to %0d, which no probe sent", n));
     foreach (tx_fall[i]) begin
       index = first_event(tx_copy_time, tx_fall[i]);
       if (index >= 0 && (i == 0 || i % 16 == 0))
-        $display("domain_reset: after eth_tx reset %0d the settings crossing delivers in transmit cycle %0d",
+        $display("domain_reset: after eth_tx reset %0d the address copy is loaded in transmit cycle %0d",
                  i, cycle_after(tx_copy_time[index], tx_fall[i], 8.0));
     end
   endtask
@@ -458,6 +460,7 @@ module tb_domain_reset;
     // Aim the delimiter of a standard frame at each receive cycle from 4
     // before to 16 after the end of the reset, so the early ones start
     // inside it
+    $display("domain_reset: request probes %0d to %0d aimed at receive cycles -4 to 16", 110, 130);
     first = 110;
     last  = first;
     for (int k = -4; k <= 16; k++) begin
@@ -466,6 +469,7 @@ module tb_domain_reset;
     end
 
     // Start frames with 0 to 7 preamble bytes on the first edge after the reset
+    $display("domain_reset: request probes %0d to %0d from the first edge after the reset", last, last + 7);
     for (int preamble = 0; preamble <= 7; preamble++) begin
       realtime start = $realtime;
       resets = rx_fall.size();
@@ -495,14 +499,14 @@ module tb_domain_reset;
         copy_last  = copy > copy_last ? copy : copy_last;
       end
       index = event_in(delimiter_time, frame_start[number], frame_start[number] + 1000.0);
+      if (index == -2) begin
+        check(0, $sformatf("request probe %0d has one delimiter", number));
+        continue;
+      end
       if (index == -1 || delimiter_time[index] < fall) begin
         check(!requests.exists(number) || (requests[number] == 1 && request_ok[number]),
               $sformatf("request probe %0d, whose delimiter passed in the eth_rx reset, is dropped or intact",
                         number));
-        continue;
-      end
-      if (index < 0) begin
-        check(0, $sformatf("request probe %0d has one delimiter", number));
         continue;
       end
       cycle = cycle_after(delimiter_time[index], fall, RX_NS);
@@ -513,7 +517,7 @@ module tb_domain_reset;
             $sformatf("request probe %0d, delimiter taken in receive cycle %0d after the eth_rx reset, reaches ctrl_clk once and intact (%0d)",
                       number, cycle, requests.exists(number) ? requests[number] : 0));
     end
-    $display("domain_reset: after the eth_rx resets the settings crossing delivers in receive cycle %0d to %0d",
+    $display("domain_reset: after the eth_rx resets the address copy is loaded in receive cycle %0d to %0d",
              copy_first, copy_last);
     foreach (cycles[c]) $display("domain_reset: %0d request probes with the delimiter taken in cycle %0d", cycles[c], c);
     $display("domain_reset: %0d request probes take their delimiter no later than the settings copy", early);
@@ -523,17 +527,14 @@ module tb_domain_reset;
   endtask
 
   initial begin
-    string part;
-    if (!$value$plusargs("part=%s", part)) part = "all";
-
     $display("domain_reset: power-on");
     #200;
     arst = 1'b0;
     #3000;
     started = 1'b1;
 
-    if (part == "all" || part == "arp") arp_probes();
-    if (part == "all" || part == "request") request_probes();
+    arp_probes();
+    request_probes();
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
