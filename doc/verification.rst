@@ -389,15 +389,15 @@ copy can be written with the operators of ``flow/mutants.py``, so neither is a r
 
 The ARP crossing fed straight from the receiver, its ready ignored, was the design up
 to ``f2a9679``. At that commit ``bash tb/unit/eth/run.sh`` reported ``eth:
-domain_reset FAILED`` with 61 checks passed and 40 failed. The 39 requests handed over
+domain_reset FAILED`` with 40 checks failed. The 39 requests handed over
 during the reset and the one handed over 0.4 ns after it got no reply (``FAIL ARP probe
 49, handed over 0.4 ns after the eth_tx reset ends, with the crossing still held, is
 answered once (0 replies)``), and the 13 later ones were answered. The copy
 ``domain_reset_arp_direct`` gives the same result.
 
 Address copies cleared by their own domain's reset were the design before ``7871036``.
-A copy of ``585e21b`` with the ``eth_settings_sync.sv`` of that time gave 91 checks
-passed and 50 failed. After an eth_rx reset the settings crossing loads the copy in
+A copy of ``585e21b`` with the ``eth_settings_sync.sv`` of that time failed 50 checks
+of the testbench. After an eth_rx reset the settings crossing loads the copy in
 receive cycle 9 to 11, and the 10 register requests whose delimiter was taken by then
 were dropped (``FAIL request probe 119, delimiter taken in receive cycle 5 after the
 eth_rx reset, reaches ctrl_clk once and intact (0)``). The 40 ARP requests that waited
