@@ -119,6 +119,16 @@ the end of the command. Between windows every lane carries idle frames. The forw
 clock has its edges in the middle of each bit, and each lane adds its own skew and
 random jitter.
 
+The host model drives ``RGMII_RXD`` and ``RGMII_RX_CTL`` as a PHY with its receive
+clock delay off, so each change comes with an ``RXC`` edge at the PHY pins. A bit that
+changes is unknown from 0.5 ns before to 0.5 ns after the edge, which is the transmitter
+skew of RGMII v1.3. ``RGMII_RXC`` then reaches the image pin 1.5 ns later. This delay
+stands for the insertion delay of the global clock network in front of the IDDRX1F
+cells, which the simulation does not have, so the IDDRX1F cells take each nibble 1.0 ns
+after its unknown window ends and 2.0 ns before the next one starts. The settings
+``rgmii_rx_lead_ps``, ``rgmii_rx_skew_ps`` and ``rgmii_rx_insertion_ps`` change the
+timing, and ``runs/rgmii-rx`` lists which settings fail.
+
 The host model checks the preamble, the FCS, the IPv4 header and checksum, the
 identification counter, the UDP ports and lengths of every frame. It compares each line
 datagram with the next expected one from ``expected.hex``, byte for byte, except the fire
@@ -272,6 +282,10 @@ name overrides a setting. Repeated keys form a list.
    * - ``heartbeat_late_write_us``
      - time before the 100 ms mark of one more ``HEARTBEAT`` write, to see the
        heartbeat checks fail
+   * - ``rgmii_rx_lead_ps``, ``rgmii_rx_skew_ps``, ``rgmii_rx_insertion_ps``
+     - time by which each ``RGMII_RXD`` change leads its ``RXC`` edge at the PHY pins
+       (0), unknown time on each side of a change (500) and delay of ``RGMII_RXC`` to
+       the image pin (1,500), to see the receive path fail with the wrong PHY delay mode
 
 Stops and resets
 ----------------

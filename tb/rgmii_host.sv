@@ -18,6 +18,13 @@ module rgmii_host (
   localparam real PauseMinimumAge = 150.0e6;
   localparam real LineDeadline = 200.0e6;
 
+  // The PHY runs with its receive clock delay off, so RXD and RX_CTL change within 0.5 ns of
+  // each RXC edge at its pins. RXC then reaches the image pin 1.5 ns late, in place of the
+  // insertion delay of the image's global clock network, which the simulation does not model.
+  localparam real PhyReceiveLead = 0.0;
+  localparam real PhyReceiveSkew = 500.0;
+  localparam real ClockInsertion = 1500.0;
+
   rgmii_tx_phy u_tx (.clock(rx_clock), .control(rx_control), .data(rx_data));
   rgmii_rx_phy u_rx (.clock(tx_clock), .control(tx_control), .data(tx_data));
 
@@ -83,6 +90,11 @@ module rgmii_host (
 
   // Start the transmit clock and the receiver
   task automatic start(real ppm);
+    u_tx.data_lead = cfg_real("rgmii_rx_lead_ps", PhyReceiveLead);
+    u_tx.data_skew = cfg_real("rgmii_rx_skew_ps", PhyReceiveSkew);
+    u_tx.clock_delay = cfg_real("rgmii_rx_insertion_ps", ClockInsertion);
+    note($sformatf("host PHY changes RXD %0.3f ns before RXC, unknown for %0.3f ns each side, and RXC reaches the image %0.3f ns later",
+                   u_tx.data_lead / 1.0e3, u_tx.data_skew / 1.0e3, u_tx.clock_delay / 1.0e3));
     fork
       u_tx.run(8000.0 / (1.0 + ppm * 1.0e-6));
       u_rx.run();

@@ -1,7 +1,7 @@
 // RGMII transmit and receive models
 `timescale 1ps/1fs
 
-// Drive frames on an RGMII port with its own clock and centred data
+// Drive frames on an RGMII port with its own clock
 module rgmii_tx_phy (
   output logic       clock,
   output logic       control,
@@ -11,8 +11,15 @@ module rgmii_tx_phy (
 
   localparam int GapBytes = 12;
 
+  // Each data change leads its clock edge at the transmitter pins by data_lead, which is
+  // 2 ns for a centred transmitter and 0 for an edge-aligned one. A changing bit is unknown
+  // for data_skew on each side of its change. The clock output comes clock_delay later
+  // than the edge, to stand for the receiver's clock network, which its simulation does
+  // not have.
   real period = 8000.0;
   real data_lead = 2000.0;
+  real data_skew = 0.0;
+  real clock_delay = 0.0;
   bit running;
 
   // Frames waiting to go, without preamble, with FCS
@@ -21,6 +28,9 @@ module rgmii_tx_phy (
   int frames_sent;
   real last_frame_start;
   real last_frame_end;
+
+  // First clock edge at the receiving register
+  real first_edge;
 
   initial begin
     clock = 0;
@@ -45,22 +55,48 @@ module rgmii_tx_phy (
 
   // Run the clock and send queued frames, one byte per clock
   task automatic run(real period_ps);
+    period = period_ps;
+    running = 1;
+    first_edge = $realtime + period;
+    fork
+      drive_clock();
+      drive_data();
+    join
+  endtask
+
+  // Toggle the clock as the receiving register sees it
+  task automatic drive_clock();
     real edge_time;
+    edge_time = first_edge;
+    forever begin
+      wait_until(edge_time);
+      clock = 1;
+      wait_until(edge_time + period / 2.0);
+      clock = 0;
+      edge_time += period;
+    end
+  endtask
+
+  // Drive the low nibble for each rising edge and the high nibble for the falling edge after it
+  task automatic drive_data();
+    real edge_time;
+    real change_time;
     int remaining;
     int gap;
     int position;
     byte unsigned current;
     byte unsigned preamble [8] = '{8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'hd5};
     bit enable;
-    period = period_ps;
-    running = 1;
-    edge_time = $realtime + period;
+    edge_time = first_edge;
     remaining = 0;
     position = 0;
     gap = GapBytes;
     forever begin
 
-      // Pick the byte of this clock
+      // Pick the byte half a period before its edge, or as its first change starts if that is sooner
+      change_time = edge_time - clock_delay - data_lead;
+      wait_until((change_time - data_skew < edge_time - period / 2.0) ? change_time - data_skew
+                                                                       : edge_time - period / 2.0);
       enable = 0;
       if (remaining == 0 && gap >= GapBytes && frame_lengths.size() > 0) begin
         remaining = frame_lengths.pop_front() + 8;
@@ -82,18 +118,24 @@ module rgmii_tx_phy (
         gap++;
       end
 
-      // Present the low nibble before the rising edge, the high nibble before the falling edge
-      wait_until(edge_time - data_lead);
-      control = enable;
-      data = current[3:0];
-      wait_until(edge_time);
-      clock = 1;
-      wait_until(edge_time + period / 2.0 - data_lead);
-      data = current[7:4];
-      wait_until(edge_time + period / 2.0);
-      clock = 0;
+      // Change the data at the transmitter pins
+      change(change_time, enable, current[3:0]);
+      change(change_time + period / 2.0, enable, current[7:4]);
       edge_time += period;
     end
+  endtask
+
+  // Make the changing bits unknown for the skew on each side of a change
+  task automatic change(real when, logic next_control, logic [3:0] next_data);
+    if (data_skew > 0.0) begin
+      wait_until(when - data_skew);
+      if (control !== next_control) control = 1'bx;
+      for (int i = 0; i < 4; i++)
+        if (data[i] !== next_data[i]) data[i] = 1'bx;
+    end
+    wait_until(when + data_skew);
+    control = next_control;
+    data = next_data;
   endtask
 
 endmodule

@@ -153,7 +153,8 @@ module tb_top;
                        "time_limit_us", "stall_us", "heartbeat_us", "lock_timeout_us", "parity_error", "progress_us", "extra_dropout_us", "arp_target_last", "proc_reset_offset_us",
                        "stop_limit_us", "relock_limit_us", "no_fire_extra_us", "lane_hold", "eth_tx_reset_bits",
                        "eth_rx_reset_bits", "heartbeat_late_write_us", "back_to_back", "counter_no_record",
-                       "counter_stale", "counter_busy", "counter_aborted", "counter_parity", "counter_unpaired"};
+                       "counter_stale", "counter_busy", "counter_aborted", "counter_parity", "counter_unpaired",
+                       "rgmii_rx_lead_ps", "rgmii_rx_skew_ps", "rgmii_rx_insertion_ps"};
     bit ok;
     if (!$value$plusargs("vectors=%s", vector_dir)) vector_dir = "vectors";
     verbose = $test$plusargs("verbose");
