@@ -7,6 +7,8 @@
 # routed again over a detour of REQUIRED_NS to LONGEST_NS. Only arcs from a slice
 # register straight into a register, RAM or multiplier input are changed, so the
 # detour adds at most LONGEST_NS to paths that have no logic, far from any setup limit.
+# Free routes between neighbouring tiles come either under 0.45 ns or above about
+# 0.8 ns, with little between, so the window reaches 1.5 ns.
 import heapq
 import os
 import re
@@ -16,7 +18,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from hold_check import GLOBALS, read_taps  # noqa: E402
 
 REQUIRED_NS = 0.45
-LONGEST_NS = 0.80
+LONGEST_NS = 1.50
 SEARCH_LIMIT = 20000
 CAPTURE_TYPES = ("TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D")
 CLOCK_PORTS = ("CLK", "CLKA", "CLKB", "CLK0", "CLK1", "CLK2", "CLK3")
@@ -118,6 +120,7 @@ def repair():
     # The planted hold test repairs arcs within one tap as well
     every_tree = os.environ.get("HOLD_FIX_EVERY_TREE") == "1"
     arcs = fixed = 0
+    longest = 0.0
     failed = []
     for name, net in list(items(ctx.nets)):
         driver = net.driver
@@ -137,6 +140,8 @@ def repair():
         for wires in paths.values():
             for wire in wires:
                 shared[wire] = shared.get(wire, 0) + 1
+        # Users in one slice can share their sink wire (LSR, CE), so detour them together
+        groups = {}
         for user in users:
             capture = tile(user.cell.bel)
             key = (user.cell.name, user.port)
@@ -144,16 +149,19 @@ def repair():
                     or launch is None or capture is None
                     or (tree(*launch)[0] == tree(*capture)[0] and not every_tree)):
                 continue
-            wires = paths[key]
+            groups.setdefault(paths[key][0], []).append(key)
+        for sink, keys in groups.items():
+            wires = paths[keys[0]]
             times = arrival(net, wires)
             if times[wires[0]] >= REQUIRED_NS:
                 continue
-            arcs += 1
-            label = f"{name} -> {user.cell.name}/{user.port}"
-            cut = next((index for index, wire in enumerate(wires) if shared[wire] > 1), len(wires) - 1)
-            if cut == 0:
-                failed.append(f"{label}: sink wire shared with another user")
+            arcs += len(keys)
+            label = f"{name} -> " + ", ".join(f"{cell}/{port}" for cell, port in keys)
+            sharing = sum(1 for wires_of in paths.values() if wires_of[0] == sink)
+            if sharing > len(keys):
+                failed.append(f"{label}: sink wire shared with a user that needs no detour")
                 continue
+            cut = next((index for index, wire in enumerate(wires) if shared[wire] > sharing), len(wires) - 1)
             removed = [net.wires[wire].pip for wire in wires[:cut]]
             for wire in wires[:cut]:
                 ctx.unbindWire(wire)
@@ -171,9 +179,11 @@ def repair():
                 continue
             for pip in pips:
                 ctx.bindPip(pip, net, STRENGTH_STRONG)
-            fixed += 1
+            fixed += len(keys)
+            longest = max(longest, lead + total)
             report(f"{label}: {times[wires[0]]:.3f} ns -> {lead + total:.3f} ns")
-    report(f"{arcs} direct arcs across tap trees below {REQUIRED_NS:.2f} ns, {fixed} rerouted")
+    report(f"{arcs} direct arcs across tap trees below {REQUIRED_NS:.2f} ns, {fixed} rerouted, "
+           f"longest detour {longest:.3f} ns")
     for line in failed:
         report(f"not rerouted: {line}")
 
