@@ -71,5 +71,67 @@ else
   failed=$((failed + 1))
 fi
 
+# Hand ARP and register requests over around the end of eth_tx and eth_rx resets
+echo "eth: domain_reset"
+eth_rtl=$(ls rtl/eth/*.sv | grep -v eth_pkg.sv)
+
+domain_build() {
+  local name=$1
+  shift
+  verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -Itb/unit/eth \
+    --top-module tb_domain_reset -Mdir "$out/obj_$name" -o tb_domain_reset \
+    rtl/eth/eth_pkg.sv rtl/common/*.sv sim/prims/IDDRX1F.sv sim/prims/ODDRX1F.sv "$@" \
+    tb/unit/eth/tb_domain_reset.sv > "$out/${name}_build.log" 2>&1
+}
+
+if domain_build domain_reset $eth_rtl &&
+   timeout 600 "$out/obj_domain_reset/tb_domain_reset" > "$out/domain_reset.log" 2>&1 &&
+   grep -v "^- " "$out/domain_reset.log" | grep -v "^  FAIL" &&
+   grep -q "^[0-9]* passed, 0 failed$" "$out/domain_reset.log"; then
+  echo "eth: domain_reset passed"
+  passed=$((passed + 1))
+else
+  grep -h -E "^%Error|^  FAIL" "$out/domain_reset_build.log" "$out/domain_reset.log" | head -8
+  grep -h "passed, [0-9]* failed" "$out/domain_reset.log"
+  echo "eth: domain_reset FAILED"
+  failed=$((failed + 1))
+fi
+
+# Require a failure on two earlier designs, each built from its own copy:
+# the ARP crossing fed straight from the receiver with its ready ignored,
+# and address copies cleared by their own domain's reset
+mkdir -p "$out/variants"
+arp_direct=$out/variants/eth_core.sv
+sed -e "s/\.src_valid(arp_waiting), \.src_ready(arp_ready),/.src_valid(arp_valid), .src_ready(arp_ready),/" \
+    -e "s/\.src_data(arp_hold),/.src_data({arp_mac, arp_ip}),/" rtl/eth/eth_core.sv > "$arp_direct"
+copy_reset=$out/variants/eth_settings_sync.sv
+sed -e "s/posedge eth_clk or posedge eth_por_rst/posedge eth_clk or posedge eth_rst/" \
+    -e "s/if (eth_por_rst) eth_settings/if (eth_rst)     eth_settings/" rtl/eth/eth_settings_sync.sv > "$copy_reset"
+
+# Run a variant and look for its failure
+variant() {
+  local name=$1 changed=$2 original=$3 copy=$4 expected=$5
+  echo "eth: $name"
+  if [ "$(diff "$original" "$copy" | grep -c '^>')" -eq "$changed" ] &&
+     domain_build "$name" ${eth_rtl/$original/$copy} &&
+     { timeout 600 "$out/obj_$name/tb_domain_reset" > "$out/$name.log" 2>&1; true; } &&
+     grep -q "^[0-9]* passed, [1-9][0-9]* failed$" "$out/$name.log" &&
+     grep -q -E "$expected" "$out/$name.log"; then
+    grep -h -E -m 1 "$expected" "$out/$name.log"
+    grep -h "passed, [0-9]* failed" "$out/$name.log"
+    echo "eth: $name failed as required"
+    passed=$((passed + 1))
+  else
+    grep -h -E "^%Error|passed, [0-9]* failed" "$out/${name}_build.log" "$out/$name.log" 2>/dev/null | head -5
+    echo "eth: $name FAILED, the variant was not built or not caught"
+    failed=$((failed + 1))
+  fi
+}
+
+variant domain_reset_arp_direct 2 rtl/eth/eth_core.sv "$arp_direct" \
+  "FAIL ARP probe [0-9]*, handed over .* with the crossing still held, is answered once \(0 replies\)"
+variant domain_reset_copy_reset 2 rtl/eth/eth_settings_sync.sv "$copy_reset" \
+  "FAIL request probe [0-9]*, delimiter taken in receive cycle 5 .*\(0\)"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
