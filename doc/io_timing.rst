@@ -414,13 +414,13 @@ RGMII receive
 
 ``RGMII_RXC`` enters on the PCLKT2_0 pin and reaches the IDDRX1F cells through a global
 buffer (DCCA) and the primary clock network. ``RGMII_RXD[3:0]`` and ``RGMII_RX_CTL``
-go straight from their pads to the IDDRX1F cells, with no delay cell. The design
-takes the PHY to run in its delayed-clock mode (RGMII v2.0 with internal delay), so
-that RXC reaches the pins about 2 ns after each change of the data. The host sets
-that mode over MDIO after every power-on, as the interface document describes under
-*RGMII delay mode*. Note that the host's register requests travel over this same
-receive path, so the PHY's strap setting must already give a working receive path
-before the first MDIO write can arrive.
+go straight from their pads to the IDDRX1F cells, with no delay cell. The PHY runs with
+its receive clock delay off (RGMII v1.3 timing), so the data change at each RXC edge
+at the PHY pins, and the delay of the clock inside the FPGA places the sampling edge
+in the data window. The PHY's straps select delay off, and the host writes the same
+setting again over MDIO after every power-on, as the interface document describes
+under *RGMII delay mode*. The straps alone must give delay off, because the host's
+register requests, the MDIO write among them, arrive over this receive path.
 
 Whether the path closes depends on the clock delay *D*: how much later a clock edge
 reaches the IDDRX1F clock pins than a data edge reaches their data pins, both counted
@@ -459,31 +459,41 @@ not change with the grade or the seed.
 
 No published figure for the insertion delay, or for the input timing of a GDDRX1
 receiver on the primary clock, was at hand for either grade, because the *ECP5 and
-ECP5-5G Family Data Sheet* was not in the material available. *I* is therefore
-assumed to lie between 0.5 ns and 2.5 ns. The DCCA of ``RGMII_RXC`` sits at the middle
-of the right edge (RDCC0), and the clock runs from there to the centre switch of the
-die and back out over a quadrant spine and a row branch to the IDDRX1F cells at the
-right edge, a path of more than a hundred tile columns.
+ECP5-5G Family Data Sheet* was not in the material available. The *ECP5 and ECP5-5G
+High-Speed I/O Interface* technical note, section *Receive Aligned Interface*, covers
+this kind of input but refers to the data sheet's external switching characteristics
+for its figures and gives a worked example only for a GDDRX2 input at 400 MHz, with
+no grade. *I* is therefore assumed to lie between 0.5 ns and 2.5 ns on both grades.
+The DCCA of ``RGMII_RXC`` sits at the middle of the right edge (RDCC0), and the clock
+runs from there to the centre switch of the die and back out over a quadrant spine
+and a row branch to the IDDRX1F cells at the right edge, a path of more than a hundred
+tile columns.
 
-With the PHY delay on, the data are valid from 1.2 ns before to 1.2 ns after each RXC
-edge at the PHY pins, and each row below takes its share of that.
+Budget with the PHY delay off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A changing bit settles within 0.5 ns after each RXC edge at the PHY pins, and the
+next change starts no earlier than 0.5 ns before the following edge, which comes at
+least 3.6 ns later (45% duty cycle). Each nibble is therefore valid from 0.5 ns to
+3.1 ns after its edge. The sampling edge comes *D* after the edge at the data pins,
+so a small *D* fails setup and a large one fails hold.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 12 12 12 12 12
 
-   * - Contribution, PHY delay on
+   * - Contribution, PHY delay off
      - Setup, grade 8
      - Hold, grade 8
      - Setup, grade 7
      - Hold, grade 7
      - Source
-   * - data valid around each RXC edge at the PHY pins, RGMII v2.0 with internal
-       delay
-     - 1,200 ps
-     - 1,200 ps
-     - 1,200 ps
-     - 1,200 ps
+   * - nibble valid after each RXC edge at the PHY pins, from 0.5 ns to 3.1 ns, RGMII
+       v1.3 without internal delay
+     - -500 ps
+     - 3,100 ps
+     - -500 ps
+     - 3,100 ps
      - assumed
    * - length mismatch on the board
      - -50 ps
@@ -512,35 +522,72 @@ edge at the PHY pins, and each row below takes its share of that.
      - -215 ps
      - assumed, Trellis timing database
    * - margin before the clock delay
-     - 695 ps
-     - 803 ps
-     - 614 ps
-     - 752 ps
+     - -1,005 ps
+     - 2,703 ps
+     - -1,086 ps
+     - 2,652 ps
      -
-   * - clock delay *D*
-     - + *D*
-     - - *D*
-     - + *D*
-     - - *D*
+   * - clock delay *D*, 200 ps + *I*
+     - +\ *D*
+     - −\ *D*
+     - +\ *D*
+     - −\ *D*
      -
    * - margin
-     - 895 ps + *I*
-     - 603 ps - *I*
-     - 814 ps + *I*
-     - 552 ps - *I*
+     - *I* - 805 ps
+     - 2,503 ps - *I*
+     - *I* - 886 ps
+     - 2,452 ps - *I*
+     -
+   * - margin at *I* = 1.5 ns, the middle of the assumed range
+     - 695 ps
+     - 1,003 ps
+     - 614 ps
+     - 952 ps
      -
 
-Setup has room for any insertion delay. Hold closes only while *I* stays below
-603 ps on grade 8 and 552 ps on grade 7, which is the bottom of the assumed range, so the
-receive path as designed is not shown to close on either grade.
+The path closes for 805 ps < *I* < 2,503 ps on grade 8 and for 886 ps < *I* <
+2,452 ps on grade 7, a window of 1,698 ps and 1,566 ps. That window does not cover the
+whole assumed range:
 
-With the PHY delay off (RGMII v1.3 timing), the data change within 0.5 ns of each RXC
-edge at the PHY pins, and the next change comes at least 3.6 ns after the edge
-(45% duty cycle). The data are then valid from 0.5 ns to 3.1 ns after each edge,
-and the clock delay of the FPGA itself moves the sampling point into that window.
-With the board, buffer, duty-cycle and IDDRX1F rows above, hold needs *D* above
-897 ps on grade 8 and 948 ps on grade 7, and setup needs it below 2,595 ps and
-2,514 ps. The next table gives the resulting limits on *I*.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Assumed *I* that fails, PHY delay off
+     - Grade 8
+     - Grade 7
+   * - too early a sampling edge, setup fails
+     - 500 ps to 805 ps
+     - 500 ps to 886 ps
+   * - too late a sampling edge, hold fails
+     - none, the limit is above 2,500 ps
+     - 2,452 ps to 2,500 ps
+
+The RGMII receive path is therefore open on both grades until *I* is taken from the
+data sheet or measured on the first board. The middle of the assumed range closes
+with about 0.6 ns to spare on each side.
+
+An earlier version of this budget gave 697 ps < *I* < 2,395 ps and 748 ps < *I* <
+2,314 ps for the PHY delay off. It took the IDDRX1F hold time for the lower limit and
+the setup time for the upper one, which is the wrong way round for a clock that
+samples the nibble launched at its own edge, and it placed the window 108 ps (grade 8)
+and 138 ps (grade 7) too low.
+
+PHY delay on and trained input delays
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the PHY receive delay on (RGMII v2.0 with internal delay), the data are valid
+from 1.2 ns before to 1.2 ns after each RXC edge at the PHY pins. The same board,
+buffer, duty-cycle and IDDRX1F rows then leave a setup margin of 895 ps + *I* and a
+hold margin of 603 ps - *I* on grade 8, and 814 ps + *I* and 552 ps - *I* on
+grade 7. Hold then closes only for *I* below 603 ps and 552 ps, at the very bottom
+of the assumed range, which is why the PHY runs with its delay off.
+
+If the first board shows *I* outside the window, put a DELAYF on each of
+``RGMII_RXD[3:0]`` and ``RGMII_RX_CTL`` and let the receive MAC train its tap count on
+the preamble of received frames, as the PIM lanes train theirs. A data delay *X*
+moves the window as the table shows. *X* includes the delay of the DELAYF at tap 0.
 
 .. list-table::
    :header-rows: 1
@@ -549,33 +596,19 @@ With the board, buffer, duty-cycle and IDDRX1F rows above, hold needs *D* above
    * - Receive path closes for
      - Grade 8
      - Grade 7
-   * - PHY delay on, as designed
-     - *I* below 603 ps
-     - *I* below 552 ps
-   * - PHY delay off
-     - 697 ps < *I* < 2,395 ps
-     - 748 ps < *I* < 2,314 ps
-   * - PHY delay on, a data delay *X* on every receive input
+   * - PHY delay off, data delay *X*
+     - *X* + 805 ps < *I* < *X* + 2,503 ps
+     - *X* + 886 ps < *I* < *X* + 2,452 ps
+   * - PHY delay on, data delay *X*
      - *X* - 895 ps < *I* < *X* + 603 ps
      - *X* - 814 ps < *I* < *X* + 552 ps
 
-Two changes close the path over most or all of the assumed range. They are
-proposals, and the RTL does not have them yet.
-
-* Run the PHY with its receive delay off, set by its straps on the board and written
-  again over MDIO at start-up with the receive delay bit cleared. This needs no RTL
-  change and closes for *I* from 0.70 ns to 2.40 ns on grade 8 and from 0.75 ns to
-  2.31 ns on grade 7.
-* Put a DELAYF on each of ``RGMII_RXD[3:0]`` and ``RGMII_RX_CTL`` and let the receive
-  MAC train its tap count on the preamble of received frames, as the PIM lanes train
-  theirs. With the PHY delay on, a delay *X* moves the window to the third row, which
-  is 1,498 ps wide on grade 8 and 1,366 ps on grade 7. 127 taps of 25 ps reach 3.2 ns,
-  so training can centre the window on any *I* of the assumed range. *X* includes the
-  delay of the DELAYF at tap 0. A tap count set by the host is not enough, because the
-  host's request would have to cross the receive path that the tap sets up.
-
-Until *I* is confirmed from the data sheet or on the first board, treat the RGMII
-receive path as open.
+Above the window the PHY keeps its delay off and training raises *X*. Below it a
+data delay only makes setup worse, so the straps and the MDIO write must select the
+PHY delay on, and training then finds an *X* in the second row. 127 taps of 25 ps reach
+3.2 ns, so one of the two rows can be centred on any *I* of the assumed range. A tap
+count set by the host is not enough, because the host's request would have to cross
+the receive path that the tap sets up. The RTL has no such delay cell now.
 
 PHY management
 --------------
@@ -918,16 +951,17 @@ Assumed figures
    * - PLL phase step of one VCO period per CPHASE count
      - 2 ns
      - the family data sheet and the vendor's PLL usage guide
-   * - RGMII receiver setup and hold, transmitter data valid with internal delay
+   * - PHY receiver setup and hold (transmit budget), PHY transmitter data valid
+       with internal delay (receive with the PHY delay on, not used)
      - 1.0 ns, 1.2 ns
      - the RGMII specification v2.0 and the chosen PHY's data sheet
    * - PHY transmitter skew without internal delay, receive clock duty cycle
      - ±500 ps, 45% to 55%
      - the RGMII specification v1.3 and the chosen PHY's data sheet
-   * - PHY transmit clock delay off, receive clock delay on as designed or off as
-       proposed
-     - MDIO write at start-up
-     - the chosen PHY's data sheet
+   * - PHY transmit and receive clock delays off, by straps and again by an MDIO
+       write after every power-on
+     - straps and register bits
+     - the chosen PHY's data sheet and the board design
    * - IDDRX1F setup and hold, grade 8 and grade 7
      - 305 and 197 ps, 353 and 215 ps
      - the family data sheet, generic DDR receive (GDDRX1 on the primary clock)
@@ -936,8 +970,10 @@ Assumed figures
      - the family data sheet
    * - insertion delay of the global buffer and primary clock network for
        ``RGMII_RXC``, both grades
-     - 0.5 ns to 2.5 ns
-     - the family data sheet, primary clock insertion, or a board measurement
+     - 0.5 ns to 2.5 ns, of which the receive budget closes only 805 to 2,503 ps
+       (grade 8) and 886 to 2,452 ps (grade 7)
+     - the family data sheet, primary clock insertion or GDDRX1 aligned receive
+       timing, or a board measurement
    * - oscillator tolerance
      - ±100 ppm
      - IEEE 802.3, transmit clock tolerance, and the oscillator's data sheet
