@@ -618,16 +618,54 @@ link is up now. For a PHY at address 1 the command word is 0x04210000.
 RGMII delay mode
 ~~~~~~~~~~~~~~~~
 
-The RGMII timing of the image assumes that the PHY delays its receive clock by about
-2 ns against the receive data, and that it does not delay the transmit clock, as the
-*I/O timing* document describes under *RGMII transmit* and *RGMII receive*. The
-register and bits that set these delays differ from one PHY to another, so the image
-gives you a plain register write for them and no mode of its own. Read the PHY's
-delay register, change the two delay bits as its data sheet gives them, write the
-value back and read it again to check it. If the PHY keeps the register behind a page
-register or the extended-address registers 13 and 14, write those first as the data
-sheet describes. ``PHY_RESET_N`` follows the power-on reset of the image, and a PHY
-reset brings back its strap settings, so repeat the write after every power-on.
+The image expects the PHY to run with both RGMII clock delays off. On receive the PHY
+sends ``RGMII_RXC`` with its edges at the data changes, and the clock network inside
+the FPGA delays it into the data window. On transmit the image already sends
+``RGMII_TXC`` 2 ns after the data, so the PHY must not delay it again. The *I/O timing*
+document derives both under *RGMII receive* and *RGMII transmit*.
+
+Select both delays off with the PHY's strap pins, and write them off again over MDIO
+after every power-on. The straps must already give receive delay off, because your
+register requests, the MDIO write among them, reach the image over the receive path
+that this setting times. With the receive delay on at power-on, the image may never
+take your first request. ``PHY_RESET_N`` follows the power-on reset of the image, and
+a PHY reset brings back the straps, so the write cannot replace them. It makes the
+register hold a known value whatever the PHY latched, and the read before it shows
+whether the straps were taken as intended.
+
+The register and bits that hold the delays differ from one PHY to another, so the
+image gives you a plain register access and no mode of its own. The example below is
+for a PHY at address 1 with both delay bits in register *R*. A read command is then
+0x04200000 + 0x10000 *R* and a write command 0x00200000 + 0x10000 *R* + the value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Step
+     - Access
+     - Result
+   * - 1
+     - write 0x04200000 + 0x10000 *R* to 0x00D0
+     - read of register *R* starts
+   * - 2
+     - read 0x00D1 until [16] is 0
+     - [17] 0, and [15:0] is the register value *V*
+   * - 3
+     - write 0x00200000 + 0x10000 *R* + *V'* to 0x00D0, where *V'* is *V* with both
+       delay bits set to off as the data sheet gives them
+     - write of register *R* starts
+   * - 4
+     - read 0x00D1 until [16] is 0
+     - write sent
+   * - 5
+     - repeat steps 1 and 2
+     - [15:0] equals *V'*
+
+If *V* shows a delay on although your requests arrive, the straps do not match the
+design. Correct them, because the next PHY reset brings them back. If the PHY keeps
+the register behind a page register or the extended-address registers 13 and 14,
+write those first as the data sheet describes.
 
 Where requests meet
 -------------------

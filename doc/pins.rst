@@ -387,11 +387,12 @@ PIM pairs
 
 RGMII PHY
    The image reads and writes the PHY's registers over MDIO (clause 22, 2.38 MHz
-   MDC), through ``MDIO_COMMAND`` and ``MDIO_STATUS`` in ``doc/interface.rst``. Set
-   the PHY for RGMII at 2.5 V with its strap pins, or over MDIO before you start
-   traffic, with the receive clock delay on (the PHY delays RXC by about 2 ns against
-   RXD and RX_CTL) and the transmit clock delay off, because the image already sends
-   TXC a quarter cycle after the data. Strap it to advertise 1000BASE-T full duplex
+   MDC), through ``MDIO_COMMAND`` and ``MDIO_STATUS`` in ``doc/interface.rst``. Strap
+   the PHY for RGMII at 2.5 V with both clock delays off. The receive delay must be off
+   by strap, because the FPGA's clock network delays RXC itself and the MDIO write
+   that sets the delays again at start-up arrives over the receive path (RGMII delay
+   mode in ``doc/interface.rst``). The transmit delay is off because the image already
+   sends TXC a quarter cycle after the data. Strap it to advertise 1000BASE-T full duplex
    only, because the MAC runs at 1 Gb/s only. Fit a 1.5 kΩ pull-up on MDIO, because
    the FPGA's internal pull-up is too weak to raise a released line before the
    turnaround bit is sampled. Keep each RGMII group (TXC with TX_CTL and TXD, RXC with
