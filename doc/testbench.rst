@@ -123,11 +123,13 @@ The host model drives ``RGMII_RXD`` and ``RGMII_RX_CTL`` as a PHY with its recei
 clock delay off, so each change comes with an ``RXC`` edge at the PHY pins. A bit that
 changes is unknown from 0.5 ns before to 0.5 ns after the edge, which is the transmitter
 skew of RGMII v1.3. ``RGMII_RXC`` then reaches the image pin 1.5 ns later. This delay
-stands for the insertion delay of the global clock network in front of the IDDRX1F
-cells, which the simulation does not have, so the IDDRX1F cells take each nibble 1.0 ns
-after its unknown window ends and 2.0 ns before the next one starts. The settings
-``rgmii_rx_lead_ps``, ``rgmii_rx_skew_ps`` and ``rgmii_rx_insertion_ps`` change the
-timing, and ``runs/rgmii-rx`` lists which settings fail.
+stands for the clock delay of the FPGA in front of the IDDRX1F cells, most of it the
+insertion delay of the global clock network, which the simulation does not have, so
+the IDDRX1F cells take each nibble 1.0 ns after its unknown window ends and 2.0 ns
+before the next one starts. The settings ``rgmii_rx_lead_ps``, ``rgmii_rx_skew_ps`` and
+``rgmii_rx_insertion_ps`` change the timing. The verification document lists which
+settings fail under *RGMII receive timing seen to fail*, and why a PHY with its delay
+on passes when its skew is modelled below 0.5 ns.
 
 The host model checks the preamble, the FCS, the IPv4 header and checksum, the
 identification counter, the UDP ports and lengths of every frame. It compares each line

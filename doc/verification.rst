@@ -118,7 +118,8 @@ Checks seen to fail
    * - Top-level testbench
      - ``+corrupt_byte=12000`` gives exactly one failing datagram. An extra link
        dropout, a wrong ARP target, a missing vector folder, the time limit and the
-       stall watchdog each fail the run.
+       stall watchdog each fail the run. A host PHY with its receive clock delay on
+       loses every register request (below).
    * - Protocol models
      - A toggling commit, a stop number cleared by a ``ctrl_clk`` reset, a busy guard
        one unit short, a sequence number cleared by a reset, a matcher without the
@@ -429,3 +430,99 @@ result.
      - 53 of 53
      - 20 of 20
      - 0
+
+RGMII receive timing seen to fail
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The host model drives ``RGMII_RXD`` and ``RGMII_RX_CTL`` as a PHY with its receive clock
+delay off and brings ``RGMII_RXC`` to the image pin 1.5 ns later, which stands for the
+clock delay *D* of the *I/O timing* document (*RGMII receive*). The smoke case was run
+at ``04e5826`` as designed and with other settings of the host PHY, for example::
+
+   bash tb/run_top.sh smoke
+   bash tb/run_top.sh smoke +rgmii_rx_lead_ps=2000 +rgmii_rx_skew_ps=800
+
+A lead of 2 ns with 0.8 ns of skew is a PHY with its receive delay on, whose data are
+valid from 1.2 ns before to 1.2 ns after each edge (RGMII v2.0). With the 1.5 ns clock
+delay each edge then comes 0.5 ns before the next change, inside that change's
+unknown window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 12 38 30
+
+   * - Lead (ps)
+     - Skew (ps)
+     - Clock delay (ps)
+     - PHY modelled
+     - Result
+   * - 0
+     - 500
+     - 1,500
+     - delay off, as designed
+     - passed, 76 register requests, 8 of 8 datagrams
+   * - 2,000
+     - 800
+     - 1,500
+     - delay on, RGMII v2.0 window
+     - FAILED, 10 errors
+   * - 2,000
+     - 500
+     - 1,500
+     - delay on, RGMII v1.3 skew
+     - FAILED, 10 errors
+   * - 2,000
+     - 400
+     - 1,500
+     - delay on, 0.4 ns skew
+     - passed
+   * - 2,000
+     - 0
+     - 1,500
+     - delay on, no skew
+     - passed
+   * - 0
+     - 500
+     - 400
+     - delay off, clock 0.4 ns late
+     - FAILED, 10 errors
+   * - 0
+     - 500
+     - 600
+     - delay off, clock 0.6 ns late
+     - passed
+   * - 0
+     - 500
+     - 3,400
+     - delay off, clock 3.4 ns late
+     - passed
+   * - 0
+     - 500
+     - 3,600
+     - delay off, clock 3.6 ns late
+     - FAILED, 10 errors
+
+Every failing run ends in the same way. No register request is answered, so the image
+is never configured, nothing fires and the run stops at its time limit::
+
+   [2402.000 us] ERROR image never answered a register read
+   [2402.000 us] ERROR datagram line 2 rev 1 part 0 never arrived
+   [2402.000 us] ERROR 0 FIRE commands for 8 windows in the vectors
+   [2402.000 us] host: 20 register requests, 0 line frames, 0 other frames, max latency 0.00 us (tick 0)
+   top-level test FAILED, 10 errors
+
+The delay-on runs with 0.4 ns and no skew pass, although the budget gives such a PHY a
+hold margin of 803 ps - *D* on grade 8, -697 ps at this clock delay. The IDDRX1F model
+of the simulation has no setup or hold window, and a nibble can come out wrong only
+when the edge falls inside the window in which the host model makes the changing bits
+unknown. Verilator keeps two states, so a bit taken there reads as a fixed value
+rather than unknown, which is wrong for some of the changes, and the request that
+carries it is lost. For the same reason the design passes with
+any clock delay from about 0.5 ns to 3.5 ns, against 1,005 ps to 2,703 ps for *D*
+in the grade 8 budget. The testbench therefore catches a PHY in the wrong delay mode
+only when the modelled window is at least 0.5 ns wide, and it does not check the
+margins of the budget, which stay a hand calculation. The delay-on run with 0.5 ns of
+skew fails by 0.4 ps: the host clock of the smoke case runs at +100 ppm, so a half
+period is 3,999.6 ps and the next change starts just before the edge.
+
+Passing runs took 11 to 13 s and failing runs 39 to 44 s.
