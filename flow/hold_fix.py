@@ -15,10 +15,12 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from hold_check import GLOBALS, read_taps  # noqa: E402
+from hold_check import GLOBAL_SKEW, GLOBALS, read_taps, tile_skew  # noqa: E402
 
 REQUIRED_NS = 0.45
 LONGEST_NS = 1.50
+FALLBACK_NS = 0.06
+HOLD_SLOP_NS = 0.09
 SEARCH_LIMIT = 20000
 CAPTURE_TYPES = ("TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D")
 CLOCK_PORTS = ("CLK", "CLKA", "CLKB", "CLK0", "CLK1", "CLK2", "CLK3")
@@ -114,11 +116,83 @@ def detour(branch, sink, low, high):
     return None, None
 
 
+def user_paths(net):
+    """Return the traced wires of every routed user of a net, keyed by cell and port."""
+    # The user vector of the bindings takes a plain loop only
+    users = []
+    for user in net.users:
+        users.append(user)
+    paths = {}
+    for user in users:
+        wire = ctx.getBelPinWire(user.cell.bel, user.port)
+        if wire in net.wires:
+            paths[(user.cell.name, user.port)] = (user, trace(net, wire))
+    return paths
+
+
+def direct(user):
+    return user.cell.type in CAPTURE_TYPES and user.port not in CLOCK_PORTS
+
+
+def repair_arc(net, paths, keys, required):
+    """Detour the wire above a group of users until they arrive required ns late."""
+    wires = paths[keys[0]][1]
+    times = arrival(net, wires)
+    for low_end in (required, times[wires[0]] + FALLBACK_NS):
+        result = detour_above(net, paths, keys, wires, times, low_end)
+        if result[1] is not None:
+            return result
+    return result
+
+
+def detour_above(net, paths, keys, wires, times, required):
+    below = {}
+    for key, (user, traced) in paths.items():
+        for wire in traced:
+            below.setdefault(wire, []).append(key)
+
+    # Delay the sink wire, or a wire higher up whose users all take the delay safely
+    for index in range(len(wires) - 1):
+        target = wires[index]
+        under = below[target]
+        if not all(direct(paths[key][0]) for key in under):
+            break
+        reach = {key: arrival(net, paths[key][1])[paths[key][1][0]] - times[target] for key in under}
+        cut = next((step for step in range(index, len(wires)) if len(below[wires[step]]) > len(under)),
+                   len(wires) - 1)
+        removed = [net.wires[wire].pip for wire in wires[index:cut]]
+        for wire in wires[index:cut]:
+            ctx.unbindWire(wire)
+
+        # Leave the kept route from the branch point or any wire before it
+        low = required - (times[wires[0]] - times[target])
+        high = LONGEST_NS - max(reach.values())
+        for branch in wires[cut:]:
+            lead = times[branch]
+            total, pips = detour(branch, target, low - lead, high - lead)
+            if pips is not None:
+                for pip in pips:
+                    ctx.bindPip(pip, net, STRENGTH_STRONG)
+                return (times[wires[0]], lead + total + (times[wires[0]] - times[target]),
+                        lead + total + max(reach.values()), len(under))
+        for pip in reversed(removed):
+            ctx.bindPip(pip, net, STRENGTH_STRONG)
+    return times[wires[0]], None, None, 0
+
+
 def repair():
     tree = read_taps(os.environ.get("HOLD_FIX_GLOBALS", GLOBALS))
 
     # The planted hold test repairs arcs within one tap as well
     every_tree = os.environ.get("HOLD_FIX_EVERY_TREE") == "1"
+
+    # Within one tap tree the check takes less skew, and clock to output exceeds the
+    # hold limit by at least HOLD_SLOP_NS on both grades
+    def need(launch, capture):
+        if every_tree or tree(*launch)[0] != tree(*capture)[0]:
+            return REQUIRED_NS
+        return tile_skew(launch, capture, GLOBAL_SKEW, tree)[0] - HOLD_SLOP_NS
+
     arcs = fixed = 0
     longest = 0.0
     failed = []
@@ -127,65 +201,41 @@ def repair():
         if driver.cell is None or driver.cell.type != "TRELLIS_FF" or driver.port != "Q":
             continue
         launch = tile(driver.cell.bel)
-        # The user vector of the bindings takes a plain loop only
-        users = []
-        for user in net.users:
-            users.append(user)
-        paths = {}
-        for user in users:
-            wire = ctx.getBelPinWire(user.cell.bel, user.port)
-            if wire in net.wires:
-                paths[(user.cell.name, user.port)] = trace(net, wire)
-        shared = {}
-        for wires in paths.values():
-            for wire in wires:
-                shared[wire] = shared.get(wire, 0) + 1
-        # Users in one slice can share their sink wire (LSR, CE), so detour them together
-        groups = {}
-        for user in users:
-            capture = tile(user.cell.bel)
-            key = (user.cell.name, user.port)
-            if (user.cell.type not in CAPTURE_TYPES or user.port in CLOCK_PORTS or key not in paths
-                    or launch is None or capture is None
-                    or (tree(*launch)[0] == tree(*capture)[0] and not every_tree)):
-                continue
-            groups.setdefault(paths[key][0], []).append(key)
-        for sink, keys in groups.items():
-            wires = paths[keys[0]]
-            times = arrival(net, wires)
-            if times[wires[0]] >= REQUIRED_NS:
-                continue
+        tried = set()
+        while True:
+            paths = user_paths(net)
+
+            # Users in one slice can share their sink wire (LSR, CE), so take them together
+            groups = {}
+            for key, (user, wires) in paths.items():
+                capture = tile(user.cell.bel)
+                if not direct(user) or launch is None or capture is None:
+                    continue
+                groups.setdefault(wires[0], []).append((key, need(launch, capture)))
+            pending = []
+            for sink, members in groups.items():
+                required = max(level for key, level in members)
+                keys = [key for key, level in members]
+                if (sink not in tried and required > 0
+                        and arrival(net, paths[keys[0]][1])[sink] < required):
+                    pending.append((sink, keys, required))
+            if not pending:
+                break
+            sink, keys, required = pending[0]
+            tried.add(sink)
             arcs += len(keys)
             label = f"{name} -> " + ", ".join(f"{cell}/{port}" for cell, port in keys)
-            sharing = sum(1 for wires_of in paths.values() if wires_of[0] == sink)
-            if sharing > len(keys):
-                failed.append(f"{label}: sink wire shared with a user that needs no detour")
-                continue
-            cut = next((index for index, wire in enumerate(wires) if shared[wire] > sharing), len(wires) - 1)
-            removed = [net.wires[wire].pip for wire in wires[:cut]]
-            for wire in wires[:cut]:
-                ctx.unbindWire(wire)
-
-            # Leave the kept route from the branch point or any wire before it
-            for branch in wires[cut:]:
-                lead = times[branch]
-                total, pips = detour(branch, wires[0], REQUIRED_NS - lead, LONGEST_NS - lead)
-                if pips is not None:
-                    break
-            if pips is None:
+            before, after, latest, moved = repair_arc(net, paths, keys, required)
+            if after is None:
                 failed.append(f"{label}: no free detour, route kept")
-                for pip in reversed(removed):
-                    ctx.bindPip(pip, net, STRENGTH_STRONG)
                 continue
-            for pip in pips:
-                ctx.bindPip(pip, net, STRENGTH_STRONG)
             fixed += len(keys)
-            longest = max(longest, lead + total)
-            report(f"{label}: {times[wires[0]]:.3f} ns -> {lead + total:.3f} ns")
-    report(f"{arcs} direct arcs across tap trees below {REQUIRED_NS:.2f} ns, {fixed} rerouted, "
+            longest = max(longest, latest)
+            report(f"{label}: {before:.3f} ns -> {after:.3f} ns"
+                   + (f", {moved} users delayed together" if moved > len(keys) else ""))
+    report(f"{arcs} direct arcs below their skew, {fixed} rerouted, "
            f"longest detour {longest:.3f} ns")
     for line in failed:
         report(f"not rerouted: {line}")
-
 
 repair()
