@@ -8,12 +8,35 @@ the right in bank 2 at 2.5 V. The oscillator, the board reset and the status lam
 are in bank 0 at 3.3 V. Banks 1, 3 and 4 carry no port, and bank 8 is left to the
 configuration interface.
 
+The plan is the same on both speed grades. The grade 7 image (release 2.0) and the
+grade 8 image are built from one netlist and one ``constraints/ivus.lpf``, which
+holds no setting that depends on the grade. The grade enters the flow only as the
+``--speed`` option of nextpnr in ``flow/pnr.sh``, so a board laid out for one grade
+takes the other unchanged.
+
 The sites are set in ``constraints/ivus.lpf``, and ``flow/check_pins.py`` checks on
 every ``make test`` that each port of ``ivus_top`` has a site and an I/O standard,
 that no site is shared, that the complement pin of each LVDS pair is free, that a
 true LVDS output sits on an A/B pair of bank 2, 3, 6 or 7, that the PIM pairs are on
-the left side, and that no bank needs two supplies. The table below was checked
-against the constraints and the Trellis pin database of the device.
+the left side, that no bank needs two supplies and that every clock has its
+frequency. It reads the sites from the Trellis pin database of the device
+(``iodb.json``). ``make pins`` at ``b56fcd1``, whose LPF and top level are those of
+``26eef78``, reports:
+
+::
+
+   check_pins: 33 port bits in rtl/top/ivus_top.sv, 33 sites in constraints/ivus.lpf
+   check_pins: bank 0 at 3.3 V, 6 ports
+   check_pins: bank 2 at 2.5 V, 15 ports
+   check_pins: bank 6 at 2.5 V, 9 ports
+   check_pins: bank 7 at 2.5 V, 3 ports
+   check_pins: pass
+
+The script does not check the special functions of a pin. Every row of the table
+below, including the complement pin, the PCLK and GPLL functions and the DQS group
+named in the reasons, was compared once with the package and metadata tables of
+``iodb.json`` for the LFE5U-85F (bank, row, PIO letter, function and DQS group of
+each site, printed by a short script outside the flow), and every one agrees.
 
 Ports and sites
 ---------------
@@ -360,7 +383,7 @@ placed away from the link logic on the left. ``RGMII_RXC`` is on the PCLKT2_0 pi
 (J20), from where it reaches the primary clock network without general routing. The
 other PCLK input of the bank (J19) carries ``RGMII_RXD[0]``. The transmit pins are
 grouped at rows 35 and 38 and the receive pins at rows 41 and 44, all in one DQS
-group of the bank, and the outputs use the fast slew rate.
+group of the bank (RDQ41), and the outputs use the fast slew rate.
 
 The oscillator needs a GPLL input in a 3.3 V bank. The GPLL inputs of banks 2, 6
 and 7 sit at 2.5 V in this plan, and bank 3 carries no other port. ``CLK25`` is
@@ -423,3 +446,16 @@ Board reset and lamps
    3.3 V outputs at the default drive strength. ``LED[0]`` blinks while
    ``ctrl_clk`` runs, ``LED[1]`` is on while all lanes are locked, ``LED[2]`` while
    the image fires and ``LED[3]`` while a stop cause is present.
+
+Not checked
+-----------
+
+* The ball names were checked against the Trellis database only, not against the
+  vendor's package pinout file, which was not at hand.
+* The rule that a true LVDS driver exists only on an A/B pair of banks 2, 3, 6 and 7
+  comes from the sysI/O usage guide and was not checked in the database.
+* The electrical limits of each standard on each grade (drive, input levels,
+  termination tolerance) need the family data sheet, which was not at hand.
+* Both grades placed and routed with this LPF at ``26eef78`` (``runs/pnr-g7``,
+  ``runs/pnr-g8``), which shows that nextpnr accepts every site and standard on both.
+  No board was built, so none of the pins has been seen working.
