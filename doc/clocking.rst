@@ -9,6 +9,11 @@ register of the crossing library in ``rtl/common`` or is listed below as an exce
 with its reason. ``make cdc`` checks this on the synthesised netlist, and the routed
 delay of every clock pair must meet the bound given in this document.
 
+The grade 7 image and the grade 8 image have the same clocks, frequencies, PLL
+settings, resets and crossings, because they are built from one netlist and one
+``constraints/ivus.lpf``. Everything below holds for both grades, and the figures
+that differ are given under *Speed grades*.
+
 Clocks
 ------
 
@@ -130,6 +135,23 @@ asserts it.
    * - ``eth_rx_rst``
      - ``eth_rx_clk``
      - ``por_arst`` or an eth_rx reset request
+   * - ``eth_tx_por_rst``
+     - ``eth_tx_clk``
+     - ``por_arst`` only. It resets only the address copy of ``u_tx_settings``.
+   * - ``eth_rx_por_rst``
+     - ``eth_rx_clk``
+     - ``por_arst`` only. It resets only the address copy of ``u_rx_settings``.
+
+Each Ethernet domain keeps its own copy of the MAC and IP addresses, written by the
+address handshake of ``eth_settings_sync``. The copy is cleared to the power-on
+defaults by the power-on reset of its domain and by nothing else, so a reset of
+``eth_tx`` or ``eth_rx`` alone leaves it holding the configured addresses. A frame
+that starts in the first ``RGMII_RXC`` cycle after an eth_rx reset is therefore
+compared with the configured addresses, which the next transfer of the handshake
+would bring too late. The handshake itself is held by ``eth_tx_rst`` or
+``eth_rx_rst`` on its receiving side and by ``ctrl_por_rst`` on its sending side,
+and it resends the registers without pause, so the copy is refreshed a few cycles
+after the reset ends (commit ``7871036``).
 
 A reset request from the ``RESET`` register is stretched to 16 ``ctrl_clk`` cycles
 (320 ns), which is more than four cycles of the slower clock of every crossing that
@@ -141,15 +163,16 @@ After power-up the resets are released in this order:
 #. The PLL locks, and ``pll_rst`` is released two ``ctrl_clk`` cycles later.
 #. ``RESET_N`` has been high for 1,000 ``ctrl_clk`` cycles (20 µs), so ``por_arst``
    falls.
-#. ``ctrl_por_rst``, ``proc_rst``, ``proc_sync_rst`` and ``eth_tx_rst`` are released
-   two cycles of their own clocks later, and ``ctrl_rst`` one ``ctrl_clk`` cycle after
-   ``ctrl_por_rst``. ``PHY_RESET_N`` rises with ``ctrl_por_rst``.
+#. ``ctrl_por_rst``, ``proc_rst``, ``proc_sync_rst``, ``eth_tx_rst`` and
+   ``eth_tx_por_rst`` are released two cycles of their own clocks later, and
+   ``ctrl_rst`` one ``ctrl_clk`` cycle after ``ctrl_por_rst``. ``PHY_RESET_N`` rises
+   with ``ctrl_por_rst``.
 #. ``link_por_rst`` is released two ``link_clk`` cycles after ``por_arst`` falls,
    provided the PIM clock runs. The monitor toggle then changes every eight
    ``link_clk`` cycles, ``link_clock_ok`` rises at its first change seen in
    ``ctrl_clk``, and ``link_rst`` is released two ``link_clk`` cycles after that.
-#. ``eth_rx_rst`` is released two ``RXC`` cycles after ``por_arst`` falls, once the
-   PHY drives ``RXC``.
+#. ``eth_rx_rst`` and ``eth_rx_por_rst`` are released two ``RXC`` cycles after
+   ``por_arst`` falls, once the PHY drives ``RXC``.
 #. Each crossing releases its own hold two cycles of each side's clock after both of
    its sides are out of reset. Until then both sides show not ready.
 
@@ -262,11 +285,19 @@ keep copying the address registers, which keep their values through a ctrl reset
      - ``sync_bit`` ``u_link.u_cdc.u_alive``, ``u_ctrl.u_safety.u_toggle_sync``
      - none, a toggle every eight ``link_clk`` cycles
      - check, top-level clock loss test
-   * - Completed lines and their headers
+   * - Completed lines
      - proc
      - eth_tx
-     - ``dp_ram`` ``u_eth.u_core.u_ring.g_bank[n].u_bank`` (16), ``u_ring.u_header``
+     - ``block_ram`` ``u_eth.u_core.u_ring.g_bank[n].u_bank`` (16 DP16KD, read
+       through their port B output registers)
      - written before the write pointer moves
+     - check, Ethernet unit tests
+   * - Line headers
+     - proc
+     - eth_tx
+     - ``dp_ram`` ``u_eth.u_core.u_ring.u_header`` (16 words, distributed RAM)
+     - written in the cycle in which the write pointer moves, and offered two
+       ``eth_tx_clk`` cycles after the pointer has crossed
      - check, Ethernet unit tests
    * - Ring write and read pointers (5 bits)
      - proc, eth_tx
@@ -290,7 +321,8 @@ keep copying the address registers, which keep their values through a ctrl reset
      - ctrl
      - eth_tx, eth_rx
      - ``cdc_handshake`` ``u_eth.u_core.u_tx_settings``, ``u_rx_settings``, source
-       side on ``ctrl_por_rst``
+       side on ``ctrl_por_rst``, copy in each Ethernet domain on its own power-on
+       reset
      - data under 8 ns
      - check, Ethernet unit tests
    * - Register requests (10-bit stream)
@@ -403,13 +435,216 @@ for every pair that has a crossing.
 ``python3 flow/cdc_check.py --routed <run>/nextpnr.log``, which fails on any pair
 over its bound or on a log without the figures.
 
+Every routed seed of ``26eef78`` meets every bound on both grades. The table gives the
+longest routed delay of each clock pair in nanoseconds. The per-pair figures come
+from the routed logs of ``make pnr-both`` at ``b56fcd1``, whose RTL, LPF and flow are
+those of ``26eef78`` (only the committed grade 7 seed in the Makefile differs). On
+each of these seeds that run gives the same clock figures and the same largest
+crossing delay as the record of ``26eef78`` in ``runs/pnr-g7`` and ``runs/pnr-g8``,
+and ``flow/cdc_check.py --routed`` passes on each log.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 11 11 11 11 12
+
+   * - From, to
+     - Bound
+     - Grade 8, seed 1
+     - Grade 8, seed 2
+     - Grade 8, seed 4
+     - Grade 7, seed 4
+     - Grade 7, seed 3
+   * - ``ctrl_clk``, ``eth_rx_clk``
+     - 8 ns
+     - 4.06
+     - 3.90
+     - 4.86
+     - 5.21
+     - 5.49
+   * - ``ctrl_clk``, ``eth_tx_clk``
+     - 8 ns
+     - 3.80
+     - 4.12
+     - 4.84
+     - 5.20
+     - 4.92
+   * - ``ctrl_clk``, ``link_clk``
+     - 10 ns
+     - 3.62
+     - 5.34
+     - 5.59
+     - 7.04
+     - 5.39
+   * - ``ctrl_clk``, ``proc_clk``
+     - 10 ns
+     - 4.44
+     - 3.60
+     - 4.27
+     - 4.72
+     - 5.11
+   * - ``eth_rx_clk``, ``ctrl_clk``
+     - 8 ns
+     - 2.91
+     - 3.41
+     - 2.82
+     - 3.70
+     - 2.95
+   * - ``eth_rx_clk``, ``eth_tx_clk``
+     - 8 ns
+     - 4.55
+     - 4.68
+     - 3.33
+     - 3.97
+     - 4.54
+   * - ``eth_tx_clk``, ``ctrl_clk``
+     - 8 ns
+     - 4.13
+     - 3.29
+     - 4.20
+     - 3.58
+     - 4.27
+   * - ``eth_tx_clk``, ``eth_rx_clk``
+     - 8 ns
+     - 4.78
+     - 4.75
+     - 2.12
+     - 3.20
+     - 4.38
+   * - ``eth_tx_clk``, ``proc_clk``
+     - 8 ns
+     - 2.35
+     - 2.19
+     - 2.85
+     - 2.86
+     - 2.12
+   * - ``link_clk``, ``ctrl_clk``
+     - 10 ns
+     - 3.45
+     - 2.70
+     - 2.98
+     - 3.69
+     - 3.49
+   * - ``link_clk``, ``proc_clk``
+     - 10 ns
+     - 3.65
+     - 2.93
+     - 3.79
+     - 3.94
+     - 3.68
+   * - ``proc_clk``, ``ctrl_clk``
+     - 10 ns
+     - 3.74
+     - 3.58
+     - 3.87
+     - 4.00
+     - 3.49
+   * - ``proc_clk``, ``eth_tx_clk``
+     - 8 ns
+     - 2.05
+     - 3.20
+     - 2.56
+     - 1.95
+     - 2.77
+   * - ``proc_clk``, ``link_clk``
+     - 10 ns
+     - 3.66
+     - 3.23
+     - 4.19
+     - 4.29
+     - 3.96
+
+The largest delay is 7.04 ns from ``ctrl_clk`` into ``link_clk`` on grade 7 seed 4,
+against 10 ns. The worst pair of each grade 8 seed lies between 4.78 and 5.59 ns,
+and every pair on both grades stays at least 2.5 ns inside its bound. The seeds that
+were stopped (grade 8 seed 3, grade 7 seeds 1 and 2) have no routed figures.
+
+Speed grades
+------------
+
+The clocks are constrained at the same frequencies on both grades, and the whole
+design was placed and routed on both from one netlist with ``make pnr-both`` on a
+clean clone of ``26eef78`` (``runs/pnr-g7``, ``runs/pnr-g8``). Each seed ran for at
+most 90 minutes. The figures are nextpnr's routed maximum frequencies in MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 19 10 12 12 12 12 12
+
+   * - Clock
+     - Target
+     - Grade 8, seed 1 (committed)
+     - Grade 8, seed 2
+     - Grade 8, seed 4
+     - Grade 7, seed 4 (committed)
+     - Grade 7, seed 3
+   * - ``proc_clk``
+     - 100
+     - 125.11
+     - 127.39
+     - 125.77
+     - 112.36
+     - 112.82
+   * - ``link_clk``
+     - 100
+     - 144.63
+     - 130.16
+     - 140.04
+     - 127.91
+     - 118.15
+   * - ``ctrl_clk``
+     - 50
+     - 90.71
+     - 97.07
+     - 88.38
+     - 74.38
+     - 83.83
+   * - ``eth_tx_clk``
+     - 125
+     - 170.39
+     - 190.40
+     - 165.13
+     - 165.15
+     - 149.41
+   * - ``eth_rx_clk`` (``RGMII_RXC``)
+     - 125
+     - 177.81
+     - 180.44
+     - 185.77
+     - 160.54
+     - 161.03
+
+Grade 8 seed 3 was stopped in the annealing refinement of the placer, and grade 7
+seeds 1 and 2 in routing, with placer estimates of 85.82 and 79.42 MHz for
+``proc_clk``. The tightest clock on grade 7 is ``proc_clk``, 12% above its target on
+both routed seeds, against 25% to 27% on grade 8.
+
+Hold passes on every routed seed without a margin for the skew of the global clock
+network (worst 0.317 ns on grade 8 seed 1, 0.228 ns on grade 7 seeds 3 and 4) and
+fails with the assumed skew of 0.45 ns (worst -0.133 ns on grade 8, -0.222 ns on
+grade 7), as ``runs/hold-check`` and the run records describe. The skew is not
+confirmed for either grade.
+
+``link_eclk`` has no fabric path. It drives only the IDDRX2F cells, whose minimum
+edge clock pulse width in the Trellis timing database is 1,250 ps on grade 8 and
+1,524 ps on grade 7, so the edge clock may run up to 400 MHz and 328 MHz. The PLL
+settings are the same on both grades. The VCO and output frequency limits of each
+grade were not checked, because the family data sheet was not at hand.
+
+The Ethernet block RAMs (the 16 banks of the line ring, the request ring and the
+reply buffer) are read through the output register of their DP16KD cells. The
+Trellis database gives the read port a clock-to-output of 5.02 to 5.05 ns on grade 7
+and 4.25 to 4.26 ns on grade 8 without the register, and 0.78 to 0.84 ns and 0.68 to
+0.72 ns with it. ``make synth`` at ``b56fcd1`` maps every bank of the line ring to a
+DP16KD with ``REGMODE_B`` set to ``OUTREG`` (22,067 LUT4, 5,897 CCU2C, 35,499
+flip-flops, 38 DP16KD and 120 MULT18X18D, the counts of ``26eef78``).
+
 Running the check
 -----------------
 
 ``make cdc`` synthesises the design with ``flow/cdc_netlist.tcl`` to a flat generic
-netlist in ``build/cdc``, which takes about 10 s. The script then traces the clock pin
-of every flop, memory and clocked primitive to a PLL output, the CLKDIVF, the
-ECLKSYNCB or ``RGMII_RXC``, and follows every data, enable and reset input back
+netlist in ``build/cdc``, which takes a few seconds. The script then traces the
+clock pin of every flop, memory and clocked primitive to a PLL output, the CLKDIVF,
+the ECLKSYNCB or ``RGMII_RXC``, and follows every data, enable and reset input back
 through combinational logic to the flops, memories and pins that drive it. A source
 on another clock is a crossing. It passes only at these registers of the library:
 
@@ -430,6 +665,9 @@ on another clock is a crossing. It passes only at these registers of the library
        read-side register from the FIFO memory
    * - ``dp_ram``
      - ``rd_data``, from the memory of the same instance
+   * - ``block_ram``
+     - the read port (port B) of its DP16KD from the array of the same instance, or
+       ``word`` from the inferred memory where the cell is not used
    * - ``reset_sync``
      - ``stage``, through its asynchronous reset only
 
@@ -440,18 +678,26 @@ instances, when it cannot name a register's clock, when a memory is written on t
 clocks, and when an exception matches nothing. It prints the crossing table and
 each fault with its source and destination, and ``--plant`` then repeats the check on
 a copy of the tree in which ``LED[0]`` comes from a ``proc_clk`` flop fed straight from
-``ctrl_time``, which must fail. Both runs take about 20 s.
+``ctrl_time``, which must fail.
+
+``make cdc`` at ``b56fcd1`` (the RTL of ``26eef78``) lists 183 crossings with the one
+exception, passes, and catches the planted crossing
+(``FAULT ctrl_clk -> proc_clk: planted from u_ctrl.ctrl_time``). Both runs took 7 s.
 
 What is not yet checked
 -----------------------
 
 These parts of the plan rest on review or on later runs:
 
-* The routed bounds have not been checked on a placed run of the current design.
+* The routed bounds were checked on the five routed seeds of ``26eef78`` only.
   nextpnr gives one figure per clock pair, the longest path of all, so a pair over
   its bound does not name the crossing at fault, and no shortest path or skew is
-  reported.
+  reported. Paths between ``ctrl_clk`` and the pins (up to 9.66 ns on grade 7) are
+  not crossings and have no bound here.
 * Recovery and removal of the asynchronous resets at each flop are not timed.
+* The unit and top-level tests of the Ethernet resets (eth unit 16 of 16 at
+  ``7871036``) were not rerun for this document, and the per-pair routed figures
+  were read from the logs of a run and not from a new one.
 * The rule that a Gray count steps by at most one per source cycle is checked by
   review only.
 * Only the input of a ``sync_bit`` is checked for logic in front of it. An OR of
