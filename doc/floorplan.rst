@@ -2,35 +2,45 @@ Floorplan
 =========
 
 The LFE5U-85F has its 156 multipliers in three rows of 52 sites (rows 10, 34 and 58
-of the placement grid) and its 208 block RAMs in four rows (rows 22, 46, 70 and 82),
-each row spanning columns 4 to 119. The image uses 120 multipliers and 38 block RAMs,
-so every multiplier row carries processing logic across most of its width. The PIM
-link enters on the left (banks 6 and 7) and the RGMII PHY on the right (bank 2), and
-the processing chain sits between them.
+of the placement grid, columns 4 to 119) and its 208 block RAMs in four rows of 52
+(rows 22, 46, 70 and 82, columns 4 to 120). Each multiplier row has 26 sites in its
+left half (columns 4 to 59) and 26 in its right half (columns 62 to 119). These
+counts come from the bels of the Trellis routing graph of the device. The image uses
+120 multipliers and 38 block RAMs, 126 multipliers with the high-band code that grows
+by a tenth, so every multiplier row carries processing logic across most of its
+width. The PIM link enters on the left (banks 6 and 7) and the RGMII PHY on the right
+(bank 2), and the processing chain sits between them.
 
-The placement is left to nextpnr except for the regions that ``flow/floorplan.py``
-gives it through ``--pre-place``. ``flow/pnr.sh`` applies them on every run. Two
-units are held whole, and the two compression arrays have only their multipliers
-held, segment by segment.
+The floorplan is the same on both speed grades. ``flow/pnr.sh`` passes
+``flow/floorplan.py`` to nextpnr through ``--pre-place`` on every whole-design run,
+whatever the grade, and the rest of the placement is left to nextpnr. Two units are
+held whole, and the two compression arrays have only their multipliers held, segment
+by segment.
+
+Regions
+-------
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 26 54
+   :widths: 20 16 64
 
-   * - Unit
-     - Region (columns, rows)
-     - Reason
-   * - ``rec_match``
+   * - Cells
+     - Columns, rows
+     - Sites inside and reason
+   * - ``rec_match``, every cell
      - 16 to 64, 40 to 80
-     - Beside the link's window buffers in block RAM row 70 and near both front
-       ends. Left free, the matcher spread over columns 32 to 123 on some seeds, and
-       its descriptor and record path made three hops of 3 ns to 4 ns.
-   * - ``tracker``
+     - Block RAM rows 46 and 70, and 22 multiplier sites of row 58, two of them in
+       the right half (columns 62 and 63). Keeps the matcher beside the link's window
+       buffers in row 70 and near both front ends. Left free, it spread over columns
+       32 to 123 on some seeds, and its descriptor and record path made three hops
+       of 3 ns to 4 ns.
+   * - ``tracker``, every cell
      - 16 to 84, 24 to 64
-     - Over the left half of multiplier row 34, which holds its 16 products, and
-       block RAM row 46, which holds its line buffers. Left free, it spread over
-       columns 25 to 114, and its pairing decision reached its record enables
-       through 4 ns of routing.
+     - Block RAM row 46 for its line buffers, and 30 multiplier sites in each of
+       rows 34 and 58 for its 16 products: 20 in the left half and 10 in the right
+       half (columns 62 to 83) of each row. Left free, it spread over columns 25 to
+       114, and its pairing decision reached its record enables through 4 ns of
+       routing.
    * - ``hc_array`` segment 0, multipliers only
      - 60 to 123, 2 to 18
      - Right half of multiplier row 10, 26 sites.
@@ -40,13 +50,16 @@ held, segment by segment.
    * - ``hc_array`` segment 2, multipliers only
      - 60 to 123, 50 to 66
      - Right half of multiplier row 58, 26 sites, nearest the high-band front end.
-   * - ``lc_array`` multipliers
+   * - ``lc_array`` multipliers (``slot[``)
      - 12 to 58, 2 to 20
-     - Left part of multiplier row 10, 21 sites for its 16 multipliers.
+     - Left half of multiplier row 10, 21 sites for its 16 multipliers.
 
 The regions of the matcher and the tracker were chosen from the placements of runs
-that had no regions, and the choice is recorded in ``runs/pnr-g8``. Each region
-leaves room for other units, so the placer still puts unrelated logic inside it.
+that had no regions, and the choice is recorded in ``runs/pnr-g8``. Regions may
+overlap, and each leaves room for other units, so the placer still puts unrelated
+logic and unrelated multipliers inside them. The tracker's region and the regions
+of segments 1 and 2 share the 10 right-half sites of rows 34 and 58 in columns 62 to
+83. The front ends, the compounder and the rest of the design have no region.
 
 Compression arrays
 ------------------
@@ -84,15 +97,15 @@ would add pass p of one segment to pass p + 1 of another, and a split such as 9,
 8, 8 of 34 taps would do that (depths 4, 4, 3, 3). A tree that would be shallower
 is padded with registers at its root (``adder_tree`` parameter ``DEPTH``).
 
-A multiplier row holds 26 sites from column 62 to column 119, exactly the 26
-multipliers of the largest segment at 37 taps per pass, so each segment fits the
-right half of one row. Segment 2 holds the newest samples and takes the code words
-from the block RAM first, so it sits in row 58 nearest the high-band front end. The
-history and the code chain run from segment 2 to segment 1 and on to segment 0, one
-flop to the next at each crossing. The control logic and the combine stage are not
-held, and the placer puts them between the rows. Every input of a segment comes from
-a flop (shift and load enables, history head and code word), so a route from the
-control logic to a row carries no logic after it.
+The right half of a multiplier row holds exactly the 26 multipliers of the largest
+segment at 37 taps per pass, so each segment fits the right half of one row.
+Segment 2 holds the newest samples and takes the code words from the block RAM
+first, so it sits in row 58 nearest the high-band front end. The history and the
+code chain run from segment 2 to segment 1 and on to segment 0, one flop to the next
+at each crossing. The control logic and the combine stage are not held, and the
+placer puts them between the rows. Every input of a segment comes from a flop
+(shift and load enables, history head and code word), so a route from the control
+logic to a row carries no logic after it.
 
 Only the multipliers are held, 68 cells at 34 taps per pass and 74 at 37. With every
 cell of a segment held (about 4,000 each), the static placer's strict legalisation of
@@ -100,95 +113,223 @@ cell of a segment held (about 4,000 each), the static placer's strict legalisati
 and 3 (``runs/ooc-hc-array``). The trees, rings and history of a segment are pulled
 beside its multipliers by their own connections.
 
-The left parts of the three rows hold 24 sites each (columns 4 to 59) for the other
-units. Row 10 takes the 16 multipliers of ``lc_array`` and the compounder's two, row
-34 the tracker's 16 inside its region, and row 58 is left for the six of ``hfe`` and
-the twelve of ``lfe``, which sit near the link's window buffers. The image uses 120
-of the 156 sites, and 126 with the longer code.
+Multiplier sites
+----------------
+
+At 34 taps per pass the segments take 24, 22 and 22 of the 26 right-half sites of
+their rows, which leaves 10 right-half sites to other units. At 37 taps they take
+26, 24 and 24, which leaves 4: none in row 10 and two in each of rows 34 and 58. The
+left halves (78 sites) then have to take the 52 multipliers of the other units:
+``lc_array`` 16, ``lfe`` 12, ``hfe`` 6, the tracker 16 and the compounder 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 36
+
+   * - Multipliers
+     - Row 10
+     - Row 34
+     - Row 58
+     - Held to
+   * - ``hc_array`` at 34 taps, left and right half
+     - 0 and 24
+     - 0 and 22
+     - 0 and 22
+     - right half of one row per segment
+   * - ``hc_array`` at 37 taps, left and right half
+     - 0 and 26
+     - 0 and 24
+     - 0 and 24
+     - right half of one row per segment
+   * - other units, grade 8 seed 1 of ``26eef78``, left and right half
+     - 26 and 2
+     - 6 and 4
+     - 10 and 4
+     - ``lc_array`` and tracker regions only
+   * - other units, grade 7 seed 4 of ``26eef78``, left and right half
+     - 25 and 2
+     - 6 and 4
+     - 11 and 4
+     - ``lc_array`` and tracker regions only
+   * - sites per row, left and right half
+     - 26 and 26
+     - 26 and 26
+     - 26 and 26
+     -
+
+The counts of the other units come from ``placed.json`` of the routed seeds. On each
+of the five routed seeds of ``26eef78`` the other units hold 9 or 10 right-half
+sites: one ``lc_array`` and one ``lfe`` multiplier in row 10, two tracker products
+(``u_product_e``, ``u_product_p``) and one or two compounder multipliers in row 34,
+and three or four ``hfe`` multipliers (one tracker multiplier on grade 8 seed 2) in
+row 58. Row 10 is full on grade 8 seed 1 (52 of 52 sites: segment 0, ``lc_array``
+and all twelve ``lfe`` multipliers).
 
 Placement
 ---------
 
-The table gives where each unit sits in seed 1 of the release run (``dd59e53``):
-the columns and rows that hold the middle 80% of its cells, and its multipliers and
-block RAMs by row. ``flow/floorplan_report.py`` prints it for every run into ``floorplan.txt``.
+The table gives where each unit sits on the committed seed of each grade at
+``26eef78``: the columns and rows that hold the middle 80% of its cells, and its
+multipliers and block RAMs by row. ``flow/floorplan_report.py`` prints it for every
+run into ``floorplan.txt``. The figures are from the ``floorplan.txt`` files of
+``make pnr-both`` at ``b56fcd1``, whose RTL, LPF and flow are those of ``26eef78``
+and whose routed seeds give the clock figures of the ``26eef78`` record.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 10 12 12 50
+   :widths: 14 8 11 11 11 11 34
 
    * - Unit
      - Cells
-     - Columns
-     - Rows
-     - Multipliers and block RAMs
+     - Columns, grade 8 seed 1
+     - Rows, grade 8 seed 1
+     - Columns, grade 7 seed 4
+     - Rows, grade 7 seed 4
+     - Multipliers and block RAMs, grade 8 seed 1 (grade 7 seed 4 where it differs)
    * - ``link``
-     - 15,535
-     - 7 to 60
-     - 49 to 90
-     - 2 block RAMs in row 70, 2 in row 82
+     - 14,427
+     - 6 to 46
+     - 54 to 89
+     - 6 to 45
+     - 52 to 89
+     - 4 block RAMs in row 70
    * - ``rec_match``
-     - 1,868
-     - 48 to 63
-     - 65 to 79
+     - 2,082
+     - 33 to 59
+     - 59 to 78
+     - 33 to 58
+     - 61 to 78
      -
    * - ``hfe``
      - 1,377
-     - 47 to 81
-     - 66 to 78
-     - 2 multipliers in row 34, 4 in row 58
+     - 80 to 108
+     - 67 to 79
+     - 69 to 104
+     - 67 to 81
+     - 6 multipliers in row 58
    * - ``hc_array``
-     - 13,499
-     - 82 to 120
-     - 38 to 76
-     - 10 multipliers in row 10, 21 in row 34, 37 in row 58, 4 block RAMs in
-       row 46
+     - 13,690
+     - 92 to 121
+     - 12 to 57
+     - 92 to 121
+     - 12 to 59
+     - 24 multipliers in row 10, 22 in row 34, 22 in row 58, 4 block RAMs in row 46
    * - ``lfe``
      - 3,744
-     - 64 to 86
-     - 61 to 85
-     - 1 multiplier in row 10, 11 in row 58
+     - 26 to 48
+     - 7 to 21
+     - 29 to 57
+     - 4 to 19
+     - 12 multipliers in row 10 (11 in row 10, 1 in row 34)
    * - ``lc_array``
-     - 4,551
-     - 82 to 112
-     - 26 to 49
-     - 10 multipliers in row 10, 6 in row 34, 2 block RAMs in row 46
+     - 4,582
+     - 52 to 75
+     - 5 to 23
+     - 53 to 78
+     - 9 to 26
+     - 16 multipliers in row 10, 2 block RAMs in row 46
    * - ``high_env``
      - 2,737
-     - 69 to 122
-     - 6 to 37
+     - 84 to 108
+     - 12 to 55
+     - 83 to 105
+     - 14 to 52
      -
    * - ``low_env``
-     - 2,669
-     - 70 to 107
-     - 19 to 62
+     - 2,671
+     - 57 to 100
+     - 38 to 69
+     - 55 to 101
+     - 41 to 71
      -
    * - ``tracker``
-     - 11,106
-     - 20 to 53
-     - 28 to 60
-     - 16 multipliers in row 34, 4 block RAMs in row 46
+     - 12,349
+     - 23 to 70
+     - 26 to 51
+     - 22 to 69
+     - 26 to 51
+     - 8 multipliers in row 34, 8 in row 58 (7 and 9), 4 block RAMs in row 46
    * - ``compounder``
-     - 526
-     - 44 to 59
-     - 9 to 55
-     - 2 multipliers in row 10, 4 block RAMs in row 22
+     - 528
+     - 39 to 80
+     - 35 to 59
+     - 35 to 78
+     - 35 to 59
+     - 2 multipliers in row 34, 4 block RAMs in row 46
    * - ``eth``
-     - 7,666
-     - 42 to 78
-     - 9 to 42
-     - 18 block RAMs in row 22
+     - 7,227
+     - 48 to 93
+     - 38 to 75
+     - 48 to 93
+     - 37 to 74
+     - 15 block RAMs in row 22, 3 in row 46 (2 in row 46, 1 in row 70)
    * - ``ctrl``
-     - 3,312
-     - 62 to 76
-     - 25 to 59
-     - 1 block RAM in row 22, 1 in row 46
+     - 4,002
+     - 50 to 79
+     - 47 to 68
+     - 58 to 79
+     - 43 to 66
+     - 2 block RAMs in row 70 (1 in row 46, 1 in row 70)
 
-In the release the high-band array took the right-hand third of the lower two
-multiplier rows and a part of the top one, and its adder trees ran down the columns
-between the rows. The segments and their regions replace that layout.
-The picture of the placement is ``runs/pnr-g8/release-seed1-placement.png``, one
-colour per unit as listed by ``flow/placement_png.py``.
+Both grades place the units in the same way, because the regions and the netlist are
+the same and only the delays differ. In release 1.0 (``dd59e53``, grade 8 seed 1)
+the high-band array had its 68 multipliers over rows 10, 34 and 58 (10, 21 and 37)
+and its adder trees ran down the columns between the rows. The segments and their
+regions replace that layout, and the widest unit of the processing chain now spans
+about 50 columns. The pictures of the placements are
+``runs/pnr-g8/release2-seed1-placement.png`` and
+``runs/pnr-g7/release2-seed4-placement.png``, one colour per unit as listed by
+``flow/placement_png.py``.
+
+On every routed seed of ``26eef78`` one ``lc_array`` multiplier sits at ``X63/Y10``,
+five columns right of its region, and one or two logic cells of the tracker or the
+matcher sit one column or row outside theirs. The cause was not looked into.
+
+Out-of-context runs
+-------------------
+
+Only ``runs/ooc-hc-array/run.sh`` uses the regions out of context. For the
+``hc_array``, ``hc_array_37``, ``hc_array_fabric`` and ``lc_array`` runs it passes
+``--pre-place flow/floorplan.py`` with ``FLOORPLAN_TOP`` set to the array, and the
+script then applies only that array's regions, with prefixes relative to the array.
+The matcher and tracker regions are not applied there. The ``proc_chain`` run of the
+same script, and the runs of ``runs/ooc-tracker``, ``runs/ooc-link`` and
+``runs/ooc-eth``, place with no region at all. An array placed alone has its rows to
+itself, so the out-of-context runs say nothing about the competition for
+right-half sites above. ``hc_array_37`` placed its 74 multipliers in the three regions
+on seeds 1 and 3 of grade 7 (150.35 and 140.88 MHz, ``runs/ooc-hc-array``).
+
+Stalled seeds
+-------------
+
+``flow/pnr.sh`` stops a seed after 90 minutes and counts it as failing. Three of the
+eight seeds of ``make pnr-both`` at ``26eef78`` were stopped: grade 7 seeds 1 and 2 in
+routing, with 82,038 and 56,891 arcs left and placer estimates of ``proc_clk`` 15% to
+20% below the seeds that routed, and grade 8 seed 3 in the annealing refinement after
+the static placer (iteration 10, timing cost 1,183), which no earlier run showed. The
+cause was not found. The routing stall of grade 8 seed 2 at release 1.0 came from the
+high-band array's product buses, which crossed the middle of the device between the
+three rows (``runs/pnr-g8``). That seed routes at ``26eef78``, so the segment regions
+removed that congestion, but they did not remove the stalls.
+
+Weaknesses
+----------
+
+The whole design at 37 taps per pass has never been placed. No whole-design run used
+``HC_TAPS = 110``, and the only run at that length is ``hc_array_37`` alone. At 37
+taps the segment regions need 74 of the 78 right-half sites, and the other units held
+9 or 10 of those sites on every routed seed at 34 taps. Row 10 would need 54
+multipliers for its 52 sites if ``lc_array`` and ``lfe`` stayed in it as on grade 8
+seed 1, so some ``lfe`` multipliers must move to rows 34 and 58. The tracker's region
+offers its products 10 right-half sites in each of rows 34 and 58, all inside the
+regions of segments 1 and 2. A legal placement exists by count (52 other multipliers
+for 78 left-half sites), but whether the static placer finds it, and what the moved
+multipliers cost in routing and in ``proc_clk``, is not known. This was found by
+counting the sites in the Trellis database, reading ``flow/floorplan.py`` and the
+segment sizes of ``hc_array``, and counting the multipliers by half row in the
+``placed.json`` files of the routed seeds. Before the longer code is closed on either
+grade, keep the tracker's region out of the right halves (columns 16 to 59) or hold
+the front-end multipliers to the left halves, and place the whole design at 37 taps.
 
 Changing the floorplan
 ----------------------
