@@ -114,7 +114,10 @@ Findings
        loop slack without a second envelope buffer.
      - The tracker runs at the array's pace with 15 cycles of loop slack.
      - Out-of-context timing of the tracker on grades 8 and 7.
-     - grade 8 passes (139.37 and 137.19 MHz against 133); grade 7 not run
+     - passes: ``251fdcb`` out of context against 133 MHz, 159.49 and 163.08 MHz on
+       grade 8 seeds 1 and 2, 139.06 to 148.65 MHz on grade 7 seeds 1 to 4
+       (``runs/ooc-tracker``). In the whole design at ``26eef78`` grade 7 meets
+       ``proc_clk`` on seeds 3 and 4 (112.82 and 112.36 MHz, ``runs/pnr-g7``)
    * - R12
      - low
      - The per-depth weights (32 kbit) had no block RAM.
@@ -377,9 +380,10 @@ These faults were found in the plan of the grade 7 port before the rework.
        reached about 115 MHz on grade 7.
      - Both paths are registered. The tracker reaches 139.06 to 148.65 MHz out of
        context on grade 7 (``251fdcb``, ``runs/ooc-tracker``).
-     - Out-of-context runs of the tracker on grade 7. The processing chain as one
-       top was not measured on the reworked sources.
-     - tracker met, chain open
+     - Out-of-context runs of the tracker and of the processing chain as one top on
+       grade 7. The chain reaches 111.88 MHz (``make ooc SPEED=7`` on a clean clone
+       of ``26eef78``, seed 1).
+     - tracker met, chain missed (known issues)
    * - G4
      - low
      - ``RGMII_RXC`` has about 20% margin on grade 7, not 40%.
