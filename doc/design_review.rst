@@ -401,3 +401,128 @@ These faults were found in the plan of the grade 7 port before the rework.
      - Array unit tests at 34 and 37 taps per pass, bit for bit against the model;
        a copy with a deeper first segment fails both from point 0.
      - passes
+
+Findings of the grade 7 rework and after release 1.0
+----------------------------------------------------
+
+These faults were found by reading, by tests and by runs during the grade 7 rework
+and on the release 1.0 logic. Each was worked the same way as a review finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 28 20 10
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - R34
+     - high
+     - The RGMII receive path is timed for the PHY's delayed receive clock. Hold at
+       the IDDRX1F cells closes only while the insertion delay of the global buffer
+       and primary clock network of ``RGMII_RXC`` stays below 603 ps on grade 8 and
+       552 ps on grade 7. nextpnr writes that delay as 0 ns, and it is assumed to lie
+       between 0.5 ns and 2.5 ns, so the path is not shown to close on either grade.
+     - None in the RTL yet. ``doc/io_timing.rst`` proposes the PHY receive delay off,
+       which closes for 0.70 ns to 2.40 ns on grade 8 and 0.75 ns to 2.31 ns on
+       grade 7, or a trained DELAYF on every receive input.
+     - Hand budget in ``doc/io_timing.rst`` (RGMII receive) from the routed SDF of
+       the release run and of ``827d344``. The insertion delay is not measured.
+     - open, listed in the known issues
+   * - R35
+     - medium
+     - The host sets the PHY's receive delay mode over MDIO (``MDIO_COMMAND``), but
+       its register requests reach the image over the receive path that this mode
+       sets up. With straps that select a mode in which the receive path does not
+       close, the write that would correct the mode may never be received. A PHY
+       reset brings the straps back, and ``PHY_RESET_N`` follows the power-on reset.
+     - None in the design. ``doc/io_timing.rst`` requires the strap setting to give a
+       working receive path before the first MDIO write, while ``doc/pins.rst`` still
+       offers the straps or MDIO for the delay mode.
+     - Nothing yet. The testbench's host always sends ``RGMII_RXC`` 2 ns after the
+       data, whatever is written over MDIO.
+     - open
+   * - R36
+     - low
+     - The transmit budget takes the assumed 0.45 ns skew between the two primary
+       clocks at bank 2 and leaves 200 ps on each side for an RGMII v2.0 receiver
+       with its delay off. A PHY that is specified only by the receive window of
+       RGMII v1.3 (clock 1.0 ns to 2.6 ns after the data) sees the clock 1.2 ns to
+       2.8 ns after the data and misses the late side by 0.2 ns.
+     - None in the design. Such a PHY needs the clock skew confirmed below 250 ps.
+     - Hand budget in ``doc/io_timing.rst`` (RGMII transmit). The skew is assumed,
+       because the data sheet figure was not available.
+     - open, skew assumed
+   * - R37
+     - low
+     - After an ``eth_rx_clk`` reset the receiver compared frames with the power-on
+       addresses until the settings crossing copied the registers in ``RGMII_RXC``
+       cycle 8 to 10. A request that starts on the first edge has its delimiter taken
+       in cycle 12, only 2 to 4 cycles after the copy.
+     - The address copies of both Ethernet domains are reset by the power-on reset of
+       their domain only (``eth_tx_por_rst``, ``eth_rx_por_rst``), so they keep the
+       configured addresses through a reset of that domain alone (``7871036``).
+     - eth unit tests (16 of 16); the top-level ci_recovery does not catch the old
+       reset. A copy of ``b56fcd1`` with the old reset passes ``ci_recovery
+       +image_ip_last=77``, with the copy in cycle 9 and the delimiter in cycle 12.
+     - fixed, test open
+   * - R38
+     - low
+     - The vector writer named faults and lost lines by tick, while the PIM and the
+       matching know windows by line number. Over two revolutions it expected line 2
+       of revolution 2 lost with line 2 of revolution 1, and it ignored a window
+       dropped on tick 516 (line 4 of revolution 2).
+     - Dropped windows and packet faults are named by line number (tick modulo
+       512), and a case whose faulted or lost line number fires in two revolutions
+       is refused (``6f8d0d9``).
+     - Revolution tests of ``tests/model/test_vectors_faults.py``. With the writer
+       of the commit before ``6f8d0d9``, four of the six fail (the window dropped on
+       tick 516 and the three cases that must be refused).
+     - passes
+   * - R39
+     - low
+     - A window dropped because its band's buffer is still being read takes its
+       record in the specification, in the RTL (``rec_match`` opens a match for a
+       drop descriptor as for a start and pops the record in ``TAKE``) and in the
+       window protocol model. The Python record model (``RecordMatcher.window`` in
+       ``model/records.py``) returns before it takes the record, which is then
+       counted later as stale, so the model's stale and busy counts differ from the
+       image's.
+     - None in the model. The vector writer moves each busy drop that it predicts
+       from the stale count to the busy count, and refuses a case in which the model
+       itself drops a window busy (``model/vectors.py``).
+     - ``ci_back_to_back`` reads the drop counters (stale 3, busy 1) and compares
+       them with the corrected counts.
+     - open, the model differs from the specification (known issues)
+   * - R40
+     - low
+     - The hold check subtracted the assumed 0.45 ns global clock skew from every
+       path between two registers on one global clock, also where launch and capture
+       sit in one tile and take their clock from one branch wire. On grade 8 seed 1
+       of ``827d344`` 6,128 checks failed, and the worst paths joined two registers
+       of one tile.
+     - ``flow/hold_check.py`` leaves the skew out where launch and capture share a
+       tile, from the placement that ``flow/pnr.sh`` writes, and keeps it for every
+       launch from another tile (``1cd6a78``). On the same run the failing checks
+       fall to 431 and the worst slack from -0.091 ns to -0.072 ns. No skew at all
+       within a tile is an assumption, not a confirmed figure.
+     - ``tests/flow``: one tile, two tiles, a same-tile launch beside a later launch
+       from another tile, and an unreadable placement. A check that keeps only the
+       earliest launch fails the mixed-tile test.
+     - passes (``tests/flow`` 28 of 28 at ``b56fcd1``); hold with the margin still
+       fails (R30)
+   * - R41
+     - medium
+     - ARP requests cross from ``eth_rx_clk`` into ``eth_tx_clk`` through
+       ``u_arp_cross``, whose ready is not watched, because ``arp_valid`` is a
+       one-cycle pulse. The handshake holds its source side while either side is in
+       reset and for two ``RGMII_RXC`` cycles after, so an ARP request that ends
+       during an ``eth_tx_clk`` reset or just after it is counted and never
+       answered. A PAUSE in the same place waits in its crossing.
+     - None yet.
+     - Found by reading. No test sends an ARP request near an ``eth_tx_clk`` reset,
+       and the crossing testbench keeps every offer until it is taken, so it cannot
+       show a pulse that is lost.
+     - open
