@@ -411,12 +411,146 @@ The 697 endpoints reached only from other clocks are the crossings of
 ``doc/clocking.rst``. The check lists 14 pairs of clock sources, the largest from
 ``ctrl_clk`` into ``eth_tx_clk`` (192 endpoints), and checks none of them.
 
+Skew by placement and hold repair
+---------------------------------
+
+A single device-wide skew fails thousands of checks between neighbouring registers,
+which in the real network share most of their clock path. With ``--placement`` the
+check reads the bel of every cell from the ``placed.json`` that ``flow/pnr.sh``
+writes, and the clock taps, spines and quadrants of the LFE5U-85F from
+``ECP5/LFE5U-85F/globals.json`` in the Trellis database. It then takes the skew term
+between a launch and a capture register from where they sit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Launch and capture register
+     - Skew term
+   * - in one tile
+     - 0 ns (one branch wire)
+   * - on one tap tree and one spine half
+     - 0.10 ns + 0.045 ns per tile of distance along the tap column and the row
+       branch, at most 0.45 ns (assumed)
+   * - on different tap trees or spine halves
+     - 0.45 ns (assumed)
+
+0.045 ns per tile is the slowest general routing per tile of the Trellis timing
+database (a span-6 vertical wire on grade 7, 267 ps for six rows). It stands for a
+clock branch wire of the same length, which the database does not time. The six
+unit tests in ``tests/flow`` cover every row, and three of them fail on the check
+before this change.
+
+On the routed SDFs of ``b56fcd1`` the failing checks fell from 533, 484 and 524 to 29,
+18 and 13 on grade 8 seeds 1, 2 and 4, and from 454 and 415 to 24 and 13 on grade 7
+seeds 3 and 4. Every check that still failed was a direct route from a slice register
+into a register, LUT RAM or block RAM input one or two columns away across the
+boundary of two tap trees (columns 21 and 22, 43 and 44, 67 and 68, 86 and 87, 104
+and 105) or of two spine halves (rows 46 and 47).
+
+No placement or RTL change removes such arcs, because they occur wherever a register
+feeds its neighbour across a boundary. ``flow/hold_fix.py`` therefore runs in
+nextpnr after routing (``--post-route``) and lengthens them:
+
+* Every net from a slice register is traced from each user back to the source. A user
+  that is a register, LUT RAM, block RAM or multiplier input, other than a clock,
+  needs 0.45 ns of routing when it sits on another tap tree, and the skew term of the
+  check less 0.09 ns when it sits on the same tree. 0.09 ns is the least margin of
+  clock to output over hold limit of these captures on both grades.
+* A user whose route is shorter loses its own wires up to the branch point, and a free
+  detour of 0.45 ns to 1.50 ns is found by a search forward from the branch point and
+  backward from the sink. Free routes between neighbouring tiles are either under
+  0.45 ns or above about 0.8 ns, which is why the window reaches 1.50 ns.
+* When no detour enters the sink, a wire higher up the net is delayed instead,
+  provided that every user below it is such a capture. When the window still has no
+  detour, any detour at least 0.06 ns longer is taken.
+
+Only arcs without logic are lengthened, by at most 1.50 ns, so a detour stays far from
+the setup limit of every clock (the shortest period is 8 ns). The Fmax report of
+nextpnr is written before the script runs and does not include the detours, and no
+setup check is run on the repaired SDF.
+
+The table gives the hold check on the routed seeds of ``10db6be``, the RTL, LPF and
+floorplan of the release. *Plain* is the route as nextpnr leaves it. *Repaired* is
+the same routed design read back into nextpnr and repaired by ``flow/hold_fix.py`` of
+``f366b18``, which is the script of ``make pnr`` from then on.
+
+.. list-table:: Failing checks and worst slack with the tap-tree skew
+   :header-rows: 1
+   :widths: 14 18 18 30 20
+
+   * - Run
+     - Plain
+     - Repaired
+     - Arcs below their skew, rerouted
+     - Longest detour
+   * - grade 8, seed 1
+     - 21, -0.048 ns
+     - 0, 0.005 ns
+     - 87, 85
+     - 1.467 ns
+   * - grade 8, seed 2
+     - 21, -0.048 ns
+     - 1, -0.038 ns
+     - 104, 98
+     - 1.499 ns
+   * - grade 8, seed 4
+     - 20, -0.048 ns
+     - 0, 0.005 ns
+     - 85, 85
+     - 1.440 ns
+   * - grade 7, seed 1
+     - 19, -0.012 ns
+     - 0, 0.013 ns
+     - 27, 27
+     - 1.256 ns
+   * - grade 7, seed 2
+     - 22, -0.012 ns
+     - 2, -0.005 ns
+     - 35, 33
+     - 1.361 ns
+   * - grade 7, seed 3
+     - 35, -0.012 ns
+     - 2, -0.005 ns
+     - 41, 38
+     - 1.469 ns
+   * - grade 7, seed 4
+     - 20, -0.012 ns
+     - 2, -0.003 ns
+     - 32, 30
+     - 1.277 ns
+
+Grade 8 seed 3 was still being placed after 3,800 s and has no figure here. The first
+version of the script (``c923990``), with a window of 0.45 ns to 0.80 ns and no
+detour above the sink, left 7 to 12 failing checks on grade 8 and 8 to 20 on grade 7.
+
+Every arc that is still failing ends in a slice input whose every other feed is taken
+by another net, and the wire above it also feeds LUT inputs, which the script does
+not delay because it has no setup analysis. For example, on grade 8 seed 2:
+
+.. code-block:: text
+
+   hold_fix: not rerouted: u_link.g_lane[4].u_rx.payload[1] -> u_link.g_lane[4].u_rx.payload_TRELLIS_FF_Q_91/M: no free detour, route kept
+   hold: path to u_link.g_lane[4].u_rx.payload_TRELLIS_FF_Q_91/M, slack -0.038 ns
+   hold:   data, clock to output 0.329
+   hold:      0.231  hold limit
+
+``make hold-plant`` runs the repair on planted variant 0, whose plain route misses the
+0.45 ns skew by 0.091 ns on 7 checks. With the repair every one of its 8 direct arcs is
+rerouted and the check passes with 0.019 ns. A repair built with a required delay of
+0.30 ns in place of 0.45 ns left 5 failing checks (-0.048 ns), so a repair that stops
+short is caught.
+
 Not checked
 -----------
 
 * The skew and insertion delay of the global clock network, which nextpnr writes as
-  0 ns. Both margins are assumed (0.45 ns and 2.5 ns) and must be confirmed from the
-  family data sheet or a vendor timing report.
+  0 ns. Both margins are assumed (0.45 ns and 2.5 ns), as are the tap-tree figures
+  (0.10 ns and 0.045 ns per tile), and must be confirmed from the family data sheet or
+  a vendor timing report.
+* Setup after the hold repair. nextpnr reports Fmax before the detours, and the
+  repaired SDF is read for hold only. The bound above (no logic, at most 1.50 ns of
+  routing, 8 ns shortest period) is the argument for setup.
 * The I/O registers as nextpnr writes them. Every IOLOGIC output has a generic
   clock-to-output of 500 ps and every IOLOGIC data input a hold limit of 0 ps, while
   the Trellis database gives 281 ps (grade 8) and 318 ps (grade 7) for IDDRX1F and
