@@ -291,14 +291,31 @@ of the grade 8 image. Each was worked the same way as a review finding.
      - low
      - nextpnr writes the global clock network with 0 ns, so the skew between two
        flops on one global clock is missing from the hold check. The worst hold slack
-       is 0.359 ns (a flop feeding a flop directly).
-     - ``flow/hold_check.py`` adds an assumed skew of 0.45 ns between two flops on
-       one global clock, left out where launch and capture share a tile. The data
-       sheet figure was not available, so the margin stays assumed.
-     - ``tests/flow``, ``make pnr``: at ``26eef78`` hold fails with the margin on
-       every routed seed (-0.133 ns on grade 8 seed 1, -0.222 ns on grade 7 seed 4,
-       ``runs/pnr-g7``).
-     - open, listed in the known issues
+       is 0.359 ns (a flop feeding a flop directly). With an assumed 0.45 ns every
+       routed seed of ``26eef78`` failed hold.
+     - ``flow/hold_check.py`` takes the skew from the clock tap trees of the Trellis
+       database (``e6d3727``). It is 0 in one tile, 0.10 ns plus 0.045 ns per tile
+       along one tap tree up to 0.45 ns, and 0.45 ns across tap trees or spine
+       halves. No published figure was found, so all three are assumed. After
+       routing, ``flow/hold_fix.py`` (``c923990``, ``3fa57a3``, ``f366b18``) detours
+       every direct arc from a register into a register, RAM or multiplier input that
+       arrives before the skew (0.45 ns across trees, the tap figure less 0.09 ns
+       within one). A shared wire is detoured instead where every register below it
+       is a direct capture. A detour is at most 1.50 ns and touches no arc with
+       logic, and the Fmax that nextpnr reports is taken before it.
+     - ``tests/flow`` (34 of 34) and ``make hold-plant`` at ``4dc08cc``. Variant 0
+       fails on its plain route (-0.091 ns, 7 checks) and passes after the repair
+       (0.019 ns). A repair that stops at 0.30 ns leaves 5 checks failing
+       (-0.048 ns, ``63b7937``). The routed seeds of ``10db6be``, reloaded and
+       repaired (``f366b18``), pass on grade 8 seeds 1 and 4 (0.005 ns) and grade 7
+       seed 1 (0.013 ns). Grade 8 seed 2 fails one check (-0.038 ns), grade 7 seeds
+       2 to 4 fail two each (R44), and grade 8 seed 3 has no result yet. Before the
+       repair the tap model failed 29, 18 and 13 checks on grade 8 seeds 1, 2 and 4
+       and 24 and 13 on grade 7 seeds 3 and 4 (routed SDFs of ``b56fcd1``,
+       ``e6d3727``).
+     - hold met on grade 8 seeds 1 (committed) and 4. Grade 7 meets it on seed 1
+       only, now the committed seed (``26ff0c7``), so open for grade 7. Skew
+       figures assumed
    * - R31
      - high
      - Ready and credit signals ran combinationally from one processing unit into the
@@ -420,17 +437,22 @@ and on the release 1.0 logic. Each was worked the same way as a review finding.
      - Status
    * - R34
      - high
-     - The RGMII receive path is timed for the PHY's delayed receive clock. Hold at
-       the IDDRX1F cells closes only while the insertion delay of the global buffer
-       and primary clock network of ``RGMII_RXC`` stays below 603 ps on grade 8 and
-       552 ps on grade 7. nextpnr writes that delay as 0 ns, and it is assumed to lie
-       between 0.5 ns and 2.5 ns, so the path is not shown to close on either grade.
-     - None in the RTL yet. ``doc/io_timing.rst`` proposes the PHY receive delay off,
-       which closes for 0.70 ns to 2.40 ns on grade 8 and 0.75 ns to 2.31 ns on
-       grade 7, or a trained DELAYF on every receive input.
-     - Hand budget in ``doc/io_timing.rst`` (RGMII receive) from the routed SDF of
-       the release run and of ``827d344``. The insertion delay is not measured.
-     - open, listed in the known issues
+     - The RGMII receive path was timed for the PHY's delayed receive clock. Hold at
+       the IDDRX1F cells closes only while the insertion delay *I* of the global
+       buffer and primary clock network of ``RGMII_RXC`` stays below 603 ps on
+       grade 8 and 552 ps on grade 7. nextpnr writes *I* as 0 ns, and it is assumed
+       to lie between 0.5 ns and 2.5 ns.
+     - The PHY runs with both clock delays off, set by its straps and written again
+       over MDIO after every power-on (``57781f2``, ``e8f1a78``). The path then
+       closes for *I* from 805 to 2,503 ps on grade 8 and from 886 to 2,452 ps on
+       grade 7. If the board shows *I* outside that window, trained DELAYF input
+       delays are the proposed fix. They are not in the RTL.
+     - Hand budget in ``doc/io_timing.rst`` (RGMII receive). *I* is not measured,
+       and no published figure was found. Smoke with a delay-on PHY (0.5 or 0.8 ns
+       of skew) or a clock delay of 0.4 or 3.6 ns fails with every register request
+       lost (``c918b8d``), but the testbench does not check the margins (R43).
+     - open for *I* below 805 ps (grade 8) or 886 ps (grade 7) and above
+       2,452 ps on grade 7, listed in the known issues
    * - R35
      - medium
      - The host sets the PHY's receive delay mode over MDIO (``MDIO_COMMAND``), but
@@ -438,12 +460,13 @@ and on the release 1.0 logic. Each was worked the same way as a review finding.
        sets up. With straps that select a mode in which the receive path does not
        close, the write that would correct the mode may never be received. A PHY
        reset brings the straps back, and ``PHY_RESET_N`` follows the power-on reset.
-     - None in the design. ``doc/io_timing.rst`` requires the strap setting to give a
-       working receive path before the first MDIO write, while ``doc/pins.rst`` still
-       offers the straps or MDIO for the delay mode.
-     - Nothing yet. The testbench's host always sends ``RGMII_RXC`` 2 ns after the
-       data, whatever is written over MDIO.
-     - open
+     - The straps must give receive delay off, and the host writes both delays off
+       again after every power-on with a read, a write and a read-back
+       (``e8f1a78``, ``doc/interface.rst`` *RGMII delay mode*, ``doc/pins.rst``).
+     - Smoke with ``+rgmii_rx_lead_ps=2000 +rgmii_rx_skew_ps=800``, straps that give
+       delay on, loses every register request (``c918b8d``). No test can check the
+       straps of a board.
+     - fixed in the specification, straps are a board requirement
    * - R36
      - low
      - The transmit budget takes the assumed 0.45 ns skew between the two primary
@@ -464,10 +487,11 @@ and on the release 1.0 logic. Each was worked the same way as a review finding.
      - The address copies of both Ethernet domains are reset by the power-on reset of
        their domain only (``eth_tx_por_rst``, ``eth_rx_por_rst``), so they keep the
        configured addresses through a reset of that domain alone (``7871036``).
-     - eth unit tests (16 of 16); the top-level ci_recovery does not catch the old
-       reset. A copy of ``b56fcd1`` with the old reset passes ``ci_recovery
-       +image_ip_last=77``, with the copy in cycle 9 and the delimiter in cycle 12.
-     - fixed, test open
+     - Domain reset testbench in the eth unit (``f2a9679``): register requests whose
+       delimiter is taken from receive cycle 5 after an eth_rx reset. Built again
+       with copies cleared by their own domain's reset, it must fail and fails 50
+       checks (``2621ae8``). ``ci_recovery`` does not catch the old reset.
+     - passes (195 of 195 checks, eth unit 19 of 19 at ``4dc08cc``)
    * - R38
      - low
      - The vector writer named faults and lost lines by tick, while the PIM and the
@@ -504,25 +528,59 @@ and on the release 1.0 logic. Each was worked the same way as a review finding.
        of ``827d344`` 6,128 checks failed, and the worst paths joined two registers
        of one tile.
      - ``flow/hold_check.py`` leaves the skew out where launch and capture share a
-       tile, from the placement that ``flow/pnr.sh`` writes, and keeps it for every
-       launch from another tile (``1cd6a78``). On the same run the failing checks
-       fall to 431 and the worst slack from -0.091 ns to -0.072 ns. No skew at all
-       within a tile is an assumption, not a confirmed figure.
+       tile, from the placement that ``flow/pnr.sh`` writes (``1cd6a78``). On the
+       same run the failing checks fall to 431 and the worst slack from -0.091 ns to
+       -0.072 ns. The tap-tree model of R30 extends it with a smaller skew between
+       tiles of one tap tree (``e6d3727``). No skew within a tile is assumed, not a
+       confirmed figure.
      - ``tests/flow``: one tile, two tiles, a same-tile launch beside a later launch
-       from another tile, and an unreadable placement. A check that keeps only the
-       earliest launch fails the mixed-tile test.
-     - passes (``tests/flow`` 28 of 28 at ``b56fcd1``); hold with the margin still
-       fails (R30)
+       from another tile, an unreadable placement, and six tap-tree tests, three of
+       which fail on the check before ``e6d3727``.
+     - passes (``tests/flow`` 34 of 34 at ``4dc08cc``), figures assumed (R30)
    * - R41
      - medium
      - ARP requests cross from ``eth_rx_clk`` into ``eth_tx_clk`` through
-       ``u_arp_cross``, whose ready is not watched, because ``arp_valid`` is a
+       ``u_arp_cross``, whose ready was not watched, because ``arp_valid`` is a
        one-cycle pulse. The handshake holds its source side while either side is in
-       reset and for two ``RGMII_RXC`` cycles after, so an ARP request that ends
-       during an ``eth_tx_clk`` reset or just after it is counted and never
-       answered. A PAUSE in the same place waits in its crossing.
-     - None yet.
-     - Found by reading. No test sends an ARP request near an ``eth_tx_clk`` reset,
-       and the crossing testbench keeps every offer until it is taken, so it cannot
-       show a pulse that is lost.
+       reset and for two ``RGMII_RXC`` cycles after, so an ARP request handed over
+       during an ``eth_tx_clk`` reset or just after it was counted and never
+       answered.
+     - ``eth_rx`` keeps an ARP request until its crossing takes it, as for a PAUSE,
+       and the request is answered when the reset ends (``585e21b``). The
+       specification says what eth_tx and eth_rx resets do to ARP requests.
+     - Domain reset testbench in the eth unit (``f2a9679``): an ARP request in every
+       receive cycle from 40 before to 12 after the end of an eth_tx reset. Built
+       again with the crossing fed straight from the receiver, it must fail and fails
+       40 checks (``2621ae8``).
+     - passes (195 of 195 checks, eth unit 19 of 19 at ``4dc08cc``)
+   * - R42
+     - low
+     - The first delay-off limits of the RGMII receive budget (697 to 2,395 ps on
+       grade 8, 748 to 2,314 ps on grade 7) took the IDDRX1F hold time for the lower
+       limit and the setup time for the upper one. The window was placed 108 ps
+       (grade 8) and 138 ps (grade 7) too low.
+     - Corrected to 805 to 2,503 ps and 886 to 2,452 ps (``57781f2``).
+     - Hand budget in ``doc/io_timing.rst`` (RGMII receive) only.
+     - fixed, hand budget only
+   * - R43
+     - medium
+     - The IDDRX1F simulation model has no setup or hold window. A PHY with its
+       receive delay on and under 0.5 ns of modelled skew passes smoke, although
+       the budget gives it -697 ps of hold margin at the 1.5 ns clock delay, and any
+       clock delay from about 0.5 ns to 3.5 ns passes.
+     - None. The testbench catches a wrong delay mode only with 0.5 ns or more of
+       skew, and the margins of the budget stay a hand calculation.
+     - Smoke runs with the host PHY settings at ``04e5826`` (``c918b8d``,
+       ``doc/verification.rst``, *RGMII receive timing seen to fail*).
      - open
+   * - R44
+     - medium
+     - After the hold repair, grade 7 seeds 2, 3 and 4 of ``10db6be`` each fail two
+       hold checks (-0.005, -0.005 and -0.003 ns), and grade 8 seed 2 fails one
+       (-0.038 ns). Each is an arc into a slice input whose every other feed is
+       taken by other nets, and the shared wire above it also feeds LUT inputs.
+     - None. ``flow/hold_fix.py`` has no setup analysis, so it does not lengthen a
+       wire that also feeds logic.
+     - Hold check on the reloaded and repaired routed seeds of ``10db6be``
+       (``f366b18``).
+     - open, grade 7 meets hold on its committed seed only
