@@ -141,15 +141,15 @@ left halves (78 sites) then have to take the 52 multipliers of the other units:
      - 0 and 24
      - 0 and 24
      - right half of one row per segment
-   * - other units, grade 8 seed 1 of ``26eef78``, left and right half
-     - 26 and 2
-     - 6 and 4
-     - 10 and 4
+   * - other units, grade 8 seed 1 of ``10db6be``, left and right half
+     - 23 and 1
+     - 12 and 4
+     - 9 and 3
      - ``lc_array`` and tracker regions only
-   * - other units, grade 7 seed 4 of ``26eef78``, left and right half
-     - 25 and 2
-     - 6 and 4
-     - 11 and 4
+   * - other units, grade 7 seed 1 of ``10db6be``, left and right half
+     - 22 and 1
+     - 14 and 4
+     - 7 and 4
      - ``lc_array`` and tracker regions only
    * - sites per row, left and right half
      - 26 and 26
@@ -157,23 +157,34 @@ left halves (78 sites) then have to take the 52 multipliers of the other units:
      - 26 and 26
      -
 
-The counts of the other units come from ``placed.json`` of the routed seeds. On each
-of the five routed seeds of ``26eef78`` the other units hold 9 or 10 right-half
-sites: one ``lc_array`` and one ``lfe`` multiplier in row 10, two tracker products
-(``u_product_e``, ``u_product_p``) and one or two compounder multipliers in row 34,
-and three or four ``hfe`` multipliers (one tracker multiplier on grade 8 seed 2) in
-row 58. Row 10 is full on grade 8 seed 1 (52 of 52 sites: segment 0, ``lc_array``
-and all twelve ``lfe`` multipliers).
+The counts of the other units come from ``placed.json`` of the routed seeds of
+``make pnr-both`` at ``10db6be``, with a multiplier counted in the left half at
+columns 4 to 59 and in the right half at columns 62 to 119. On the committed seeds
+the other units hold 8 right-half sites on grade 8 and 9 on grade 7:
+
+* Row 10 holds one ``lc_array`` multiplier.
+* Row 34 holds two tracker products (``u_product_e``, ``u_product_p``) and both
+  compounder multipliers.
+* Row 58 holds two ``hfe`` multipliers and the tracker's ``u_ki`` on grade 8, and
+  four ``hfe`` multipliers on grade 7.
+
+The five other routed seeds of that run give 8 to 10, and on four of them one
+``lfe`` multiplier also takes a right-half site of row 10. Row 10 holds 48 of its 52
+sites on grade 8 seed 1 and 47 on grade 7 seed 1, with eight and seven ``lfe``
+multipliers in it and the rest of ``lfe`` in row 34. It is full only on grade 7
+seed 2, where all twelve ``lfe`` multipliers sit in it.
 
 Placement
 ---------
 
-The table gives where each unit sits on the committed seed of each grade at
-``26eef78``: the columns and rows that hold the middle 80% of its cells, and its
-multipliers and block RAMs by row. ``flow/floorplan_report.py`` prints it for every
-run into ``floorplan.txt``. The figures are from the ``floorplan.txt`` files of
-``make pnr-both`` at ``b56fcd1``, whose RTL, LPF and flow are those of ``26eef78``
-and whose routed seeds give the clock figures of the ``26eef78`` record.
+The table gives where each unit sits on the committed seed of each grade, grade 8
+seed 1 and grade 7 seed 1: the columns and rows that hold the middle 80% of its
+cells, and its multipliers and block RAMs by row. ``flow/floorplan_report.py`` prints
+it for every run into ``floorplan.txt``. The figures are from the ``floorplan.txt``
+files of ``make pnr-both`` at ``10db6be``. Later commits leave the RTL, the LPF,
+the floorplan and the placement settings as they are, and change only the hold
+repair that runs after routing, the committed grade 7 seed, the testbench and the
+documents. The 4,382 cells outside these units are not listed.
 
 .. list-table::
    :header-rows: 1
@@ -183,107 +194,111 @@ and whose routed seeds give the clock figures of the ``26eef78`` record.
      - Cells
      - Columns, grade 8 seed 1
      - Rows, grade 8 seed 1
-     - Columns, grade 7 seed 4
-     - Rows, grade 7 seed 4
-     - Multipliers and block RAMs, grade 8 seed 1 (grade 7 seed 4 where it differs)
+     - Columns, grade 7 seed 1
+     - Rows, grade 7 seed 1
+     - Multipliers and block RAMs, grade 8 seed 1 (grade 7 seed 1 where it differs)
    * - ``link``
-     - 14,427
-     - 6 to 46
-     - 54 to 89
-     - 6 to 45
-     - 52 to 89
+     - 14,619
+     - 7 to 50
+     - 51 to 89
+     - 7 to 50
+     - 51 to 89
      - 4 block RAMs in row 70
    * - ``rec_match``
-     - 2,082
-     - 33 to 59
-     - 59 to 78
-     - 33 to 58
-     - 61 to 78
+     - 2,092
+     - 42 to 63
+     - 55 to 77
+     - 39 to 63
+     - 56 to 77
      -
    * - ``hfe``
-     - 1,377
-     - 80 to 108
-     - 67 to 79
-     - 69 to 104
-     - 67 to 81
+     - 1,380
+     - 61 to 89
+     - 72 to 83
+     - 66 to 89
+     - 72 to 83
      - 6 multipliers in row 58
    * - ``hc_array``
      - 13,690
-     - 92 to 121
-     - 12 to 57
-     - 92 to 121
-     - 12 to 59
-     - 24 multipliers in row 10, 22 in row 34, 22 in row 58, 4 block RAMs in row 46
+     - 93 to 121
+     - 13 to 67
+     - 94 to 121
+     - 13 to 66
+     - 24 multipliers in row 10, 22 in row 34, 22 in row 58, 3 block RAMs in row 46 and
+       1 in row 70 (4 in row 46)
    * - ``lfe``
      - 3,744
-     - 26 to 48
-     - 7 to 21
-     - 29 to 57
-     - 4 to 19
-     - 12 multipliers in row 10 (11 in row 10, 1 in row 34)
+     - 17 to 47
+     - 11 to 20
+     - 22 to 48
+     - 11 to 23
+     - 8 multipliers in row 10, 4 in row 34 (7 and 5)
    * - ``lc_array``
-     - 4,582
-     - 52 to 75
-     - 5 to 23
-     - 53 to 78
-     - 9 to 26
+     - 4,584
+     - 51 to 74
+     - 5 to 21
+     - 51 to 74
+     - 5 to 21
      - 16 multipliers in row 10, 2 block RAMs in row 46
    * - ``high_env``
-     - 2,737
-     - 84 to 108
-     - 12 to 55
-     - 83 to 105
-     - 14 to 52
+     - 2,736
+     - 81 to 109
+     - 19 to 78
+     - 82 to 108
+     - 19 to 78
      -
    * - ``low_env``
-     - 2,671
-     - 57 to 100
-     - 38 to 69
-     - 55 to 101
-     - 41 to 71
+     - 2,669
+     - 57 to 109
+     - 13 to 43
+     - 58 to 108
+     - 13 to 45
      -
    * - ``tracker``
-     - 12,349
-     - 23 to 70
+     - 12,365
+     - 22 to 70
      - 26 to 51
-     - 22 to 69
+     - 21 to 70
      - 26 to 51
-     - 8 multipliers in row 34, 8 in row 58 (7 and 9), 4 block RAMs in row 46
+     - 10 multipliers in row 34, 6 in row 58 (11 and 5), 4 block RAMs in row 46
    * - ``compounder``
-     - 528
-     - 39 to 80
-     - 35 to 59
-     - 35 to 78
-     - 35 to 59
+     - 566
+     - 39 to 79
+     - 33 to 56
+     - 40 to 80
+     - 33 to 56
      - 2 multipliers in row 34, 4 block RAMs in row 46
    * - ``eth``
-     - 7,227
-     - 48 to 93
-     - 38 to 75
-     - 48 to 93
-     - 37 to 74
-     - 15 block RAMs in row 22, 3 in row 46 (2 in row 46, 1 in row 70)
+     - 7,361
+     - 55 to 98
+     - 28 to 67
+     - 53 to 97
+     - 29 to 67
+     - 16 block RAMs in row 22, 1 in row 46, 1 in row 70
    * - ``ctrl``
-     - 4,002
-     - 50 to 79
-     - 47 to 68
-     - 58 to 79
-     - 43 to 66
-     - 2 block RAMs in row 70 (1 in row 46, 1 in row 70)
+     - 4,029
+     - 61 to 84
+     - 40 to 63
+     - 62 to 84
+     - 40 to 63
+     - 2 block RAMs in row 46
 
 Both grades place the units in the same way, because the regions and the netlist are
 the same and only the delays differ. In release 1.0 (``dd59e53``, grade 8 seed 1)
 the high-band array had its 68 multipliers over rows 10, 34 and 58 (10, 21 and 37)
 and its adder trees ran down the columns between the rows. The segments and their
 regions replace that layout, and the widest unit of the processing chain now spans
-about 50 columns. The pictures of the placements are
+about 50 columns. The pictures of the two committed placements at ``10db6be`` are
 ``runs/pnr-g8/release2-seed1-placement.png`` and
-``runs/pnr-g7/release2-seed4-placement.png``, one colour per unit as listed by
+``runs/pnr-g7/release2-seed1-placement.png``, one colour per unit as listed by
 ``flow/placement_png.py``.
 
-On every routed seed of ``26eef78`` one ``lc_array`` multiplier sits at ``X63/Y10``,
-five columns right of its region, and one or two logic cells of the tracker or the
-matcher sit one column or row outside theirs. The cause was not looked into.
+On every routed seed of ``10db6be`` one ``lc_array`` multiplier sits at ``X62/Y10``
+or ``X63/Y10``, four or five columns right of its region (``X62`` on both committed
+seeds). On six of the seven routed seeds one to three logic cells of the tracker or
+the matcher sit outside their regions, one column or row out, except a matcher flop
+four rows out on grade 7 seed 2. Grade 8 seed 1 has one such cell (a tracker LUT at
+``X52/Y23``) and grade 7 seed 1 none. The cause was not looked into.
 
 Out-of-context runs
 -------------------
@@ -302,14 +317,30 @@ on seeds 1 and 3 of grade 7 (150.35 and 140.88 MHz, ``runs/ooc-hc-array``).
 Stalled seeds
 -------------
 
-``flow/pnr.sh`` stops a seed after 90 minutes and counts it as failing. Three of the
-eight seeds of ``make pnr-both`` at ``26eef78`` were stopped: grade 7 seeds 1 and 2 in
-routing, with 82,038 and 56,891 arcs left and placer estimates of ``proc_clk`` 15% to
-20% below the seeds that routed, and grade 8 seed 3 in the annealing refinement after
-the static placer (iteration 10, timing cost 1,183), which no earlier run showed. The
-cause was not found. The routing stall of grade 8 seed 2 at release 1.0 came from the
-high-band array's product buses, which crossed the middle of the device between the
-three rows (``runs/pnr-g8``). That seed routes at ``26eef78``, so the segment regions
+``flow/pnr.sh`` stops a seed after 90 minutes and counts it as failing. In ``make
+pnr-both`` at ``26eef78`` three of the eight seeds were stopped: grade 7 seeds 1 and 2
+in routing, with 82,038 and 56,891 arcs left and placer estimates of ``proc_clk`` 15%
+to 20% below the seeds that routed, and grade 8 seed 3 in the annealing refinement
+after the static placer (iteration 10, timing cost 1,183). The cause of those stalls
+was not found.
+
+In ``make pnr-both`` at ``10db6be`` every grade 7 seed routed, in 853 s to 1,011 s
+(seed 1 in 961 s), and grade 8 seeds 2 and 4 routed in 981 s and 780 s. Grade 8 seed
+1 routed in 2,637 s. Its router had 404 of 173,623 arcs left after 290 s and took
+another 1,770 s to clear them (router time 2,060 s, against 233 s to 360 s on the
+other routed seeds). Grade 8 seed 3 finished placement (annealing 463 s, against
+253 s to 354 s on the routed seeds, and a placer estimate of ``proc_clk`` of 91.55 MHz,
+inside the 87.10 to 97.65 MHz of the grade 8 seeds that routed) and then stalled in
+routing. After 3,914 s of routing it still
+had 112,502 of 173,540 arcs left, about as many as after its first 390 s, and it was
+still being routed when these figures were taken. The grade 7 stalls and the placer
+stall of ``26eef78`` did not recur, but grade 8 seed 3 stalled in routing, and unlike
+the grade 7 seeds of ``26eef78`` its placer estimate does not set it apart from the
+seeds that routed.
+
+The routing stall of grade 8 seed 2 at release 1.0 came from the high-band array's
+product buses, which crossed the middle of the device between the three rows
+(``runs/pnr-g8``). That seed has routed since ``26eef78``, so the segment regions
 removed that congestion, but they did not remove the stalls.
 
 Weaknesses
@@ -318,9 +349,10 @@ Weaknesses
 The whole design at 37 taps per pass has never been placed. No whole-design run used
 ``HC_TAPS = 110``, and the only run at that length is ``hc_array_37`` alone. At 37
 taps the segment regions need 74 of the 78 right-half sites, and the other units held
-9 or 10 of those sites on every routed seed at 34 taps. Row 10 would need 54
-multipliers for its 52 sites if ``lc_array`` and ``lfe`` stayed in it as on grade 8
-seed 1, so some ``lfe`` multipliers must move to rows 34 and 58. The tracker's region
+8 to 10 of those sites on every routed seed of ``10db6be`` at 34 taps. Row 10 would
+need 54 multipliers for its 52 sites if ``lc_array`` and all twelve ``lfe``
+multipliers sat in it, as on grade 7 seed 2 of ``10db6be``, so some ``lfe``
+multipliers must move to rows 34 and 58. The tracker's region
 offers its products 10 right-half sites in each of rows 34 and 58, all inside the
 regions of segments 1 and 2. A legal placement exists by count (52 other multipliers
 for 78 left-half sites), but whether the static placer finds it, and what the moved
