@@ -436,194 +436,182 @@ for every pair that has a crossing.
 ``python3 flow/cdc_check.py --routed <run>/nextpnr.log``, which fails on any pair
 over its bound or on a log without the figures.
 
-Every routed seed of ``26eef78`` meets every bound on both grades. The table gives the
-longest routed delay of each clock pair in nanoseconds. The per-pair figures come
-from the routed logs of ``make pnr-both`` at ``b56fcd1``, whose RTL, LPF and flow are
-those of ``26eef78`` (only the committed grade 7 seed in the Makefile differs). On
-each of these seeds that run gives the same clock figures and the same largest
-crossing delay as the record of ``26eef78`` in ``runs/pnr-g7`` and ``runs/pnr-g8``,
-and ``flow/cdc_check.py --routed`` passes on each log.
+The figures below come from ``make pnr-both`` at ``10db6be``, whose RTL and LPF the
+later commits leave unchanged. ``flow/report.py`` gives the longest routed delay of each
+clock pair from the ``crossing`` lines of each routed seed, and ``flow/cdc_check.py
+--routed`` passes on the log of every routed seed of both grades (14 pairs each). The
+table gives the committed seed of each grade (grade 8 seed 1, grade 7 seed 1) and
+the largest delay of each pair on the other five routed seeds (grade 8 seeds 2 and
+4, grade 7 seeds 2 to 4), in nanoseconds.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 10 11 11 11 11 12
+   :widths: 34 10 14 14 28
 
    * - From, to
      - Bound
      - Grade 8, seed 1
-     - Grade 8, seed 2
-     - Grade 8, seed 4
-     - Grade 7, seed 4
-     - Grade 7, seed 3
+     - Grade 7, seed 1
+     - Largest on the other routed seeds
    * - ``ctrl_clk``, ``eth_rx_clk``
      - 8 ns
-     - 4.06
-     - 3.90
-     - 4.86
-     - 5.21
-     - 5.49
+     - 4.57
+     - 5.16
+     - 6.77
    * - ``ctrl_clk``, ``eth_tx_clk``
      - 8 ns
-     - 3.80
-     - 4.12
-     - 4.84
-     - 5.20
-     - 4.92
+     - 4.50
+     - 5.63
+     - 5.86
    * - ``ctrl_clk``, ``link_clk``
      - 10 ns
-     - 3.62
-     - 5.34
-     - 5.59
-     - 7.04
-     - 5.39
+     - 6.38
+     - 7.38
+     - 7.52
    * - ``ctrl_clk``, ``proc_clk``
      - 10 ns
-     - 4.44
-     - 3.60
-     - 4.27
-     - 4.72
-     - 5.11
+     - 4.57
+     - 5.45
+     - 5.46
    * - ``eth_rx_clk``, ``ctrl_clk``
      - 8 ns
-     - 2.91
-     - 3.41
-     - 2.82
-     - 3.70
-     - 2.95
+     - 3.68
+     - 4.27
+     - 4.93
    * - ``eth_rx_clk``, ``eth_tx_clk``
      - 8 ns
-     - 4.55
-     - 4.68
-     - 3.33
-     - 3.97
-     - 4.54
+     - 4.17
+     - 3.66
+     - 4.57
    * - ``eth_tx_clk``, ``ctrl_clk``
      - 8 ns
-     - 4.13
-     - 3.29
-     - 4.20
-     - 3.58
-     - 4.27
+     - 3.44
+     - 4.00
+     - 4.54
    * - ``eth_tx_clk``, ``eth_rx_clk``
      - 8 ns
-     - 4.78
-     - 4.75
-     - 2.12
-     - 3.20
-     - 4.38
+     - 3.39
+     - 3.19
+     - 4.55
    * - ``eth_tx_clk``, ``proc_clk``
      - 8 ns
-     - 2.35
-     - 2.19
-     - 2.85
+     - 2.20
      - 2.86
-     - 2.12
+     - 3.43
    * - ``link_clk``, ``ctrl_clk``
      - 10 ns
-     - 3.45
-     - 2.70
-     - 2.98
-     - 3.69
-     - 3.49
+     - 3.07
+     - 3.24
+     - 4.14
    * - ``link_clk``, ``proc_clk``
      - 10 ns
-     - 3.65
-     - 2.93
-     - 3.79
-     - 3.94
-     - 3.68
+     - 2.99
+     - 3.74
+     - 4.20
    * - ``proc_clk``, ``ctrl_clk``
      - 10 ns
-     - 3.74
-     - 3.58
-     - 3.87
-     - 4.00
-     - 3.49
+     - 3.40
+     - 4.20
+     - 5.29
    * - ``proc_clk``, ``eth_tx_clk``
      - 8 ns
-     - 2.05
-     - 3.20
-     - 2.56
-     - 1.95
-     - 2.77
+     - 2.73
+     - 2.48
+     - 3.79
    * - ``proc_clk``, ``link_clk``
      - 10 ns
-     - 3.66
-     - 3.23
-     - 4.19
-     - 4.29
-     - 3.96
+     - 3.58
+     - 3.88
+     - 4.55
 
-The largest delay is 7.04 ns from ``ctrl_clk`` into ``link_clk`` on grade 7 seed 4,
-against 10 ns. The worst pair of each grade 8 seed lies between 4.78 and 5.59 ns,
-and every pair on both grades stays at least 2.5 ns inside its bound. The seeds that
-were stopped (grade 8 seed 3, grade 7 seeds 1 and 2) have no routed figures.
+On the committed seeds the largest delay is 6.38 ns on grade 8 and 7.38 ns on grade
+7, both from ``ctrl_clk`` into ``link_clk``, against 10 ns. The pair nearest its
+bound is ``ctrl_clk`` into ``eth_rx_clk`` on grade 8 (4.57 ns, 3.43 ns inside 8 ns)
+and ``ctrl_clk`` into ``eth_tx_clk`` on grade 7 (5.63 ns, 2.37 ns inside). Over the
+other routed seeds the largest delay is 7.52 ns (``ctrl_clk`` into ``link_clk``,
+grade 7 seed 4), and the least margin is 1.23 ns (``ctrl_clk`` into ``eth_rx_clk``,
+6.77 ns on grade 7 seed 3). Grade 8 seed 3 has no routed figures, because it was
+still being routed when they were taken.
 
 Speed grades
 ------------
 
 The clocks are constrained at the same frequencies on both grades, and the whole
-design was placed and routed on both from one netlist with ``make pnr-both`` on a
-clean clone of ``26eef78`` (``runs/pnr-g7``, ``runs/pnr-g8``). Each seed ran for at
-most 90 minutes. The figures are nextpnr's routed maximum frequencies in MHz.
+design was placed and routed on both from one netlist with ``make pnr-both`` at
+``10db6be``, seeds 1 to 4 of each grade. Each seed may run for 90 minutes. The
+figures are nextpnr's routed maximum frequencies in MHz, as ``flow/report.py``
+prints them. nextpnr reports them when routing ends, before the detours of
+``flow/hold_fix.py``, and the timing after those detours was not reported.
 
 .. list-table::
    :header-rows: 1
-   :widths: 19 10 12 12 12 12 12
+   :widths: 30 14 14 14 14 14
 
-   * - Clock
-     - Target
-     - Grade 8, seed 1 (committed)
-     - Grade 8, seed 2
-     - Grade 8, seed 4
-     - Grade 7, seed 4 (committed)
-     - Grade 7, seed 3
-   * - ``proc_clk``
+   * - Run
+     - ``proc_clk``
+     - ``link_clk``
+     - ``ctrl_clk``
+     - ``eth_tx_clk``
+     - ``eth_rx_clk`` (``RGMII_RXC``)
+   * - Target
      - 100
-     - 125.11
-     - 127.39
-     - 125.77
-     - 112.36
-     - 112.82
-   * - ``link_clk``
      - 100
-     - 144.63
-     - 130.16
-     - 140.04
-     - 127.91
-     - 118.15
-   * - ``ctrl_clk``
      - 50
-     - 90.71
-     - 97.07
-     - 88.38
-     - 74.38
-     - 83.83
-   * - ``eth_tx_clk``
      - 125
-     - 170.39
-     - 190.40
-     - 165.13
-     - 165.15
-     - 149.41
-   * - ``eth_rx_clk`` (``RGMII_RXC``)
      - 125
-     - 177.81
-     - 180.44
-     - 185.77
-     - 160.54
-     - 161.03
+   * - Grade 8, seed 1 (committed)
+     - 125.31
+     - 131.27
+     - 93.89
+     - 169.06
+     - 197.51
+   * - Grade 8, seed 2
+     - 121.57
+     - 130.68
+     - 85.54
+     - 197.78
+     - 182.88
+   * - Grade 8, seed 4
+     - 122.10
+     - 125.82
+     - 86.39
+     - 193.24
+     - 182.98
+   * - Grade 7, seed 1 (committed)
+     - 108.68
+     - 115.41
+     - 78.63
+     - 142.13
+     - 168.49
+   * - Grade 7, seed 2
+     - 113.53
+     - 114.43
+     - 72.48
+     - 165.10
+     - 160.80
+   * - Grade 7, seed 3
+     - 108.66
+     - 117.14
+     - 85.33
+     - 158.78
+     - 154.04
+   * - Grade 7, seed 4
+     - 115.86
+     - 117.45
+     - 76.89
+     - 159.77
+     - 153.92
 
-Grade 8 seed 3 was stopped in the annealing refinement of the placer, and grade 7
-seeds 1 and 2 in routing, with placer estimates of 85.82 and 79.42 MHz for
-``proc_clk``. The tightest clock on grade 7 is ``proc_clk``, 12% above its target on
-both routed seeds, against 25% to 27% on grade 8.
+Every clock passes on the seven routed seeds. Grade 8 seed 3 finished placement and
+stalled in routing, and it was still being routed when these figures were taken
+(*Stalled seeds* in the floorplan). The tightest clock on grade 7 is ``proc_clk``,
+8.7% above its target on the committed seed and 8.7% to 15.9% over the four grade 7 seeds,
+against 21.6% to 25.3% on grade 8. The next tightest on grade 7 seed 1 is
+``eth_tx_clk``, 13.7% above its target.
 
-Hold passes on every routed seed without a margin for the skew of the global clock
-network (worst 0.317 ns on grade 8 seed 1, 0.228 ns on grade 7 seeds 3 and 4) and
-fails with the assumed skew of 0.45 ns (worst -0.133 ns on grade 8, -0.222 ns on
-grade 7), as ``runs/hold-check`` and the run records describe. The skew is not
-confirmed for either grade.
+Hold is not part of these figures. It is checked on the routed delays of each seed
+after the repair, with an assumed skew of the global clock network, and
+``runs/hold-check`` records the method and its results.
 
 ``link_eclk`` has no fabric path. It drives only the IDDRX2F cells, whose minimum
 edge clock pulse width in the Trellis timing database is 1,250 ps on grade 8 and
@@ -635,9 +623,9 @@ The Ethernet block RAMs (the 16 banks of the line ring, the request ring and the
 reply buffer) are read through the output register of their DP16KD cells. The
 Trellis database gives the read port a clock-to-output of 5.02 to 5.05 ns on grade 7
 and 4.25 to 4.26 ns on grade 8 without the register, and 0.78 to 0.84 ns and 0.68 to
-0.72 ns with it. ``make synth`` at ``b56fcd1`` maps every bank of the line ring to a
-DP16KD with ``REGMODE_B`` set to ``OUTREG`` (22,067 LUT4, 5,897 CCU2C, 35,499
-flip-flops, 38 DP16KD and 120 MULT18X18D, the counts of ``26eef78``).
+0.72 ns with it. The netlist of ``make pnr-both`` at ``10db6be`` maps every one of
+these 18 memories to a DP16KD with ``REGMODE_B`` set to ``OUTREG`` (22,066 LUT4,
+5,910 CCU2C, 35,580 flip-flops, 38 DP16KD and 120 MULT18X18D).
 
 Running the check
 -----------------
@@ -690,11 +678,12 @@ What is not yet checked
 
 These parts of the plan rest on review or on later runs:
 
-* The routed bounds were checked on the five routed seeds of ``26eef78`` only.
-  nextpnr gives one figure per clock pair, the longest path of all, so a pair over
-  its bound does not name the crossing at fault, and no shortest path or skew is
-  reported. Paths between ``ctrl_clk`` and the pins (up to 9.66 ns on grade 7) are
-  not crossings and have no bound here.
+* The routed bounds were checked on the seven routed seeds of ``10db6be`` only,
+  before the detours of the hold repair. nextpnr gives one figure per clock pair,
+  the longest path of all, so a pair over its bound does not name the crossing at
+  fault, and no shortest path or skew is reported. Paths between ``ctrl_clk`` and
+  the pins (up to 11.38 ns on grade 7 seed 2, 10.23 ns and 11.34 ns on the committed
+  seeds) are not crossings and have no bound here.
 * Recovery and removal of the asynchronous resets at each flop are not timed.
 * The unit and top-level tests of the Ethernet resets (eth unit 16 of 16 at
   ``7871036``) were not rerun for this document, and the per-pair routed figures
