@@ -571,6 +571,12 @@ prints them. nextpnr reports them when routing ends, before the detours of
      - 85.54
      - 197.78
      - 182.88
+   * - Grade 8, seed 3
+     - not routed
+     - not routed
+     - not routed
+     - not routed
+     - not routed
    * - Grade 8, seed 4
      - 122.10
      - 125.82
@@ -605,8 +611,8 @@ prints them. nextpnr reports them when routing ends, before the detours of
 Every clock passes on the seven routed seeds. Grade 8 seed 3 finished placement and
 stalled in routing, and it was still being routed when these figures were taken
 (*Stalled seeds* in the floorplan). The tightest clock on grade 7 is ``proc_clk``,
-8.7% above its target on the committed seed and 8.7% to 15.9% over the four grade 7 seeds,
-against 21.6% to 25.3% on grade 8. The next tightest on grade 7 seed 1 is
+8.7% above its target on the committed seed and 8.7% to 15.9% over the four grade 7
+seeds, against 21.6% to 25.3% on the routed grade 8 seeds. The next tightest on grade 7 seed 1 is
 ``eth_tx_clk``, 13.7% above its target.
 
 Hold is not part of these figures. It is checked on the routed delays of each seed
