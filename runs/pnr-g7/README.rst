@@ -263,4 +263,4 @@ from a placement with far more overused wires. The cause was not found in this r
 Seed 3 of grade 8 on the same netlist stopped in the annealing refinement of the
 placer instead (``runs/pnr-g8``), so the stall is not tied to one grade.
 
-.. image:: release2-seed4-placement.png
+.. image:: 26eef78-seed4-placement.png

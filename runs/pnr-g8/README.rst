@@ -483,4 +483,4 @@ With the assumed 0.45 ns global clock skew, hold fails on every routed seed (533
 seed 1 is a ``proc_clk`` check at -0.133 ns, and the rest are within 0.072 ns.
 Without the margin the worst slack is 0.317 ns.
 
-.. image:: release2-seed1-placement.png
+.. image:: 26eef78-seed1-placement.png
