@@ -140,6 +140,16 @@ Checks seen to fail
 ``+corrupt_byte=12000`` lies beyond the 8,320 expected bytes of the smoke case, so
 it corrupts nothing and the run passes.
 
+Release 2.0
+-----------
+
+``make netlist`` ran on a clean clone of ``6d81e12``, whose RTL and testbench are those
+of the release, and passed: 8 of 8 datagrams bit for bit, longest latency 53.22 µs,
+39 s of simulation after 721 s of synthesis and build. On the same clone ``make
+coverage`` gave 94.2% line coverage (3,354 of 3,560 lines over smoke, ci_faults,
+ci_recovery and ci_back_to_back), and ``make fourstate`` passed 20 of 20 outputs and
+resets with no unknown sample after reset.
+
 Not checked
 -----------
 

@@ -264,3 +264,51 @@ Seed 3 of grade 8 on the same netlist stopped in the annealing refinement of the
 placer instead (``runs/pnr-g8``), so the stall is not tied to one grade.
 
 .. image:: 26eef78-seed4-placement.png
+
+Release run: ``26ff0c7``
+------------------------
+
+``make pnr-both`` ran on a clean clone of ``26ff0c7`` with an empty ``build/``. Its
+RTL, LPF and floorplan are those of ``10db6be``, which adds the Ethernet reset fix
+to ``26eef78``, and the route is followed by the hold repair of ``flow/hold_fix.py``
+(``runs/hold-check``). One synthesis (22,066 LUT4, 5,910 CCU2C, 35,580 flip-flops,
+38 DP16KD, 120 MULT18X18D) fed four seeds per grade side by side.
+
+==== ======= ======== ======== ========== ========= ======== ========== ==============
+Seed Time    proc_clk link_clk eth_tx_clk RGMII_RXC ctrl_clk Hold, no   Hold, tap-tree
+                                                             skew       skew, repaired
+==== ======= ======== ======== ========== ========= ======== ========== ==============
+1    1,027 s 108.68   115.41   142.13     168.49    78.63    0.394 ns   0.013 ns
+2    970 s   113.53   114.43   165.10     160.80    72.48    0.228 ns   -0.005 ns (2)
+3    1,044 s 108.66   117.14   158.78     154.04    85.33    0.394 ns   -0.005 ns (2)
+4    1,042 s 115.86   117.45   159.77     153.92    76.89    0.394 ns   -0.003 ns (2)
+==== ======= ======== ======== ========== ========= ======== ========== ==============
+
+Frequencies are nextpnr's figures in MHz after routing, against 100, 100, 125, 125
+and 50 MHz, and every seed meets every clock. Figures in parentheses count the
+failing hold checks. All four seeds routed in about 17 minutes, where two of the
+four seeds of ``26eef78`` were stopped in routing after 90 minutes on a netlist that
+differs only in the Ethernet core. The cause of those stalls was not found, so it
+can come back with any change of the netlist. Every bitstream packs, and the routed
+crossings of every seed pass ``flow/cdc_check.py --routed`` (14 pairs, largest
+7.38 ns on seed 1, ``ctrl_clk`` into ``link_clk``, against 10 ns).
+
+The committed grade 7 seed is now 1 (``SEED_7``), the only seed that meets hold with
+the tap-tree skew after the repair. Seeds 2 to 4 miss by 0.003 ns to 0.005 ns on two
+checks each, at slice inputs that the repair cannot reach without delaying logic
+inputs:
+
+::
+
+  hold_fix: not rerouted: u_link.g_lane[4].u_rx.payload[68] -> u_link.g_lane[4].u_rx.packet_data_LUT4_Z_16_D_LUT4_Z_D_LUT4_Z_B_TRELLIS_FF_Q/M: no free detour, route kept
+  hold: path to u_link.g_lane[4].u_rx.packet_data_LUT4_Z_16_D_LUT4_Z_D_LUT4_Z_B_TRELLIS_FF_Q/M, slack -0.003 ns
+
+So ``make pnr SPEED=7`` fails on this commit: the committed seed passes and none of
+the other three does. The 0.228 ns without margin on seed 2 is the tracker's line
+buffer flop into a block RAM data input on one tap tree, which the repair lengthens.
+
+The Fmax figures are written by nextpnr before the repair. The repair lengthens
+only arcs without logic, by at most 1.469 ns on these seeds, and no setup check ran
+on the repaired SDF.
+
+.. image:: release2-seed1-placement.png

@@ -135,3 +135,41 @@ unchanged except for the latency, which grew by the added register stages.
    * - Longest line latency
      - 53.25 µs
      - 53.24 µs
+
+Release 2.0
+-----------
+
+Both cases ran with ``make rates`` on a clean clone of ``6d81e12`` with an empty
+``build/``. The RTL and testbench of that commit are those of the release: the
+commits after it change the flow scripts, the seeds and the documents. The host
+model now drives the receive pins as a PHY with its receive clock delay off, and
+``RGMII_RXC`` reaches the image 1.5 ns after the data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``rates_nominal``
+     - ``rates_fast``
+   * - Datagrams compared with the model, bit for bit
+     - 1,024 passed, 0 failed
+     - 1,024 passed, 0 failed
+   * - Firings per second
+     - 51,199.8
+     - 53,995.7
+   * - Lines per second
+     - 25,600.4
+     - 26,997.8
+   * - UDP payload rate
+     - 426.22 Mb/s
+     - 449.47 Mb/s
+   * - Wire rate
+     - 453.27 Mb/s
+     - 478.00 Mb/s
+   * - Longest line latency
+     - 53.27 µs
+     - 53.26 µs
+
+The rates are those of release 1.0. The longest latency is 0.02 µs longer, and its
+cause was not looked into. The cases took 430 s and 385 s of Verilator time on one
+thread each.

@@ -101,3 +101,13 @@ The case ran again with ``make heartbeat`` on a clean checkout of ``dd59e53``. S
 came 1.59 µs after the 100 ms mark, the resume was refused while the heartbeat was
 missing, no FIRE left between the STOP and the accepted resume, and 5,144 of 5,144
 datagrams passed bit for bit. The run took 2,818 s of Verilator time for 104 ms.
+
+Release 2.0
+-----------
+
+The case ran with ``make heartbeat`` on a clean clone of ``6d81e12``, whose RTL and
+testbench are those of the release. STOP came 1.59 µs after the cause, the resume
+with stop number 22 was refused while the heartbeat was missing, no FIRE left
+between the STOP at 103,472.61 µs and the accepted resume at 103,554.55 µs, and
+5,144 of 5,144 datagrams passed bit for bit (425.70 Mb/s of UDP payload, longest
+latency 53.27 µs). The run took 1,774 s of Verilator time for 104 ms.

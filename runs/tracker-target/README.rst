@@ -616,6 +616,13 @@ Each tracker test was seen to fail on a bad input chosen with
      - each frame tracked from power-on
      - second-frame carry
 
+Release 2.0
+-----------
+
+``make tracker-target`` ran on a clean clone of ``6d81e12`` (two frames of every
+scene on seeds 1 and 2, eight runs side by side, 98 s in all). Its sixteen figures
+equal those of the table above for seeds 1 and 2, and every one misses the target.
+
 Not run
 -------
 
