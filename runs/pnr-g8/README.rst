@@ -484,3 +484,40 @@ seed 1 is a ``proc_clk`` check at -0.133 ns, and the rest are within 0.072 ns.
 Without the margin the worst slack is 0.317 ns.
 
 .. image:: 26eef78-seed1-placement.png
+
+Release run: ``26ff0c7``
+------------------------
+
+The grade 8 half of ``make pnr-both`` on a clean clone of ``26ff0c7``, from the
+netlist of the grade 7 release run in ``runs/pnr-g7``, with the hold repair of
+``flow/hold_fix.py`` after routing:
+
+==== ======== ======== ======== ========== ========= ======== ========== ==============
+Seed Time     proc_clk link_clk eth_tx_clk RGMII_RXC ctrl_clk Hold, no   Hold, tap-tree
+                                                              skew       skew, repaired
+==== ======== ======== ======== ========== ========= ======== ========== ==============
+1    3,321 s  125.31   131.27   169.06     197.51    93.89    0.359 ns   0.005 ns
+2    1,072 s  121.57   130.68   197.78     182.88    85.54    0.359 ns   -0.038 ns (1)
+3    stopped  \-       \-       \-         \-        \-       \-         \-
+4    908 s    122.10   125.82   193.24     182.98    86.39    0.359 ns   0.005 ns
+==== ======== ======== ======== ========== ========= ======== ========== ==============
+
+Frequencies are nextpnr's figures in MHz after routing, against 100, 100, 125, 125
+and 50 MHz, written before the repair. Every routed seed meets every clock, and the
+committed seed 1 and seed 4 meet hold with the tap-tree skew, so ``make pnr
+SPEED=8`` passes. Seed 2 misses one check into a lane receiver register
+(``u_link.g_lane[4].u_rx.payload``) for which the repair found no free detour. The
+repair rerouted 85 of 87 arcs on seed 1 (longest detour 1.467 ns), 98 of 104 on
+seed 2 and 85 of 85 on seed 4. Every bitstream packs, and the routed crossings of
+each routed seed pass ``flow/cdc_check.py --routed`` (14 pairs, largest 6.38 ns on
+seed 1, ``ctrl_clk`` into ``link_clk``, against 10 ns).
+
+Seed 3 placed normally (placer estimate of ``proc_clk`` 91.55 MHz, against 87.10 to
+97.65 MHz on the other seeds) and then stalled in routing, with about 110,000 wires
+overused when ``flow/pnr.sh`` stopped it after 5,400 s. On the netlist of
+``26eef78`` it stopped in the placer instead, and the cause was not found. Seed 1
+took 3,321 s here and 2,637 s on the same netlist at ``10db6be``, with fewer runs
+sharing the machine. Its router had 404 overused wires left after 340 s and took
+2,255 s more to clear them.
+
+.. image:: release2-seed1-placement.png

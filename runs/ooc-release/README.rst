@@ -1,0 +1,127 @@
+Out-of-context timing at release 2.0
+====================================
+
+``make ooc-both`` ran on a clean clone of ``26ff0c7`` with an empty ``build/``,
+grade 8 and then grade 7, every top of a grade side by side on seed 1. The scripts
+are those of ``runs/ooc-hc-array``, ``runs/ooc-link``, ``runs/ooc-tracker`` and
+``runs/ooc-eth``, and each figure is nextpnr's maximum frequency after routing. The
+targets are 133 MHz for the ``proc_clk`` and ``link_clk`` units, a third above
+their 100 MHz clocks, and 167 MHz for both Ethernet clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 10 26 26
+
+   * - Top
+     - Clock
+     - Target
+     - Grade 8
+     - Grade 7
+   * - ``hc_array``, 34 taps per pass
+     - ``proc_clk``
+     - 133 MHz
+     - 172.95 MHz
+     - 153.21 MHz
+   * - ``hc_array``, 37 taps per pass
+     - ``proc_clk``
+     - 133 MHz
+     - 172.27 MHz
+     - 150.35 MHz
+   * - ``lc_array``
+     - ``proc_clk``
+     - 133 MHz
+     - 179.73 MHz, seed 2
+     - 154.18 MHz
+   * - ``hfe``
+     - ``proc_clk``
+     - 133 MHz
+     - 192.64 MHz
+     - 168.10 MHz
+   * - ``lfe``
+     - ``proc_clk``
+     - 133 MHz
+     - 161.81 MHz
+     - 138.03 MHz
+   * - ``tracker``
+     - ``proc_clk``
+     - 133 MHz
+     - 159.49 MHz
+     - 140.63 MHz
+   * - ``env_cordic``
+     - ``proc_clk``
+     - 133 MHz
+     - 216.12 MHz
+     - 188.75 MHz
+   * - ``compounder``
+     - ``proc_clk``
+     - 133 MHz
+     - 180.25 MHz
+     - 153.26 MHz
+   * - ``lane_rx``
+     - ``link_clk``
+     - 133 MHz
+     - 209.03 MHz
+     - 179.63 MHz
+   * - ``link_window``
+     - ``link_clk``, ``proc_clk``
+     - 133 MHz
+     - 201.86, 242.42 MHz
+     - 174.70, 212.00 MHz
+   * - ``link_rx``
+     - ``link_clk``, ``proc_clk``
+     - 133 MHz
+     - LINKRX_G8
+     - LINKRX_G7
+   * - ``rec_match``
+     - ``proc_clk``, ``ctrl_clk``
+     - 133 MHz
+     - 173.40, 275.03 MHz
+     - 146.50, 217.44 MHz
+   * - ``eth_core``
+     - ``eth_tx_clk``, ``eth_rx_clk``
+     - 167 MHz
+     - 222.07, 227.58 MHz
+     - 191.68, 193.35 MHz
+   * - ``proc_chain``, the processing chain as one top
+     - ``proc_clk``
+     - 133 MHz
+     - 110.84 MHz, missed
+     - 111.88 MHz, missed
+
+Every unit meets its target on both grades. The processing chain as one top misses
+133 MHz on both: 110.84 MHz on grade 8 and 111.88 MHz on grade 7, against the
+slowest of its units alone at 159.49 MHz (grade 8, the tracker) and 138.03 MHz
+(grade 7, ``lfe``), a loss of 30% and 19%. The grade 7 figure equals that of
+``26eef78``. The chain (22,193 logic cells, 22,147 flip-flops) is placed with no
+region out of context, and on grade 8 its worst path runs from the tracker's
+coefficient logic at column 7 to one of the tracker's multipliers at column 114:
+
+.. code-block:: text
+
+   Info:    routing  5.47  8.98 Net u_tracker.coef_e[17] (7,38) -> (114,58)
+   Info:                          Sink u_tracker.interp_early.g_tap[1].u_mult.dsp.u_mult.A1
+   Info: 0.98 ns logic, 8.05 ns routing
+
+The whole design, which holds the tracker and the arrays in the regions of
+``flow/floorplan.py``, reaches ``proc_clk`` 108.66 to 115.86 MHz on grade 7 and
+121.57 to 125.31 MHz on grade 8 (``runs/pnr-g7``, ``runs/pnr-g8``). That is 9% to
+25% above the 100 MHz clock, short of the third that the plan asks.
+
+Runs that did not finish
+------------------------
+
+* ``lc_array`` on grade 8 seed 1 stayed in the static placer's spreading loop for 61
+  minutes (81,409 iterations, one of its two block RAMs still overlapping) and was
+  stopped by hand. Seed 2 of the same script routed (``SPEED=8 SEED=2
+  RUNS=lc_array bash runs/ooc-hc-array/run.sh``).
+* ``link_rx`` on seed 1 was stopped by its script after 30 minutes on both grades,
+  with no routed result, as on earlier commits (``runs/ooc-link``). It was run on
+  seed 5 (``SPEED=N SEED=5 TOPS=link_rx bash runs/ooc-link/run.sh``), the first
+  seed that has left the spreading loop on earlier sources.
+
+Not run
+-------
+
+Only one seed per top and grade was run, except as above. The out-of-context runs
+use the regions of ``flow/floorplan.py`` for the arrays only, so they do not show
+the competition for multiplier sites of the whole design (``doc/floorplan.rst``).
