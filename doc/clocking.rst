@@ -530,8 +530,8 @@ bound is ``ctrl_clk`` into ``eth_rx_clk`` on grade 8 (4.57 ns, 3.43 ns inside 8 
 and ``ctrl_clk`` into ``eth_tx_clk`` on grade 7 (5.63 ns, 2.37 ns inside). Over the
 other routed seeds the largest delay is 7.52 ns (``ctrl_clk`` into ``link_clk``,
 grade 7 seed 4), and the least margin is 1.23 ns (``ctrl_clk`` into ``eth_rx_clk``,
-6.77 ns on grade 7 seed 3). Grade 8 seed 3 has no routed figures, because it was
-still being routed when they were taken.
+6.77 ns on grade 7 seed 3). Grade 8 seed 3 has no routed figures, because ``flow/pnr.sh``
+stopped it after 90 minutes in routing.
 
 Speed grades
 ------------
@@ -609,8 +609,8 @@ prints them. nextpnr reports them when routing ends, before the detours of
      - 153.92
 
 Every clock passes on the seven routed seeds. Grade 8 seed 3 finished placement and
-stalled in routing, and it was still being routed when these figures were taken
-(*Stalled seeds* in the floorplan). The tightest clock on grade 7 is ``proc_clk``,
+stalled in routing, and ``flow/pnr.sh`` stopped it after 90 minutes (*Stalled
+seeds* in the floorplan). The tightest clock on grade 7 is ``proc_clk``,
 8.7% above its target on the committed seed and 8.7% to 15.9% over the four grade 7
 seeds, against 21.6% to 25.3% on the routed grade 8 seeds. The next tightest on grade 7 seed 1 is
 ``eth_tx_clk``, 13.7% above its target.

@@ -309,7 +309,7 @@ of the grade 8 image. Each was worked the same way as a review finding.
        (-0.048 ns, ``63b7937``). The routed seeds of ``10db6be``, reloaded and
        repaired (``f366b18``), pass on grade 8 seeds 1 and 4 (0.005 ns) and grade 7
        seed 1 (0.013 ns). Grade 8 seed 2 fails one check (-0.038 ns), grade 7 seeds
-       2 to 4 fail two each (R44), and grade 8 seed 3 has no result yet. Before the
+       2 to 4 fail two each (R44), and grade 8 seed 3 was stopped after 90 minutes in routing. Before the
        repair the tap model failed 29, 18 and 13 checks on grade 8 seeds 1, 2 and 4
        and 24 and 13 on grade 7 seeds 3 and 4 (routed SDFs of ``b56fcd1``,
        ``e6d3727``).

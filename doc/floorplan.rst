@@ -332,8 +332,9 @@ other routed seeds). Grade 8 seed 3 finished placement (annealing 463 s, against
 253 s to 354 s on the routed seeds, and a placer estimate of ``proc_clk`` of 91.55 MHz,
 inside the 87.10 to 97.65 MHz of the grade 8 seeds that routed) and then stalled in
 routing. After 4,430 s of routing it still
-had 105,191 of 173,540 arcs left, against 113,635 after its first 388 s, and it was
-still being routed when these figures were taken. The grade 7 stalls and the placer
+had 105,191 of 173,540 arcs left, against 113,635 after its first 388 s, and
+``flow/pnr.sh`` stopped it at 5,400 s. The release run of ``26ff0c7`` repeated the
+same placer estimate and the same stall. The grade 7 stalls and the placer
 stall of ``26eef78`` did not recur, but grade 8 seed 3 stalled in routing, and unlike
 the grade 7 seeds of ``26eef78`` its placer estimate does not set it apart from the
 seeds that routed.

@@ -520,7 +520,7 @@ the same routed design read back into nextpnr and repaired by ``flow/hold_fix.py
      - 32, 30
      - 1.277 ns
 
-Grade 8 seed 3 was still being placed after 3,800 s and has no figure here. The first
+Grade 8 seed 3 was stopped after 90 minutes in routing and has no figure here. The first
 version of the script (``c923990``), with a window of 0.45 ns to 0.80 ns and no
 detour above the sink, left 7 to 12 failing checks on grade 8 and 8 to 20 on grade 7.
 
