@@ -2,7 +2,8 @@ Out-of-context timing at release 2.0
 ====================================
 
 ``make ooc-both`` ran on a clean clone of ``26ff0c7`` with an empty ``build/``,
-grade 8 and then grade 7, every top of a grade side by side on seed 1. The scripts
+grade 8 and then grade 7, every top of a grade side by side on seed 1, and took
+4,214 s in all. The scripts
 are those of ``runs/ooc-hc-array``, ``runs/ooc-link``, ``runs/ooc-tracker`` and
 ``runs/ooc-eth``, and each figure is nextpnr's maximum frequency after routing. The
 targets are 133 MHz for the ``proc_clk`` and ``link_clk`` units, a third above
@@ -70,8 +71,8 @@ their 100 MHz clocks, and 167 MHz for both Ethernet clocks.
    * - ``link_rx``
      - ``link_clk``, ``proc_clk``
      - 133 MHz
-     - LINKRX_G8
-     - LINKRX_G7
+     - 157.01, 252.78 MHz, seed 5
+     - 158.35, 190.19 MHz, seed 5
    * - ``rec_match``
      - ``proc_clk``, ``ctrl_clk``
      - 133 MHz
