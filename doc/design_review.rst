@@ -578,9 +578,27 @@ and on the release 1.0 logic. Each was worked the same way as a review finding.
      - After the hold repair, grade 7 seeds 2, 3 and 4 of ``10db6be`` each fail two
        hold checks (-0.005, -0.005 and -0.003 ns), and grade 8 seed 2 fails one
        (-0.038 ns). Each is an arc into a slice input whose every other feed is
-       taken by other nets, and the shared wire above it also feeds LUT inputs.
+       taken by other nets, and the repair finds no free detour for it.
      - None. ``flow/hold_fix.py`` has no setup analysis, so it does not lengthen a
        wire that also feeds logic.
      - Hold check on the reloaded and repaired routed seeds of ``10db6be``
        (``f366b18``).
      - open, grade 7 meets hold on its committed seed only
+   * - R45
+     - medium
+     - Grade 8 seed 3 of ``10db6be`` and of ``26ff0c7`` places with a normal
+       estimate (``proc_clk`` 91.55 MHz, against 87.10 to 97.65 MHz) and then stalls
+       in routing with about 110,000 overused wires until the 90-minute limit. At
+       ``26eef78`` the same seed stalled in the placer.
+     - None, the cause was not found. The seed is reported as failing.
+     - ``make pnr-both`` at ``26ff0c7`` (``runs/pnr-g8``)
+     - open
+   * - R46
+     - medium
+     - The processing chain as one out-of-context top reaches 110.84 MHz on grade 8
+       and 111.88 MHz on grade 7 against 133 MHz. Without regions a tracker
+       coefficient crosses the device to a multiplier (5.47 ns of routing).
+     - None in this release. The whole design holds the tracker in its region and
+       meets ``proc_clk`` with 9% to 25% margin.
+     - ``make ooc-both`` at ``26ff0c7`` (``runs/ooc-release``)
+     - open
