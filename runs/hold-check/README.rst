@@ -535,6 +535,19 @@ not delay because it has no setup analysis. For example, on grade 8 seed 2:
    hold:   data, clock to output 0.329
    hold:      0.231  hold limit
 
+A variant that also lengthened wires feeding logic, by at most 0.30 ns and within
+half of each clock's worst setup slack after routing (from nextpnr's Fmax), was tried
+on the routed seeds of ``26ff0c7`` and changed no result, so it was not kept. None of
+the arcs that still fail has a logic user. Their routes are short chains in which
+every wire has one free feed, for example on grade 7 seed 4:
+
+.. code-block:: text
+
+   X21/Y71/Q6_SLICE -> X21/Y71/Q6 -> X22/Y71/H02E0401 -> X22/Y71/M4 -> X22/Y71/M4_SLICE
+
+Each other feed of ``H02E0401`` and ``M4`` is taken by another net, so a detour needs
+another net to be moved first, which the script does not do.
+
 ``make hold-plant`` runs the repair on planted variant 0, whose plain route misses the
 0.45 ns skew by 0.091 ns on 7 checks. With the repair every one of its 8 direct arcs is
 rerouted and the check passes with 0.019 ns. A repair built with a required delay of
