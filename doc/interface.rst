@@ -198,6 +198,47 @@ A received PAUSE frame (destination 01:80:C2:00:00:01, EtherType 0x8808, opcode
 honoured only until the oldest queued line has 40 µs left before its 200 µs
 deadline, and is then overridden and counted.
 
+Receive alignment
+~~~~~~~~~~~~~~~~~
+
+Each of ``RGMII_RXD[3:0]`` and ``RGMII_RX_CTL`` passes a DELAYF before its IDDRX1F,
+and all five share one tap count. The image trains that delay, and the pairing of the
+two nibbles of a byte, on the frames that you send it, so the receive path closes
+whatever the insertion delay of the ``RGMII_RXC`` clock network turns out to be. The
+*I/O timing* document derives the window under *RGMII receive*.
+
+Training steps through 32 settings *k*. Settings 0 to 15 pair the nibble taken at
+the falling edge of one ``RGMII_RXC`` cycle with the nibble taken at the rising edge
+of the next (cross-cycle pairing) and delay the data by 8 *k* taps. Settings 16 to 31
+pair the two nibbles of one cycle (same-cycle pairing) and delay the data by
+8 (*k* - 16) taps. In cross-cycle pairing ``RGMII_RX_CTL`` is paired in the same way,
+so its falling-edge sample is the data valid flag. A higher *k* samples each bit
+earlier in its window, and the settings whose window holds the sampling edge form one
+run of consecutive *k*.
+
+A scan applies the settings in order from 0 to 31. After the change to each setting
+it judges the next two frames that start after the new delay has settled, and the
+setting is good when both are good. A frame starts when ``RX_CTL`` shows data valid
+and ends when it no longer does. It is good when it has no receive error, starts
+with one to seven bytes of 0x55 and then 0xD5, has at least 64 bytes after the
+delimiter, and its FCS is correct. The frame can be of any kind and need not be
+addressed to the image. When the scan ends, the image uses the middle setting of the
+longest run of good settings, the lower middle for a run of even length and the first
+run of equal length. A scan with no good setting is followed at once by another.
+
+Once aligned, the image judges every frame in the same way and starts a new scan
+after eight bad frames in a row. The scan and the setting in use are reset only by
+power-on, so an ``eth_rx`` reset keeps the setting and leaves a scan running.
+
+A scan needs about three frames per setting, two judged and one that may be cut by
+the change, so about 100 frames. After power-on, send at least 128 frames before you
+rely on the receive path, for example ARP requests or reads of ``ID`` repeated until
+they are answered. While the image scans, frames that arrive at a bad setting are
+dropped and counted as FCS errors, and frames that arrive at a good setting are taken
+as usual. Read ``RX_ALIGN`` to see whether the image is aligned, and
+``RX_ALIGN_MAP`` to see the good settings of the last scan. On a new board the map
+shows where the receive window lies.
+
 Register protocol
 -----------------
 
@@ -524,6 +565,20 @@ to a read-only address fail with status 2, as do all addresses not listed.
      - [15:0] data of the last completed read, [16] frame in progress, [17] no
        answer in the last completed read. [15:0] and [17] change only when a read
        completes. 0 after power-on and after a ``ctrl_clk`` reset.
+   * - 0x00D2
+     - ``RX_ALIGN``
+     - R
+     - eth_rx
+     - [4:0] setting *k* in use, [5] aligned (0 while a scan runs), [13:8] length of
+       the longest run of good settings in the last completed scan (0 to 32),
+       [31:16] scans started since power-on, saturating at 65,535. 0 at power-on,
+       before the first scan starts.
+   * - 0x00D3
+     - ``RX_ALIGN_MAP``
+     - R
+     - eth_rx
+     - bit *k* set when setting *k* was good in the last completed scan, 0 until a
+       scan completes
    * - 0x1000 + *line*
      - ``FIRE_TABLE``
      - RW
@@ -549,8 +604,9 @@ to a read-only address fail with status 2, as do all addresses not listed.
        weight, unsigned
 
 The settings at 0x0090 to 0x0092 and 0x00C0 to 0x00C5, the firing table, the codes,
-the weights, the stop number, ``LAST_SEQUENCE``, the time counter and the trained
-lane taps keep their values through every reset except power-on. Power-on loads
+the weights, the stop number, ``LAST_SEQUENCE``, the time counter, the trained
+lane taps and the RGMII receive alignment keep their values through every reset
+except power-on. Power-on loads
 the default codes and weights into both banks and the default settings.
 
 PHY management
