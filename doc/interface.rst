@@ -209,7 +209,7 @@ whatever the insertion delay of the ``RGMII_RXC`` clock network turns out to be.
 
 Training steps through 32 settings *k*. Settings 0 to 15 pair the nibble taken at
 the falling edge of one ``RGMII_RXC`` cycle with the nibble taken at the rising edge
-of the next (cross-cycle pairing) and delay the data by 8 *k* taps. Settings 16 to 31
+of the next (cross-cycle pairing) and delay the data by 8 *k* + 7 taps. Settings 16 to 31
 pair the two nibbles of one cycle (same-cycle pairing) and delay the data by
 8 (*k* - 16) taps. In cross-cycle pairing ``RGMII_RX_CTL`` is paired in the same way,
 so its falling-edge sample is the data valid flag. A higher *k* samples each bit
