@@ -675,16 +675,17 @@ RGMII delay mode
 ~~~~~~~~~~~~~~~~
 
 The image expects the PHY to run with both RGMII clock delays off. On receive the PHY
-sends ``RGMII_RXC`` with its edges at the data changes, and the clock network inside
-the FPGA delays it into the data window. On transmit the image already sends
+sends ``RGMII_RXC`` with its edges at the data changes, and the receive alignment
+places the sampling edges in the data window. On transmit the image already sends
 ``RGMII_TXC`` 2 ns after the data, so the PHY must not delay it again. The *I/O timing*
 document derives both under *RGMII receive* and *RGMII transmit*.
 
 Select both delays off with the PHY's strap pins, and write them off again over MDIO
 after every power-on. The straps must already give receive delay off, because your
 register requests, the MDIO write among them, reach the image over the receive path
-that this setting times. With the receive delay on at power-on, the image may never
-take your first request. ``PHY_RESET_N`` follows the power-on reset of the image, and
+that this setting times. With the receive delay on, training can still find a setting
+while the clock network's insertion delay is small, but the eye is narrower and has no
+margin left on grade 7. ``PHY_RESET_N`` follows the power-on reset of the image, and
 a PHY reset brings back the straps, so the write cannot replace them. It makes the
 register hold a known value whatever the PHY latched, and the read before it shows
 whether the straps were taken as intended.

@@ -414,19 +414,19 @@ RGMII receive
 
 ``RGMII_RXC`` enters on the PCLKT2_0 pin and reaches the IDDRX1F cells through a global
 buffer (DCCA) and the primary clock network. ``RGMII_RXD[3:0]`` and ``RGMII_RX_CTL``
-go straight from their pads to the IDDRX1F cells, with no delay cell. The PHY runs with
-its receive clock delay off (RGMII v1.3 timing), so the data change at each RXC edge
-at the PHY pins, and the delay of the clock inside the FPGA places the sampling edge
-in the data window. The PHY's straps select delay off, and the host writes the same
-setting again over MDIO after every power-on, as the interface document describes
-under *RGMII delay mode*. The straps alone must give delay off, because the host's
-register requests, the MDIO write among them, arrive over this receive path.
+each pass a DELAYF on the way from their pads to their IDDRX1F cells. The five DELAYF
+cells share one tap count, and the image trains that count and the pairing of the two
+nibbles of a byte on received frames, as the interface document describes under
+*Receive alignment*. The PHY runs with its receive clock delay off (RGMII v1.3
+timing), so the data change at each RXC edge at the PHY pins. The PHY's straps select
+delay off, and the host writes the same setting again over MDIO after every power-on,
+as the interface document describes under *RGMII delay mode*.
 
-Whether the path closes depends on the clock delay *D*: how much later a clock edge
-reaches the IDDRX1F clock pins than a data edge reaches their data pins, both counted
-from the pins. The routed SDF gives the parts that nextpnr models. The rest is the
-insertion delay *I* of the global buffer and the primary clock network, which nextpnr
-writes as 0 ns.
+Whether a setting closes the path depends on the clock delay *D*: how much later a
+clock edge reaches the IDDRX1F clock pins than a data edge reaches their data pins,
+both counted from the pins, less the data delay *X* of the DELAYF cells. The routed
+SDF gives the parts that nextpnr models. The rest is the insertion delay *I* of the
+global buffer and the primary clock network, which nextpnr writes as 0 ns.
 
 .. list-table::
    :header-rows: 1
@@ -444,45 +444,52 @@ writes as 0 ns.
      - *I*
      - *I*
      - not modelled
-   * - ``RGMII_RXD`` and ``RGMII_RX_CTL`` pads to their IDDRX1F data inputs
+   * - ``RGMII_RXD`` and ``RGMII_RX_CTL`` pads to their IDDRX1F data inputs, without
+       the DELAYF
      - 50 ps
      - 50 ps
      - routed SDF
+   * - data delay of the DELAYF cells, 25 ps per tap
+     - *X*
+     - *X*
+     - assumed
    * - *D*
-     - 200 ps + *I*
-     - 200 ps + *I*
+     - 200 ps + *I* - *X*
+     - 200 ps + *I* - *X*
      -
 
-The parts come from the routed SDF of the release run and of the grade 7 and grade 8
-runs of ``827d344`` in ``runs/hold-check``. Both are fixed delays in nextpnr and do
-not change with the grade or the seed.
+The first three parts come from the routed SDF of the runs of ``827d344`` in
+``runs/hold-check``, before the DELAYF cells were added. Both are fixed delays in
+nextpnr and do not change with the grade or the seed.
 
-No published figure for the insertion delay, or for the input timing of a GDDRX1
-receiver on the primary clock, was at hand for either grade, because the *ECP5 and
-ECP5-5G Family Data Sheet* was not in the material available. The *ECP5 and ECP5-5G
-High-Speed I/O Interface* technical note, section *Receive Aligned Interface*, covers
-this kind of input but refers to the data sheet's external switching characteristics
-for its figures and gives a worked example only for a GDDRX2 input at 400 MHz, with
-no grade. *I* is therefore assumed to lie between 0.5 ns and 2.5 ns on both grades.
-The DCCA of ``RGMII_RXC`` sits at the middle of the right edge (RDCC0), and the clock
-runs from there to the centre switch of the die and back out over a quadrant spine
-and a row branch to the IDDRX1F cells at the right edge, a path of more than a hundred
-tile columns.
+No published figure for the insertion delay, for the DELAYF step or for the input
+timing of a GDDRX1 receiver on the primary clock was at hand for either grade, because
+the *ECP5 and ECP5-5G Family Data Sheet* was not in the material available. The *ECP5
+and ECP5-5G High-Speed I/O Interface* technical note, section *Receive Aligned
+Interface*, covers this kind of input but refers to the data sheet's external
+switching characteristics for its figures and gives a worked example only for a GDDRX2
+input at 400 MHz, with no grade. *I* is therefore assumed to lie between 0.5 ns and
+2.5 ns on both grades. The DCCA of ``RGMII_RXC`` sits at the middle of the right edge
+(RDCC0), and the clock runs from there to the centre switch of the die and back out
+over a quadrant spine and a row branch to the IDDRX1F cells at the right edge, a path
+of more than a hundred tile columns. Training makes the path close whatever *I* is
+within a range much wider than the assumed one, so the figure is no longer needed.
 
-Budget with the PHY delay off
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Eye at one setting
+~~~~~~~~~~~~~~~~~~
 
 A changing bit settles within 0.5 ns after each RXC edge at the PHY pins, and the
 next change starts no earlier than 0.5 ns before the following edge, which comes at
 least 3.6 ns later (45% duty cycle). Each nibble is therefore valid from 0.5 ns to
-3.1 ns after its edge. The sampling edge comes *D* after the edge at the data pins,
-so a small *D* fails setup and a large one fails hold.
+3.1 ns after its edge. In same-cycle pairing the rising edge at the IDDRX1F cells,
+*D* after the edge at the data pins, takes the first nibble, so a small *D* fails
+setup and a large one fails hold.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 12 12 12 12 12
 
-   * - Contribution, PHY delay off
+   * - Contribution, PHY delay off, same-cycle pairing
      - Setup, grade 8
      - Hold, grade 8
      - Setup, grade 7
@@ -527,53 +534,116 @@ so a small *D* fails setup and a large one fails hold.
      - -1,086 ps
      - 2,652 ps
      -
-   * - clock delay *D*, 200 ps + *I*
+   * - clock delay *D*, 200 ps + *I* - *X*
      - +\ *D*
      - −\ *D*
      - +\ *D*
      - −\ *D*
      -
    * - margin
-     - *I* - 805 ps
-     - 2,503 ps - *I*
-     - *I* - 886 ps
-     - 2,452 ps - *I*
-     -
-   * - margin at *I* = 1.5 ns, the middle of the assumed range
-     - 695 ps
-     - 1,003 ps
-     - 614 ps
-     - 952 ps
+     - *I* - *X* - 805 ps
+     - 2,503 ps + *X* - *I*
+     - *I* - *X* - 886 ps
+     - 2,452 ps + *X* - *I*
      -
 
-The path closes for 805 ps < *I* < 2,503 ps on grade 8 and for 886 ps < *I* <
-2,452 ps on grade 7, a window of 1,698 ps and 1,566 ps. That window does not cover the
-whole assumed range:
+The eye that training sees is the window between the two limits, 1,698 ps on grade 8
+and 1,566 ps on grade 7. Without a data delay it holds *I* from 805 ps to 2,503 ps
+and from 886 ps to 2,452 ps, less than the assumed range. That was the path up to
+``31b05bb``, which had no DELAYF cells and was open for *I* below 805 ps (grade 8) and
+886 ps (grade 7) and above 2,452 ps on grade 7.
+
+In cross-cycle pairing the falling edge at the IDDRX1F cells takes the first nibble
+and the next rising edge the second. Each nibble is then sampled a shorter RXC half
+period (3.6 ns to 4.0 ns) later in its own window than in same-cycle pairing, so the
+eye is the same and lies that much lower in *I*. The 3.6 ns of the 45% duty cycle
+gives the limits below.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Assumed *I* that fails, PHY delay off
+   * - Setting closes the path for
      - Grade 8
      - Grade 7
-   * - too early a sampling edge, setup fails
-     - 500 ps to 805 ps
-     - 500 ps to 886 ps
-   * - too late a sampling edge, hold fails
-     - none, the limit is above 2,500 ps
-     - 2,452 ps to 2,500 ps
+   * - same-cycle pairing (settings 16 to 31), data delay *X*
+     - *X* + 805 ps < *I* < *X* + 2,503 ps
+     - *X* + 886 ps < *I* < *X* + 2,452 ps
+   * - cross-cycle pairing (settings 0 to 15), data delay *X*
+     - *X* - 2,795 ps < *I* < *X* - 1,097 ps
+     - *X* - 2,714 ps < *I* < *X* - 1,148 ps
 
-The RGMII receive path is therefore open on both grades until *I* is taken from the
-data sheet or measured on the first board. The middle of the assumed range closes
-with about 0.6 ns to spare on each side.
+Trained setting
+~~~~~~~~~~~~~~~
 
-The top-level testbench finds the same limits. Its host model drives the pins with the
-figures of the table above and a 45% high time, brings the clock 200 ps + *I* after the
-data, and its IDDRX1F model checks the setup and hold window of the grade. ``make
-rgmii-window`` at ``4420a57`` found the smoke case passing for *I* from 805 ps to
-2,503 ps on grade 8 and from 886 ps to 2,452 ps on grade 7, and with the PHY delay on
-(below) up to 603 ps and 552 ps (``runs/rgmii-window``). The simulation takes the same
+The 32 settings move the sampling point through the eye in steps of 200 ps (8 taps),
+except between settings 15 and 16, where the step is the half period less 127 taps,
+425 ps to 825 ps. Training takes the lower middle of the longest run of good settings.
+``flow/rx_align_margin.py`` places the eye at every offset in steps of 5 ps and the
+cross-cycle shift at every value from 3.6 ns to 4.0 ns in steps of 25 ps, lets every
+setting within 100 ps of an edge of the eye be judged good or bad, and reports the
+least distance from the trained sampling point to an edge of the eye. The worst case
+is a run that ends at setting 15 with a long step after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Contribution, each side, PHY delay off
+     - Grade 8
+     - Grade 7
+     - Source
+   * - eye as training sees it
+     - 1,698 ps
+     - 1,566 ps
+     - derived above
+   * - least distance of the trained point from an edge
+     - 303 ps
+     - 246 ps
+     - ``flow/rx_align_margin.py``
+   * - drift of data and clock delay after training
+     - -100 ps
+     - -100 ps
+     - assumed
+   * - unequal delay of the five DELAYF cells at one tap count
+     - -50 ps
+     - -50 ps
+     - assumed
+   * - margin on each side
+     - 153 ps
+     - 96 ps
+     -
+
+Where the eye lies wholly within one pairing, the trained point is at least 603 ps
+(grade 8) and 501 ps (grade 7) from an edge before drift. A complete run lies inside
+the scan, and the margin above holds, for *I* from -922 ps to 3,805 ps on grade 8 and
+from -973 ps to 3,886 ps on grade 7, which holds the assumed range with 1.3 ns to
+spare at each end. A delay at tap 0 moves that range up by its own value, and a tap
+of 20 ps instead of 25 ps lowers its top to 3,205 ps and 3,286 ps. The drift row
+counts change after a scan. A drift beyond it costs frames, and eight bad frames in a
+row start a new scan.
+
+PHY delay on
+~~~~~~~~~~~~
+
+With the PHY receive delay on (RGMII v2.0 with internal delay), the data are valid
+from 1.2 ns before to 1.2 ns after each RXC edge at the PHY pins. The same board,
+buffer, duty-cycle and IDDRX1F rows then give the same-cycle window *X* - 895 ps < *I*
+< *X* + 603 ps on grade 8 and *X* - 814 ps < *I* < *X* + 552 ps on grade 7, an eye of
+1,498 ps and 1,366 ps. ``flow/rx_align_margin.py --eye 1498 1366`` leaves 178 ps and
+101 ps before drift, which the drift and DELAYF rows take to 28 ps on grade 8 and to
+-49 ps on grade 7, and a complete run lies inside the scan only for *I* below 2,105 ps
+and 2,186 ps. The PHY therefore keeps its receive delay off.
+
+Simulation
+~~~~~~~~~~
+
+The host model of the top-level testbench drives the pins with the figures of the
+eye table and a 45% high time, and brings the clock 200 ps + *I* after the data. Its
+IDDRX1F model checks the setup and hold window of the grade. Before the DELAYF cells,
+``make rgmii-window`` at ``4420a57`` found the smoke case passing for *I* from 805 ps
+to 2,503 ps on grade 8 and from 886 ps to 2,452 ps on grade 7, and with the PHY delay
+on up to 603 ps and 552 ps (``runs/rgmii-window``). The simulation takes the same
 figures, so it confirms how the budget combines them and not the figures themselves.
 
 An earlier version of this budget gave 697 ps < *I* < 2,395 ps and 748 ps < *I* <
@@ -582,41 +652,6 @@ the setup time for the upper one, which is the wrong way round for a clock that
 samples the nibble launched at its own edge, and it placed the window 108 ps (grade 8)
 and 138 ps (grade 7) too low.
 
-PHY delay on and trained input delays
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-With the PHY receive delay on (RGMII v2.0 with internal delay), the data are valid
-from 1.2 ns before to 1.2 ns after each RXC edge at the PHY pins. The same board,
-buffer, duty-cycle and IDDRX1F rows then leave a setup margin of 895 ps + *I* and a
-hold margin of 603 ps - *I* on grade 8, and 814 ps + *I* and 552 ps - *I* on
-grade 7. Hold then closes only for *I* below 603 ps and 552 ps, at the very bottom
-of the assumed range, which is why the PHY runs with its delay off.
-
-If the first board shows *I* outside the window, put a DELAYF on each of
-``RGMII_RXD[3:0]`` and ``RGMII_RX_CTL`` and let the receive MAC train its tap count on
-the preamble of received frames, as the PIM lanes train theirs. A data delay *X*
-moves the window as the table shows. *X* includes the delay of the DELAYF at tap 0.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Receive path closes for
-     - Grade 8
-     - Grade 7
-   * - PHY delay off, data delay *X*
-     - *X* + 805 ps < *I* < *X* + 2,503 ps
-     - *X* + 886 ps < *I* < *X* + 2,452 ps
-   * - PHY delay on, data delay *X*
-     - *X* - 895 ps < *I* < *X* + 603 ps
-     - *X* - 814 ps < *I* < *X* + 552 ps
-
-Above the window the PHY keeps its delay off and training raises *X*. Below it a
-data delay only makes setup worse, so the straps and the MDIO write must select the
-PHY delay on, and training then finds an *X* in the second row. 127 taps of 25 ps reach
-3.2 ns, so one of the two rows can be centred on any *I* of the assumed range. A tap
-count set by the host is not enough, because the host's request would have to cross
-the receive path that the tap sets up. The RTL has no such delay cell now.
 
 PHY management
 --------------
