@@ -358,6 +358,22 @@ def pin_name(pin):
     return f"{pin[0]}/{pin[1]}"
 
 
+def count_crossings(captures, reached):
+    """Count capture endpoints that no clock of their own reaches."""
+    crossing = unreached = 0
+    pairs = {}
+    for root, entries in captures.items():
+        for data_pin, *_ in entries:
+            sources = reached.get(data_pin, set())
+            if not sources:
+                unreached += 1
+            elif root not in sources:
+                crossing += 1
+            for source in sources - {root}:
+                pairs[(source, root)] = pairs.get((source, root), 0) + 1
+    return crossing, unreached, pairs
+
+
 def propagate(design, ordered, starts, latest=False):
     """Propagate the earliest (or with latest, the latest) arrival times from the launch outputs of one clock."""
     sign = -1.0 if latest else 1.0
@@ -546,18 +562,7 @@ def check(path, margin, skew, insertion, shown, tiles=None, tree=None):
                               clock_term, term_name, arrival, previous)
     results = list(worst.values())
 
-    # Count endpoints that no clock of their own reaches
-    crossing = unreached = 0
-    pairs = {}
-    for root, entries in captures.items():
-        for data_pin, *_ in entries:
-            sources = reached.get(data_pin, set())
-            if not sources:
-                unreached += 1
-            elif root not in sources:
-                crossing += 1
-            for source in sources - {root}:
-                pairs[(source, root)] = pairs.get((source, root), 0) + 1
+    crossing, unreached, pairs = count_crossings(captures, reached)
     print(f"hold: {len(results)} flop-to-flop checks; {crossing} endpoints reached only from other clocks "
           f"(crossings, not checked here); {unreached} endpoints reached from no register")
     if not results:

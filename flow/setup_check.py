@@ -7,7 +7,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from hold_check import Design, SdfError, pin_name, propagate, read_sdf  # noqa: E402
+from hold_check import Design, SdfError, count_crossings, pin_name, propagate, read_sdf  # noqa: E402
 
 PLACEMENT_STATEMENTS = ("LOCATE", "IOBUF", "SYSCONFIG", "BANK")
 UNITS = {"HZ": 1e-6, "KHZ": 1e-3, "MHZ": 1.0}
@@ -255,18 +255,7 @@ def check(path, placed_path, lpf_clocks, margin, shown, slacks=None):
                                                 allowed, margin, arrival, previous)
     results = sorted(worst.values(), key=lambda result: result[0])
 
-    # Count endpoints that no clock of their own reaches
-    crossing = unreached = 0
-    pairs = {}
-    for root, entries in captures.items():
-        for data_pin, *_ in entries:
-            sources = reached.get(data_pin, set())
-            if not sources:
-                unreached += 1
-            elif root not in sources:
-                crossing += 1
-            for source in sources - {root}:
-                pairs[(source, root)] = pairs.get((source, root), 0) + 1
+    crossing, unreached, pairs = count_crossings(captures, reached)
     print(f"setup: {len(results)} register-to-register checks inside one clock; {crossing} endpoints reached "
           f"only from other clocks; {unreached} endpoints reached from no register")
     if not results:
