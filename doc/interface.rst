@@ -218,7 +218,9 @@ run of consecutive *k*.
 
 A scan applies the settings in order from 0 to 31. After the change to each setting
 it judges the next two frames that start after the new delay has settled, and the
-setting is good when both are good. A frame starts when ``RX_CTL`` shows data valid
+setting is good when both are good. The delay has settled 16 ``RGMII_RXC`` cycles after
+the last change of the tap count or the pairing, and a frame counts when its first
+byte reaches the judge after that. A frame starts when ``RX_CTL`` shows data valid
 and ends when it no longer does. It is good when it has no receive error, starts
 with one to seven bytes of 0x55 and then 0xD5, has at least 64 bytes after the
 delimiter, and its FCS is correct. The frame can be of any kind and need not be
@@ -228,14 +230,16 @@ run of equal length. A scan with no good setting is followed at once by another.
 
 Once aligned, the image judges every frame in the same way and starts a new scan
 after eight bad frames in a row. The scan and the setting in use are reset only by
-power-on, so an ``eth_rx`` reset keeps the setting and leaves a scan running.
+power-on, so an ``eth_rx`` reset keeps the setting and leaves a scan running. A frame
+cut by that reset is judged bad, so it can mark a setting of a running scan bad or
+count towards the eight.
 
 A scan needs about three frames per setting, two judged and one that may be cut by
 the change, so about 100 frames. After power-on, send at least 128 frames before you
 rely on the receive path, for example ARP requests or reads of ``ID`` repeated until
 they are answered. While the image scans, frames that arrive at a bad setting are
-dropped and counted as FCS errors, and frames that arrive at a good setting are taken
-as usual. Read ``RX_ALIGN`` to see whether the image is aligned, and
+dropped. Those that still show a delimiter, no receive error and at least 64 bytes
+are counted as FCS errors. Frames that arrive at a good setting are taken as usual. Read ``RX_ALIGN`` to see whether the image is aligned, and
 ``RX_ALIGN_MAP`` to see the good settings of the last scan. On a new board the map
 shows where the receive window lies.
 
@@ -572,7 +576,8 @@ to a read-only address fail with status 2, as do all addresses not listed.
      - [4:0] setting *k* in use, [5] aligned (0 while a scan runs), [13:8] length of
        the longest run of good settings in the last completed scan (0 to 32),
        [31:16] scans started since power-on, saturating at 65,535. 0 at power-on,
-       before the first scan starts.
+       before the first scan starts. When a scan ends, [4:0] shows the trained
+       setting at once, and [5] is set once that setting is applied and has settled.
    * - 0x00D3
      - ``RX_ALIGN_MAP``
      - R
