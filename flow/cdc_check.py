@@ -306,7 +306,8 @@ class Design:
                     self.driver[bit] = ("elem", reader.id)
 
     def add_delay(self, name, cell, src):
-        # The delay line is steered from the clock of the gearbox that it feeds
+        # The delay line is steered from the clock of the input cell that it
+        # feeds, the gearbox of a lane or the IDDRX1F of an RGMII input
         conns = cell["connections"]
         element = self.add(Element(name, "delay", "DELAYF", src))
         element.output_bits = set(b for b in conns["Z"] if isinstance(b, int))
@@ -368,7 +369,8 @@ class Design:
                 continue
             if element.kind == "delay":
                 readers = [e for e in self.elements if e.kind == "prim" and
-                           element.output_bits & set(e.groups.get("edge_data", []))]
+                           element.output_bits & set(e.groups.get("edge_data", []) +
+                                                     e.groups.get("data", []))]
                 if len(readers) != 1 or readers[0].clock is None:
                     self.errors.append(f"cannot name the control clock of {element.name}")
                 else:
