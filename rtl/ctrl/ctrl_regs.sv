@@ -53,7 +53,8 @@ module ctrl_regs
   input  logic          lane_status_error,
   input  logic [31:0]   lane_status_word,
 
-  // Counter snapshots: proc, eth_tx, eth_rx in slots 1 to 3
+  // Counter snapshots: proc, eth_tx, eth_rx in slots 1 to 3, and the
+  // receive alignment words as eth_rx indices 4 and 5
   output logic [3:0]    peek_request,
   output logic [2:0]    peek_index,
   input  logic [3:0]    peek_ready,
@@ -328,6 +329,19 @@ module ctrl_regs
                 acc_done    <= 1'b0;
                 peek_domain <= counter_domain[1:0];
                 peek_index  <= counter_index;
+                peek_sent   <= 1'b0;
+                timer       <= '0;
+                state       <= PEEK;
+              end
+
+            // Receive alignment in eth_rx
+            end else if (!acc_write && acc_addr[15:1] == 15'h0069) begin
+              if (domain_in_reset[ETH_RX]) begin
+                acc_status <= STATUS_RESET;
+              end else begin
+                acc_done    <= 1'b0;
+                peek_domain <= 2'(ETH_RX);
+                peek_index  <= {2'b10, acc_addr[0]};
                 peek_sent   <= 1'b0;
                 timer       <= '0;
                 state       <= PEEK;

@@ -62,6 +62,7 @@ module ctrl_unit
   input  logic               eth_rx_clk,
   input  logic               eth_rx_rst,
   input  logic [3:0][31:0]   eth_rx_counters,
+  input  logic [1:0][31:0]   eth_rx_align,
   output mac_settings_t      mac_settings,
 
   // Code and weight memory writes
@@ -392,11 +393,12 @@ module ctrl_unit
     .reply_valid(peek_valid[2]), .reply_data(peek_data[2]),
     .src_clk(eth_tx_clk), .src_rst(eth_tx_rst), .counters(eth_tx_counters));
 
-  reg_snapshot #(.COUNT(4)) u_eth_rx_peek (
+  // Take the alignment words through the same snapshot as indices 4 and 5
+  reg_snapshot #(.COUNT(8)) u_eth_rx_peek (
     .ctrl_clk(clk), .ctrl_rst(rst),
-    .request(peek_request[3]), .request_index(peek_index[1:0]), .request_ready(peek_ready[3]),
+    .request(peek_request[3]), .request_index(peek_index), .request_ready(peek_ready[3]),
     .reply_valid(peek_valid[3]), .reply_data(peek_data[3]),
-    .src_clk(eth_rx_clk), .src_rst(eth_rx_rst), .counters(eth_rx_counters));
+    .src_clk(eth_rx_clk), .src_rst(eth_rx_rst), .counters({64'd0, eth_rx_align, eth_rx_counters}));
 
   // Settings into their domains
   config_crossing #(.WIDTH(48),

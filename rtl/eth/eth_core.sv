@@ -47,7 +47,15 @@ module eth_core
   input  logic          eth_rx_por_rst,
   input  logic          rx_dv,
   input  logic          rx_er,
-  input  logic [7:0]    rxd
+  input  logic [7:0]    rxd,
+
+  // Receive delay and pairing, and their register words
+  output logic          rx_delay_loadn,
+  output logic          rx_delay_move,
+  output logic          rx_delay_direction,
+  output logic          rx_cross_cycle,
+  output logic [31:0]   rx_align,
+  output logic [31:0]   rx_align_map
 );
 
   eth_counters_t   local_counters;
@@ -224,6 +232,22 @@ module eth_core
     .line_frames_sent(local_counters.datagrams_sent),
     .reply_frames_sent(local_counters.replies_sent),
     .arp_frames_sent(local_counters.arp_replies_sent));
+
+  // Receive alignment, kept through every reset but power-on
+  logic [4:0]      align_setting;
+  logic            align_aligned;
+  logic [5:0]      align_run_length;
+  logic [15:0]     align_scans;
+
+  rgmii_rx_align u_rx_align (
+    .clk(eth_rx_clk), .rst(eth_rx_por_rst),
+    .rx_dv(rx_dv), .rx_er(rx_er), .rxd(rxd),
+    .delay_loadn(rx_delay_loadn), .delay_move(rx_delay_move),
+    .delay_direction(rx_delay_direction), .cross_cycle(rx_cross_cycle),
+    .setting(align_setting), .aligned(align_aligned), .run_length(align_run_length),
+    .scans(align_scans), .good_map(rx_align_map));
+
+  assign rx_align = {align_scans, 2'b00, align_run_length, 2'b00, align_aligned, align_setting};
 
   // Receive path
   assign unused_rx_hosts = {rx_settings.host_mac, rx_settings.host_ip};

@@ -40,11 +40,14 @@ module eth_top
   input  logic          eth_rx_rst,
   input  logic          eth_rx_por_rst,
   input  logic [3:0]    rgmii_rxd,
-  input  logic          rgmii_rx_ctl
+  input  logic          rgmii_rx_ctl,
+  output logic [31:0]   rx_align,
+  output logic [31:0]   rx_align_map
 );
 
   logic       tx_en, tx_er, rx_dv, rx_er;
   logic [7:0] txd, rxd;
+  logic       delay_loadn, delay_move, delay_direction, cross_cycle;
 
   // Read every block RAM through its DP16KD output register, because on
   // grade 7 the clock-to-output of the cell without it is 5.05 ns
@@ -58,7 +61,10 @@ module eth_top
     .reply_valid(reply_valid), .reply_ready(reply_ready), .reply_data(reply_data),
     .counters(counters),
     .eth_tx_clk(eth_tx_clk), .eth_tx_rst(eth_tx_rst), .eth_tx_por_rst(eth_tx_por_rst), .tx_en(tx_en), .tx_er(tx_er), .txd(txd),
-    .eth_rx_clk(eth_rx_clk), .eth_rx_rst(eth_rx_rst), .eth_rx_por_rst(eth_rx_por_rst), .rx_dv(rx_dv), .rx_er(rx_er), .rxd(rxd));
+    .eth_rx_clk(eth_rx_clk), .eth_rx_rst(eth_rx_rst), .eth_rx_por_rst(eth_rx_por_rst), .rx_dv(rx_dv), .rx_er(rx_er), .rxd(rxd),
+    .rx_delay_loadn(delay_loadn), .rx_delay_move(delay_move),
+    .rx_delay_direction(delay_direction), .rx_cross_cycle(cross_cycle),
+    .rx_align(rx_align), .rx_align_map(rx_align_map));
 
   rgmii_tx_io u_tx_io (
     .clk(eth_tx_clk), .rst(eth_tx_rst), .tx_en(tx_en), .tx_er(tx_er), .txd(txd),
@@ -66,6 +72,7 @@ module eth_top
 
   rgmii_rx_io u_rx_io (
     .clk(eth_rx_clk), .rst(eth_rx_rst), .rgmii_rxd(rgmii_rxd), .rgmii_rx_ctl(rgmii_rx_ctl),
-    .rx_dv(rx_dv), .rx_er(rx_er), .rxd(rxd));
+    .delay_loadn(delay_loadn), .delay_move(delay_move), .delay_direction(delay_direction),
+    .cross_cycle(cross_cycle), .rx_dv(rx_dv), .rx_er(rx_er), .rxd(rxd));
 
 endmodule

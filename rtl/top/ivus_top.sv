@@ -297,6 +297,7 @@ module ivus_top
   stream_word_t  request_data, reply_data;
   eth_counters_t eth_counters;
   mac_settings_t mac_settings;
+  logic [1:0][31:0] eth_rx_align;
 
   // The register replies and address settings see the power-on reset only,
   // so a reply queued just before a ctrl reset still leaves
@@ -331,7 +332,9 @@ module ivus_top
     .eth_rx_rst   (eth_rx_rst),
     .eth_rx_por_rst (eth_rx_por_rst),
     .rgmii_rxd    (RGMII_RXD),
-    .rgmii_rx_ctl (RGMII_RX_CTL)
+    .rgmii_rx_ctl (RGMII_RX_CTL),
+    .rx_align     (eth_rx_align[0]),
+    .rx_align_map (eth_rx_align[1])
   );
 
   // Transmit clock, a quarter cycle after the data
@@ -407,6 +410,7 @@ module ivus_top
     .eth_rx_clk         (eth_rx_clk),
     .eth_rx_rst         (eth_rx_rst),
     .eth_rx_counters    (eth_rx_counters),
+    .eth_rx_align       (eth_rx_align),
     .mac_settings       (mac_settings),
     .code_wr_en         (code_wr_en),
     .code_wr_addr       (code_wr_addr),

@@ -9,7 +9,7 @@ mkdir -p "$out"
 sources="flow/dp16kd.v rtl/common/*.sv rtl/eth/eth_pkg.sv rtl/eth/line_ring.sv"
 sources="$sources rtl/eth/eth_tx_mac.sv rtl/eth/line_streamer.sv rtl/eth/reply_buffer.sv"
 sources="$sources rtl/eth/request_ring.sv rtl/eth/eth_rx_mac.sv rtl/eth/eth_settings_sync.sv"
-sources="$sources rtl/eth/time_sync.sv rtl/eth/eth_core.sv"
+sources="$sources rtl/eth/time_sync.sv rtl/eth/rgmii_rx_align.sv rtl/eth/eth_core.sv"
 
 # Take the block RAM setting of the image unless one is given
 image_setting=$(grep -c "RAM_OUTPUT_REGISTER(1'b1)" rtl/eth/eth_top.sv || true)

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../../.."
 out=${ETH_OUT:-build/unit-eth}
 mkdir -p "$out"
 
-sources="rtl/common/*.sv sim/prims/IDDRX1F.sv sim/prims/ODDRX1F.sv rtl/eth/eth_pkg.sv"
+sources="rtl/common/*.sv sim/prims/DELAYF.sv sim/prims/IDDRX1F.sv sim/prims/ODDRX1F.sv rtl/eth/eth_pkg.sv"
 sources="$sources $(ls rtl/eth/*.sv | grep -v eth_pkg.sv | tr '\n' ' ') tb/unit/eth/tb_eth.sv"
 
 echo "eth: building testbench"
@@ -40,7 +40,7 @@ done
 # Look for unknown outputs after reset in four-state simulation
 echo "eth: four_state"
 rm -f "$out/tb_eth_x.vvp" "$out/four_state.log"
-if iverilog -g2012 -o "$out/tb_eth_x.vvp" -s tb_eth_x rtl/common/*.sv sim/prims/IDDRX1F.sv \
+if iverilog -g2012 -o "$out/tb_eth_x.vvp" -s tb_eth_x rtl/common/*.sv sim/prims/DELAYF.sv sim/prims/IDDRX1F.sv \
      sim/prims/ODDRX1F.sv rtl/eth/eth_pkg.sv $(ls rtl/eth/*.sv | grep -v eth_pkg.sv) \
      tb/unit/eth/tb_eth_x.sv > "$out/four_state_build.log" 2>&1 &&
    vvp -n "$out/tb_eth_x.vvp" | tee "$out/four_state.log" | grep "samples" &&
@@ -58,7 +58,7 @@ echo "eth: request_reset"
 if verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -Itb/unit/eth \
      --top-module tb_request_reset -Mdir "$out/obj_request" -o tb_request_reset \
      rtl/gen/ivus_const_pkg.sv rtl/pkg/ivus_pkg.sv rtl/eth/eth_pkg.sv rtl/common/*.sv rtl/ctrl/*.sv \
-     sim/prims/IDDRX1F.sv sim/prims/ODDRX1F.sv $(ls rtl/eth/*.sv | grep -v eth_pkg.sv) \
+     sim/prims/DELAYF.sv sim/prims/IDDRX1F.sv sim/prims/ODDRX1F.sv $(ls rtl/eth/*.sv | grep -v eth_pkg.sv) \
      tb/unit/eth/tb_request_reset.sv > "$out/request_reset_build.log" 2>&1 &&
    timeout 600 "$out/obj_request/tb_request_reset" > "$out/request_reset.log" 2>&1 &&
    grep -v "^- " "$out/request_reset.log" | grep -v "^  FAIL" &&
@@ -80,7 +80,7 @@ domain_build() {
   shift
   verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -Itb/unit/eth \
     --top-module tb_domain_reset -Mdir "$out/obj_$name" -o tb_domain_reset \
-    rtl/eth/eth_pkg.sv rtl/common/*.sv sim/prims/IDDRX1F.sv sim/prims/ODDRX1F.sv "$@" \
+    rtl/eth/eth_pkg.sv rtl/common/*.sv sim/prims/DELAYF.sv sim/prims/IDDRX1F.sv sim/prims/ODDRX1F.sv "$@" \
     tb/unit/eth/tb_domain_reset.sv > "$out/${name}_build.log" 2>&1
 }
 

@@ -185,6 +185,13 @@ module tb_domain_reset;
 
   `include "rgmii_drive.svh"
 
+  // Hold the receive delay at tap 0 with same-cycle pairing, the timing that
+  // these cases drive, because they send no training frames
+  initial begin
+    force u_eth.cross_cycle = 1'b0;
+    force u_eth.delay_move  = 1'b0;
+  end
+
   // Drive one frame at a time
   bit      sending = 1'b0;
   realtime frame_start [int];

@@ -106,6 +106,13 @@ module tb_eth;
 
   `include "rgmii_drive.svh"
 
+  // Hold the receive delay at tap 0 with same-cycle pairing, the timing that
+  // these cases drive, because they send no training frames
+  initial begin
+    force u_dut.cross_cycle = 1'b0;
+    force u_dut.delay_move  = 1'b0;
+  end
+
   // Drive one frame at a time
   bit frame_busy = 0;
 
