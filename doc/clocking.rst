@@ -52,7 +52,7 @@ Clocks
    * - ``eth_rx_clk``
      - 125 MHz
      - ``RGMII_RXC`` pin (PCLKT2_0), used directly
-     - IDDRX1F inputs and MAC receive
+     - IDDRX1F inputs, receive alignment and MAC receive
 
 The PLL takes ``CLK25`` with the settings below. The VCO runs at 25 MHz x 4 x 5 =
 500 MHz, and CLKOS3 starts one VCO cycle (2 ns, a quarter of 8 ns) after CLKOS2, so
@@ -140,7 +140,9 @@ asserts it.
      - ``por_arst`` only. It resets only the address copy of ``u_tx_settings``.
    * - ``eth_rx_por_rst``
      - ``eth_rx_clk``
-     - ``por_arst`` only. It resets only the address copy of ``u_rx_settings``.
+     - ``por_arst`` only. It resets only the address copy of ``u_rx_settings`` and
+       the receive alignment ``u_rx_align``, which keeps its setting and scan through
+       an eth_rx reset.
 
 Each Ethernet domain keeps its own copy of the MAC and IP addresses, written by the
 address handshake of ``eth_settings_sync``. The copy is cleared to the power-on
@@ -338,7 +340,8 @@ keep copying the address registers, which keep their values through a ctrl reset
        from a register that keeps its request until the crossing takes it
      - data under 8 ns
      - check, Ethernet unit tests
-   * - Counter snapshots of eth_tx and eth_rx
+   * - Counter snapshots of eth_tx and eth_rx, and the ``RX_ALIGN`` and
+       ``RX_ALIGN_MAP`` words (eth_rx indices 4 and 5)
      - ctrl, eth
      - eth, ctrl
      - ``cdc_handshake`` ``u_ctrl.u_eth_tx_peek.*``, ``u_ctrl.u_eth_rx_peek.*``

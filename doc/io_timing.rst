@@ -414,7 +414,10 @@ RGMII receive
 
 ``RGMII_RXC`` enters on the PCLKT2_0 pin and reaches the IDDRX1F cells through a global
 buffer (DCCA) and the primary clock network. ``RGMII_RXD[3:0]`` and ``RGMII_RX_CTL``
-go straight from their pads to the IDDRX1F cells, with no delay cell. The PHY runs with
+pass a DELAYF each between their pads and the IDDRX1F cells. The budget below leaves
+out the data delay *X* of the DELAYF, which the last table of this section adds, and
+the interface document describes under *Receive alignment* how the image trains the
+tap count and the nibble pairing. The PHY runs with
 its receive clock delay off (RGMII v1.3 timing), so the data change at each RXC edge
 at the PHY pins, and the delay of the clock inside the FPGA places the sampling edge
 in the data window. The PHY's straps select delay off, and the host writes the same
@@ -616,7 +619,9 @@ data delay only makes setup worse, so the straps and the MDIO write must select 
 PHY delay on, and training then finds an *X* in the second row. 127 taps of 25 ps reach
 3.2 ns, so one of the two rows can be centred on any *I* of the assumed range. A tap
 count set by the host is not enough, because the host's request would have to cross
-the receive path that the tap sets up. The RTL has no such delay cell now.
+the receive path that the tap sets up. The image therefore trains the tap count and the
+nibble pairing itself on whole received frames, as the interface document describes
+under *Receive alignment*.
 
 PHY management
 --------------
