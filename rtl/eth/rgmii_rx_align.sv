@@ -173,7 +173,7 @@ module rgmii_rx_align
       best_half    <= '0;
     end else begin
       unique case (state)
-        // Begin a scan at setting 0, cross-cycle pairing and tap 0
+        // Begin a scan at setting 0, cross-cycle pairing and tap 7
         START: begin
           training    <= 1'b1;
           aligned     <= 1'b0;
@@ -182,7 +182,7 @@ module rgmii_rx_align
           if (!scans_full) scans <= scans + 16'd1;
           run_now     <= '0;
           best_length <= '0;
-          taps_left   <= '0;
+          taps_left   <= 7'd7;
           delay_loadn <= 1'b0;
           wait_count  <= '0;
           state       <= LOAD;
@@ -281,10 +281,10 @@ module rgmii_rx_align
           end
         end
 
-        // Load tap 0 and step to the trained setting
+        // Load tap 0 and step to the trained setting, 8k + 7 taps when cross-cycle
         APPLY: begin
           cross_cycle <= !setting[4];
-          taps_left   <= {setting[3:0], 3'b000};
+          taps_left   <= {setting[3:0], {3{!setting[4]}}};
           delay_loadn <= 1'b0;
           wait_count  <= '0;
           state       <= LOAD;
