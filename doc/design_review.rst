@@ -452,8 +452,7 @@ and on the release 1.0 logic. Each was worked the same way as a review finding.
        and outside each limit on both grades and with a delay-on PHY, and ``make
        rgmii-window`` finds the same limits to 1 ps (``4420a57``,
        ``runs/rgmii-window``, R43).
-     - open for *I* below 805 ps (grade 8) or 886 ps (grade 7) and above
-       2,452 ps on grade 7, listed in the known issues
+     - closed by the trained receive alignment (R50)
    * - R35
      - medium
      - The host sets the PHY's receive delay mode over MDIO (``MDIO_COMMAND``), but
@@ -649,3 +648,19 @@ and on the release 1.0 logic. Each was worked the same way as a review finding.
      - ``make rgmii-window``, whose edges equal the budget's limits of *I*
        (``runs/rgmii-window``).
      - fixed
+   * - R50
+     - high
+     - The RGMII receive path closed only for an insertion delay *I* of the
+       ``RGMII_RXC`` clock network from 805 ps to 2,503 ps on grade 8 and from 886 ps
+       to 2,452 ps on grade 7, a window narrower than the assumed range of 0.5 ns to
+       2.5 ns, and no figure for *I* was found. On a board outside the window the
+       image would take no register request (R34).
+     - Each receive input passes a DELAYF with one shared tap count, the nibbles of a
+       byte can be paired within one RXC cycle or across two, and ``rgmii_rx_align``
+       trains both on received frames in a scan of 32 settings and takes the middle of
+       the longest good run (``227116c``, ``5227dc0``). ``RX_ALIGN`` and
+       ``RX_ALIGN_MAP`` show the result. The budget leaves 153 ps (grade 8) and 96 ps
+       (grade 7) on each side after training, for *I* from -0.9 ns to 3.8 ns.
+     - ``tb_rx_align`` in ``make unit``, ``make rgmii-check``, ``make rgmii-window``,
+       budget in ``doc/io_timing.rst`` (``flow/rx_align_margin.py``)
+     - fixed, on assumed figures
