@@ -5,7 +5,7 @@ PYTHON ?= python3
 BUILD  ?= build
 # Committed seed of each grade, then three others for the release check
 SPEED  ?= 8
-SEED_8 ?= 1
+SEED_8 ?= 2
 SEED_7 ?= 1
 SEED   ?= $(SEED_$(SPEED))
 SEEDS  ?= $(SEED) $(filter-out $(SEED),1 2 3 4)

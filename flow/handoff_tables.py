@@ -1,0 +1,149 @@
+#!/usr/bin/env python3
+# Hand-off tables from routed runs
+
+import argparse
+import pathlib
+import re
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+from cdc_check import PERIODS, ROUTED_LINE, ROUTED_NAMES  # noqa: E402
+
+UNITS = ["u_link", "u_rec_match", "u_hfe", "u_hc_array", "u_lfe", "u_lc_array", "u_high_env",
+         "u_low_env", "u_tracker", "u_compounder", "u_eth", "u_ctrl"]
+HARD_NAMES = {"MULT18X18D": ("multiplier", "multipliers"), "DP16KD": ("block RAM", "block RAMs")}
+HARD_ENTRY = re.compile(r"(\d+) (MULT18X18D|DP16KD) row (\d+)")
+
+
+class TableError(Exception):
+    pass
+
+
+def run_name(folder):
+    grade, seed = re.search(r"pnr-g(\d)-s(\d+)", str(folder)).groups()
+    return f"grade {grade} seed {seed}"
+
+
+def crossings(folder):
+    log_path = pathlib.Path(folder) / "nextpnr.log"
+    if not log_path.is_file():
+        raise TableError(f"{log_path} is missing")
+    text = log_path.read_text(errors="replace")
+    if "Max frequency for clock" not in text:
+        raise TableError(f"{log_path}: no timing summary")
+    section = text[text.rfind("Max frequency for clock"):]
+    pairs = {}
+    for source, sink, delay in ROUTED_LINE.findall(section):
+        pairs[(ROUTED_NAMES.get(source, source), ROUTED_NAMES.get(sink, sink))] = float(delay)
+    if not pairs:
+        raise TableError(f"{log_path}: no clock-pair delays")
+    return pairs
+
+
+def placement(folder):
+    path = pathlib.Path(folder) / "floorplan.txt"
+    if not path.is_file():
+        raise TableError(f"{path} is missing")
+    units = {}
+    for line in path.read_text().splitlines()[1:]:
+        fields = line.split(None, 4)
+        if len(fields) < 4:
+            raise TableError(f"{path}: unparsed line: {line}")
+        name, cells, columns, rows = fields[:4]
+        units[name] = (int(cells), columns, rows, fields[4].strip() if len(fields) > 4 else "")
+    missing = [unit for unit in UNITS if unit not in units]
+    if missing:
+        raise TableError(f"{path}: no line for {', '.join(missing)}")
+    return units
+
+
+def span(text):
+    low, high = text.split("-")
+    return f"{low} to {high}"
+
+
+def hard_cells(text):
+    # Group the entries by kind, multipliers first, as "24 multipliers in row 10, 22 in row 34"
+    entries = HARD_ENTRY.findall(text)
+    if text and not entries:
+        raise TableError(f"unparsed hard cells: {text}")
+    parts = []
+    for kind in ("MULT18X18D", "DP16KD"):
+        rows = [(int(count), int(row)) for count, cell, row in entries if cell == kind]
+        for index, (count, row) in enumerate(sorted(rows, key=lambda item: item[1])):
+            noun = HARD_NAMES[kind][0 if count == 1 else 1]
+            parts.append(f"{count} {noun} in row {row}" if index == 0 else f"{count} in row {row}")
+    return ", ".join(parts)
+
+
+def list_table(header, rows, widths):
+    lines = [".. list-table::", "   :header-rows: 1", f"   :widths: {' '.join(str(w) for w in widths)}", ""]
+    for row in [header] + rows:
+        lines.append(f"   * - {row[0]}")
+        lines.extend(f"     - {cell}" if cell else "     -" for cell in row[1:])
+    return "\n".join(lines) + "\n"
+
+
+def crossing_table(args):
+    first = crossings(args.grade8)
+    second = crossings(args.grade7)
+    others = [crossings(folder) for folder in args.other]
+    rows = []
+    for pair in sorted(set(first) | set(second)):
+        source, sink = pair
+        if source not in PERIODS or sink not in PERIODS:
+            raise TableError(f"no period for {source} -> {sink}")
+        bound = min(PERIODS[source], PERIODS[sink])
+        largest = max((run[pair] for run in others if pair in run), default=None)
+        rows.append([f"``{source}``, ``{sink}``", f"{bound:g} ns",
+                     f"{first[pair]:.2f}" if pair in first else "",
+                     f"{second[pair]:.2f}" if pair in second else "",
+                     f"{largest:.2f}" if largest is not None else ""])
+    header = ["From, to", "Bound", run_name(args.grade8).capitalize(), run_name(args.grade7).capitalize(),
+              "Largest on the other routed seeds"]
+    return list_table(header, rows, [34, 10, 14, 14, 28])
+
+
+def placement_table(args):
+    first = placement(args.grade8)
+    second = placement(args.grade7)
+    rows = []
+    for unit in UNITS:
+        cells, columns, rows_8, hard_8 = first[unit]
+        _, columns_7, rows_7, hard_7 = second[unit]
+        hard = hard_cells(hard_8)
+        if hard_cells(hard_7) != hard:
+            hard += f" (grade 7: {hard_cells(hard_7) or 'none'})"
+        rows.append([f"``{unit[2:]}``", f"{cells:,}", span(columns), span(rows_8), span(columns_7),
+                     span(rows_7), hard])
+    name_8, name_7 = run_name(args.grade8), run_name(args.grade7)
+    header = ["Unit", "Cells", f"Columns, {name_8}", f"Rows, {name_8}", f"Columns, {name_7}",
+              f"Rows, {name_7}", f"Multipliers and block RAMs, {name_8}"]
+    return list_table(header, rows, [14, 8, 11, 11, 11, 11, 34])
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--commit", required=True, help="commit of the routed runs")
+    parser.add_argument("--grade8", required=True, help="run folder of the committed grade 8 seed")
+    parser.add_argument("--grade7", required=True, help="run folder of the committed grade 7 seed")
+    parser.add_argument("--other", nargs="*", default=[], help="run folders of the other routed seeds")
+    parser.add_argument("--out", default="doc/generated")
+    args = parser.parse_args()
+
+    out = pathlib.Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    note = (f".. Generated by flow/handoff_tables.py from the routed runs of {args.commit}.\n"
+            f".. Do not edit by hand.\n\n")
+    try:
+        for name, table in (("crossings.rst", crossing_table(args)), ("placement.rst", placement_table(args))):
+            print(f"handoff_tables: writing {out / name}", flush=True)
+            (out / name).write_text(note + table)
+    except TableError as error:
+        print(f"handoff_tables: FAIL {error}", file=sys.stderr)
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
