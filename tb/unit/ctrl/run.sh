@@ -49,24 +49,28 @@ prims_verilator() {
 iddr_window() {
   local grade=$1
   local log="$out/iddr_window_g$grade.log"
-  iverilog -g2012 -o "$out/tb_iddr_window.vvp" tb/unit/ctrl/tb_iddr_window.sv sim/prims/IDDRX1F.sv &&
-  vvp -n "$out/tb_iddr_window.vvp" +speed_grade="$grade" > "$log" 2>&1 || return 1
+  iverilog -g2012 -o "$out/tb_iddr_window.vvp" sim/prims/IDDRX1F.sv tb/unit/ctrl/tb_iddr_window.sv &&
+  vvp -n "$out/tb_iddr_window.vvp" +speed_grade="$grade" +iddr_report_limit=100 > "$log" 2>&1 || return 1
   grep -E "^IDDRX1F window|passed, " "$log"
   local count
-  count=$(grep -c "IDDRX1F \(setup\|hold\) violation" "$log")
-  echo "ctrl: $count violations reported, 6 expected"
-  clean_log "$log" && [ "$count" -eq 6 ]
+  count=$(grep -c "IDDRX1F \(setup\|hold\) violation .*sample random" "$log")
+  echo "ctrl: $count violations reported, 38 expected"
+  clean_log "$log" && [ "$count" -eq 38 ]
 }
 
-# Require a stop at the first violation in Verilator, and a refusal of an unknown grade
+# Require a clean run in Verilator, a stop at the first violation once violations are
+# fatal, and a refusal of an unknown grade
 iddr_stops() {
   verilator $verilator_flags --top-module tb_iddr_window -Mdir "$out/obj_iddr" \
-    tb/unit/ctrl/tb_iddr_window.sv sim/prims/IDDRX1F.sv > "$out/iddr_build.log" 2>&1 || return 1
-  if "$out/obj_iddr/Vtb_iddr_window" +speed_grade=8 > "$out/iddr_stop.log" 2>&1; then
-    echo "ctrl: the Verilator run went on after a violation"
+    sim/prims/IDDRX1F.sv tb/unit/ctrl/tb_iddr_window.sv > "$out/iddr_build.log" 2>&1 || return 1
+  "$out/obj_iddr/Vtb_iddr_window" +speed_grade=8 > "$out/iddr_count.log" 2>&1 || return 1
+  grep -E "^IDDRX1F window: [0-9]+ violations|passed, " "$out/iddr_count.log"
+  clean_log "$out/iddr_count.log" || return 1
+  if "$out/obj_iddr/Vtb_iddr_window" +speed_grade=8 +iddr_fatal > "$out/iddr_stop.log" 2>&1; then
+    echo "ctrl: the Verilator run went on after a fatal violation"
     return 1
   fi
-  grep -m 1 "IDDRX1F setup violation" "$out/iddr_stop.log" || return 1
+  grep -m 1 "%Error.*IDDRX1F setup violation" "$out/iddr_stop.log" || return 1
   if vvp -n "$out/tb_iddr_window.vvp" +speed_grade=6 > "$out/iddr_grade6.log" 2>&1; then
     echo "ctrl: grade 6 was accepted"
     return 1
@@ -110,7 +114,7 @@ step "primitive models in Icarus" prims_icarus
 step "primitive models in Verilator" prims_verilator
 step "IDDRX1F window of grade 8" iddr_window 8
 step "IDDRX1F window of grade 7" iddr_window 7
-step "IDDRX1F violation stops Verilator, grade 6 refused" iddr_stops
+step "IDDRX1F violations counted in Verilator, fatal on request, grade 6 refused" iddr_stops
 step "command link against the model decoder" command_link
 step "control unit" control_unit
 step "PHY management" mdio
