@@ -53,6 +53,8 @@ module rgmii_host (
   real reply_timeout = RequestTimeout;
   real last_request_sent;
 
+  int training_frames;
+
   // Requests that a reset must drop, by sequence number
   int dropped_sequences[$];
   int follower_sequence;
@@ -303,6 +305,21 @@ module rgmii_host (
     end
     arp_replies++;
     note("ARP reply from the image is correct");
+  endfunction
+
+  // Send training frames back to back, broadcast with a local EtherType, which the
+  // image judges for its receive alignment and then drops
+  function automatic void send_training(int count);
+    byte unsigned frame[$];
+    byte unsigned payload[$];
+    byte unsigned broadcast[$] = '{8'hff, 8'hff, 8'hff, 8'hff, 8'hff, 8'hff};
+    for (int i = 0; i < count; i++) begin
+      payload = '{8'(i >> 8), 8'(i)};
+      for (int j = 0; j < 44; j++) payload.push_back(8'($urandom));
+      build_frame(frame, broadcast, 16'h88b5, payload);
+      u_tx.send(frame);
+    end
+    training_frames += count;
   endfunction
 
   // Send a PAUSE frame

@@ -100,9 +100,10 @@ if [ $status -ne 0 ]; then
   echo "run_top: $CASE FAILED"
   exit 1
 fi
-# Fail on a window violation, also where a raised error limit let the run go on
-if grep -q "IDDRX1F \(setup\|hold\) violation" "$OUT/run.log"; then
-  echo "run_top: $CASE broke the IDDRX1F setup or hold window"
+# Fail on a window violation while aligned, also where a raised error limit let the run go on.
+# Violations during the scan are expected and only counted.
+if grep -q -E "^%Error.*IDDRX1F (setup|hold) violation|IDDRX1F violations while aligned" "$OUT/run.log"; then
+  echo "run_top: $CASE broke the IDDRX1F setup or hold window while aligned"
   exit 1
 fi
 if ! grep -q "^top-level test PASSED" "$OUT/run.log"; then

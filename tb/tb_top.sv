@@ -26,6 +26,9 @@ module tb_top;
   localparam int RegHeartbeat = 'h0014;
   localparam int RegCauseActive = 'h0015;
   localparam int RegCounters = 'h00A0;
+  localparam int RegRxAlign = 'h00D2;
+  localparam int RegRxAlignMap = 'h00D3;
+  localparam int TrainingFrames = 128;
 
   // Pins
   logic       CLK25;
@@ -155,7 +158,7 @@ module tb_top;
                        "eth_rx_reset_bits", "heartbeat_late_write_us", "back_to_back", "counter_no_record",
                        "counter_stale", "counter_busy", "counter_aborted", "counter_parity", "counter_unpaired",
                        "rgmii_rx_lead_ps", "rgmii_rx_skew_ps", "rgmii_rx_insertion_ps", "rgmii_rx_spread_ps",
-                       "rgmii_rx_duty", "speed_grade"};
+                       "rgmii_rx_duty", "speed_grade", "training_frames"};
     bit ok;
     if (!$value$plusargs("vectors=%s", vector_dir)) vector_dir = "vectors";
     verbose = $test$plusargs("verbose");
@@ -506,6 +509,24 @@ module tb_top;
 
   // The first-cycle checks look into the design, so the netlist build leaves them out
 `ifdef DESIGN_PROBES
+  // Make every IDDRX1F violation end the run while the receive path is aligned, and
+  // count the violations of the scans before
+  int unsigned violations_before_aligned;
+  int unsigned aligned_rises;
+
+  always @(dut.u_eth.u_core.u_rx_align.aligned) begin
+    iddr_check::iddr_fatal = dut.u_eth.u_core.u_rx_align.aligned === 1'b1;
+    if (iddr_check::iddr_fatal) begin
+      aligned_rises++;
+      violations_before_aligned = iddr_check::iddr_violations;
+      note($sformatf("receive path aligned at setting %0d, map %08h, after %0d IDDRX1F violations",
+                     dut.u_eth.u_core.u_rx_align.setting, dut.u_eth.u_core.u_rx_align.good_map,
+                     iddr_check::iddr_violations));
+    end else if (aligned_rises > 0) begin
+      fail("receive alignment lost, a new scan starts");
+    end
+  end
+
   // Send a read of ID whose first preamble byte the image samples on the first RGMII_RXC edge
   // after the eth_rx reset ends. The release is taken from the design, the frame from the pins.
   task automatic read_in_first_cycle();
@@ -971,6 +992,28 @@ module tb_top;
     end
   endtask
 
+  // Require the receive path aligned, with one scan and one run of good settings
+  task automatic check_alignment();
+    int value;
+    int map;
+    int runs;
+    read_checked(RegRxAlign, value);
+    read_checked(RegRxAlignMap, map);
+    note($sformatf("RX_ALIGN %08h: setting %0d, aligned %0d, longest run %0d, %0d scans; RX_ALIGN_MAP %08h",
+                   value, value[4:0], value[5], value[13:8], value[31:16], map));
+    runs = 0;
+    for (int k = 0; k < 32; k++)
+      if (map[k] && (k == 0 || !map[k - 1])) runs++;
+    if (!value[5] || value[31:16] != 1 || runs != 1 || value[13:8] != $countones(map) || !map[value[4:0]])
+      fail($sformatf("RX_ALIGN %08h and RX_ALIGN_MAP %08h, expected aligned after one scan with one run of good settings",
+                     value, map));
+`ifdef DESIGN_PROBES
+    if (iddr_check::iddr_violations != violations_before_aligned)
+      fail($sformatf("%0d IDDRX1F violations while aligned", iddr_check::iddr_violations - violations_before_aligned));
+    note($sformatf("IDDRX1F violations: %0d during the scan, none while aligned", violations_before_aligned));
+`endif
+  endtask
+
   // Compare the drop counters with the model's
   task automatic check_counters();
     string names[6] = '{"no_record", "stale", "busy", "aborted", "parity", "unpaired"};
@@ -1081,6 +1124,12 @@ module tb_top;
     #(2.0e6);
     RESET_N = 1;
     note("reset released");
+
+    // Train the receive path once the PHY leaves reset, before any other frame
+    wait (PHY_RESET_N === 1'b1);
+    wait_until($realtime + 1.0e6);
+    u_host.send_training(cfg_int("training_frames", TrainingFrames));
+    note($sformatf("%0d training frames queued", cfg_int("training_frames", TrainingFrames)));
     wait_for_image();
     fork
       measure_tx_clock(10000);
@@ -1214,6 +1263,7 @@ module tb_top;
     wait_until($realtime + 20.0e6);
     if (holds_done != holds_asked) fail($sformatf("%0d of %0d windows were held", holds_done, holds_asked));
     check_counters();
+    check_alignment();
     finish_run();
   end
 

@@ -297,7 +297,9 @@ def check_fcs_error(out, check):
     if check.expect(len(frames) == 1, f"{len(frames)} frames, not 1"):
         check.frame_equal(frames[0], net.arp_reply(arp_request()), "ARP reply")
         check.expect(frames[0]["start_ns"] > 10000, "a reply left before the good request")
-    check.counters(counters, {"fcs_errors": 2, "frames_good": 1, "arp_replies_sent": 1, "arp_requests": 1})
+    check.counters(counters, {"fcs_errors": 2 + counters["training_fcs_errors"],
+                              "frames_good": 1 + counters["training_frames_good"],
+                              "arp_replies_sent": 1, "arp_requests": 1})
 
 
 def case_arp(script):
@@ -311,7 +313,8 @@ def check_arp(out, check):
     if check.expect(len(frames) == 1, f"{len(frames)} frames, not 1"):
         expected = net.arp_reply(arp_request(sender_mac=OTHER_MAC, sender_ip=OTHER_IP))
         check.frame_equal(frames[0], expected, "ARP reply")
-    check.counters(counters, {"frames_good": 2, "arp_requests": 1, "arp_replies_sent": 1})
+    check.counters(counters, {"frames_good": 2 + counters["training_frames_good"], "arp_requests": 1,
+                              "arp_replies_sent": 1})
 
 
 def loopback_requests():

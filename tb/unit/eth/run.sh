@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../../.."
 out=${ETH_OUT:-build/unit-eth}
 mkdir -p "$out"
 
-sources="rtl/common/*.sv sim/prims/IDDRX1F.sv sim/prims/ODDRX1F.sv rtl/eth/eth_pkg.sv"
+sources="rtl/common/*.sv sim/prims/IDDRX1F.sv sim/prims/DELAYF.sv sim/prims/ODDRX1F.sv rtl/eth/eth_pkg.sv"
 sources="$sources $(ls rtl/eth/*.sv | grep -v eth_pkg.sv | tr '\n' ' ') tb/unit/eth/tb_eth.sv"
 
 echo "eth: building testbench"
@@ -41,7 +41,7 @@ done
 echo "eth: four_state"
 rm -f "$out/tb_eth_x.vvp" "$out/four_state.log"
 if iverilog -g2012 -o "$out/tb_eth_x.vvp" -s tb_eth_x rtl/common/*.sv sim/prims/IDDRX1F.sv \
-     sim/prims/ODDRX1F.sv rtl/eth/eth_pkg.sv $(ls rtl/eth/*.sv | grep -v eth_pkg.sv) \
+     sim/prims/DELAYF.sv sim/prims/ODDRX1F.sv rtl/eth/eth_pkg.sv $(ls rtl/eth/*.sv | grep -v eth_pkg.sv) \
      tb/unit/eth/tb_eth_x.sv > "$out/four_state_build.log" 2>&1 &&
    vvp -n "$out/tb_eth_x.vvp" | tee "$out/four_state.log" | grep "samples" &&
    grep -q "four_state: passed" "$out/four_state.log"; then
@@ -58,7 +58,7 @@ echo "eth: request_reset"
 if verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -Itb/unit/eth \
      --top-module tb_request_reset -Mdir "$out/obj_request" -o tb_request_reset \
      rtl/gen/ivus_const_pkg.sv rtl/pkg/ivus_pkg.sv rtl/eth/eth_pkg.sv rtl/common/*.sv rtl/ctrl/*.sv \
-     sim/prims/IDDRX1F.sv sim/prims/ODDRX1F.sv $(ls rtl/eth/*.sv | grep -v eth_pkg.sv) \
+     sim/prims/IDDRX1F.sv sim/prims/DELAYF.sv sim/prims/ODDRX1F.sv $(ls rtl/eth/*.sv | grep -v eth_pkg.sv) \
      tb/unit/eth/tb_request_reset.sv > "$out/request_reset_build.log" 2>&1 &&
    timeout 600 "$out/obj_request/tb_request_reset" > "$out/request_reset.log" 2>&1 &&
    grep -v "^- " "$out/request_reset.log" | grep -v "^  FAIL" &&
@@ -80,7 +80,7 @@ domain_build() {
   shift
   verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -Itb/unit/eth \
     --top-module tb_domain_reset -Mdir "$out/obj_$name" -o tb_domain_reset \
-    rtl/eth/eth_pkg.sv rtl/common/*.sv sim/prims/IDDRX1F.sv sim/prims/ODDRX1F.sv "$@" \
+    rtl/eth/eth_pkg.sv rtl/common/*.sv sim/prims/IDDRX1F.sv sim/prims/DELAYF.sv sim/prims/ODDRX1F.sv "$@" \
     tb/unit/eth/tb_domain_reset.sv > "$out/${name}_build.log" 2>&1
 }
 
@@ -132,6 +132,37 @@ variant domain_reset_arp_direct 2 rtl/eth/eth_core.sv "$arp_direct" \
   "FAIL ARP probe [0-9]*, handed over .* with the crossing still held, is answered once \(0 replies\)"
 variant domain_reset_copy_reset 2 rtl/eth/eth_settings_sync.sv "$copy_reset" \
   "FAIL request probe [0-9]*, delimiter taken in receive cycle 5 .*\(0\)"
+
+# Train the receive alignment across the clock delay on both grades
+align_build() {
+  local name=$1
+  shift
+  verilator --binary --timing -O2 -j 8 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+    --top-module tb_rx_align -Mdir "$out/obj_$name" -o tb_rx_align \
+    sim/prims/IDDRX1F.sv sim/prims/DELAYF.sv "$@" tb/unit/eth/tb_rx_align.sv > "$out/${name}_build.log" 2>&1
+}
+
+echo "eth: rx_align building"
+if align_build rx_align rtl/eth/rgmii_rx_io.sv rtl/eth/rgmii_rx_align.sv; then
+  for grade in 8 7; do
+    echo "eth: rx_align grade $grade"
+    if timeout 600 "$out/obj_rx_align/tb_rx_align" +speed_grade=$grade > "$out/rx_align_g$grade.log" 2>&1 &&
+       grep -v "^IDDRX1F" "$out/rx_align_g$grade.log" | grep -E "^rx_align: (grade|split|[0-9]+ frames)|FAIL" &&
+       grep -q "^[0-9]* passed, 0 failed$" "$out/rx_align_g$grade.log"; then
+      grep "passed, [0-9]* failed" "$out/rx_align_g$grade.log"
+      echo "eth: rx_align grade $grade passed"
+      passed=$((passed + 1))
+    else
+      grep -h -E "^rx_align: check|passed, [0-9]* failed|^%Error" "$out/rx_align_g$grade.log" | head -12
+      echo "eth: rx_align grade $grade FAILED"
+      failed=$((failed + 1))
+    fi
+  done
+else
+  grep -h "^%Error" "$out/rx_align_build.log" | head -5
+  echo "eth: rx_align build FAILED"
+  failed=$((failed + 1))
+fi
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -183,6 +183,15 @@ module tb_domain_reset;
     return {words, request_payload(number)};
   endfunction
 
+  // Receive alignment of the design
+  logic rx_aligned;
+  logic [4:0] rx_setting;
+  logic [31:0] rx_good_map;
+
+  assign rx_aligned = u_eth.u_core.u_rx_align.aligned;
+  assign rx_setting = u_eth.u_core.u_rx_align.setting;
+  assign rx_good_map = u_eth.u_core.u_rx_align.good_map;
+
   `include "rgmii_drive.svh"
 
   // Drive one frame at a time
@@ -531,6 +540,7 @@ module tb_domain_reset;
     #200;
     arst = 1'b0;
     #3000;
+    train_receive();
     started = 1'b1;
 
     arp_probes();

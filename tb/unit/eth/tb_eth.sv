@@ -72,6 +72,8 @@ module tb_eth;
   logic       frame_error = 1'b0;
   int         idle_cycles = 0;
   realtime    frame_start;
+  realtime    script_start = 0.0;
+  int         training_good, training_fcs;
   logic [31:0] frame_start_time;
 
   always @(posedge tx_clk) begin
@@ -91,7 +93,7 @@ module tb_eth;
       if (rise_control ^ rgmii_tx_ctl) frame_error = 1'b1;
     end else begin
       if (frame_bytes.size() != 0) begin
-        $fwrite(frames_fd, "%0d %0d %0d %0d %0d", longint'(frame_start), frame_start_time,
+        $fwrite(frames_fd, "%0d %0d %0d %0d %0d", longint'(frame_start - script_start), frame_start_time,
                 idle_cycles, frame_error, frame_bytes.size());
         foreach (frame_bytes[i]) $fwrite(frames_fd, " %02x", frame_bytes[i]);
         $fwrite(frames_fd, "\n");
@@ -103,6 +105,15 @@ module tb_eth;
       idle_cycles++;
     end
   end
+
+  // Receive alignment of the design
+  logic rx_aligned;
+  logic [4:0] rx_setting;
+  logic [31:0] rx_good_map;
+
+  assign rx_aligned = u_dut.u_core.u_rx_align.aligned;
+  assign rx_setting = u_dut.u_core.u_rx_align.setting;
+  assign rx_good_map = u_dut.u_core.u_rx_align.good_map;
 
   `include "rgmii_drive.svh"
 
@@ -220,8 +231,15 @@ module tb_eth;
 
     pulse_reset(15, 100);
 
+    // Train the receive path, then run the script and report times from the end of training
+    train_receive();
+    #2000;
+    script_start = $realtime;
+    training_good = counters.frames_good;
+    training_fcs = counters.fcs_errors;
+
     while (!done && $fscanf(fd, "%d %d %d", op, at, count) == 3) begin
-      if ($realtime < at) #(at - $realtime);
+      if ($realtime < script_start + at) #(script_start + at - $realtime);
       case (op)
         OP_FRAME: begin
           automatic logic [7:0] wire_bytes [$];
@@ -299,6 +317,7 @@ module tb_eth;
     $fwrite(counters_fd, "requests_dropped %0d\narp_requests %0d\npause_frames %0d\n",
             counters.requests_dropped, counters.arp_requests, counters.pause_frames);
     $fwrite(counters_fd, "lines_lost_reset %0d\n", counters.lines_lost_reset);
+    $fwrite(counters_fd, "training_frames_good %0d\ntraining_fcs_errors %0d\n", training_good, training_fcs);
     $fclose(counters_fd);
     $fclose(frames_fd);
     $fclose(requests_fd);
