@@ -143,7 +143,7 @@ align_build() {
 }
 
 echo "eth: rx_align building"
-if align_build rx_align rtl/eth/rgmii_rx_io.sv rtl/eth/rgmii_rx_align.sv; then
+if align_build rx_align rtl/eth/eth_pkg.sv rtl/eth/rgmii_rx_io.sv rtl/eth/rgmii_rx_align.sv; then
   for grade in 8 7; do
     echo "eth: rx_align grade $grade"
     if timeout 600 "$out/obj_rx_align/tb_rx_align" +speed_grade=$grade > "$out/rx_align_g$grade.log" 2>&1 &&

@@ -248,6 +248,21 @@ module tb_rx_align;
     previous_dv = rx_dv;
   end
 
+  // Allow no IDDRX1F violation while aligned, from the first cycle on
+  int unsigned violations_seen = 0;
+
+  always @(posedge rxc) begin
+    if (aligned === 1'b1 && !io_rst)
+      check(iddr_violations == violations_seen, "no violation",
+            $sformatf("%0d IDDRX1F violations while aligned at setting %0d", iddr_violations - violations_seen,
+                      setting));
+    violations_seen = iddr_violations;
+  end
+
+  bit aligned_rose = 1'b0;
+
+  always @(posedge aligned) aligned_rose = 1'b1;
+
   // Watch the scan: settings 0 to 31 in order, then at most the chosen one
   int next_setting = 1;
   bit in_order = 1'b1;
@@ -356,6 +371,9 @@ module tb_rx_align;
     received_errors = {};
     violations_before = iddr_violations;
     for (int i = 0; i < count; i++) send(Good, (i % 4 == 3) ? 64 + $urandom_range(0, 1454) : 64 + i);
+
+    // Spoil one expected byte on request, to see the comparison fail
+    if ($test$plusargs("corrupt_expected")) sent_frames[0][20] ^= 8'h01;
     wait_idle();
     repeat (8) @(posedge rxc);
     mismatches = 0;
@@ -539,6 +557,7 @@ module tb_rx_align;
     wait_idle();
     repeat (16) @(posedge rxc);
     scans_before = scans;
+    aligned_rose = 1'b0;
     count = 0;
     while (scans == scans_before && count < 200) begin
       wait (symbol_byte.size() < 100);
@@ -546,9 +565,10 @@ module tb_rx_align;
       count++;
     end
     wait_idle();
-    check(!aligned && scans == scans_before + 1 && good_map == 0 && run_length == 0, "no good setting rescans",
-          $sformatf("after a scan of %0d bad frames: aligned %0d, scans %0d after %0d, map %08h, run %0d", count,
-                    aligned, scans, scans_before, good_map, run_length));
+    check(!aligned && !aligned_rose && scans == scans_before + 1 && good_map == 0 && run_length == 0,
+          "no good setting rescans",
+          $sformatf("after a scan of %0d bad frames: aligned %0d (risen %0d), scans %0d after %0d, map %08h, run %0d",
+                    count, aligned, aligned_rose, scans, scans_before, good_map, run_length));
     train(TrainingFrames, count);
     check(aligned && good_map == map, "no good setting rescans",
           $sformatf("after a scan without a good setting: aligned %0d after %0d frames, map %08h", aligned, count,
