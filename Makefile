@@ -15,7 +15,7 @@ RTL_SIM   = $(shell $(PYTHON) flow/files.py --sim)
 LPF       = constraints/ivus.lpf
 GEN_HEX   = $(wildcard rtl/gen/*.hex)
 
-.PHONY: pnr-both ooc-both rates heartbeat netlist hold-plant cdc mutants test lint gen-check model-test model unit smoke faults recovery back-to-back rgmii-check rgmii-window coverage selftest long synth pack pnr pins tracker-target full clean fourstate
+.PHONY: align-variants pnr-both ooc-both rates heartbeat netlist hold-plant cdc mutants test lint gen-check model-test model unit smoke faults recovery back-to-back rgmii-check rgmii-window coverage selftest long synth pack pnr pins tracker-target full clean fourstate
 
 # CI entry point; run with -j so that synthesis overlaps the simulations
 test: gen-check model-test lint pins cdc unit smoke faults recovery back-to-back rgmii-check hold-plant pack mutants
@@ -52,13 +52,17 @@ recovery:
 back-to-back:
 	bash tb/run_top.sh ci_back_to_back
 
-# RGMII receive path 5 ps inside and outside the budget's limits, and in the wrong PHY delay mode
+# Trained RGMII receive path at five clock delays on both grades, and with the PHY delay on
 rgmii-check:
 	$(PYTHON) tb/rgmii_window.py check
 
-# Passing range of the RGMII receive insertion delay on both grades, outside CI
+# Passing range of the RGMII receive insertion delay on both grades and PHY modes, outside CI
 rgmii-window:
 	$(PYTHON) tb/rgmii_window.py sweep --jobs 8
+
+# Receive alignment testbench on faulty copies of its RTL, outside CI
+align-variants:
+	bash tb/unit/eth/align_variants.sh
 
 # Full-length rates and the missed heartbeat, outside CI
 rates:

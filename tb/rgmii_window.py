@@ -5,25 +5,27 @@ import concurrent.futures
 import os
 import pathlib
 import re
-import shutil
 import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 CASE = "smoke"
 
-# Limits of the insertion delay in the RGMII receive budget, ps
-BUDGET_OFF = {8: (805, 2503), 7: (886, 2452)}
-BUDGET_ON_UPPER = {8: 603, 7: 552}
+# The settings cover a whole RXC period of clock delay, the cross-cycle ones a cycle later
+# once the delay passes the same-cycle settings, so the trained path must close at every
+# insertion delay swept
+SWEEP_LAST = 8500
 
-# PHY settings: delay off as designed, and the wrong mode with delay on
+# PHY settings: delay off as designed, and delay on (RGMII v2.0)
 DELAY_OFF = []
 DELAY_ON = ["+rgmii_rx_lead_ps=2000", "+rgmii_rx_skew_ps=800", "+rgmii_rx_duty=0.5"]
-WRONG_MODE = ["+rgmii_rx_lead_ps=2000", "+rgmii_rx_skew_ps=0", "+rgmii_rx_duty=0.5"]
-WRONG_MODE_INSERTION = 1500
+CHECK_INSERTIONS = (300, 500, 1500, 2500, 3000)
+CHECK_DELAY_ON = (7, 1500)
 
 TOP_BUILD = ROOT / os.environ.get("TOP_BUILD", "build/tb-top")
 VIOLATION = re.compile(r"IDDRX1F (setup|hold) violation in (\S+) at ([0-9.]+) ns: (.*)")
+ALIGNMENT = re.compile(r"RX_ALIGN ([0-9a-f]{8}): setting (\d+), aligned (\d), longest run (\d+), (\d+) scans; "
+                       r"RX_ALIGN_MAP ([0-9a-f]{8})")
 
 
 class Runner:
@@ -46,22 +48,28 @@ class Runner:
             raise RuntimeError(f"{label}: no run log, the testbench did not run")
         text = log.read_text()
         (self.build / label / "tb_top").unlink(missing_ok=True)
-        found = VIOLATION.search(text)
+        fatal = re.search(r"%Error.*IDDRX1F (setup|hold) violation", text)
+        alignment = ALIGNMENT.search(text)
         passed = result.returncode == 0 and "top-level test PASSED" in text
-        if passed and found:
-            raise RuntimeError(f"{label}: passed with a violation in its log")
+        if passed and (fatal or not alignment):
+            raise RuntimeError(f"{label}: passed with a violation while aligned or without RX_ALIGN")
         if not passed and "run_top: running" not in result.stdout:
             print(result.stdout[-2000:])
             raise RuntimeError(f"{label}: the testbench was not built or not started")
         if passed:
             outcome = "passed"
-        elif found:
-            outcome = f"{found.group(1)} violation"
+        elif fatal:
+            outcome = f"{fatal.group(1)} violation while aligned"
         else:
             errors = [line for line in text.splitlines() if " ERROR " in line]
             outcome = "failed, " + (errors[0].split(" ERROR ", 1)[1] if errors else "no error line")
-        print(f"rgmii-window: {self.name} grade {grade} {mode} at I = {insertion} ps: {outcome}", flush=True)
-        return outcome, found.group(0) if found else ""
+        detail = ""
+        if alignment:
+            detail = (f"setting {alignment.group(2)}, run {alignment.group(4)}, {alignment.group(5)} scans, "
+                      f"map {alignment.group(6)}")
+        print(f"rgmii-window: {self.name} grade {grade} {mode} at I = {insertion} ps: {outcome}"
+              + (f", {detail}" if detail else ""), flush=True)
+        return outcome, detail
 
 
 def run_all(jobs, tasks):
@@ -110,89 +118,39 @@ def sweep_windows(jobs, sweeps, step):
     return ranges
 
 
-# Build a copy of the tree whose IDDRX1F model has no window
-def ideal_tree(folder):
-    tree = folder / "tree"
-    if tree.exists():
-        shutil.rmtree(tree)
-    files = subprocess.run(["git", "ls-files", "--cached", "--others", "--exclude-standard"], cwd=ROOT,
-                           capture_output=True, text=True, check=True).stdout.split()
-    for name in files:
-        source = ROOT / name
-        if source.is_file():
-            (tree / name).parent.mkdir(parents=True, exist_ok=True)
-            shutil.copy2(source, tree / name)
-    model = tree / "sim" / "prims" / "IDDRX1F.sv"
-    original = model.read_text()
-    changed = re.sub(r"((?:setup|hold)_time = )0\.\d+;", r"\g<1>0.0;", original)
-    count = sum(1 for a, b in zip(original.splitlines(), changed.splitlines()) if a != b)
-    if count != 4:
-        raise RuntimeError(f"the ideal IDDRX1F copy changes {count} lines, expected 4")
-    model.write_text(changed)
-    print(f"rgmii-window: ideal IDDRX1F model in {tree}, setup and hold set to 0 on 4 lines", flush=True)
-    return tree
-
-
 def check(arguments):
     runner = Runner(ROOT, TOP_BUILD, "rgmii-check", [])
-    points = []
-    expected = []
-    for grade, (lower, upper) in BUDGET_OFF.items():
-        points += [(grade, "off", DELAY_OFF, lower + 5), (grade, "off", DELAY_OFF, upper - 5),
-                   (grade, "off", DELAY_OFF, lower - 5), (grade, "off", DELAY_OFF, upper + 5),
-                   (grade, "wrong-mode", WRONG_MODE, WRONG_MODE_INSERTION)]
-        expected += ["passed", "passed", "setup violation", "hold violation", "hold violation"]
-    outcomes = run_all(arguments.jobs, [(runner.run, *point) for point in points])
-    misses = 0
-    for point, (outcome, line), want in zip(points, outcomes, expected):
-        if outcome != want:
-            misses += 1
-            print(f"rgmii-window: grade {point[0]} {point[1]} at I = {point[3]} ps gave {outcome}, expected {want}")
-        elif line:
-            print(f"  {line}")
-    print(f"rgmii-window: {len(points) - misses} of {len(points)} settings behaved as the budget says")
+    points = [(grade, "off", DELAY_OFF, insertion) for grade in (8, 7) for insertion in CHECK_INSERTIONS]
+    points.append((CHECK_DELAY_ON[0], "on", DELAY_ON, CHECK_DELAY_ON[1]))
+
+    # Build the testbench once before the runs share it
+    outcomes = [runner.run(*points[0])]
+    outcomes += run_all(arguments.jobs, [(runner.run, *point) for point in points[1:]])
+    misses = sum(1 for outcome, _ in outcomes if outcome != "passed")
+    print(f"rgmii-window: {len(points) - misses} of {len(points)} runs trained and passed bit for bit")
     return 1 if misses else 0
 
 
 def sweep(arguments):
-    extra = ["+eth_ppm=0", "+time_limit_us=1000"]
-    window = Runner(ROOT, TOP_BUILD, "rgmii-window", extra)
-    ideal_folder = ROOT / "build" / "rgmii-window-ideal"
-    ideal = Runner(ideal_tree(ideal_folder), ideal_folder / "tb-top", "rgmii-window-ideal", extra)
-
-    # Build each testbench once before the runs share it
-    for runner in (window, ideal):
-        runner.run(8, "off", DELAY_OFF, 1500)
+    window = Runner(ROOT, TOP_BUILD, "rgmii-window", ["+eth_ppm=0", "+time_limit_us=1300"])
+    window.run(8, "off", DELAY_OFF, 1500)
     sweeps = []
     for grade in (8, 7):
-        for runner in (window, ideal):
-            sweeps.append((runner, grade, "off", DELAY_OFF, 0, 3500))
-            sweeps.append((runner, grade, "on", DELAY_ON, 0, 1500))
+        sweeps.append((window, grade, "off", DELAY_OFF, 0, SWEEP_LAST))
+        sweeps.append((window, grade, "on", DELAY_ON, 0, SWEEP_LAST))
     ranges = sweep_windows(arguments.jobs, sweeps, arguments.step)
-    wrong = run_all(arguments.jobs, [(runner.run, grade, "wrong-mode", WRONG_MODE, WRONG_MODE_INSERTION)
-                                     for grade in (8, 7) for runner in (window, ideal)])
 
-    # Compare the measured edges with the budget
+    # Require every setting swept to pass
     misses = 0
     print()
-    print("grade | PHY | IDDRX1F model | lowest passing I (ps) | highest passing I (ps) | budget (ps)")
+    print("grade | PHY | lowest passing I (ps) | highest passing I (ps) | required (ps)")
     for (runner, grade, mode, _, first, last), (low, high) in zip(sweeps, ranges):
-        lower, upper = BUDGET_OFF[grade] if mode == "off" else (None, BUDGET_ON_UPPER[grade])
         shown = (low if low is not None else f"{first} or lower", high if high is not None else f"{last} or higher")
-        budget = f"{lower} to {upper}" if lower is not None else f"below {upper}"
-        print(f"{grade} | delay {mode} | {runner.name} | {shown[0]} | {shown[1]} | {budget}")
-        if runner is window:
-            for measured, limit in ((low, lower), (high, upper)):
-                if limit is not None and (measured is None or abs(measured - limit) > 1):
-                    misses += 1
-                    print(f"rgmii-window: grade {grade} delay {mode} edge {measured} differs from the budget's {limit}")
-    for (grade, runner), (outcome, line) in zip([(g, r) for g in (8, 7) for r in (window, ideal)], wrong):
-        print(f"{grade} | wrong mode at I = {WRONG_MODE_INSERTION} ps | {runner.name} | {outcome} | {line}")
-        want = "hold violation" if runner is window else "passed"
-        if outcome != want:
+        print(f"{grade} | delay {mode} | {shown[0]} | {shown[1]} | {first} to {last}")
+        if low is not None or high is not None:
             misses += 1
-            print(f"rgmii-window: the wrong mode gave {outcome} on the {runner.name} model, expected {want}")
-    print(f"rgmii-window: {'every edge agrees with the budget' if misses == 0 else f'{misses} differences'}")
+            print(f"rgmii-window: grade {grade} delay {mode} does not pass from {first} to {last} ps")
+    print(f"rgmii-window: {'every setting swept passed' if misses == 0 else f'{misses} ranges short'}")
     return 1 if misses else 0
 
 
@@ -200,7 +158,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("mode", choices=["check", "sweep"])
     parser.add_argument("--jobs", type=int, default=2)
-    parser.add_argument("--step", type=int, default=50)
+    parser.add_argument("--step", type=int, default=250)
     arguments = parser.parse_args()
     try:
         return check(arguments) if arguments.mode == "check" else sweep(arguments)

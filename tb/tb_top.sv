@@ -992,20 +992,38 @@ module tb_top;
     end
   endtask
 
-  // Require the receive path aligned, with one scan and one run of good settings
+  // Require the receive path aligned after one scan, at the lower middle of the first longest
+  // run of good settings. The run can wrap from setting 31 to 0 at a large clock delay, and
+  // the rule then takes the longer part.
   task automatic check_alignment();
     int value;
     int map;
     int runs;
+    int first;
+    int length;
+    int start;
     read_checked(RegRxAlign, value);
     read_checked(RegRxAlignMap, map);
-    note($sformatf("RX_ALIGN %08h: setting %0d, aligned %0d, longest run %0d, %0d scans; RX_ALIGN_MAP %08h",
-                   value, value[4:0], value[5], value[13:8], value[31:16], map));
     runs = 0;
-    for (int k = 0; k < 32; k++)
-      if (map[k] && (k == 0 || !map[k - 1])) runs++;
-    if (!value[5] || value[31:16] != 1 || runs != 1 || value[13:8] != $countones(map) || !map[value[4:0]])
-      fail($sformatf("RX_ALIGN %08h and RX_ALIGN_MAP %08h, expected aligned after one scan with one run of good settings",
+    length = 0;
+    first = 0;
+    start = -1;
+    for (int k = 0; k <= 32; k++)
+      if (k < 32 && map[k]) begin
+        if (start < 0) start = k;
+      end else if (start >= 0) begin
+        runs++;
+        if (k - start > length) begin
+          length = k - start;
+          first = start;
+        end
+        start = -1;
+      end
+    note($sformatf("RX_ALIGN %08h: setting %0d, aligned %0d, longest run %0d, %0d scans; RX_ALIGN_MAP %08h, %0d runs",
+                   value, value[4:0], value[5], value[13:8], value[31:16], map, runs));
+    if (!value[5] || value[31:16] != 1 || value[13:8] != length || value[4:0] != first + (length - 1) / 2 ||
+        length == 0 || (runs > 1 && !(runs == 2 && map[0] && map[31])))
+      fail($sformatf("RX_ALIGN %08h and RX_ALIGN_MAP %08h, expected aligned after one scan at the lower middle of one run",
                      value, map));
 `ifdef DESIGN_PROBES
     if (iddr_check::iddr_violations != violations_before_aligned)
@@ -1130,6 +1148,8 @@ module tb_top;
     wait_until($realtime + 1.0e6);
     u_host.send_training(cfg_int("training_frames", TrainingFrames));
     note($sformatf("%0d training frames queued", cfg_int("training_frames", TrainingFrames)));
+    wait (u_host.u_tx.idle());
+    note("training frames sent");
     wait_for_image();
     fork
       measure_tx_clock(10000);

@@ -7,10 +7,14 @@ mkdir -p "$out"
 passed=0
 failed=0
 
+# Name variants to run only those
+only=" $* "
+
 # Build a copy of both files with one edit, run grade 8 and require the named check to fail
 variant() {
   local name=$1 file=$2 pattern=$3 replacement=$4 expected=$5
   shift 5
+  [ "$only" = "  " ] || [[ "$only" == *" $name "* ]] || return 0
   local copy=$out/$name
   rm -rf "$copy"
   mkdir -p "$copy"
@@ -69,8 +73,10 @@ variant no_scan rgmii_rx_align.sv "if (taps_left == '0) state <= SETTLE;" "if (t
   "aligns"
 
 # A bad expected frame must fail the comparison on the RTL as it is
-echo "align-variants: corrupt_expected"
-if [ -x build/unit-eth/obj_rx_align/tb_rx_align ]; then
+if [ "$only" != "  " ] && [[ "$only" != *" corrupt_expected "* ]]; then
+  :
+elif [ -x build/unit-eth/obj_rx_align/tb_rx_align ]; then
+  echo "align-variants: corrupt_expected"
   build/unit-eth/obj_rx_align/tb_rx_align +speed_grade=8 +sweep_only +corrupt_expected \
     > "$out/corrupt_expected.log" 2>&1
   grep -h "^rx_align: check\|passed, [0-9]* failed" "$out/corrupt_expected.log"
