@@ -6,11 +6,13 @@
 // A testbench sets iddr_fatal while a violation must end the run, for example while a
 // trained receive path is aligned. Cells are found through the package and not by
 // name, because a netlist has other instance names.
+/* verilator lint_off DECLFILENAME */
 package iddr_check;
   bit iddr_fatal = 1'b0;
   int unsigned iddr_violations = 0;
   int unsigned iddr_report_limit = 10;
 endpackage
+/* verilator lint_on DECLFILENAME */
 
 /* verilator lint_off UNUSEDPARAM */
 /* verilator lint_off PROCASSINIT */
@@ -89,12 +91,12 @@ module IDDRX1F #(
   // Check hold against the last edge of either kind
   always @(D) begin
     last_change = $realtime;
-    if (!RST && last_change - last_rise < hold_time - Rounding) begin
+    if (last_change - last_rise < hold_time - Rounding) begin
       spoilt_rise = last_rise;
       violation("hold", $sformatf("D changed %0.3f ns after the rising SCLK edge, grade %0d needs %0.3f ns",
                           last_change - last_rise, grade, hold_time));
     end
-    if (!RST && last_change - last_fall < hold_time - Rounding) begin
+    if (last_change - last_fall < hold_time - Rounding) begin
       spoilt_fall = last_fall;
       violation("hold", $sformatf("D changed %0.3f ns after the falling SCLK edge, grade %0d needs %0.3f ns",
                           last_change - last_fall, grade, hold_time));

@@ -36,8 +36,12 @@ variant() {
   fi
   timeout 600 "$copy/obj/tb_rx_align" +speed_grade=8 "$@" > "$copy/run.log" 2>&1
   grep -h "^rx_align: check\|passed, [0-9]* failed" "$copy/run.log"
-  if grep -q "^[0-9]* passed, [1-9][0-9]* failed$" "$copy/run.log" &&
-     grep -q "^rx_align: check '$expected' failed" "$copy/run.log"; then
+  local caught=1 check
+  IFS=, read -ra checks <<< "$expected"
+  for check in "${checks[@]}"; do
+    grep -q "^rx_align: check '$check' failed" "$copy/run.log" || caught=0
+  done
+  if grep -q "^[0-9]* passed, [1-9][0-9]* failed$" "$copy/run.log" && [ "$caught" = 1 ]; then
     echo "align-variants: $name failed '$expected' as required"
     passed=$((passed + 1))
   else
@@ -49,9 +53,7 @@ variant() {
 variant run_start rgmii_rx_align.sv "setting  <= best_start + best_half;" "setting  <= best_start;" \
   "lower middle"
 variant no_cross_cycle rgmii_rx_io.sv "end else if (cross_cycle) begin" "end else if (1'b0) begin" \
-  "one run"
-variant no_cross_cycle_map rgmii_rx_io.sv "end else if (cross_cycle) begin" "end else if (1'b0) begin" \
-  "map of the budget"
+  "one run,map of the budget"
 variant rescan_after_seven rgmii_rx_align.sv "bad_count == 3'(BAD_FRAMES - 1)" "bad_count == 3'(BAD_FRAMES - 2)" \
   "seven bad frames keep"
 variant eight_byte_preamble rgmii_rx_align.sv "preamble_count == 3'd6" "preamble_count == 3'd7" \
