@@ -23,8 +23,8 @@ to keep a run in a folder of its own name instead of the case name.
 
 ``make test`` runs three cases: ``make smoke`` with four clean lines, ``make faults``
 with the fault case and ``make recovery`` with lane holds and Ethernet resets, both
-described below. ``make rgmii-check`` adds ten runs of the smoke case at the limits of
-the RGMII receive budget, described under *Normal operation*. ``make rates`` and ``make
+described below. ``make rgmii-check`` adds eleven runs of the smoke case at clock delays
+across the RGMII receive budget, described under *Normal operation*. ``make rates`` and ``make
 heartbeat`` run the full-length cases outside CI.
 
 .. list-table::
@@ -75,7 +75,7 @@ heartbeat`` run the full-length cases outside CI.
 
 The run times were taken on one core each, with other jobs on the machine. The
 Verilator build adds 75 s to 180 s, once for all cases, since the script keeps one binary
-until a source changes. A whole ``make -j 4 test`` takes about 10 minutes.
+until a source changes. A whole ``make -j 4 test`` takes about 11 minutes.
 
 The run prints a progress line every 100 µs of simulated time, one line for each line
 that passes, the rates measured on the pins and a final count of the datagrams checked.
@@ -106,13 +106,22 @@ unexpected, and a restarted line whose flags or points differ fails the comparis
 Normal operation
 ----------------
 
-After reset the host model reads ``ID`` and ``VERSION`` until the image answers, checks
-that ``PHY_RESET_N`` is released, asks for the image's MAC address with ARP, writes
+After reset the host model waits for ``PHY_RESET_N`` to rise, and 1 µs later sends 128
+training frames back to back, before any other frame. They are 64-byte broadcast frames
+of the local EtherType 0x88B5, which the image judges for its receive alignment and then
+drops. Training is sent once, after power-on, and not after an ``eth_rx`` reset, which
+keeps the alignment. The host then reads ``ID`` and ``VERSION`` until the image answers,
+checks that ``PHY_RESET_N`` is released, asks for the image's MAC address with ARP, writes
 ``HEARTBEAT`` every 20 ms, loads the firing table entries of the case and polls
 ``STATUS`` until all eight lanes and the link clock are good. The encoder then starts
 with an index tick, so line 0 of revolution 1 comes first. Just after the high-band firing
 time of the line before the first fired line, the host reads ``STOP_NUMBER`` and writes
-``RESUME`` with it.
+``RESUME`` with it. At the end of every case it reads ``RX_ALIGN`` and ``RX_ALIGN_MAP``
+and requires the image aligned after exactly one scan, with one run of good settings, the
+run length of the map and the lower middle of the run as the setting in use. Above about
+5 ns of insertion delay the good settings wrap from setting 31 to setting 0, and the map
+then holds two runs that touch both ends. The check takes them as one run, and the setting
+must be the lower middle of the longer part, as the rule of the interface document gives.
 
 The PIM model decodes the command pin, checks each command's code words, running
 disparity and CRC-8, and answers each FIRE with the window of that line and band from
@@ -136,23 +145,34 @@ The IDDRX1F model (``sim/prims/IDDRX1F.sv``) checks the setup and hold window of
 Trellis timing database around both edges: 305 ps and 197 ps on grade 8, 353 ps and
 215 ps on grade 7. You choose the grade with ``+speed_grade=8`` or ``+speed_grade=7``,
 and grade 7, the production grade and the wider window, is taken when you give none. A
-data change inside the window makes that sample unknown and is reported with the time
-and the instance::
+data change inside the window gives that sample a random value, as a flop would settle,
+and is counted in the cell (``violations``) and in all cells together
+(``iddr_check::iddr_violations``). The first ten of each cell are printed, or as many as
+``+iddr_report_limit`` gives::
 
-   %Error: IDDRX1F.sv:59: Assertion failed in tb_top.dut.u_eth.u_rx_io.g_data[1].u_data:
-   IDDRX1F hold violation in tb_top.dut.u_eth.u_rx_io.g_data[1].u_data at 122072.067 ns:
-   D changed 0.067 ns after the rising SCLK edge, grade 7 needs 0.215 ns
+   IDDRX1F setup violation in tb_top.dut.u_eth.u_rx_io.g_data[0].u_data at 30484.952 ns:
+   D changed 0.342 ns before the rising SCLK edge, grade 7 needs 0.353 ns, sample random
+   (1 in this cell)
 
-Verilator keeps two states and ends the run at the first ``$error``, so the case fails
-there. ``tb/run_top.sh`` also fails a run whose log holds a violation. The window is not
-checked while the cell's reset is high.
+While ``iddr_check::iddr_fatal`` is set, or from the start with ``+iddr_fatal``, a
+violation is an ``$error`` instead, and Verilator ends the run there. The training scan
+breaks the window at its bad settings, so the top-level testbench sets
+``iddr_fatal`` only while ``dut.u_eth.u_core.u_rx_align.aligned`` is high, and fails the
+run if the alignment is lost. It prints the count of violations during the scan and
+fails a run with any while aligned, which ``tb/run_top.sh`` also looks for in the log. The
+window is not checked while the cell's reset is high.
+
+The netlist build (``make netlist``) has no design probes, because the netlist keeps other
+names. There a violation is only counted, and the run rests on ``RX_ALIGN`` reading
+aligned at the end and on every datagram arriving bit for bit.
 
 The settings ``rgmii_rx_lead_ps``, ``rgmii_rx_skew_ps``, ``rgmii_rx_spread_ps``,
-``rgmii_rx_duty`` and ``rgmii_rx_insertion_ps`` change the timing. ``make rgmii-check``
-runs the smoke case on both grades 5 ps inside and outside each limit of the budget and
-with a PHY in the wrong delay mode, and ``make rgmii-window`` finds the passing range of
-*I* on both grades. The verification document gives the results under *RGMII receive
-timing seen to fail*.
+``rgmii_rx_duty`` and ``rgmii_rx_insertion_ps`` change the timing, and
+``training_frames`` the number of training frames. ``make rgmii-check`` runs the smoke
+case at five insertion delays on both grades and with a PHY whose delay is on, and
+``make rgmii-window`` requires the case to pass at every insertion delay from 0 to 8.5 ns
+in steps of 250 ps. The verification document gives the results under *RGMII receive
+timing*.
 
 The host model checks the preamble, the FCS, the IPv4 header and checksum, the
 identification counter, the UDP ports and lengths of every frame. It compares each line
@@ -319,6 +339,8 @@ name overrides a setting. Repeated keys form a list.
        8, 233 on grade 7)
    * - ``rgmii_rx_duty``
      - high time of ``RGMII_RXC`` as a fraction of the period (0.45)
+   * - ``training_frames``
+     - frames the host sends after power-on to train the receive alignment (128)
    * - ``rgmii_rx_insertion_ps``
      - insertion delay *I* of the global clock network (1,500); the clock reaches the
        IDDRX1F cells 200 ps + *I* after the data

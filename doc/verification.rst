@@ -26,11 +26,13 @@ Levels
      - ``make unit``
      - Each unit against model vectors, bit for bit, with stalls and resets in
        mid-traffic: crossing library, link receiver, compression, tracking, Ethernet
-       and control, and the setup and hold window of the IDDRX1F model.
+       and control, the setup and hold window of the IDDRX1F model, and the RGMII
+       receive alignment across the clock delay.
    * - Top-level testbench
      - ``make smoke``, ``make faults``, ``make long``, ``make rgmii-check``
-     - The whole image through its pins against the model, and the RGMII receive path
-       at the limits of its budget. See the testbench guide in ``doc/testbench.rst``.
+     - The whole image through its pins against the model, and the trained RGMII
+       receive path across the clock delay. See the testbench guide in
+       ``doc/testbench.rst``.
    * - Protocol models
      - ``make model``
      - Register replay with the bank and resume rules, and window and record
@@ -126,14 +128,19 @@ Checks seen to fail
    * - Top-level testbench
      - ``+corrupt_byte=12000`` gives exactly one failing datagram. An extra link
        dropout, a wrong ARP target, a missing vector folder, the time limit and the
-       stall watchdog each fail the run. A clock delay 5 ps outside the RGMII receive
-       budget and a host PHY with its receive clock delay on each end the run with an
-       IDDRX1F setup or hold violation (below).
+       stall watchdog each fail the run. A host without training frames, an aligner
+       that raises ``aligned`` before its delay has moved and one whose ``RX_ALIGN``
+       run length is one short each fail it (below).
    * - IDDRX1F window
      - A copy of the model with setup and hold set to 0 fails 6 of the 10 probes of
        ``tb/unit/ctrl/tb_iddr_window.sv`` and reports no violation. A copy with the
-       grade 7 setup and hold times swapped fails 4. A top-level copy without the
-       window passes the wrong PHY delay mode (below).
+       grade 7 setup and hold times swapped fails 4. At ``1197098`` a copy that samples
+       x instead of a random bit fails 39 of 86 checks, and one that counts no
+       violation fails 39.
+   * - Receive alignment
+     - Twelve faulty copies of ``rgmii_rx_io`` and ``rgmii_rx_align`` each fail
+       their check of ``tb/unit/eth/tb_rx_align.sv``, and a spoilt expected frame
+       fails the comparison (below).
    * - Protocol models
      - A toggling commit, a stop number cleared by a ``ctrl_clk`` reset, a busy guard
        one unit short, a sequence number cleared by a reset, a matcher without the
@@ -453,100 +460,293 @@ result.
      - 20 of 20
      - 0
 
-RGMII receive timing seen to fail
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Receive alignment testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The host model drives the RGMII receive pins at the worst-case figures of the receive
-budget, and the IDDRX1F model checks the setup and hold window of the grade, as the
-testbench guide describes under *Normal operation*. The budget in the *I/O timing*
-document (*RGMII receive*) closes with the PHY delay off for an insertion delay *I* from
-805 ps to 2,503 ps on grade 8 and from 886 ps to 2,452 ps on grade 7. ``make
-rgmii-check`` runs the smoke case on both grades at ten settings and requires each
-result below. It passed at ``4420a57`` in 40 s with the testbench built.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 13 13 40
-
-   * - Host PHY
-     - *I*, grade 8 (ps)
-     - *I*, grade 7 (ps)
-     - Required and seen
-   * - delay off, 5 ps inside each limit
-     - 810, 2,498
-     - 891, 2,447
-     - passed, 8 of 8 datagrams
-   * - delay off, 5 ps below the lower limit
-     - 800
-     - 881
-     - setup violation, D changed 0.300 ns (grade 8) and 0.348 ns (grade 7) before the
-       rising edge
-   * - delay off, 5 ps above the upper limit
-     - 2,508
-     - 2,457
-     - hold violation, D changed 0.192 ns and 0.210 ns after the rising edge
-   * - delay on, data changing exactly 2 ns before each edge, RXC high 50%
-     - 1,500
-     - 1,500
-     - hold violation, D changed 0.100 ns and 0.067 ns after the rising edge
-
-The delay-on row is the most favourable PHY in the wrong mode, with no output skew and
-no duty-cycle error. The budget gives the delay-on PHY of RGMII v2.0 (data valid 1.2 ns
-on each side of the edge) a hold margin of 603 ps - *I* on grade 8 and 552 ps - *I* on
-grade 7, and this PHY 800 ps more, 1,403 ps - *I* and 1,352 ps - *I*. Both miss hold at
-*I* = 1.5 ns. The smoke case runs its host clock at +100 ppm, which shortens each half
-period by 0.4 ps, so every setting keeps 5 ps from its limit.
-
-``make rgmii-window`` sweeps *I* in steps of 50 ps from 0 to 3,500 ps with the PHY
-delay off and from 0 to 1,500 ps with the RGMII v2.0 delay-on PHY, finds each end of the
-passing range to 1 ps, and runs the same on a copy of the tree whose IDDRX1F model has
-no window, which samples as the model before ``3550576`` did. It runs the host clock at
-0 ppm.
+``tb/unit/eth/tb_rx_align.sv`` drives ``rgmii_rx_io`` and ``rgmii_rx_align`` with the
+DELAYF and IDDRX1F models of ``sim/prims``. Its PHY has the figures of the RGMII receive
+budget in the *I/O timing* document: receive clock delay off, every change 500 ps of PHY
+skew plus the board, input buffer and duty-cycle spread (200 ps on grade 8, 233 ps on
+grade 7) early or late in the pattern of the top-level host, the clock 200 ps + *I* after
+the data, and a high time of 45% or 55%. ``tb/unit/eth/run.sh`` runs it on both grades.
+Each run powers the aligner on at 17 insertion delays from 0 to 4 ns in steps of 250 ps,
+the duty cycle alternating, and at 0.5 ns and 1.5 ns with a PHY whose delay is on (data
+changing 2 ns before the edge with 800 ps of skew). It sends minimum-size frames back to
+back until the scan aligns, then frames of 64 to 1,518 bytes. At 1.55 ns it also runs the
+judge, the resets, a split map and a scan without a good setting.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 26 74
 
-   * - Passing range of *I* (ps)
-     - Grade 8, window
-     - Grade 8, no window
-     - Grade 7, window
-     - Grade 7, no window
-   * - PHY delay off
-     - 805 to 2,503
-     - 500 to 2,699
-     - 886 to 2,452
-     - 533 to 2,666
-   * - PHY delay on, RGMII v2.0
-     - 0 to 603
-     - 0 to 799
-     - 0 to 552
-     - 0 to 766
-   * - PHY delay on, no skew, at 1,500
-     - fails, hold
-     - passes
-     - fails, hold
-     - passes
-   * - budget, PHY delay off
-     - 805 to 2,503
-     -
-     - 886 to 2,452
-     -
+   * - Check
+     - Requirement
+   * - aligns
+     - aligned within 128 frames of power-on
+   * - settings in order
+     - the scan tries settings 0 to 31 in turn, then only the chosen one
+   * - one run
+     - the map of every point holds one run of good settings
+   * - map of the budget
+     - every setting with at least 10 ps of margin in the budget's window is good, every
+       setting at least 10 ps outside it is bad
+   * - lower middle
+     - the setting in use is the lower middle of the first longest run, also for a run
+       split into two of equal length
+   * - RX_ALIGN fields
+     - all fields 0 in the power-on reset, the run length of the map, one scan per scan
+       started, and the map of the last completed scan while a new one runs
+   * - tap of setting
+     - the tap that the DELAYF controls give is 8 (*k* mod 16), and the pairing cross-cycle
+       for *k* below 16, at alignment and at every frame start 16 cycles after the last
+       move
+   * - move protocol
+     - MOVE high for exactly two cycles and low for at least two, DIRECTION 0, no tap
+       above 127
+   * - bit for bit
+     - every frame after alignment arrives with its preamble, bytes and length, and no
+       receive error
+   * - no violation
+     - no IDDRX1F violation in any aligned cycle
+   * - seven bad frames keep
+     - seven bad frames and a good one (minimum length, one byte of preamble, 1,518 bytes)
+       keep the setting and the scan count
+   * - eight bad frames rescan
+     - eight bad frames start a scan, with the eighth a bad FCS, a receive error, 63
+       bytes, no preamble, eight bytes of preamble or a wrong delimiter, and the scan finds
+       the same map again
+   * - eth_rx reset keeps
+     - an io reset in mid-frame while aligned, and between frames in mid-scan, keeps the
+       setting, the scan and its map
+   * - no good setting rescans
+     - a scan on bad frames alone ends with an empty map and run length 0, starts the next
+       scan without raising ``aligned``, and the next scan aligns
 
-Every edge with the window lies on the limit of the budget, a change exactly at a
-setup or hold limit being taken as met. The delay-on ranges start at the lowest *I*
-swept. The copy without the window passes the wrong delay mode at *I* = 1.5 ns on both
-grades, so that check rests on the window. Without it, a wrong sample is caught only
-where a change crosses the edge itself, which is what let any clock delay from about
-0.5 ns to 3.5 ns pass before. The run record is ``runs/rgmii-window``.
+At ``2de0cd4`` every point aligned after 99 to 105 frames, every map agreed with the
+budget, and the runs gave 440,182 passed checks on grade 8 and 445,513 on grade 7, none
+failed. Inside the assumed range of 0.5 ns to 2.5 ns the runs hold 6 to 9 settings, and
+the setting chosen keeps at least 503 ps (grade 8) and 402 ps (grade 7) to the budget's
+limits, computed from the same window figures.
 
-Each limit rests on the same figures as the hand budget (PHY skew and duty cycle,
-board, input buffer and duty-cycle spread, routed pad delays and the IDDRX1F window of
-the Trellis database), so the sweep checks how the budget combines them, and not the
-figures. A run ends at its first violation, so the top-level runs saw violations at
-the rising edge only. The falling edge is probed in the unit test.
+``make align-variants`` (``tb/unit/eth/align_variants.sh``) builds copies of both RTL
+files under ``build/unit-eth/align-variants``, each with one line changed, runs grade 8
+and requires the named check to fail. It runs outside CI, and at ``2de0cd4`` every
+copy failed as required, in 8 min 45 s.
 
-Before ``214a3f5`` the host applied ``rgmii_rx_insertion_ps`` (1,500 ps) as the whole
-clock delay *D*, without the 200 ps of pad delays, so it modelled *I* = 1.3 ns. At
-``04e5826`` the model had no window, and the smoke case passed with a delay-on PHY of
-0.4 ns or less skew and with any clock delay from 0.6 ns to 3.4 ns.
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Variant
+     - Change
+     - Check failed
+   * - ``run_start``
+     - the first setting of the longest run is used
+     - lower middle, 20 points
+   * - ``no_cross_cycle``
+     - ``rgmii_rx_io`` pairs within one cycle at every setting
+     - one run and map of the budget, 20 points
+   * - ``rescan_after_seven``
+     - a scan starts after seven bad frames
+     - seven bad frames keep, 4 times
+   * - ``eight_byte_preamble``
+     - eight bytes of preamble are taken
+     - eight bad frames rescan, 2 times
+   * - ``reset_reloads_delay``
+     - the io reset also pulls LOADN low
+     - eth_rx reset keeps, once
+   * - ``no_rescan_without_good``
+     - a scan without a good setting applies setting 31
+     - no good setting rescans, once
+   * - ``aligned_while_moving``
+     - ``aligned`` rises before the delay has moved to the chosen setting
+     - no violation, 777 cycles
+   * - ``seven_taps_per_step``
+     - seven taps per setting
+     - tap of setting, 1,800 times
+   * - ``short_move_pulse``
+     - MOVE high for one cycle
+     - move protocol, 8,440 times
+   * - ``skip_setting_15``
+     - the scan goes from setting 14 to 16
+     - settings in order, 20 points
+   * - ``run_length_short``
+     - the run length is published one short
+     - RX_ALIGN fields, 20 times
+   * - ``no_scan``
+     - the first load of a scan repeats for ever
+     - aligns, 40 times
+   * - ``corrupt_expected``
+     - one byte of an expected frame inverted (``+corrupt_expected``), RTL unchanged
+     - bit for bit, 19 times
+
+The check that a scan takes two frames per setting is not tested on its own. A copy that
+judges one frame would give the same maps, because the testbench spoils every frame at
+the settings it marks bad. The saturation of the scan count at 65,535 is not reached.
+
+RGMII receive timing
+~~~~~~~~~~~~~~~~~~~~
+
+The host model drives the receive pins at the worst-case figures of the receive budget,
+and the IDDRX1F model checks the window of the grade, as the testbench guide describes
+under *Normal operation*. With the trained delay the top-level cases no longer depend on
+*I*. ``make rgmii-check`` runs the trained smoke case at five insertion delays on both
+grades and with an RGMII v2.0 PHY whose delay is on, and requires each run to pass bit
+for bit with ``RX_ALIGN`` as the testbench guide requires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 16 16 20
+
+   * - Grade
+     - PHY delay
+     - *I* (ps)
+     - Setting
+     - Run
+     - ``RX_ALIGN_MAP``
+   * - 8
+     - off
+     - 300
+     - 11
+     - 9
+     - ``0000ff80``
+   * - 8
+     - off
+     - 500
+     - 11
+     - 8
+     - ``0000ff00``
+   * - 8
+     - off
+     - 1,500
+     - 16
+     - 7
+     - ``000fe000``
+   * - 8
+     - off
+     - 2,500
+     - 20
+     - 9
+     - ``01ff0000``
+   * - 8
+     - off
+     - 3,000
+     - 22
+     - 8
+     - ``07f80000``
+   * - 7
+     - off
+     - 300
+     - 11
+     - 8
+     - ``0000ff00``
+   * - 7
+     - off
+     - 500
+     - 12
+     - 7
+     - ``0000fe00``
+   * - 7
+     - off
+     - 1,500
+     - 16
+     - 6
+     - ``000fc000``
+   * - 7
+     - off
+     - 2,500
+     - 20
+     - 8
+     - ``01fe0000``
+   * - 7
+     - off
+     - 3,000
+     - 22
+     - 8
+     - ``07f80000``
+   * - 7
+     - on
+     - 1,500
+     - 24
+     - 7
+     - ``0fe00000``
+
+It passed, 11 of 11, inside ``make -j 4 test`` at ``2de0cd4``. Every run aligned after
+one scan, and the chosen setting moves with *I* as the budget's windows predict.
+
+``make rgmii-window`` runs the smoke case with the host clock at 0 ppm for every *I*
+from 0 to 8.5 ns in steps of 250 ps, on both grades, with the PHY delay off and with the
+delay-on PHY above, and requires every run to pass. At ``5f84189`` all 141 runs passed,
+in 7 min 8 s with six runs side by side (``runs/rgmii-window``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 22 46
+
+   * - Grade
+     - PHY delay
+     - Passing *I* (ns)
+     - Shortest run of good settings
+   * - 8
+     - off
+     - 0 to 8.5, every step
+     - 2 at 5.25 and 5.5 ns, 6 or more from 0.5 to 2.5 ns
+   * - 7
+     - off
+     - 0 to 8.5, every step
+     - 2 at 5.25 and 5.5 ns, 6 or more from 0.5 to 2.5 ns
+   * - 8
+     - on
+     - 0 to 8.5, every step
+     - 2 at 3.25 and 3.5 ns
+   * - 7
+     - on
+     - 0 to 8.5, every step
+     - 2 at 3.25 and 3.5 ns
+
+The settings reach over a whole ``RGMII_RXC`` period, because the cross-cycle settings
+take over one cycle later where the same-cycle ones end, so the path closes at every
+*I*. Where it changes over, above setting 31 and again above setting 15, the step between
+two settings is larger than 200 ps. At about 5.25 ns with the delay off and 3.3 ns with it
+on, most of the window lies in the step above setting 31, only settings 30 and 31 (and at
+times setting 0) are good, and the lower middle of the run is setting 30. By the budget's
+window figures that setting then keeps only 2 ps (grade 7) or 3 ps (grade 8) of margin,
+against at least 402 ps inside the assumed range. The simulation passes because the host
+meets the budget's worst case exactly and no worse. The good settings there also wrap
+from setting 31 to setting 0, which the sentence of the interface document that the good
+settings form one run of consecutive *k* does not allow for.
+
+Each run rests on the same figures as the hand budget (PHY skew and duty cycle, board,
+input buffer and duty-cycle spread, routed pad delays and the IDDRX1F window of the
+Trellis database), so the sweep checks the training against those figures and not the
+figures themselves. Before the receive alignment the path closed only for *I* from 805 ps
+to 2,503 ps on grade 8 and from 886 ps to 2,452 ps on grade 7 (``runs/rgmii-window``,
+``4420a57``).
+
+The top-level checks of the training were seen to fail as follows. Each copy of the tree
+was made under ``build/top-variants`` with one line of ``rgmii_rx_align.sv`` changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Check
+     - Bad input or copy
+     - Result
+   * - training before the case's traffic
+     - ``bash tb/run_top.sh smoke +training_frames=0``
+     - ``image never answered a register read`` at 2,423 µs, every datagram missing
+   * - no IDDRX1F violation while aligned
+     - ``aligned`` raised at the end of the scan, before the delay moves (``training <=
+       1'b0; aligned <= 1'b1;``), smoke at *I* = 3.0 ns with ``+training_frames=200``
+     - ``%Error`` at the first violation, 87.039 µs, 136 ns after ``aligned`` rose
+   * - ``RX_ALIGN`` at the end of the case
+     - run length published one short (``run_length <= best_length - 6'd1;``), smoke
+     - ``RX_ALIGN 00010530 and RX_ALIGN_MAP 000fc000, expected aligned after one scan
+       at the lower middle of one run``
+
+The same ``aligned_while_moving`` copy passes the smoke case at *I* = 1.5 ns and 2.5 ns
+with 128 training frames. At 1.5 ns the chosen setting has tap 0, and at 2.5 ns the
+settings passed on the way are bad only in the gap between frames, so the top-level check
+catches this fault only where frames arrive during the move. The unit testbench sends
+frames back to back and catches it at every point.

@@ -175,3 +175,47 @@ Not checked
   coverage`` were not run again with the new host and model. At ``6279eca`` ``make -j
   4 test`` passed in 11 min 15 s from an empty build folder with other jobs on the
   machine, ``make fourstate`` gave 20 of 20 and ``make netlist`` 8 of 8 datagrams.
+
+Trained receive path
+--------------------
+
+With the DELAYF and nibble pairing trained by ``rgmii_rx_align`` (merged at ``bea3868``)
+the host sends 128 training frames after power-on, and the window above no longer limits
+*I*. ``make rgmii-window`` at ``5f84189`` ran the smoke case at every *I* from 0 to
+8.5 ns in steps of 250 ps, on both grades, with the PHY delay off and with the RGMII
+v2.0 delay-on PHY, and all 141 runs passed bit for bit with ``RX_ALIGN`` aligned after
+one scan (7 min 8 s, six runs side by side)::
+
+    grade | PHY | lowest passing I (ps) | highest passing I (ps) | required (ps)
+    8 | delay off | 0 or lower | 8500 or higher | 0 to 8500
+    8 | delay on | 0 or lower | 8500 or higher | 0 to 8500
+    7 | delay off | 0 or lower | 8500 or higher | 0 to 8500
+    7 | delay on | 0 or lower | 8500 or higher | 0 to 8500
+    rgmii-window: every setting swept passed
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - *I*, PHY delay off
+     - Grade 8, setting and run
+     - Grade 7, setting and run
+   * - 0.5 ns
+     - 11, 8 settings
+     - 12, 7 settings
+   * - 1.5 ns
+     - 16, 7 settings
+     - 16, 6 settings
+   * - 2.5 ns
+     - 20, 9 settings
+     - 20, 8 settings
+   * - 5.25 ns
+     - 30, 2 settings (map ``c0000001``)
+     - 30, 2 settings (map ``c0000000``)
+
+An earlier sweep, whose end-of-case check required a single run of good settings, failed at
+5.25 ns and 5.5 ns on grade 8 and at 3.25 ns and 3.5 ns with the delay on, where the good
+settings wrap from 31 to 0 (map ``c0000001``, ``80000003``). The image chose the setting
+that the interface document's rule gives and passed, so the end-of-case check now takes a
+wrapped run as one. At those delays the chosen setting 30 keeps only 2 ps to 3 ps of the
+budget's margin, see the verification document under *RGMII receive timing*.
