@@ -110,7 +110,9 @@ After reset the host model waits for ``PHY_RESET_N`` to rise, and 1 µs later se
 training frames back to back, before any other frame. They are 64-byte broadcast frames
 of the local EtherType 0x88B5, which the image judges for its receive alignment and then
 drops. Training is sent once, after power-on, and not after an ``eth_rx`` reset, which
-keeps the alignment. The host then reads ``ID`` and ``VERSION`` until the image answers,
+keeps the alignment. The training frames change no counter that a case checks, because
+the cases compare only the drop counters of the processing chain, and not the frame and
+FCS error counters of ``eth_rx``. The host then reads ``ID`` and ``VERSION`` until the image answers,
 checks that ``PHY_RESET_N`` is released, asks for the image's MAC address with ARP, writes
 ``HEARTBEAT`` every 20 ms, loads the firing table entries of the case and polls
 ``STATUS`` until all eight lanes and the link clock are good. The encoder then starts
