@@ -200,6 +200,16 @@ module tb_rx_align;
     return 1'b1;
   endfunction
 
+  // Tap count of a setting. The cross-cycle settings can start at an offset
+  // (+cross_cycle_tap_offset), for a design that steps them as 8 k plus a constant.
+  int cross_cycle_tap_offset = 0;
+
+  initial void'($value$plusargs("cross_cycle_tap_offset=%d", cross_cycle_tap_offset));
+
+  function automatic int tap_of(input int k);
+    return (k < 16) ? 8 * k + cross_cycle_tap_offset : 8 * (k - 16);
+  endfunction
+
   // Follow the DELAYF controls and check the move protocol
   int tap = 0;
   int move_high = 0, move_low = 99;
@@ -241,7 +251,7 @@ module tb_rx_align;
       last_setting = setting;
       if (rx_dv === 1'b1 && !previous_dv && quiet > 16 && setting_age > 64) begin
         tap_checks++;
-        check(tap == 8 * (setting % 16) && cross_cycle == (setting < 16), "tap of setting",
+        check(tap == tap_of(setting) && cross_cycle == (setting < 16), "tap of setting",
               $sformatf("setting %0d with tap %0d and cross_cycle %0d", setting, tap, cross_cycle));
       end
     end
@@ -284,7 +294,7 @@ module tb_rx_align;
     real x;
     real setup_time, hold_time, margin, best;
     real starts [2], ends [2], samples [2];
-    x = 25.0 * 8 * (k % 16);
+    x = 25.0 * tap_of(k);
     setup_time = (grade == 8) ? 305.0 : 353.0;
     hold_time = (grade == 8) ? 197.0 : 215.0;
     if (k >= 16) begin
@@ -357,7 +367,7 @@ module tb_rx_align;
           $sformatf("%s: setting %0d for map %08h", where, setting, good_map));
     check((good_map & expected_good) == expected_good && (good_map & expected_bad) == 0, "map of the budget",
           $sformatf("%s: map %08h, budget good %08h bad %08h", where, good_map, expected_good, expected_bad));
-    check(cross_cycle == (setting < 16) && tap == 8 * (setting % 16), "tap of setting",
+    check(cross_cycle == (setting < 16) && tap == tap_of(setting), "tap of setting",
           $sformatf("%s: setting %0d with tap %0d and cross_cycle %0d", where, setting, tap, cross_cycle));
   endtask
 
