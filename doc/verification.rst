@@ -755,3 +755,11 @@ with 128 training frames. At 1.5 ns the chosen setting has tap 0, and at 2.5 ns 
 settings passed on the way are bad only in the gap between frames, so the top-level check
 catches this fault only where frames arrive during the move. The unit testbench sends
 frames back to back and catches it at every point.
+
+With the training in place, ``make netlist`` at ``dbe29c8`` passed 8 of 8 datagrams of
+the smoke case on the synthesised netlist, where only ``RX_ALIGN`` (``00010630``, map
+``000fc000``) and the datagrams are checked, in 11 min 5 s. ``make fourstate`` gave 20 of
+20 at ``2de0cd4``, and ``make -j 4 test`` passed there in 10 min 42 s with synthesis, from
+a build folder whose top-level testbench had to be built again. The long cases (``make
+long``, ``rates``, ``heartbeat``, ``stops``) and ``make coverage`` were not run with the
+training.
