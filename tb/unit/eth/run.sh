@@ -133,5 +133,36 @@ variant domain_reset_arp_direct 2 rtl/eth/eth_core.sv "$arp_direct" \
 variant domain_reset_copy_reset 2 rtl/eth/eth_settings_sync.sv "$copy_reset" \
   "FAIL request probe [0-9]*, delimiter taken in receive cycle 5 .*\(0\)"
 
+# Train the receive alignment across the clock delay on both grades
+align_build() {
+  local name=$1
+  shift
+  verilator --binary --timing -O2 -j 8 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+    --top-module tb_rx_align -Mdir "$out/obj_$name" -o tb_rx_align \
+    sim/prims/IDDRX1F.sv sim/prims/DELAYF.sv "$@" tb/unit/eth/tb_rx_align.sv > "$out/${name}_build.log" 2>&1
+}
+
+echo "eth: rx_align building"
+if align_build rx_align rtl/eth/eth_pkg.sv rtl/eth/rgmii_rx_io.sv rtl/eth/rgmii_rx_align.sv; then
+  for grade in 8 7; do
+    echo "eth: rx_align grade $grade"
+    if timeout 600 "$out/obj_rx_align/tb_rx_align" +speed_grade=$grade > "$out/rx_align_g$grade.log" 2>&1 &&
+       grep -v "^IDDRX1F" "$out/rx_align_g$grade.log" | grep -E "^rx_align: (grade|split|[0-9]+ frames)|FAIL" &&
+       grep -q "^[0-9]* passed, 0 failed$" "$out/rx_align_g$grade.log"; then
+      grep "passed, [0-9]* failed" "$out/rx_align_g$grade.log"
+      echo "eth: rx_align grade $grade passed"
+      passed=$((passed + 1))
+    else
+      grep -h -E "^rx_align: check|passed, [0-9]* failed|^%Error" "$out/rx_align_g$grade.log" | head -12
+      echo "eth: rx_align grade $grade FAILED"
+      failed=$((failed + 1))
+    fi
+  done
+else
+  grep -h "^%Error" "$out/rx_align_build.log" | head -5
+  echo "eth: rx_align build FAILED"
+  failed=$((failed + 1))
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
