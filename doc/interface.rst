@@ -214,7 +214,9 @@ pair the two nibbles of one cycle (same-cycle pairing) and delay the data by
 8 (*k* - 16) taps. In cross-cycle pairing ``RGMII_RX_CTL`` is paired in the same way,
 so its falling-edge sample is the data valid flag. A higher *k* samples each bit
 earlier in its window, and the settings whose window holds the sampling edge form one
-run of consecutive *k*.
+run of consecutive *k*. With an insertion delay far above the assumed range (about
+5 ns with the PHY delay off) the run reaches setting 31 and goes on at setting 0, and
+the image then takes the longer part.
 
 A scan applies the settings in order from 0 to 31. After the change to each setting
 it judges the next two frames that start after the new delay has settled, and the

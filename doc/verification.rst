@@ -497,9 +497,9 @@ judge, the resets, a split map and a scan without a good setting.
      - all fields 0 in the power-on reset, the run length of the map, one scan per scan
        started, and the map of the last completed scan while a new one runs
    * - tap of setting
-     - the tap that the DELAYF controls give is 8 (*k* mod 16), plus
-       ``+cross_cycle_tap_offset`` for *k* below 16, and the pairing cross-cycle for *k*
-       below 16, at alignment and at every frame start 16 cycles after the last move
+     - the tap that the DELAYF controls give is 8 *k* + 7 for *k* below 16 and
+       8 (*k* - 16) above, and the pairing cross-cycle for *k* below 16, at alignment
+       and at every frame start 16 cycles after the last move
    * - move protocol
      - MOVE high for exactly two cycles and low for at least two, DIRECTION 0, no tap
        above 127
@@ -522,16 +522,12 @@ judge, the resets, a split map and a scan without a good setting.
      - a scan on bad frames alone ends with an empty map and run length 0, starts the next
        scan without raising ``aligned``, and the next scan aligns
 
-At ``2de0cd4`` every point aligned after 99 to 105 frames, every map agreed with the
-budget, and the runs gave 440,182 passed checks on grade 8 and 445,513 on grade 7, none
-failed. Inside the assumed range of 0.5 ns to 2.5 ns the runs hold 6 to 9 settings, and
-the setting chosen keeps at least 503 ps (grade 8) and 402 ps (grade 7) to the budget's
-limits, computed from the same window figures.
-
-The cross-cycle settings of this design step the delay by 8 *k* taps. With
-``+cross_cycle_tap_offset=7`` the testbench takes 8 *k* + 7 taps for them, and with it a
-build on ``rgmii_rx_io`` and ``rgmii_rx_align`` of ``ac3bd20``, which step them so, gave
-447,415 passed checks on grade 8 and 437,508 on grade 7, none failed.
+At ``2de0cd4`` the cross-cycle settings stepped the delay by 8 *k* taps, every point
+aligned after 99 to 105 frames, every map agreed with the budget, and the runs gave
+440,182 passed checks on grade 8 and 445,513 on grade 7, none failed. The RTL takes 8 *k*
++ 7 taps from ``5227dc0``, as does the testbench merged with it, and the runs give
+447,415 passed checks on grade 8 and 437,508 on grade 7, none failed. The margin that
+the trained setting keeps is derived in ``doc/io_timing.rst`` under *Trained setting*.
 
 ``make align-variants`` (``tb/unit/eth/align_variants.sh``) builds copies of both RTL
 files under ``build/unit-eth/align-variants``, each with one line changed, runs grade 8

@@ -64,6 +64,7 @@ variant no_rescan_without_good rgmii_rx_align.sv "^            state <= START;$"
   "            training <= 1'b0; state <= APPLY;" "no good setting rescans"
 variant aligned_while_moving rgmii_rx_align.sv "training <= 1'b0;" "training <= 1'b0; aligned <= 1'b1;" \
   "no violation"
+variant cross_cycle_from_tap_0 rgmii_rx_align.sv "taps_left   <= 7'd7;" "taps_left   <= '0;" "tap of setting"
 variant seven_taps_per_step rgmii_rx_align.sv "TAPS_PER_STEP = 8;" "TAPS_PER_STEP = 7;" "tap of setting"
 variant short_move_pulse rgmii_rx_align.sv "pulse_phase == 2'd1 || pulse_phase == 2'd2;" "pulse_phase == 2'd1;" \
   "move protocol"

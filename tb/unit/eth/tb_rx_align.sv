@@ -200,14 +200,9 @@ module tb_rx_align;
     return 1'b1;
   endfunction
 
-  // Tap count of a setting. The cross-cycle settings can start at an offset
-  // (+cross_cycle_tap_offset), for a design that steps them as 8 k plus a constant.
-  int cross_cycle_tap_offset = 0;
-
-  initial void'($value$plusargs("cross_cycle_tap_offset=%d", cross_cycle_tap_offset));
-
+  // Tap count of a setting
   function automatic int tap_of(input int k);
-    return (k < 16) ? 8 * k + cross_cycle_tap_offset : 8 * (k - 16);
+    return (k < 16) ? 8 * k + 7 : 8 * (k - 16);
   endfunction
 
   // Follow the DELAYF controls and check the move protocol
