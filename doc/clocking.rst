@@ -439,194 +439,50 @@ for every pair that has a crossing.
 ``python3 flow/cdc_check.py --routed <run>/nextpnr.log``, which fails on any pair
 over its bound or on a log without the figures.
 
-The figures below come from ``make pnr-both`` at ``10db6be``, whose RTL and LPF the
+The figures below come from ``make pnr-both`` at ``5227dc0``, whose RTL and LPF the
 later commits leave unchanged. ``flow/report.py`` gives the longest routed delay of each
 clock pair from the ``crossing`` lines of each routed seed, and ``flow/cdc_check.py
---routed`` passes on the log of every routed seed of both grades (14 pairs each). The
-table gives the committed seed of each grade (grade 8 seed 1, grade 7 seed 1) and
-the largest delay of each pair on the other five routed seeds (grade 8 seeds 2 and
-4, grade 7 seeds 2 to 4), in nanoseconds.
+--routed`` passes on the log of every seed of both grades (14 pairs each).
+``flow/handoff_tables.py`` writes the table from the same logs. It gives the committed
+seed of each grade (grade 8 seed 2, grade 7 seed 1) and the largest delay of each pair
+on the other six seeds, in nanoseconds.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 34 10 14 14 28
+.. include:: generated/crossings.rst
 
-   * - From, to
-     - Bound
-     - Grade 8, seed 1
-     - Grade 7, seed 1
-     - Largest on the other routed seeds
-   * - ``ctrl_clk``, ``eth_rx_clk``
-     - 8 ns
-     - 4.57
-     - 5.16
-     - 6.77
-   * - ``ctrl_clk``, ``eth_tx_clk``
-     - 8 ns
-     - 4.50
-     - 5.63
-     - 5.86
-   * - ``ctrl_clk``, ``link_clk``
-     - 10 ns
-     - 6.38
-     - 7.38
-     - 7.52
-   * - ``ctrl_clk``, ``proc_clk``
-     - 10 ns
-     - 4.57
-     - 5.45
-     - 5.46
-   * - ``eth_rx_clk``, ``ctrl_clk``
-     - 8 ns
-     - 3.68
-     - 4.27
-     - 4.93
-   * - ``eth_rx_clk``, ``eth_tx_clk``
-     - 8 ns
-     - 4.17
-     - 3.66
-     - 4.57
-   * - ``eth_tx_clk``, ``ctrl_clk``
-     - 8 ns
-     - 3.44
-     - 4.00
-     - 4.54
-   * - ``eth_tx_clk``, ``eth_rx_clk``
-     - 8 ns
-     - 3.39
-     - 3.19
-     - 4.55
-   * - ``eth_tx_clk``, ``proc_clk``
-     - 8 ns
-     - 2.20
-     - 2.86
-     - 3.43
-   * - ``link_clk``, ``ctrl_clk``
-     - 10 ns
-     - 3.07
-     - 3.24
-     - 4.14
-   * - ``link_clk``, ``proc_clk``
-     - 10 ns
-     - 2.99
-     - 3.74
-     - 4.20
-   * - ``proc_clk``, ``ctrl_clk``
-     - 10 ns
-     - 3.40
-     - 4.20
-     - 5.29
-   * - ``proc_clk``, ``eth_tx_clk``
-     - 8 ns
-     - 2.73
-     - 2.48
-     - 3.79
-   * - ``proc_clk``, ``link_clk``
-     - 10 ns
-     - 3.58
-     - 3.88
-     - 4.55
-
-On the committed seeds the largest delay is 6.38 ns on grade 8 and 7.38 ns on grade
-7, both from ``ctrl_clk`` into ``link_clk``, against 10 ns. The pair nearest its
-bound is ``ctrl_clk`` into ``eth_rx_clk`` on grade 8 (4.57 ns, 3.43 ns inside 8 ns)
-and ``ctrl_clk`` into ``eth_tx_clk`` on grade 7 (5.63 ns, 2.37 ns inside). Over the
-other routed seeds the largest delay is 7.52 ns (``ctrl_clk`` into ``link_clk``,
-grade 7 seed 4), and the least margin is 1.23 ns (``ctrl_clk`` into ``eth_rx_clk``,
-6.77 ns on grade 7 seed 3). Grade 8 seed 3 has no routed figures, because ``flow/pnr.sh``
-stopped it after 90 minutes in routing.
+On the committed seeds the largest delay is 6.54 ns on grade 8 (``ctrl_clk`` into
+``link_clk``) and 5.33 ns on grade 7 (``proc_clk`` into ``link_clk``), against 10 ns.
+The pair nearest its bound is ``ctrl_clk`` into ``link_clk`` on grade 8 (3.46 ns
+inside 10 ns) and ``ctrl_clk`` into ``eth_rx_clk`` on grade 7 (5.25 ns, 2.75 ns inside
+8 ns). Over the other seeds the largest delay is 6.95 ns (``ctrl_clk`` into
+``link_clk``, grade 7 seed 2), and the least margin is 1.46 ns (``ctrl_clk`` into
+``eth_rx_clk``, 6.54 ns on grade 7 seed 4).
 
 Speed grades
 ------------
 
 The clocks are constrained at the same frequencies on both grades, and the whole
 design was placed and routed on both from one netlist with ``make pnr-both`` at
-``10db6be``, seeds 1 to 4 of each grade. Each seed may run for 90 minutes. The
+``5227dc0``, seeds 1 to 4 of each grade. Each seed may run for 90 minutes. The
 figures are nextpnr's routed maximum frequencies in MHz, as ``flow/report.py``
-prints them. nextpnr reports them when routing ends, before the detours of
-``flow/hold_fix.py``.
+prints them, and ``flow/handoff_tables.py`` writes the table. nextpnr reports them
+when routing ends, before the detours of ``flow/hold_fix.py``.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 14 14 14 14 14
+.. include:: generated/clocks.rst
 
-   * - Run
-     - ``proc_clk``
-     - ``link_clk``
-     - ``ctrl_clk``
-     - ``eth_tx_clk``
-     - ``eth_rx_clk`` (``RGMII_RXC``)
-   * - Target
-     - 100
-     - 100
-     - 50
-     - 125
-     - 125
-   * - Grade 8, seed 1 (committed)
-     - 125.31
-     - 131.27
-     - 93.89
-     - 169.06
-     - 197.51
-   * - Grade 8, seed 2
-     - 121.57
-     - 130.68
-     - 85.54
-     - 197.78
-     - 182.88
-   * - Grade 8, seed 3
-     - not routed
-     - not routed
-     - not routed
-     - not routed
-     - not routed
-   * - Grade 8, seed 4
-     - 122.10
-     - 125.82
-     - 86.39
-     - 193.24
-     - 182.98
-   * - Grade 7, seed 1 (committed)
-     - 108.68
-     - 115.41
-     - 78.63
-     - 142.13
-     - 168.49
-   * - Grade 7, seed 2
-     - 113.53
-     - 114.43
-     - 72.48
-     - 165.10
-     - 160.80
-   * - Grade 7, seed 3
-     - 108.66
-     - 117.14
-     - 85.33
-     - 158.78
-     - 154.04
-   * - Grade 7, seed 4
-     - 115.86
-     - 117.45
-     - 76.89
-     - 159.77
-     - 153.92
-
-Every clock passes on the seven routed seeds. Grade 8 seed 3 finished placement and
-stalled in routing, and ``flow/pnr.sh`` stopped it after 90 minutes (*Stalled
-seeds* in the floorplan). The tightest clock on grade 7 is ``proc_clk``,
-8.7% above its target on the committed seed and 8.7% to 15.9% over the four grade 7
-seeds, against 21.6% to 25.3% on the routed grade 8 seeds. The next tightest on grade 7 seed 1 is
-``eth_tx_clk``, 13.7% above its target.
+Every clock passes on all eight seeds. The tightest clock on grade 7 is ``proc_clk``,
+9.6% above its target on the committed seed and 2.9% to 16.4% over the four grade 7
+seeds, against 17.9% to 32.2% on grade 8. ``link_clk`` follows on grade 7, 11.9% to
+15.8% above its target.
 
 Hold is not part of these figures. It is checked on the routed delays of each seed
 after the repair, with an assumed skew of the global clock network, and
 ``runs/hold-check`` records the method and its results.
 
 Setup is checked again on the same delays after the repair by ``flow/setup_check.py``,
-which ``flow/pnr.sh`` runs after the hold check. On the seven routed seeds of
-``26ff0c7``, whose routes are those of the table, it gives every figure above
-unchanged, so the detours cost no clock any slack. The least slack of a check that
-they lengthen is 5.666 ns (``runs/setup-check``).
+which ``flow/pnr.sh`` runs after the hold check. On the eight seeds of ``5227dc0`` it
+gives every figure above unchanged, so the detours cost no clock any slack. On the
+seven routed seeds of ``26ff0c7`` the least slack of a check that they lengthen was
+5.666 ns (``runs/setup-check``).
 
 ``link_eclk`` has no fabric path. It drives only the IDDRX2F cells, whose minimum
 edge clock pulse width in the Trellis timing database is 1,250 ps on grade 8 and
@@ -638,9 +494,9 @@ The Ethernet block RAMs (the 16 banks of the line ring, the request ring and the
 reply buffer) are read through the output register of their DP16KD cells. The
 Trellis database gives the read port a clock-to-output of 5.02 to 5.05 ns on grade 7
 and 4.25 to 4.26 ns on grade 8 without the register, and 0.78 to 0.84 ns and 0.68 to
-0.72 ns with it. The netlist of ``make pnr-both`` at ``10db6be`` maps every one of
-these 18 memories to a DP16KD with ``REGMODE_B`` set to ``OUTREG`` (22,066 LUT4,
-5,910 CCU2C, 35,580 flip-flops, 38 DP16KD and 120 MULT18X18D).
+0.72 ns with it. The netlist of ``make pnr-both`` at ``5227dc0`` maps every one of
+these 18 memories to a DP16KD with ``REGMODE_B`` set to ``OUTREG`` (22,353 LUT4,
+5,934 CCU2C, 35,851 flip-flops, 38 DP16KD and 120 MULT18X18D).
 
 Running the check
 -----------------
@@ -693,11 +549,11 @@ What is not yet checked
 
 These parts of the plan rest on review or on later runs:
 
-* The routed bounds were checked on the seven routed seeds of ``10db6be`` only,
+* The routed bounds were checked on the eight seeds of ``5227dc0`` only,
   before the detours of the hold repair. nextpnr gives one figure per clock pair,
   the longest path of all, so a pair over its bound does not name the crossing at
   fault, and no shortest path or skew is reported. Paths between ``ctrl_clk`` and
-  the pins (up to 11.38 ns on grade 7 seed 2, 10.23 ns and 11.34 ns on the committed
+  the pins (up to 11.22 ns on grade 7 seed 4, 9.48 ns and 10.51 ns on the committed
   seeds) are not crossings and have no bound here.
 * Recovery and removal of the asynchronous resets at each flop are not timed.
 * The unit and top-level tests of the Ethernet resets (eth unit 16 of 16 at

@@ -158,7 +158,8 @@ left halves (78 sites) then have to take the 52 multipliers of the other units:
      -
 
 The counts of the other units come from ``placed.json`` of the routed seeds of
-``make pnr-both`` at ``10db6be``, with a multiplier counted in the left half at
+``make pnr-both`` at ``10db6be`` and were not taken again at ``5227dc0``, whose
+netlist adds only Ethernet logic and no multiplier, with a multiplier counted in the left half at
 columns 4 to 59 and in the right half at columns 62 to 119. On the committed seeds
 the other units hold 8 right-half sites on grade 8 and 9 on grade 7:
 
@@ -178,119 +179,22 @@ Placement
 ---------
 
 The table gives where each unit sits on the committed seed of each grade, grade 8
-seed 1 and grade 7 seed 1: the columns and rows that hold the middle 80% of its
+seed 2 and grade 7 seed 1: the columns and rows that hold the middle 80% of its
 cells, and its multipliers and block RAMs by row. ``flow/floorplan_report.py`` prints
-it for every run into ``floorplan.txt``. The figures are from the ``floorplan.txt``
-files of ``make pnr-both`` at ``10db6be``. Later commits leave the RTL, the LPF,
-the floorplan and the placement settings as they are, and change only the hold
-repair that runs after routing, the committed grade 7 seed, the testbench and the
-documents. The 4,382 cells outside these units are not listed.
+it for every run into ``floorplan.txt``, and ``flow/handoff_tables.py`` writes the
+table from the ``floorplan.txt`` files of ``make pnr-both`` at ``5227dc0``. The 4,418
+cells outside these units on grade 8 seed 2 are not listed.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 8 11 11 11 11 34
-
-   * - Unit
-     - Cells
-     - Columns, grade 8 seed 1
-     - Rows, grade 8 seed 1
-     - Columns, grade 7 seed 1
-     - Rows, grade 7 seed 1
-     - Multipliers and block RAMs, grade 8 seed 1 (grade 7 seed 1 where it differs)
-   * - ``link``
-     - 14,619
-     - 7 to 50
-     - 51 to 89
-     - 7 to 50
-     - 51 to 89
-     - 4 block RAMs in row 70
-   * - ``rec_match``
-     - 2,092
-     - 42 to 63
-     - 55 to 77
-     - 39 to 63
-     - 56 to 77
-     -
-   * - ``hfe``
-     - 1,380
-     - 61 to 89
-     - 72 to 83
-     - 66 to 89
-     - 72 to 83
-     - 6 multipliers in row 58
-   * - ``hc_array``
-     - 13,690
-     - 93 to 121
-     - 13 to 67
-     - 94 to 121
-     - 13 to 66
-     - 24 multipliers in row 10, 22 in row 34, 22 in row 58, 3 block RAMs in row 46 and
-       1 in row 70 (4 in row 46)
-   * - ``lfe``
-     - 3,744
-     - 17 to 47
-     - 11 to 20
-     - 22 to 48
-     - 11 to 23
-     - 8 multipliers in row 10, 4 in row 34 (7 and 5)
-   * - ``lc_array``
-     - 4,584
-     - 51 to 74
-     - 5 to 21
-     - 51 to 74
-     - 5 to 21
-     - 16 multipliers in row 10, 2 block RAMs in row 46
-   * - ``high_env``
-     - 2,736
-     - 81 to 109
-     - 19 to 78
-     - 82 to 108
-     - 19 to 78
-     -
-   * - ``low_env``
-     - 2,669
-     - 57 to 109
-     - 13 to 43
-     - 58 to 108
-     - 13 to 45
-     -
-   * - ``tracker``
-     - 12,365
-     - 22 to 70
-     - 26 to 51
-     - 21 to 70
-     - 26 to 51
-     - 10 multipliers in row 34, 6 in row 58 (11 and 5), 4 block RAMs in row 46
-   * - ``compounder``
-     - 566
-     - 39 to 79
-     - 33 to 56
-     - 40 to 80
-     - 33 to 56
-     - 2 multipliers in row 34, 4 block RAMs in row 46
-   * - ``eth``
-     - 7,361
-     - 55 to 98
-     - 28 to 67
-     - 53 to 97
-     - 29 to 67
-     - 16 block RAMs in row 22, 1 in row 46, 1 in row 70
-   * - ``ctrl``
-     - 4,029
-     - 61 to 84
-     - 40 to 63
-     - 62 to 84
-     - 40 to 63
-     - 2 block RAMs in row 46
+.. include:: generated/placement.rst
 
 Both grades place the units in the same way, because the regions and the netlist are
 the same and only the delays differ. In release 1.0 (``dd59e53``, grade 8 seed 1)
 the high-band array had its 68 multipliers over rows 10, 34 and 58 (10, 21 and 37)
 and its adder trees ran down the columns between the rows. The segments and their
 regions replace that layout, and the widest unit of the processing chain now spans
-about 50 columns. The pictures of the two committed placements at ``10db6be`` are
-``runs/pnr-g8/release2-seed1-placement.png`` and
-``runs/pnr-g7/release2-seed1-placement.png``, one colour per unit as listed by
+about 50 columns. The pictures of the two committed placements at ``5227dc0`` are
+``runs/pnr-g8/5227dc0-seed2-placement.png`` and
+``runs/pnr-g7/5227dc0-seed1-placement.png``, one colour per unit as listed by
 ``flow/placement_png.py``.
 
 On every routed seed of ``10db6be`` one ``lc_array`` multiplier sits at ``X62/Y10``
@@ -298,7 +202,10 @@ or ``X63/Y10``, four or five columns right of its region (``X62`` on both commit
 seeds). On six of the seven routed seeds one to three logic cells of the tracker or
 the matcher sit outside their regions, one column or row out, except a matcher flop
 four rows out on grade 7 seed 2. Grade 8 seed 1 has one such cell (a tracker LUT at
-``X52/Y23``) and grade 7 seed 1 none. The cause was not looked into.
+``X52/Y23``) and grade 7 seed 1 none. At ``5227dc0`` the committed seeds again have
+one ``lc_array`` multiplier at ``X62/Y10`` (grade 8 seed 2) and ``X63/Y10`` (grade 7
+seed 1). The logic cells outside their regions were not counted at ``5227dc0``, and
+the cause was not looked into.
 
 Out-of-context runs
 -------------------
@@ -340,6 +247,11 @@ same placer estimate and the same stall. The grade 7 stalls and the placer
 stall of ``26eef78`` did not recur, but grade 8 seed 3 stalled in routing, and unlike
 the grade 7 seeds of ``26eef78`` its placer estimate does not set it apart from the
 seeds that routed.
+
+In ``make pnr-both`` at ``5227dc0``, whose netlist adds the receive alignment to the
+Ethernet logic, every seed of both grades routed, the slowest in 3,101 s (grade 7
+seed 4), and grade 8 seed 3 in 2,748 s. The stall of that seed therefore belonged to
+the placement of the earlier netlist, and its cause was still not found.
 
 The routing stall of grade 8 seed 2 at release 1.0 came from the high-band array's
 product buses, which crossed the middle of the device between the three rows

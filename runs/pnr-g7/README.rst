@@ -362,3 +362,31 @@ Every figure of the table came out the same on all four seeds, which took 1,039 
 1,095 s with eight runs on the machine.
 
 .. image:: e96e672-seed3-placement.png
+
+Receive alignment: ``5227dc0``
+------------------------------
+
+``make pnr-both`` on a clean clone of ``5227dc0``, whose netlist adds the RGMII
+receive alignment (``runs/pnr-g8`` gives the cell counts). Every other input of the
+run is that of ``e96e672``.
+
+==== ======== ======== ======== ========== ========= ======== ============== ===========
+Seed Time     proc_clk link_clk eth_tx_clk RGMII_RXC ctrl_clk Hold, tap-tree Setup after
+                                                              skew, repaired the repair
+==== ======== ======== ======== ========== ========= ======== ============== ===========
+1    1,607 s  109.64   113.03   154.70     150.88    73.82    0.003 ns       0.879 ns
+2    828 s    109.30   112.64   145.16     155.45    69.60    0.002 ns       0.851 ns
+3    2,687 s  116.39   111.87   174.37     155.88    72.25    0.002 ns       1.061 ns
+4    3,101 s  102.89   115.77   180.15     162.28    76.25    0.003 ns       0.281 ns
+==== ======== ======== ======== ========== ========= ======== ============== ===========
+
+Every clock, hold with the tap-tree skew and setup after the repair pass on all four
+seeds, and ``make pnr SPEED=7`` reports ``4 of 4 runs meet every clock, hold and setup
+after the repair too``. The repair detoured 26 to 33 short arcs per seed and left none.
+The hold misses of seeds 2 and 4 at ``e96e672`` belonged to their placement and did not
+recur with the new netlist. ``proc_clk`` is the tightest clock, 2.9% over its target on
+seed 4 and 9.6% on the committed seed 1. Every bitstream packs, and the routed crossings
+pass on every seed (largest 6.95 ns on seed 2, ``ctrl_clk`` into ``link_clk``, against
+10 ns).
+
+.. image:: 5227dc0-seed1-placement.png

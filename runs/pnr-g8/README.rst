@@ -556,3 +556,42 @@ out-of-context regions of the chain). Seeds 1, 2 and 4 gave every figure of the 
 again, in 3,390 s, 1,136 s and 901 s, and seed 3 was stopped after 5,400 s in routing.
 
 .. image:: e96e672-seed1-placement.png
+
+Receive alignment: ``5227dc0``
+------------------------------
+
+``make pnr-both`` on a clean clone of ``5227dc0``, whose netlist adds the RGMII
+receive alignment (a DELAYF on each receive input and ``u_rx_align``, 22,353 LUT4,
+5,934 CCU2C and 35,851 flip-flops in synthesis). The LPF, the floorplan and the flow
+are those of ``e96e672``, with the crossing count of the hold check in one function
+(``a80d0e2``).
+
+==== ======== ======== ======== ========== ========= ======== ============== ===========
+Seed Time     proc_clk link_clk eth_tx_clk RGMII_RXC ctrl_clk Hold, tap-tree Setup after
+                                                              skew, repaired the repair
+==== ======== ======== ======== ========== ========= ======== ============== ===========
+1    886 s    129.65   132.45   201.94     175.87    90.82    -0.046 ns (1)  2.287 ns
+2    762 s    127.93   128.60   179.73     175.99    81.74    0.006 ns       2.183 ns
+3    2,748 s  132.15   125.00   185.29     179.69    78.35    0.001 ns       2.000 ns
+4    941 s    117.95   129.12   187.76     173.46    93.34    0.004 ns       1.522 ns
+==== ======== ======== ======== ========== ========= ======== ============== ===========
+
+Every clock passes on all four seeds, and seed 3 routed for the first time since
+``10db6be``. The setup check on the repaired SDF gives every clock exactly nextpnr's
+Fmax (last column, least worst slack of the five clocks). Hold with the tap-tree skew
+passes on seeds 2, 3 and 4. On seed 1 the repair detoured 92 of 93 short arcs and
+found no route for the last, from the tracker's line buffer into the register in
+front of a block RAM input, which misses by 0.046 ns::
+
+  hold_fix: not rerouted: u_proc_chain.u_tracker.line_buffer.write_data[27] -> u_proc_chain.u_tracker.line_buffer.odd_bank.mem.0.0_DIB9_TRELLIS_FF_Q/M: no free detour, route kept
+  hold: path to u_proc_chain.u_tracker.line_buffer.odd_bank.mem.0.0_DIB9_TRELLIS_FF_Q/M, slack -0.046 ns
+
+The committed grade 8 seed is therefore seed 2 from this commit (``SEED_8`` in the
+``Makefile``). ``make pnr SPEED=8`` with it reports ``3 of 4 runs meet every clock,
+hold and setup after the repair too`` and passes. Every bitstream packs, and the
+routed crossings pass on every seed (largest 6.88 ns on seed 1, ``ctrl_clk`` into
+``link_clk``, against 10 ns). The figures of the hand-off documents come from this
+run through ``flow/handoff_tables.py``, which was seen to fail on a missing run
+folder (``handoff_tables: FAIL .../nextpnr.log is missing``).
+
+.. image:: 5227dc0-seed2-placement.png
