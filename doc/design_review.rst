@@ -313,9 +313,9 @@ of the grade 8 image. Each was worked the same way as a review finding.
        repair the tap model failed 29, 18 and 13 checks on grade 8 seeds 1, 2 and 4
        and 24 and 13 on grade 7 seeds 3 and 4 (routed SDFs of ``b56fcd1``,
        ``e6d3727``).
-     - hold met on grade 8 seeds 1 (committed) and 4. Grade 7 meets it on seed 1
-       only, now the committed seed (``26ff0c7``), so open for grade 7. Skew
-       figures assumed
+     - met on the committed seed and at least one other of both grades at
+       ``5227dc0`` (grade 8 seeds 2 to 4, grade 7 seeds 1 to 4, R44). Skew figures
+       assumed
    * - R31
      - high
      - Ready and credit signals ran combinationally from one processing unit into the
@@ -586,9 +586,11 @@ and on the release 1.0 logic. Each was worked the same way as a review finding.
        routes their users again, no earlier and at most 0.30 ns later, three nets
        deep. Grade 7 seeds 2 and 4 keep one check each at -0.001 ns, where the nets
        that would have to move have no other route.
-     - ``make pnr-both`` at ``e96e672`` (``runs/pnr-g7``, ``runs/pnr-g8``,
-       ``runs/hold-check``)
-     - grade 7 met on seeds 1 and 3, seeds 2 and 4 open
+     - ``make pnr-both`` at ``e96e672`` and ``5227dc0`` (``runs/pnr-g7``,
+       ``runs/pnr-g8``, ``runs/hold-check``)
+     - met on all four grade 7 seeds of ``5227dc0``. Grade 8 seed 1 of ``5227dc0``
+       misses one check by 0.046 ns with no free detour, so the committed grade 8
+       seed is now seed 2, and the repair stays open for such arcs
    * - R45
      - medium
      - Grade 8 seed 3 of ``10db6be`` and of ``26ff0c7`` places with a normal
@@ -602,8 +604,9 @@ and on the release 1.0 logic. Each was worked the same way as a review finding.
        left ``link_clk`` at 94.89 MHz, and on grade 8 seed 1 and grade 7 seeds 2
        and 4 it still had 400 to 2,300 overused wires after 100 iterations, so the
        flow keeps router1. The seed is reported as failing.
-     - ``make pnr-both`` at ``26ff0c7`` and ``e96e672`` (``runs/pnr-g8``)
-     - open
+     - ``make pnr-both`` at ``26ff0c7``, ``e96e672`` and ``5227dc0``
+       (``runs/pnr-g8``)
+     - not seen at ``5227dc0``, where the seed routed in 2,748 s. Cause not found
    * - R46
      - medium
      - The processing chain as one out-of-context top reaches 110.84 MHz on grade 8
