@@ -45,6 +45,20 @@ in two steps (FCS compare, then the verdict), and its longest carry chains are t
 16-bit scan count, whose saturation flag is registered a cycle ahead, and the 7-bit
 tap and byte counts.
 
+The cross-cycle settings take 8k + 7 taps from ``5227dc0``. The same script on a clean
+clone of ``f73bb9d``, whose RTL is that of ``5227dc0``, gave on seeds 1 and 2:
+
+===== ==== ======== ======== ======== ========
+Grade Seed eth_tx   eth_rx   proc     ctrl
+===== ==== ======== ======== ======== ========
+8     1    230.84   222.22   189.07   271.44
+8     2    229.73   229.73   173.46   283.45
+7     1    190.08   193.80   167.48   232.67
+7     2    196.97   193.87   169.46   203.05
+===== ==== ======== ======== ======== ========
+
+Every clock meets its target, ``eth_rx_clk`` by 16.2% at worst (grade 7 seed 1).
+
 Cells
 -----
 
