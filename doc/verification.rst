@@ -677,8 +677,12 @@ one scan, and the chosen setting moves with *I* as the budget's windows predict.
 
 ``make rgmii-window`` runs the smoke case with the host clock at 0 ppm for every *I*
 from 0 to 8.5 ns in steps of 250 ps, on both grades, with the PHY delay off and with the
-delay-on PHY above, and requires every run to pass. At ``5f84189`` all 141 runs passed,
-in 7 min 8 s with six runs side by side (``runs/rgmii-window``).
+delay-on PHY above, and requires every run to pass. At ``5f84189``, with the
+cross-cycle settings at 8 *k* taps, all 141 runs passed in 7 min 8 s with six runs side
+by side, and the table gives that run. At ``f73bb9d``, with 8 *k* + 7 taps, all 141
+passed again, with runs of one or two settings at 5.25 ns to 5.75 ns (delay off) and
+3.25 ns to 3.75 ns (delay on) and of 6 or more inside the assumed range
+(``runs/rgmii-window``).
 
 .. list-table::
    :header-rows: 1

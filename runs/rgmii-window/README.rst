@@ -219,3 +219,41 @@ settings wrap from 31 to 0 (map ``c0000001``, ``80000003``). The image chose the
 that the interface document's rule gives and passed, so the end-of-case check now takes a
 wrapped run as one. At those delays the chosen setting 30 keeps only 2 ps to 3 ps of the
 budget's margin, see the verification document under *RGMII receive timing*.
+
+Cross-cycle settings at 8k + 7 taps
+-----------------------------------
+
+From ``5227dc0`` the cross-cycle settings take 8k + 7 taps. ``make rgmii-window`` on a
+clean clone of ``f73bb9d`` again passed all 141 runs bit for bit, each aligned after
+one scan (``rgmii-window: every setting swept passed``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - *I*, PHY delay off
+     - Grade 8, setting and run
+     - Grade 7, setting and run
+   * - 0.5 ns
+     - 11, 8 settings
+     - 11, 8 settings
+   * - 1.5 ns
+     - 16, 7 settings
+     - 16, 7 settings
+   * - 2.5 ns
+     - 20, 9 settings
+     - 20, 8 settings
+   * - 5.25 ns
+     - 30, 2 settings (map ``c0000000``)
+     - 30, 2 settings (map ``c0000000``)
+   * - 5.5 ns
+     - 0, 1 setting (map ``80000001``)
+     - 0, 1 setting (map ``00000001``)
+
+Inside the assumed range of 0.5 ns to 2.5 ns every run holds 7 or more good settings
+on grade 8 and 6 or more on grade 7, with the PHY delay off or on. Runs of one or two
+settings remain at 5.25 ns to 5.75 ns with the delay off and at 3.25 ns to 3.75 ns
+with it on, where the window falls in the step between settings 31 and 0. There the
+chosen setting has almost no margin, and the simulation passes only because the host
+meets the budget's worst case exactly. The margin at those points was not computed for
+8k + 7 taps.
