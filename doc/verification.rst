@@ -138,7 +138,7 @@ Checks seen to fail
        x instead of a random bit fails 39 of 86 checks, and one that counts no
        violation fails 39.
    * - Receive alignment
-     - Twelve faulty copies of ``rgmii_rx_io`` and ``rgmii_rx_align`` each fail
+     - Thirteen faulty copies of ``rgmii_rx_io`` and ``rgmii_rx_align`` each fail
        their check of ``tb/unit/eth/tb_rx_align.sv``, and a spoilt expected frame
        fails the comparison (below).
    * - Protocol models
@@ -531,8 +531,9 @@ the trained setting keeps is derived in ``doc/io_timing.rst`` under *Trained set
 
 ``make align-variants`` (``tb/unit/eth/align_variants.sh``) builds copies of both RTL
 files under ``build/unit-eth/align-variants``, each with one line changed, runs grade 8
-and requires the named check to fail. It runs outside CI, and at ``2de0cd4`` every
-copy failed as required, in 8 min 45 s.
+and requires the named check to fail. It runs outside CI. At ``2de0cd4`` every copy
+failed as required, in 8 min 45 s, and at ``f73bb9d`` all 14 did, with the copy that
+starts the cross-cycle settings at tap 0 failing ``tap of setting`` (959 checks).
 
 .. list-table::
    :header-rows: 1
@@ -562,6 +563,9 @@ copy failed as required, in 8 min 45 s.
    * - ``aligned_while_moving``
      - ``aligned`` rises before the delay has moved to the chosen setting
      - no violation, 777 cycles
+   * - ``cross_cycle_from_tap_0``
+     - the cross-cycle settings at 8 *k* taps instead of 8 *k* + 7
+     - tap of setting, 959 times
    * - ``seven_taps_per_step``
      - seven taps per setting
      - tap of setting, 1,800 times
