@@ -667,3 +667,28 @@ and on the release 1.0 logic. Each was worked the same way as a review finding.
      - ``tb_rx_align`` in ``make unit``, ``make rgmii-check``, ``make rgmii-window``,
        budget in ``doc/io_timing.rst`` (``flow/rx_align_margin.py``)
      - fixed, on assumed figures
+   * - R51
+     - medium
+     - The training scan samples outside the data window on purpose, and the IDDRX1F
+       model ended the run at the first setup or hold violation, so every top-level
+       case stopped in the scan (smoke at 1,082 µs with no datagram). In Icarus an
+       unknown sample of ``RGMII_RX_CTL`` would also have held a frame start unknown
+       and stalled the scan.
+     - A sample inside the window takes a random known value and is counted, and a
+       violation ends the run only while ``u_rx_align.aligned`` is set (``1197098``,
+       ``7497b5b``). The host sends 128 training frames after power-on.
+     - ``tb/unit/ctrl/tb_iddr_window.sv`` (copies that sample x or count nothing fail
+       39 of 86 checks), every top-level case, ``make fourstate``
+     - fixed
+   * - R52
+     - low
+     - Far above the assumed insertion delay (5.25 ns to 5.75 ns with the PHY delay
+       off, 3.25 ns to 3.75 ns with it on) the window falls in the step between
+       settings 31 and 0. The good settings then wrap from 31 to 0, which the first
+       text of the specification did not allow for, and the run holds one or two
+       settings with almost no margin.
+     - The specification says that the run can wrap and that the image takes the longer
+       part. No change in the design, because the assumed range keeps runs of 6 or
+       more settings.
+     - ``make rgmii-window`` at ``5f84189`` and ``f73bb9d`` (``runs/rgmii-window``)
+     - open outside the assumed range, listed in the known issues
