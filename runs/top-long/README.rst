@@ -50,3 +50,13 @@ Worst-case RGMII host: ``d88b1fa``
 16 lines and a longest latency of 53.26 µs. ``make coverage`` in the same clone gave
 94.2% (3,354 of 3,560 lines), as in the release, with smoke, ci_faults, ci_recovery
 and ci_back_to_back passing.
+
+Trained receive alignment: ``f73bb9d``
+--------------------------------------
+
+``make long`` on a clean clone of ``f73bb9d``, with 128 training frames from the host
+before the case's traffic, passed with 32 of 32 datagrams and a longest latency of
+53.26 µs. ``make coverage`` in the same clone gave 94.3% (3,551 of 3,765 lines), with
+smoke, ci_faults, ci_recovery and ci_back_to_back passing. ``make netlist`` gave 8 of 8
+datagrams on the synthesised netlist, ``make fourstate`` 20 of 20 and ``make model``
+passed every run and caught every planted fault.

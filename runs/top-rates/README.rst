@@ -183,3 +183,16 @@ has its setup and hold window (``runs/rgmii-window``). Every figure of the table
 above came out the same: 1,024 of 1,024 datagrams on each case, 51,199.8 and
 53,995.7 firings/s, and a longest latency of 53.27 and 53.26 µs. The cases took 414 s
 and 421 s.
+
+Trained receive alignment: ``f73bb9d``
+--------------------------------------
+
+Both cases ran again with ``make rates`` on a clean clone of ``f73bb9d``, where the
+host first sends 128 training frames and the image aligns its RGMII receive delay
+(setting 16, ``RX_ALIGN_MAP`` ``000fe000``, no IDDRX1F violation while aligned).
+Each case gave 1,024 of 1,024 datagrams bit for bit. The nominal case gave 51,199.8
+firings/s, 25,600.0 lines/s (25,600.4 before), 426.21 Mb/s of UDP payload and
+453.26 Mb/s on the wire, the shortest period 53,995.7 firings/s, 26,997.8 lines/s,
+449.47 and 478.00 Mb/s, and both a longest latency of 53.26 µs. The training frames
+move the first firing later by about 87 µs, which shifts the window over which the
+nominal rates are counted. The cases took 493 s and 403 s.
