@@ -193,6 +193,7 @@ host first sends 128 training frames and the image aligns its RGMII receive dela
 Each case gave 1,024 of 1,024 datagrams bit for bit. The nominal case gave 51,199.8
 firings/s, 25,600.0 lines/s (25,600.4 before), 426.21 Mb/s of UDP payload and
 453.26 Mb/s on the wire, the shortest period 53,995.7 firings/s, 26,997.8 lines/s,
-449.47 and 478.00 Mb/s, and both a longest latency of 53.26 µs. The training frames
-move the first firing later by about 87 µs, which shifts the window over which the
-nominal rates are counted. The cases took 493 s and 403 s.
+449.47 and 478.00 Mb/s, and both a longest latency of 53.26 µs. The receive path
+aligned at 87 µs, before the first firing. The lines-per-second and payload figures of
+the nominal case differ in the last digit from the earlier runs, and the cause was not
+looked into. The cases took 493 s and 403 s.
