@@ -120,3 +120,14 @@ budget's worst case and the IDDRX1F window, gave the same result as the release:
 STOP 1.59 µs after the cause, the resume refused while the heartbeat was missing, no
 FIRE between the STOP and the accepted resume, and 5,144 of 5,144 datagrams bit for
 bit (longest latency 53.27 µs). The run took 1,888 s of Verilator time.
+
+Trained receive alignment: ``f73bb9d``
+--------------------------------------
+
+``make heartbeat`` on a clean clone of ``f73bb9d``, with 128 training frames from the
+host after power-on, gave the STOP 1.54 µs after the cause (1.59 µs before), the
+resume refused while the heartbeat was missing, no FIRE from the STOP at
+103,459.61 µs to the accepted resume at 103,541.60 µs, and 5,144 of 5,144 datagrams
+bit for bit (425.70 Mb/s of UDP payload, longest latency 53.27 µs). The run took
+1,934 s of Verilator time. The
+0.05 µs shorter stop time was not looked into.
