@@ -129,5 +129,4 @@ host after power-on, gave the STOP 1.54 µs after the cause (1.59 µs before), t
 resume refused while the heartbeat was missing, no FIRE from the STOP at
 103,459.61 µs to the accepted resume at 103,541.60 µs, and 5,144 of 5,144 datagrams
 bit for bit (425.70 Mb/s of UDP payload, longest latency 53.27 µs). The run took
-1,934 s of Verilator time. The
-0.05 µs shorter stop time was not looked into.
+1,934 s of Verilator time. The 0.05 µs shorter stop time was not looked into.
