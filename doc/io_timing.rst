@@ -643,7 +643,10 @@ eye table and a 45% high time, and brings the clock 200 ps + *I* after the data.
 IDDRX1F model checks the setup and hold window of the grade. Before the DELAYF cells,
 ``make rgmii-window`` at ``4420a57`` found the smoke case passing for *I* from 805 ps
 to 2,503 ps on grade 8 and from 886 ps to 2,452 ps on grade 7, and with the PHY delay
-on up to 603 ps and 552 ps (``runs/rgmii-window``). The simulation takes the same
+on up to 603 ps and 552 ps (``runs/rgmii-window``). With the trained alignment,
+``make rgmii-window`` at ``f73bb9d`` passes every *I* from 0 to 8.5 ns in steps of
+250 ps on both grades, with the PHY delay off and on, and the runs of good settings
+hold 6 or more settings inside the assumed range. The simulation takes the same
 figures, so it confirms how the budget combines them and not the figures themselves.
 
 An earlier version of this budget gave 697 ps < *I* < 2,395 ps and 748 ps < *I* <
