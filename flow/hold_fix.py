@@ -33,6 +33,11 @@ MOVED_TRIES = 12
 CAPTURE_TYPES = ("TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D")
 CLOCK_PORTS = ("CLK", "CLKA", "CLKB", "CLK0", "CLK1", "CLK2", "CLK3")
 
+# A capture register that still has no detour is placed on one of the nearest
+# RELOCATE_TRIES free flip-flop sites within RELOCATE_RADIUS tiles
+RELOCATE_RADIUS = 2
+RELOCATE_TRIES = 24
+
 
 REPORT = open(os.environ["HOLD_FIX_LOG"], "w") if os.environ.get("HOLD_FIX_LOG") else sys.stdout
 
@@ -215,6 +220,14 @@ def rewind(journal, mark):
         entry = journal.pop()
         if entry[0] == "bound":
             ctx.unbindPip(entry[1])
+        elif entry[0] == "sourced":
+            ctx.unbindWire(entry[1])
+        elif entry[0] == "source":
+            ctx.bindWire(entry[1], entry[2], entry[3])
+        elif entry[0] == "placed":
+            _, cell, old_bel, strength = entry
+            ctx.unbindBel(cell.bel)
+            ctx.bindBel(old_bel, cell, strength)
         else:
             ctx.bindPip(entry[1], entry[2], entry[3])
 
@@ -342,7 +355,122 @@ def rip_up_arc(net, paths, keys, low):
     return times[wires[0]], after, len(lines)
 
 
+def release(net, key, journal):
+    """Free the wires of a net that serve one user alone, from its sink upwards."""
+    paths = user_paths(net)
+    if key not in paths:
+        return
+    shared = set()
+    for other, (user, traced) in paths.items():
+        if other != key:
+            shared.update(traced)
+    for wire in paths[key][1]:
+        if wire in shared or net.wires[wire].pip is None:
+            break
+        journal.append(("freed", net.wires[wire].pip, net, net.wires[wire].strength))
+        ctx.unbindWire(wire)
+
+
+FLOP_BELS = {}
+
+
+def flop_sites(centre):
+    """Return the free flip-flop bels within RELOCATE_RADIUS tiles, nearest first."""
+    if not FLOP_BELS:
+        for bel in ctx.getBels():
+            if ctx.getBelType(bel) == "TRELLIS_FF":
+                FLOP_BELS.setdefault(tile(bel), []).append(bel)
+    sites = []
+    for dx in range(-RELOCATE_RADIUS, RELOCATE_RADIUS + 1):
+        for dy in range(-RELOCATE_RADIUS, RELOCATE_RADIUS + 1):
+            for bel in FLOP_BELS.get((centre[0] + dx, centre[1] + dy), []):
+                if ctx.checkBelAvail(bel):
+                    sites.append((abs(dx) + abs(dy), bel))
+    return [bel for _, bel in sorted(sites)[:RELOCATE_TRIES]]
+
+
+def relocate(net, keys, launch, need):
+    """Place a capture register on another free flip-flop site and route its nets again."""
+    # Move only a register fed on M, without CE or LSR nets and with direct captures
+    # alone on its output, because every arc that it touches then has a hold need
+    if len(keys) != 1 or keys[0][1] != "M":
+        return None
+    cell = ctx.cells[keys[0][0]]
+    ports = {port: info.net for port, info in items(cell.ports) if info.net is not None}
+    if cell.type != "TRELLIS_FF" or set(ports) - {"M", "CLK", "Q"} or "Q" not in ports:
+        return None
+    output = ports["Q"]
+    clock = ports.get("CLK")
+    outputs = list(user_paths(output).items())
+    if len(outputs) != len(list(output.users)) or not all(direct(user) for key, (user, wires) in outputs):
+        return None
+    sink = ctx.getBelPinWire(cell.bel, "M")
+    before = arrival(net, trace(net, sink))[sink]
+    old_bel, strength = cell.bel, cell.belStrength
+    for bel in flop_sites(tile(old_bel)):
+        journal, lines = [], []
+
+        # Free the register's routes and place it on the new site
+        release(net, keys[0], journal)
+        if clock is not None:
+            release(clock, (cell.name, "CLK"), journal)
+        for wire, bound in list(items(output.wires)):
+            journal.append(("freed", bound.pip, output, bound.strength) if bound.pip is not None
+                           else ("source", wire, output, bound.strength))
+        ctx.ripupNet(output.name)
+        ctx.unbindBel(old_bel)
+        ctx.bindBel(bel, cell, strength)
+        journal.append(("placed", cell, old_bel, strength))
+        if not ctx.isBelLocationValid(bel, False):
+            rewind(journal, 0)
+            continue
+        source = ctx.getBelPinWire(bel, "Q")
+        ctx.bindWire(source, output, STRENGTH_STRONG)
+        journal.append(("sourced", source))
+
+        # Route clock, data and every user of the output, each data arc to its own need
+        place = tile(bel)
+        routed = True
+        if clock is not None:
+            wire = ctx.getBelPinWire(bel, "CLK")
+            routed = wire in clock.wires or connect(
+                clock, wire, 0.0, LONGEST_NS, 0, {clock.name}, journal, lines) is not None
+        after = connect(net, ctx.getBelPinWire(bel, "M"), max(need(launch, place), 0.0), LONGEST_NS,
+                        MOVED_DEPTH, {net.name}, journal, lines) if routed else None
+        routed = after is not None
+        for key, (user, wires) in outputs:
+            if not routed:
+                break
+            wire = ctx.getBelPinWire(user.cell.bel, user.port)
+            if wire not in output.wires:
+                routed = connect(output, wire, max(need(place, tile(user.cell.bel)), 0.0), LONGEST_NS,
+                                 MOVED_DEPTH, {output.name}, journal, lines) is not None
+        if routed:
+            # Write the new site into the placement that --write saves, because nextpnr
+            # exports its attributes before this script runs
+            cell.setAttr("NEXTPNR_BEL", bel)
+            for line in lines:
+                report(line)
+            return before, after, old_bel, bel, len(outputs)
+        rewind(journal, 0)
+    return None
+
+
+def check_sources():
+    """Stop on a net whose routes do not start at its driver, as in a placement that was
+    written after a register was moved, since the routes saved with it are the router's."""
+    for name, net in items(ctx.nets):
+        driver = net.driver
+        if driver.cell is None or driver.cell.type != "TRELLIS_FF" or not net.wires:
+            continue
+        source = ctx.getBelPinWire(driver.cell.bel, driver.port)
+        if source and source not in net.wires:
+            raise RuntimeError(f"hold_fix: routes of {name} do not start at {driver.cell.name}/{driver.port}; "
+                               "a placement written after a register was moved cannot be repaired again")
+
+
 def repair():
+    check_sources()
     tree = read_taps(os.environ.get("HOLD_FIX_GLOBALS", GLOBALS))
 
     # The planted hold test repairs arcs within one tap as well
@@ -392,7 +520,15 @@ def repair():
                 ripped = rip_up_arc(net, paths, keys, required) or \
                     rip_up_arc(net, paths, keys, before + FALLBACK_NS)
                 if ripped is None:
-                    failed.append(f"{label}: no free detour, route kept")
+                    moved = relocate(net, keys, launch, need)
+                    if moved is None:
+                        failed.append(f"{label}: no free detour, route kept")
+                        continue
+                    before, after, old_bel, bel, users = moved
+                    fixed += len(keys)
+                    longest = max(longest, after)
+                    report(f"{label}: {before:.3f} ns -> {after:.3f} ns, register moved from {old_bel} "
+                           f"to {bel}, {users} users of its output routed again")
                     continue
                 before, after, moved = ripped
                 fixed += len(keys)
