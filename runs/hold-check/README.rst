@@ -630,6 +630,185 @@ the run of ``e96e672``, and with it the seven reloaded seeds give the figures of
 table above. A variant that let every moved net take two wires and tried 24 routes
 in place of 12 left grade 7 seeds 2 and 4 as they are.
 
+Moving a capture register
+-------------------------
+
+In ``make pnr-both`` at ``5227dc0`` grade 8 seed 1 fails one check, and the repair
+logs it as having no detour:
+
+.. code-block:: text
+
+   hold_fix: not rerouted: u_proc_chain.u_tracker.line_buffer.write_data[27] -> u_proc_chain.u_tracker.line_buffer.odd_bank.mem.0.0_DIB9_TRELLIS_FF_Q/M: no free detour, route kept
+   hold: path to u_proc_chain.u_tracker.line_buffer.odd_bank.mem.0.0_DIB9_TRELLIS_FF_Q/M, slack -0.046 ns
+
+The launch register ``write_hold_TRELLIS_FF_Q_26`` is placed at ``X44/Y47/SLICED.FF1``
+and the capture register at ``X43/Y47/SLICED.FF1``, across the tap boundary of columns
+43 and 44. The route ``Q7``, ``H01W0000``, ``M7`` takes 0.306 ns. Every other feed of
+``X43/Y47/M7`` is held by another net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Feed of ``M7``
+     - Delay
+     - Net
+     - Users
+   * - ``X44/Y47/H02W0201``
+     - 0.106 ns
+     - ``line_buffer.beat_first_LUT4_D_1_Z``
+     - 16
+   * - ``X43/Y47/H00L0000``
+     - 0.007 ns
+     - ``line_buffer.even_word_q[40]``
+     - 12
+   * - ``X43/Y47/H00L0100``
+     - 0.007 ns
+     - ``line_buffer.g_set[2].pick[29]``
+     - 16
+   * - ``X43/Y47/H00R0000``
+     - 0.162 ns
+     - ``line_buffer.beat_first_LUT4_D_2_Z``
+     - 16
+   * - ``X43/Y47/H00R0100``
+     - 0.162 ns
+     - ``line_buffer.beat_env[15]``
+     - 7
+   * - ``X43/Y47/H02E0201``
+     - 0.100 ns
+     - ``line_buffer.even_word_q[9]``
+     - 12
+   * - ``X43/Y47/H02W0201``
+     - 0.096 ns
+     - ``line_buffer.even_bank.mem.0.0_DOA8[0]``
+     - 1
+   * - ``X42/Y47/H02E0201``
+     - 0.097 ns
+     - ``line_buffer.even_bank.mem.0.0_DOA9[0]``
+     - 2
+
+The search that moves other nets finds no route that takes at most two wires of other
+nets in the window of 0.45 ns to 1.50 ns.
+In the fallback window it finds one route of 0.433 ns over ``X43/Y47/H02W0501``
+(``g_set[2].pick[27]``) and ``H00R0100`` (``beat_env[15]``). The LUT input
+``C`` of ``interp_late.g_tap[3].u_mult.b_LUT4_Z_14_D_LUT4_Z_D_LUT4_Z_1`` that
+``pick[27]`` feeds then has no other route, because each of its own detours needs a
+wire of ``beat_env[11]`` or ``even_word_q[53]``, and the users of those nets find no
+route within their 0.30 ns in turn. The slices of ``X43/Y47`` with a free flip-flop (B and C) have a clock
+enable net, and the capture register has a constant clock enable, so it cannot move
+within its tile.
+
+From ``cfde9b6`` the repair places such a register on another free flip-flop site when
+no detour is found. It takes a register fed on ``M`` without CE or LSR nets whose
+output feeds only register, RAM or multiplier inputs. It tries the 24 nearest free
+sites within two tiles, keeps a site only when nextpnr finds the slice and tile legal
+(one clock and LSR per tile, one clock enable per slice, ``M`` not used by a wide
+multiplexer), and routes the clock, the data input and every output user again. Each
+data arc must meet the hold need of its new pair of tiles and stay within 1.50 ns.
+When one net has no route, every change is undone. The cell, its parameters and its
+nets are unchanged, so the logic is the same, and only its bel and routes differ.
+
+nextpnr saves the attributes of a design when routing ends, before the post-route
+script runs, so ``placed.json`` carries the routes of the router and not the detours.
+A reloaded ``placed.json`` is therefore repaired from the router's routes again. The
+repair writes a moved register's new bel into ``NEXTPNR_BEL``, which the hold and setup
+checks read, but its saved routes still start at the old site. A reload of such a
+file stops with an error, because the repair checks that the routes of every register
+start at its output.
+
+The table gives the eight routed seeds of ``5227dc0``, read back from ``placed.json``
+and repaired by the script of ``5227dc0`` and of ``cfde9b6``. Every figure comes from
+reloaded routes, whose carry chains are timed pessimistically (R48), so the setup
+figures are not those of ``runs/pnr-g8`` and ``runs/pnr-g7``.
+
+.. list-table:: Reloaded routes of 5227dc0, hold with the tap-tree skew and setup
+   :header-rows: 1
+   :widths: 14 20 20 22 24
+
+   * - Run
+     - Hold, ``5227dc0``
+     - Hold, ``cfde9b6``
+     - Arcs below their skew, rerouted (``cfde9b6``)
+     - Setup worst slack, ``proc_clk``, both scripts
+   * - grade 8, seed 1
+     - 1, -0.046 ns
+     - 0, 0.001 ns
+     - 93, 93 (one register moved)
+     - 2.175 ns, 127.80 MHz
+   * - grade 8, seed 2
+     - 0, 0.006 ns
+     - 0, 0.006 ns
+     - 68, 68
+     - 2.071 ns, 126.12 MHz
+   * - grade 8, seed 3
+     - 0, 0.001 ns
+     - 0, 0.001 ns
+     - 91, 91
+     - 2.000 ns, 132.15 MHz
+   * - grade 8, seed 4
+     - 0, 0.004 ns
+     - 0, 0.004 ns
+     - 94, 93
+     - 1.522 ns, 117.95 MHz
+   * - grade 7, seed 1
+     - 0, 0.003 ns
+     - 0, 0.003 ns
+     - 27, 27
+     - 0.753 ns, 108.14 MHz
+   * - grade 7, seed 2
+     - 0, 0.002 ns
+     - 0, 0.002 ns
+     - 26, 26
+     - 0.716 ns, 107.71 MHz
+   * - grade 7, seed 3
+     - 0, 0.002 ns
+     - 0, 0.002 ns
+     - 30, 30
+     - 1.061 ns, 116.39 MHz
+   * - grade 7, seed 4
+     - 0, 0.003 ns
+     - 0, 0.003 ns
+     - 33, 33
+     - 0.281 ns, 102.89 MHz
+
+On grade 8 seed 1 the register moved from ``X43/Y47/SLICED.FF1`` to
+``X44/Y45/SLICEA.FF0``, and its data input now arrives 0.844 ns after the launch
+output:
+
+.. code-block:: text
+
+   hold_fix: u_proc_chain.u_tracker.line_buffer.write_data[27] -> u_proc_chain.u_tracker.line_buffer.odd_bank.mem.0.0_DIB9_TRELLIS_FF_Q/M: 0.306 ns -> 0.844 ns, register moved from X43/Y47/SLICED.FF1 to X44/Y45/SLICEA.FF0, 3 users of its output routed again
+
+.. list-table:: Checks of the moved register, grade 8 seed 1, reloaded
+   :header-rows: 1
+
+   * - Endpoint
+     - Hold slack
+     - Setup slack
+   * - ``odd_bank.mem.0.0_DIB9_TRELLIS_FF_Q/M`` (its data input)
+     - 0.497 ns
+     - 8.581 ns
+   * - ``even_bank.mem.0.0/DIB9``
+     - 0.197 ns
+     - 8.807 ns
+   * - ``odd_bank.mem.0.0/DIB9``
+     - 0.386 ns
+     - 8.582 ns
+   * - ``odd_bank.mem.0.0_DOB9_TRELLIS_FF_Q/M``
+     - 0.873 ns
+     - 8.156 ns
+
+Every other seed gives the same hold and setup figures with both scripts, because no
+other arc reaches the new step. Grade 8 seed 4 keeps one arc without a detour
+(``u_rx_settings.u_handshake.held[93]`` into ``dst_data_TRELLIS_FF_Q_57/M``). Its
+register has CE and LSR nets and is not moved, and the arc crosses from one clock to
+another, so the hold check does not time it. The bitstream of the repaired grade 8
+seed 1 was written from the same reloaded run and packs with ``ecppack``. The four
+repair tests in ``tests/flow/test_hold_fix.py`` run the script on a model of the
+routing graph: a boxed-in capture register must move to the legal free site, a
+register without a routable site and one with a clock enable must be left exactly as
+they were, and routes that miss their driver must stop the repair. The first and the
+last fail on the script of ``5227dc0``.
+
 Not checked
 -----------
 
@@ -638,8 +817,12 @@ Not checked
   (0.10 ns and 0.045 ns per tile), and must be confirmed from the family data sheet or
   a vendor timing report.
 * Setup after the hold repair, in this record. It is checked in ``runs/setup-check``.
-* The search that moves other nets on a planted case. ``make hold-plant`` never needs
-  it, so it has been exercised only on the routed seeds above and in the release runs.
+* The search that moves other nets, and the move of a capture register, on a planted
+  case. ``make hold-plant`` needs neither. The move has been exercised on the model
+  graph of ``tests/flow`` and on the reloaded grade 8 seed 1 only, and not yet in a
+  ``make pnr`` run.
+* A moved register in the bitstream beyond packing. Its logic is unchanged by
+  construction, and no simulation of the repaired netlist was run.
 * The I/O registers as nextpnr writes them. Every IOLOGIC output has a generic
   clock-to-output of 500 ps and every IOLOGIC data input a hold limit of 0 ps, while
   the Trellis database gives 281 ps (grade 8) and 318 ps (grade 7) for IDDRX1F and
