@@ -713,7 +713,12 @@ A reloaded ``placed.json`` is therefore repaired from the router's routes again.
 repair writes a moved register's new bel into ``NEXTPNR_BEL``, which the hold and setup
 checks read, but its saved routes still start at the old site. A reload of such a
 file stops with an error, because the repair checks that the routes of every register
-start at its output.
+start at its output. The repaired ``placed.json`` of grade 8 seed 1 below, read back
+once more, stops with nextpnr exit code 125 and writes no SDF:
+
+.. code-block:: text
+
+   RuntimeError: hold_fix: routes of u_proc_chain.u_tracker.line_buffer.odd_bank.mem.0.0_DIB9 do not start at u_proc_chain.u_tracker.line_buffer.odd_bank.mem.0.0_DIB9_TRELLIS_FF_Q/Q; a placement written after a register was moved cannot be repaired again
 
 The table gives the eight routed seeds of ``5227dc0``, read back from ``placed.json``
 and repaired by the script of ``5227dc0`` and of ``cfde9b6``. Every figure comes from
