@@ -692,3 +692,27 @@ and on the release 1.0 logic. Each was worked the same way as a review finding.
        more settings.
      - ``make rgmii-window`` at ``5f84189`` and ``f73bb9d`` (``runs/rgmii-window``)
      - open outside the assumed range, listed in the known issues
+   * - R53
+     - low
+     - The placement that ``--write`` saves carries the cell attributes and routes that
+       nextpnr exported before the post-route script ran. Its routes are the router's,
+       and a register that the hold repair moves would keep its old site there, so the
+       hold check, which reads sites from that file, would take the old tile.
+     - The repair writes the new site into ``NEXTPNR_BEL`` of a moved register, and it
+       stops on a placement whose saved routes do not start at their driver
+       (``cfde9b6``). The saved routes are still the router's.
+     - ``tests/flow`` (a route that misses its driver stops the repair, which fails on
+       the script before ``cfde9b6``). A reload of the repaired grade 8 seed 1
+       placement stops with nextpnr exit code 125 and writes no SDF
+       (``runs/hold-check``).
+     - fixed for sites, routes in the saved placement open
+   * - R54
+     - low
+     - The repair detours short arcs that cross between clocks as well, although the
+       hold check does not time them, because every crossing is bounded by the crossing
+       checks instead. Wires spent on them are lost to arcs that need them, and grade 8
+       seed 4 of ``5227dc0`` logs one such arc as not rerouted
+       (``u_rx_settings.u_handshake.held[93]``).
+     - None yet. The arc does not count as a hold failure.
+     - ``runs/pnr-g8`` (``hold_fix.log`` of grade 8 seed 4)
+     - open, weakness
