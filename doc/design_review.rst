@@ -313,8 +313,7 @@ of the grade 8 image. Each was worked the same way as a review finding.
        repair the tap model failed 29, 18 and 13 checks on grade 8 seeds 1, 2 and 4
        and 24 and 13 on grade 7 seeds 3 and 4 (routed SDFs of ``b56fcd1``,
        ``e6d3727``).
-     - met on the committed seed and at least one other of both grades at
-       ``5227dc0`` (grade 8 seeds 2 to 4, grade 7 seeds 1 to 4, R44). Skew figures
+     - met on all four seeds of both grades at ``4ac3973`` (R44). Skew figures
        assumed
    * - R31
      - high
@@ -585,12 +584,16 @@ and on the release 1.0 logic. Each was worked the same way as a review finding.
      - From ``e96e672`` the repair may take up to two wires of other nets and
        routes their users again, no earlier and at most 0.30 ns later, three nets
        deep. Grade 7 seeds 2 and 4 keep one check each at -0.001 ns, where the nets
-       that would have to move have no other route.
-     - ``make pnr-both`` at ``e96e672`` and ``5227dc0`` (``runs/pnr-g7``,
-       ``runs/pnr-g8``, ``runs/hold-check``)
-     - met on all four grade 7 seeds of ``5227dc0``. Grade 8 seed 1 of ``5227dc0``
-       misses one check by 0.046 ns with no free detour, so the committed grade 8
-       seed is now seed 2, and the repair stays open for such arcs
+       that would have to move have no other route. From ``cfde9b6`` a capture
+       register fed on M, with no CE or LSR net, that still has no detour is placed on
+       one of the 24 nearest free and legal flip-flop sites within two tiles, and its
+       clock, data and output nets are routed again to the hold need of the new tile.
+     - ``make pnr-both`` at ``e96e672``, ``5227dc0`` and ``4ac3973``
+       (``runs/pnr-g7``, ``runs/pnr-g8``, ``runs/hold-check``), ``tests/flow`` (the
+       move test fails on the script before ``cfde9b6``)
+     - met on all four seeds of both grades at ``4ac3973``. At ``5227dc0`` grade 8
+       seed 1 missed one check by 0.046 ns with no free detour, which the register
+       move of ``cfde9b6`` repairs. The committed grade 8 seed is seed 2
    * - R45
      - medium
      - Grade 8 seed 3 of ``10db6be`` and of ``26ff0c7`` places with a normal

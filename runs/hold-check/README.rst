@@ -824,8 +824,9 @@ Not checked
 * Setup after the hold repair, in this record. It is checked in ``runs/setup-check``.
 * The search that moves other nets, and the move of a capture register, on a planted
   case. ``make hold-plant`` needs neither. The move has been exercised on the model
-  graph of ``tests/flow`` and on the reloaded grade 8 seed 1 only, and not yet in a
-  ``make pnr`` run.
+  graph of ``tests/flow``, on the reloaded grade 8 seed 1 and in ``make pnr-both`` at
+  ``4ac3973``, where it moved two registers on grade 8 seed 1 and every seed of both
+  grades met hold (``runs/pnr-g8``, ``runs/pnr-g7``).
 * A moved register in the bitstream beyond packing. Its logic is unchanged by
   construction, and no simulation of the repaired netlist was run.
 * The I/O registers as nextpnr writes them. Every IOLOGIC output has a generic

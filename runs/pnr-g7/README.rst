@@ -390,3 +390,13 @@ pass on every seed (largest 6.95 ns on seed 2, ``ctrl_clk`` into ``link_clk``, a
 10 ns).
 
 .. image:: 5227dc0-seed1-placement.png
+
+Register moves in the hold repair: ``4ac3973``
+----------------------------------------------
+
+``make pnr-both`` on a clean clone of ``4ac3973`` (``runs/pnr-g8``) placed and routed
+every grade 7 seed as at ``5227dc0``. The repair moved no register on grade 7, and
+hold (0.003, 0.002, 0.002 and 0.003 ns), setup and the crossings are as in the table
+above. ``make pnr SPEED=7`` reports ``4 of 4 runs meet every clock, hold and setup
+after the repair too``, and every bitstream packs. The seeds took 1,789 s, 935 s,
+2,722 s and 3,080 s.

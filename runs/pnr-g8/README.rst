@@ -595,3 +595,33 @@ run through ``flow/handoff_tables.py``, which was seen to fail on a missing run
 folder (``handoff_tables: FAIL .../nextpnr.log is missing``).
 
 .. image:: 5227dc0-seed2-placement.png
+
+Register moves in the hold repair: ``4ac3973``
+----------------------------------------------
+
+``make pnr-both`` on a clean clone of ``4ac3973``, whose netlist is that of
+``5227dc0`` and whose hold repair may place a capture register on a free flip-flop
+site when no detour reaches its input (``runs/hold-check``, *Moving a capture
+register*). Placement and routing came out as at ``5227dc0``, so every Fmax, the
+setup figures and the routed crossings are those of the table above.
+
+==== ======== ============== ===========
+Seed Time     Hold, tap-tree Setup after
+              skew, repaired the repair
+==== ======== ============== ===========
+1    1,064 s  0.001 ns       2.287 ns
+2    848 s    0.006 ns       2.183 ns
+3    2,712 s  0.001 ns       2.000 ns
+4    1,072 s  0.004 ns       1.522 ns
+==== ======== ============== ===========
+
+Hold with the tap-tree skew now passes on all four seeds. On seed 1 the repair moved
+two registers of the tracker's line buffer that feed block RAM inputs, the one that
+failed at ``5227dc0`` and one more that the new step reached first::
+
+  hold_fix: u_proc_chain.u_tracker.line_buffer.write_data[27] -> u_proc_chain.u_tracker.line_buffer.odd_bank.mem.0.0_DIB9_TRELLIS_FF_Q/M: 0.306 ns -> 0.844 ns, register moved from X43/Y47/SLICED.FF1 to X44/Y45/SLICEA.FF0, 3 users of its output routed again
+  hold_fix: u_proc_chain.u_tracker.line_buffer.write_data[10] -> u_proc_chain.u_tracker.line_buffer.odd_bank.mem.0.0_DIA10_TRELLIS_FF_Q/M: 0.306 ns -> 0.604 ns, register moved from X43/Y45/SLICED.FF1 to X43/Y44/SLICEC.FF0, 3 users of its output routed again
+
+``make pnr SPEED=8`` reports ``4 of 4 runs meet every clock, hold and setup after the
+repair too``, every bitstream packs, and the routed crossings pass. The committed seed
+stays 2.
