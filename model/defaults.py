@@ -43,7 +43,7 @@ def chirp_phase(time, bandwidth, direction, duration):
 
 
 def high_chirp(variant):
-    """Return the analytic high-band chirp on its 100 code taps."""
+    """Return the analytic high-band chirp on its code taps."""
     bandwidth, direction, kind = HIGH_VARIANTS[variant]
     taps = np.arange(c.HC_TAPS)
     duration = c.HC_TAPS / FS
@@ -70,7 +70,7 @@ def quantise_code(chirp):
 
 
 def high_codes():
-    """Return the eight high-band codes, shape (8, 100, 2)."""
+    """Return the eight high-band codes, shape (8, HC_TAPS, 2)."""
     return np.stack([quantise_code(high_chirp(v)) for v in range(c.CODES)])
 
 

@@ -3,6 +3,7 @@
 from collections import deque
 
 from model import commands
+from model import constants as c
 
 # Timing in ctrl_clk cycles (20 ns)
 CTRL_NS = 20
@@ -118,8 +119,8 @@ class Sequencer:
 
     def __init__(self, fire_table=None):
         self.fire_table = list(fire_table) if fire_table else [0] * LINES_PER_REVOLUTION
-        self.hcode = Bank(8, 100)
-        self.lcode = Bank(8, 25)
+        self.hcode = Bank(8, c.HC_TAPS)
+        self.lcode = Bank(8, c.LC_TAPS)
         self.weights = Bank(1, 1024)
 
         self.stop_number = 0

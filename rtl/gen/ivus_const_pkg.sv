@@ -9,7 +9,7 @@ package ivus_const_pkg;
   localparam int LOW_POINTS = 256;
   localparam int WINDOW = 2048;
   localparam int DECIMATION = 8;
-  localparam int HC_TAPS = 100;
+  localparam int HC_TAPS = 110;
   localparam int LC_TAPS = 25;
   localparam int HC_TAPS_STORED = 128;
   localparam int LC_TAPS_STORED = 32;
