@@ -595,8 +595,8 @@ to a read-only address fail with status 2, as do all addresses not listed.
      - ``HCODE``
      - W
      - ctrl
-     - bank *b*, code *c*, tap *t* = 0 to 99: [31:16] real part, [15:0] imaginary
-       part, signed. Taps 100 to 127 are unmapped.
+     - bank *b*, code *c*, tap *t* = 0 to 109: [31:16] real part, [15:0] imaginary
+       part, signed. Taps 110 to 127 are unmapped.
    * - 0x3000 + 0x100 *b* + 0x20 *c* + *t*
      - ``LCODE``
      - W
@@ -615,6 +615,23 @@ the weights, the stop number, ``LAST_SEQUENCE``, the time counter, the trained
 lane taps and the RGMII receive alignment keep their values through every reset
 except power-on. Power-on loads
 the default codes and weights into both banks and the default settings.
+
+Loading codes
+~~~~~~~~~~~~~
+
+To change the high-band codes, you load all eight codes of the inactive bank, each
+with its taps 0 to 109 in ascending order, and then write the bank number to
+``HCODE_COMMIT``. The commit is refused with status 3 unless every code of that bank
+was loaded in full since the last commit, and ``BANK_STATUS`` [10:3] shows which
+codes count as written. The low-band codes (taps 0 to 24) and the weights (depths 0
+to 1,023) are loaded and committed in the same way. The first line ticked after an
+accepted commit uses the new bank, and no line mixes banks.
+
+A code shorter than 110 taps is loaded with zeros in its last taps. A 100-tap code,
+for example, is loaded as its 100 taps followed by ten zero taps, and then gives
+exactly the points of a 100-tap array, with each reflector on the same output point.
+A host that loads only taps 0 to 99 leaves the code unwritten, so its commit is
+refused.
 
 PHY management
 --------------

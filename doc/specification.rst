@@ -57,20 +57,36 @@ The link is exactly full at 200 MS/s while a window is sent, and a window fills 
 52% of a firing period. Every unit after the window buffers therefore works per line
 and is sized against the 3,400-cycle budget at the minimum line period.
 
-The high-band matched filter needs 1,024 x 100 x 2 = 204,800 real products per line.
-An array of 34 taps for each of I and Q (68 multipliers) makes one output in three
-passes, so a line takes 3,072 cycles plus the pipeline fill. The low-band filter needs
+The high-band matched filter needs 1,024 x 110 x 2 = 225,280 real products per line.
+An array of 37 taps for each of I and Q (74 multipliers) makes one output in three
+passes, so a line takes 3,072 cycles plus the pipeline fill. The three passes hold
+111 taps, and the 111th is zero. Before its first output the array loads a history
+of 110 samples, 55 beats of two samples, five beats more than at 100 taps. The
+array unit testbench measures 3,192 cycles from one line's first beat to the next
+line's at full rate, 208 cycles inside the budget (``tb_hc_array`` at ``ab2ac7d``).
+The passes stay at three, so the array pace and every rate are those of the
+0.5 µs code. The low-band filter needs
 256 x 25 x 4 = 25,600 products per line. With 16 multipliers (four complex taps per
 cycle) one output takes seven cycles and a line takes 1,792 cycles.
 
 The customer's resource table estimates 56 multipliers for the high-band
-compression and 64 block RAMs for the line memories. The per-line budget needs 68
-multipliers for the high band, as derived above. The 200 µs deadline bounds the
+compression and 64 block RAMs for the line memories. The per-line budget needs 74
+multipliers for the high band, as derived above. With 16 for the low-band array, 12
+and 6 for the front ends, 16 for the tracker and 2 for the compounder, the image
+uses 126 of the 156 multipliers.
+
+The 200 µs deadline bounds the
 line backlog: a line is complete about 33 µs after its high-band firing and takes
 17.7 µs on the wire, and one register reply of 12.3 µs can go ahead of it, so at
 most (200 - 33 - 12.3 - 17.7) / 17.7 = 7 lines can wait, and a ring of 16 banks of
 one block RAM each leaves a margin. The image is sized by these derivations, and
 the measured counts are reported in the README.
+
+The 110-tap code moves the end of each line by the nine cycles that the array takes
+longer per line, 0.09 µs at 100 MHz, and leaves the backlog bound as it is. The
+longest latency from the high-band firing to the last byte of the line's second
+datagram was 53.26 µs with the 100-tap code over a full revolution, so it is about
+53.4 µs at 110 taps, against 200 µs. The README gives the measured figure.
 
 The wire figure counts, for each datagram, 8 bytes of preamble, 14 of MAC header, 20
 of IPv4 header, 8 of UDP header, 1,040 of payload, 4 of FCS and the 12-byte

@@ -270,8 +270,10 @@ for the three memories.
 * A load into the active bank is refused with status 3.
 * A load into the inactive bank is refused with status 3 while that bank is busy,
   which is for 5,000 cycles (100 µs) after the commit that made it inactive.
-* A code counts as written once its taps 0 to 99 (high band) or 0 to 24 (low band)
-  have been loaded in ascending order since the last commit. A repeated or
+* A code counts as written once its taps 0 to 109 (high band) or 0 to 24 (low band)
+  have been loaded in ascending order since the last commit. A host that loads only
+  taps 0 to 99 of a high-band code therefore has its commit refused, and the bank
+  never runs with taps 100 to 109 left from an earlier code. A repeated or
   out-of-order tap is stored but not counted. The weight bank counts as written
   once its depths 0 to 1,023 have been loaded in ascending order.
 * A commit naming the active bank changes nothing and succeeds.
@@ -322,7 +324,9 @@ compounding of its high-band line.
      - 67.46 µs
 
 The last read comes 3,373 cycles (67.5 µs) after the commit at the latest, so the
-100 µs guard holds with 32.5 µs to spare. The line cannot wait for the line before
+100 µs guard holds with 32.5 µs to spare. The bound takes the whole per-line budget
+for the compression, not the time of one code length, so it holds at 110 taps, where
+the array takes 3,192 of the 3,400 cycles. The line cannot wait for the line before
 it, because that line's compression ended at most 34 µs after its own window, and
 its window came at least 37 µs earlier. The low-band codes are read earlier in the
 line.

@@ -78,7 +78,7 @@ High-band compression
 ~~~~~~~~~~~~~~~~~~~~~
 
 The matched filter correlates ``f`` with the complex code ``hH[k] = (hr[k], hi[k])``,
-``k = 0 .. 99``, at the even samples, which gives the 1,024 output points
+``k = 0 .. 109``, at the even samples, which gives the 1,024 output points
 directly::
 
    Ar[d] = sum_k hr[k] * f[2d + k]      Ai[d] = sum_k hi[k] * f[2d + k]
@@ -87,7 +87,9 @@ directly::
 ``f`` is zero beyond sample 2047. The code holds correlation taps, so the host loads
 the conjugate of the analytic transmit chirp, and the output is referred to the
 echo's first sample. A reflector whose echo starts at sample ``s`` peaks at point
-``d = s/2``.
+``d = s/2``, whatever the length of the code. A code shorter than 110 taps is
+loaded with zeros in its last taps and gives exactly the points that an array of
+its own length would give.
 
 Low-band front end
 ~~~~~~~~~~~~~~~~~~
@@ -148,12 +150,12 @@ Codes and default codes
 
 A code word packs ``{hr[15:0], hi[15:0]}``. The code memories hold eight codes of
 128 high-band words and eight codes of 32 low-band words. Word ``code * 128 + tap``
-(``code * 32 + tap``) holds a tap, and taps 100 to 127 (25 to 31) are zero. At power-on
+(``code * 32 + tap``) holds a tap, and taps 110 to 127 (25 to 31) are zero. At power-on
 both banks hold the default codes from ``rtl/gen/hcode_default.hex`` and
 ``rtl/gen/lcode_default.hex``.
 
 Each default code is ``round(32767 * conj(w[k] * exp(j * phi[k])))`` of a linear-FM
-chirp. The high-band chirp is centred on 50 MHz and lasts 0.5 us (100 taps at
+chirp. The high-band chirp is centred on 50 MHz and lasts 0.55 us (110 taps at
 200 MS/s, ``phi`` includes the carrier). The low-band chirp is taken at baseband
 after the 20 MHz mixer and lasts 1 us (25 taps at 25 MS/s). Time is measured from
 the chirp centre, tap ``(N-1)/2``. The taper ``w`` is evaluated at ``(k + 0.5)/N``.
