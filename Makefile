@@ -127,7 +127,7 @@ mutants:
 OOC_DIR = $(BUILD)/ooc-g$(SPEED)
 ooc:
 	mkdir -p $(OOC_DIR)
-	for run in hc_array hc_array_37 lc_array hfe lfe proc_chain; do \
+	for run in hc_array lc_array hfe lfe proc_chain; do \
 	  RUNS=$$run SPEED=$(SPEED) bash runs/ooc-hc-array/run.sh $(OOC_DIR)/compress > $(OOC_DIR)/$$run.log 2>&1 & \
 	done; \
 	for top in lane_rx link_window link_rx rec_match; do \

@@ -328,7 +328,8 @@ to a read-only address fail with status 2, as do all addresses not listed.
      - ``VERSION``
      - R
      - ctrl
-     - 0x00010000
+     - [31:16] release, [15:0] revision: 0x00030000, the image with the 110-tap
+       high-band code. Releases 1.0 and 2.0 read 0x00010000.
    * - 0x0002
      - ``STATUS``
      - R

@@ -351,7 +351,7 @@ module ctrl_regs
             end else begin
               unique case ({acc_write, acc_addr})
                 {1'b0, 16'h0000}: acc_rdata <= 32'h49565553;
-                {1'b0, 16'h0001}: acc_rdata <= 32'h00010000;
+                {1'b0, 16'h0001}: acc_rdata <= 32'h00030000;
                 {1'b0, 16'h0002}: acc_rdata <= status_word;
                 {1'b1, 16'h0003}: reset_request <= acc_wdata[4:0];
                 {1'b0, 16'h0004}: acc_rdata <= ctrl_time;

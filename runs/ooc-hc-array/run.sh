@@ -12,16 +12,12 @@ track="rtl/eth/eth_pkg.sv rtl/track/env_cordic.sv rtl/track/low_line_buffer.sv r
 track="$track rtl/track/tracker.sv rtl/track/compounder.sv"
 status=0
 
-for run in ${RUNS:-hc_array hc_array_37 lc_array hfe lfe proc_chain}; do
+for run in ${RUNS:-hc_array lc_array hfe lfe proc_chain}; do
   top=${run%_fabric}
-  top=${top%_37}
   options=""
   files="$cells $sources rtl/compress/$top.sv"
   if [ "$run" = hc_array_fabric ]; then
     options="-G DSP_REGS=0 -G PRIMITIVE=0 -G MULT_IN_REGS=2 -G MULT_OUT_REGS=3"
-  fi
-  if [ "$run" = hc_array_37 ]; then
-    options="-G HC_TAPS=110"
   fi
 
   # Keep the segments of an array on their multiplier rows, and the tracker of the

@@ -150,7 +150,7 @@ module rgmii_loop;
         if (payload[4] == 2) value = {payload[8 + 4 * i], payload[9 + 4 * i], payload[10 + 4 * i], payload[11 + 4 * i]};
         case (address + i) inside
           'h0000: value = 32'h49565553;
-          'h0001: value = 32'h00010000;
+          'h0001: value = 32'h00030000;
           'h0002: value = ($realtime > 60.0e6) ? (32'h3ff | (firing << 10)) : 32'h200;
           'h0011: value = stop_number;
           'h0012: if (value == stop_number) firing = 1; else status = 3;

@@ -358,7 +358,7 @@ module tb_ctrl;
     read1(16'h0000);
     check(last_status == 0 && read_value() == 32'h49565553, "ID");
     access(0, 16'h0000, 3, '{});
-    check(last_status == 0 && last_words.size() == 3 && last_words[1] == 32'h00010000, "three-word read");
+    check(last_status == 0 && last_words.size() == 3 && last_words[1] == 32'h00030000, "three-word read");
     read1(16'h0011);
     check(last_status == 0 && read_value() == 0, "stop number is 0");
     read1(16'h0010);
