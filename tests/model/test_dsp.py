@@ -91,11 +91,12 @@ def test_strut_saturates_at_format_limits():
 
 def test_longer_high_code():
     print("high-band code longer by a tenth, 110 taps")
-    taps = 110
+    taps = c.HC_TAPS
+    assert taps == 110
     rng = np.random.default_rng(21)
     front = rng.integers(-8000, 8000, size=c.WINDOW)
     code = rng.integers(-32768, 32768, size=(taps, 2))
-    real, imag = dsp.high_compress(front, code, taps)
+    real, imag = dsp.high_compress(front, code)
 
     # Sum each point from the definition, with the window zero beyond its end
     padded = [int(v) for v in front] + [0] * taps
@@ -106,11 +107,11 @@ def test_longer_high_code():
             value = max(-(1 << (c.COMP_BITS - 1)), min((1 << (c.COMP_BITS - 1)) - 1, value))
             assert int(result[d]) == value, "point {} part {}".format(d, part)
 
-    # Check that the last ten taps count and that zero taps leave the shipped result
-    short = dsp.high_compress(front, code)
+    # Check that the last ten taps count and that zero taps give the 100-tap result
+    short = dsp.high_compress(front, code, 100)
     assert np.any(short[0] != real)
-    padded_code = np.concatenate([code[: c.HC_TAPS], np.zeros((taps - c.HC_TAPS, 2), np.int64)])
-    for long_part, short_part in zip(dsp.high_compress(front, padded_code, taps), short):
+    padded_code = np.concatenate([code[:100], np.zeros((taps - 100, 2), np.int64)])
+    for long_part, short_part in zip(dsp.high_compress(front, padded_code), short):
         assert np.array_equal(long_part, short_part)
 
 

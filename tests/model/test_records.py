@@ -2,6 +2,7 @@
 
 import pytest
 
+from model import constants as c
 from model import records
 from model.records import HIGH, LOW
 
@@ -172,15 +173,18 @@ def load_code(bank, time, target, code, taps):
 
 
 def test_bank_rules():
-    bank = records.Bank(8, 100)
+    taps = c.HC_TAPS
+    assert taps == 110
+    bank = records.Bank(8, taps)
     assert load_code(bank, 0, 0, 3, [0]) == [records.REFUSED]
     assert load_code(bank, 0, 1, 3, [0]) == [records.OK]
     assert bank.commit(10, 0) == records.OK and bank.active == 0
     assert bank.commit(10, 1) == records.OK and bank.active == 1
 
-    # The bank that went inactive is busy for 100 us
-    assert load_code(bank, 10 + 5000 - 1, 0, 0, [0]) == [records.REFUSED]
-    assert load_code(bank, 10 + 5000, 0, 0, range(100)) == [records.OK] * 100
+    # The bank that went inactive is busy for 100 us, over every tap of the code map
+    assert load_code(bank, 10 + 5000 - 1, 0, 0, [0, 99, 100, taps - 1]) == [records.REFUSED] * 4
+    assert load_code(bank, 10 + 5000, 0, 0, range(taps)) == [records.OK] * taps
+    assert bank.written(0)
 
     # A partly written bank cannot be committed; a repeated commit changes nothing
     assert bank.commit(20_000, 0) == records.REFUSED
@@ -190,12 +194,29 @@ def test_bank_rules():
     assert bank.written_mask() == 0b00000001 and bank.commit(20_001, 0) == records.REFUSED
 
     # Repeated or out-of-order taps do not count; the rest of each code completes it
-    load_code(bank, 20_002, 0, 1, [99] * 50)
+    load_code(bank, 20_002, 0, 1, [taps - 1] * 50)
     assert not bank.written(1)
     for code in range(1, 8):
-        load_code(bank, 20_002, 0, code, range(50, 100))
+        load_code(bank, 20_002, 0, code, range(50, taps))
     assert bank.written_mask() == 0xFF and bank.commit(20_003, 0) == records.OK and bank.active == 0
     print("banks: active load refused, busy guard, partial commit refused, repeated commit harmless")
+
+
+def test_bank_refuses_a_short_code():
+    taps = c.HC_TAPS
+    bank = records.Bank(8, taps)
+    assert bank.commit(0, 1) == records.OK
+
+    # Load taps 0 to 99 of every code into the inactive bank, as a host of 100-tap codes would
+    for code in range(8):
+        assert load_code(bank, 5000, 0, code, range(100)) == [records.OK] * 100
+    assert bank.written_mask() == 0 and bank.commit(5001, 0) == records.REFUSED and bank.active == 1
+
+    # Load every tap again in order, and the commit goes through
+    for code in range(8):
+        load_code(bank, 5002, 0, code, range(taps))
+    assert bank.written_mask() == 0xFF and bank.commit(5003, 0) == records.OK and bank.active == 0
+    print(f"banks: taps 0 to 99 leave a code unwritten, taps 0 to {taps - 1} write it")
 
 
 # Worked cases
@@ -226,16 +247,17 @@ def test_case_b_commit_then_load_during_line():
     sequencer = running()
     tick = START + 1953
     for code in range(8):
-        for tap in range(100):
+        for tap in range(c.HC_TAPS):
             sequencer.write(START + 2, "hcode_load", bank=1, item=code, tap=tap)
     sequencer.tick(tick)
     assert sequencer.write(tick + 50, "hcode_commit", 1) == records.OK
     status = sequencer.write(tick + 250, "hcode_load", bank=0, item=0, tap=0)
+    last_taps = [sequencer.write(tick + 250, "hcode_load", bank=0, item=0, tap=tap) for tap in range(100, c.HC_TAPS)]
     sequencer.tick(tick + 1953)
     sequencer.advance(tick + 4000)
     banks = {(r["line"], r["band"]): r["code_bank"] for r in sequencer.records}
     print(f"case b: load at 5 us status {status}, banks {banks}")
-    assert status == records.REFUSED
+    assert status == records.REFUSED and last_taps == [records.REFUSED] * (c.HC_TAPS - 100)
     assert banks[(1, HIGH)] == 0 and banks[(2, HIGH)] == 1
 
     # The busy guard must outlast the last read of a bank by a line ticked before the commit
@@ -246,6 +268,12 @@ def test_case_b_commit_then_load_during_line():
     assert last_read < records.BUSY_GUARD
     assert status == records.REFUSED and sequencer.write(tick + last_read, "hcode_load",
                                                          bank=0, item=0, tap=0) == records.REFUSED
+
+    # Every tap of bank 0 loads once the guard has run out
+    free = tick + 50 + records.BUSY_GUARD
+    assert [sequencer.write(free, "hcode_load", bank=0, item=0, tap=tap)
+            for tap in range(c.HC_TAPS)] == [records.OK] * c.HC_TAPS
+    assert sequencer.hcode.written(0)
 
 
 # Matching
