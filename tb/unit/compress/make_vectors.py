@@ -27,7 +27,7 @@ LOW_LINES = [
     (1, 1, 2, 2, 0, 1, 600),
     (0, 7, 3, 3, 0, 0, 8191),
 ]
-LONG_TAPS = 110
+SHORT_TAPS = 100
 
 # Codes written through the control port before the lines run
 HIGH_WRITTEN = [(1, 5), (1, 2)]
@@ -99,16 +99,15 @@ def high_vectors(out, rng):
     write_hex(out / "hc_in.hex", np.concatenate([g for g, _, _ in points]), 16)
     write_hex(out / "hc_out.hex", np.concatenate([np.stack([r, i], 1).ravel() for _, r, i in points]), 18)
 
-    # Run the same lines with a code longer by a tenth, the default codes zero beyond their end
-    print(f"make_vectors: high band with {LONG_TAPS} taps")
-    long_codes = np.zeros((2, 8, LONG_TAPS, 2), dtype=np.int64)
-    long_codes[:, :, : constants.HC_TAPS] = defaults.config()["hcodes"]
-    write_codes(out / "hc110_writes.txt", long_codes, HIGH_WRITTEN, constants.HC_TAPS_STORED, rng)
-    write_lines(out / "hc110_lines.txt", HIGH_LINES, rng)
-    long_points = [dsp.high_compress(g, long_codes[bank, code], LONG_TAPS)
-                   for (bank, code, *_), (g, _, _) in zip(HIGH_LINES, points)]
-    write_hex(out / "hc110_in.hex", np.concatenate([g for g, _, _ in points]), 16)
-    write_hex(out / "hc110_out.hex", np.concatenate([np.stack([r, i], 1).ravel() for r, i in long_points]), 18)
+    # Run the same lines through an array of the 100-tap code, on the first taps of each code
+    print(f"make_vectors: high band with {SHORT_TAPS} taps")
+    short_codes = defaults.config()["hcodes"][:, :, :SHORT_TAPS].copy()
+    write_codes(out / "hcshort_writes.txt", short_codes, HIGH_WRITTEN, constants.HC_TAPS_STORED, rng)
+    write_lines(out / "hcshort_lines.txt", HIGH_LINES, rng)
+    short_points = [dsp.high_compress(g, short_codes[bank, code], SHORT_TAPS)
+                    for (bank, code, *_), (g, _, _) in zip(HIGH_LINES, points)]
+    write_hex(out / "hcshort_in.hex", np.concatenate([g for g, _, _ in points]), 16)
+    write_hex(out / "hcshort_out.hex", np.concatenate([np.stack([r, i], 1).ravel() for r, i in short_points]), 18)
 
 
 def low_vectors(out, rng):

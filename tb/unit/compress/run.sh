@@ -98,10 +98,10 @@ record $? "tb_high_chain"
 run_tb tb_low_chain tb_low_chain "lfe lc_array" "$vectors" "$out/tb_low_chain.log"
 record $? "tb_low_chain"
 
-# Run the high-band array with a code longer by a tenth
-run_tb tb_hc_array_110 tb_hc_array hc_array "$vectors" "$out/tb_hc_array_110.log" \
-  -GTAPS=110 -GPER_PASS=37 -GPREFIX='"hc110"'
-record $? "tb_hc_array 110 taps"
+# Run the high-band array of the 100-tap code, 34 taps per pass
+run_tb tb_hc_array_100 tb_hc_array hc_array "$vectors" "$out/tb_hc_array_100.log" \
+  -GTAPS=100 -GPER_PASS=34 -GPREFIX='"hcshort"'
+record $? "tb_hc_array 100 taps"
 
 # Run the high-band array with the cell registers modelled in fabric, and on inferred multipliers
 run_tb tb_hc_array_fabric_regs tb_hc_array hc_array "$vectors" "$out/tb_hc_array_fabric_regs.log" -GPRIMITIVE=0
@@ -130,9 +130,51 @@ else
   record 1 "wrong tap caught"
 fi
 
+# Run the array at 110 taps on the fixed 100-tap vectors, each written code padded
+# with zero writes of taps 100 to 109. The padding is written here so that the
+# committed vectors stay as they were made.
+pad_writes() {
+  python3 - "$@" <<'END'
+import sys
+source, target, spoilt = sys.argv[1], sys.argv[2], int(sys.argv[3])
+lines = open(source).read().split()
+writes = [(int(a, 16), w) for a, w in zip(lines[0::2], lines[1::2])]
+codes = sorted({address // 128 for address, _ in writes})
+with open(target, "w") as out:
+    for address, word in writes:
+        out.write(f"{address:03x} {word}\n")
+    for code in codes:
+        for tap in range(100, 110):
+            word = "03e8fc18" if spoilt and code == codes[0] and tap == 105 else "00000000"
+            out.write(f"{code * 128 + tap:03x} {word}\n")
+print(f"compress: {len(writes)} tap writes of {len(codes)} codes padded with taps 100 to 109"
+      + (", tap 105 of the first code nonzero" if spoilt else ""))
+END
+}
+
+hc100=tests/cases/hc100
+for variant in padded spoilt unpadded; do
+  rm -rf "$out/vectors-hc100-$variant"
+  mkdir -p "$out/vectors-hc100-$variant"
+  cp "$hc100/hc_lines.txt" "$hc100/hc_in.hex" "$hc100/hc_out.hex" "$out/vectors-hc100-$variant/"
+done
+pad_writes "$hc100/hc_writes.txt" "$out/vectors-hc100-padded/hc_writes.txt" 0
+pad_writes "$hc100/hc_writes.txt" "$out/vectors-hc100-spoilt/hc_writes.txt" 1
+cp "$hc100/hc_writes.txt" "$out/vectors-hc100-unpadded/hc_writes.txt"
+run_tb tb_hc_array tb_hc_array hc_array "$out/vectors-hc100-padded" "$out/tb_hc_array.hc100.log"
+record $? "tb_hc_array at 110 taps on the 100-tap vectors, zero-padded codes"
+
+# Require a failure with a nonzero tap 105, and with the default taps 100 to 109 left in place
+run_tb tb_hc_array tb_hc_array hc_array "$out/vectors-hc100-spoilt" "$out/tb_hc_array.hc100-spoilt.log"
+[ $? -eq 1 ] && grep -q "^RESULT FAIL tb_hc_array$" "$out/tb_hc_array.hc100-spoilt.log"
+record $? "nonzero tap 105 caught on the 100-tap vectors"
+run_tb tb_hc_array tb_hc_array hc_array "$out/vectors-hc100-unpadded" "$out/tb_hc_array.hc100-unpadded.log"
+[ $? -eq 1 ] && grep -q "^RESULT FAIL tb_hc_array$" "$out/tb_hc_array.hc100-unpadded.log"
+record $? "default taps 100 to 109 caught on the 100-tap vectors"
+
 # Give the last level of each tree one more register on its second input, so that
 # the combine adds pass p of one part to pass p - 1 of the other, as segments
-# of unequal depth would. The array tests at 34 and 37 taps per pass and the
+# of unequal depth would. The array tests at 37 and 34 taps per pass and the
 # low-band test must each fail.
 bad_tree=$out/adder_tree_unequal.sv
 sed -e "s/^\(        if (2 \* i + 1 < PREV_COUNT) begin : add\)$/\1\n          logic [W-2:0] late;\n          always_ff @(posedge clk) if (en) late <= level[l-1].node[2*i+1];/" \
@@ -142,11 +184,11 @@ if [ "$(diff rtl/compress/adder_tree.sv "$bad_tree" | grep -c '^>')" -eq 3 ]; th
   tree=$bad_tree
   run_tb tb_hc_array_unequal tb_hc_array hc_array "$vectors" "$out/tb_hc_array_unequal.log"
   [ $? -eq 1 ] && grep -q "^RESULT FAIL tb_hc_array$" "$out/tb_hc_array_unequal.log"
-  record $? "unequal tree depths caught at 34 taps per pass"
-  run_tb tb_hc_array_110_unequal tb_hc_array hc_array "$vectors" "$out/tb_hc_array_110_unequal.log" \
-    -GTAPS=110 -GPER_PASS=37 -GPREFIX='"hc110"'
-  [ $? -eq 1 ] && grep -q "^RESULT FAIL tb_hc_array$" "$out/tb_hc_array_110_unequal.log"
   record $? "unequal tree depths caught at 37 taps per pass"
+  run_tb tb_hc_array_100_unequal tb_hc_array hc_array "$vectors" "$out/tb_hc_array_100_unequal.log" \
+    -GTAPS=100 -GPER_PASS=34 -GPREFIX='"hcshort"'
+  [ $? -eq 1 ] && grep -q "^RESULT FAIL tb_hc_array$" "$out/tb_hc_array_100_unequal.log"
+  record $? "unequal tree depths caught at 34 taps per pass"
   run_tb tb_lc_array_unequal tb_lc_array lc_array "$vectors" "$out/tb_lc_array_unequal.log"
   [ $? -eq 1 ] && grep -q "^RESULT FAIL tb_lc_array$" "$out/tb_lc_array_unequal.log"
   record $? "unequal tree depths caught in the low-band array"
@@ -158,18 +200,18 @@ fi
 
 # Give the first segment of the high-band array a tree one level deeper than the
 # other two, so that the combine stage adds its pass p - 1 to their pass p. The
-# array tests at 34 and 37 taps per pass must each fail.
+# array tests at 37 and 34 taps per pass must each fail.
 bad_segment=$out/hc_array_unequal_segment.sv
 sed -e "s/^\(    adder_tree #(.N(SIZE), .IN_W(PROD_W), .DEPTH(SEG_DEPTH\))) u_tree_\(real\|imag\) (/\1 + (k == 0))) u_tree_\2 (/" \
     rtl/compress/hc_array.sv > "$bad_segment"
 if [ "$(diff rtl/compress/hc_array.sv "$bad_segment" | grep -c '^>')" -eq 2 ]; then
   run_tb tb_hc_array_segment tb_hc_array "$bad_segment" "$vectors" "$out/tb_hc_array_segment.log"
   [ $? -eq 1 ] && grep -q "^RESULT FAIL tb_hc_array$" "$out/tb_hc_array_segment.log"
-  record $? "unequal segment depths caught at 34 taps per pass"
-  run_tb tb_hc_array_110_segment tb_hc_array "$bad_segment" "$vectors" "$out/tb_hc_array_110_segment.log" \
-    -GTAPS=110 -GPER_PASS=37 -GPREFIX='"hc110"'
-  [ $? -eq 1 ] && grep -q "^RESULT FAIL tb_hc_array$" "$out/tb_hc_array_110_segment.log"
   record $? "unequal segment depths caught at 37 taps per pass"
+  run_tb tb_hc_array_100_segment tb_hc_array "$bad_segment" "$vectors" "$out/tb_hc_array_100_segment.log" \
+    -GTAPS=100 -GPER_PASS=34 -GPREFIX='"hcshort"'
+  [ $? -eq 1 ] && grep -q "^RESULT FAIL tb_hc_array$" "$out/tb_hc_array_100_segment.log"
+  record $? "unequal segment depths caught at 34 taps per pass"
 else
   echo "compress: the segment trees of rtl/compress/hc_array.sv were not found"
   record 1 "unequal segment depths caught"

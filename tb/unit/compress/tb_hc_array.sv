@@ -7,8 +7,8 @@ module tb_hc_array;
 
   parameter string VECTORS   = "build/rtl-compress/unit/vectors";
   parameter string CODE_INIT = "rtl/gen/hcode_default.hex";
-  parameter int    TAPS      = 100;
-  parameter int    PER_PASS  = 34;
+  parameter int    TAPS      = ivus_const_pkg::HC_TAPS;
+  parameter int    PER_PASS  = 37;
   parameter int    BUDGET    = 3400;
   parameter string PREFIX    = "hc";
   parameter int    IN_REGS   = 1;

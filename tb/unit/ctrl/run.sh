@@ -94,6 +94,27 @@ control_unit() {
   python3 tb/unit/ctrl/check_commands.py "$out/ctrl_bits.txt" "$out/ctrl_expect.txt"
 }
 
+# Count 100 taps as a whole high-band code in a copy of the registers, as before the
+# code grew, and require the refusal of a 100-tap load to fail
+short_code_rules() {
+  local copy="$out/ctrl_regs_100.sv"
+  sed 's/bank_rules #(.CODES(8), .TAPS(HC_TAPS)) u_hcode_rules/bank_rules #(.CODES(8), .TAPS(100)) u_hcode_rules/' \
+    rtl/ctrl/ctrl_regs.sv > "$copy"
+  if [ "$(diff rtl/ctrl/ctrl_regs.sv "$copy" | grep -c '^>')" -ne 1 ]; then
+    echo "ctrl: the high-band bank rules of rtl/ctrl/ctrl_regs.sv were not found"
+    return 1
+  fi
+  local files
+  files="$(echo $rtl | tr ' ' '\n' | grep -v '^rtl/ctrl/ctrl_regs.sv$') $copy"
+  verilator $verilator_flags --top-module tb_ctrl -Mdir "$out/obj_ctrl_100" $files \
+    tb/unit/ctrl/tb_ctrl.sv > "$out/ctrl_100_build.log" 2>&1 || { tail -20 "$out/ctrl_100_build.log"; return 1; }
+  "$out/obj_ctrl_100/Vtb_ctrl" +bits="$out/ctrl_100_bits.txt" +expect="$out/ctrl_100_expect.txt" \
+    > "$out/ctrl_100.log" 2>&1
+  grep -m 3 "FAIL 100-tap load refused" "$out/ctrl_100.log"
+  grep -E "^[0-9]+ passed, [0-9]+ failed$" "$out/ctrl_100.log"
+  grep -q "FAIL 100-tap load refused: commit of bank 1 refused" "$out/ctrl_100.log"
+}
+
 mdio() {
   echo "ctrl: building the PHY management testbench"
   verilator $verilator_flags --top-module tb_mdio -Mdir "$out/obj_mdio" $rtl \
@@ -117,6 +138,7 @@ step "IDDRX1F window of grade 7" iddr_window 7
 step "IDDRX1F violations counted in Verilator, fatal on request, grade 6 refused" iddr_stops
 step "command link against the model decoder" command_link
 step "control unit" control_unit
+step "control unit fails with 100 taps counted as a whole code" short_code_rules
 step "PHY management" mdio
 step "PHY management fails on a PHY that inverts data bit 5" mdio_fault
 

@@ -337,6 +337,22 @@ module tb_ctrl;
     return n;
   endfunction
 
+  // Taps that a busy bank must refuse, over the whole code map
+  int unsigned refused_taps[$] = '{0, 1, 99, 100, 105, 109};
+
+  // Load taps 0 to count - 1 of every high-band code into a bank, 55 taps a request
+  task automatic load_high_codes(input int bank, input int count);
+    int unsigned taps[$];
+    for (int code = 0; code < 8; code++)
+      for (int first = 0; first < count; first += 55) begin
+        taps.delete();
+        for (int t = first; t < count && t < first + 55; t++) taps.push_back(32'h0100_0000 * code + t);
+        access(1, 16'h2000 + 16'h400 * bank + 16'h80 * code + first, taps.size(), taps);
+        check(last_status == 0, $sformatf("bank %0d code %0d taps %0d to %0d loaded", bank, code, first,
+                                          first + taps.size() - 1));
+      end
+  endtask
+
   // Tests
   initial begin
     string bits_name, expect_name;
@@ -623,10 +639,14 @@ module tb_ctrl;
     check(read_value()[0] == 0 && read_value()[22:20] == 0, "and changes nothing");
     write1(16'h2000 + 5, 32'h1234_5678);
     check(last_status == 3, "load into the active bank refused");
-    write1(16'h2000 + 16'h400 + 16'h80 * 2 + 99, 32'h1);
-    check(last_status == 0, "load of the last tap into the inactive bank");
+    write1(16'h2000 + 16'h400 + 16'h80 * 2 + 109, 32'h1);
+    check(last_status == 0, "load of the last tap, 109, into the inactive bank");
     write1(16'h2000 + 16'h400 + 100, 32'h1);
-    check(last_status == 2, "tap 100 is unmapped");
+    check(last_status == 0, "tap 100 is in the code map");
+    write1(16'h2000 + 16'h400 + 110, 32'h1);
+    check(last_status == 2, "tap 110 is unmapped");
+    write1(16'h2000 + 16'h400 + 127, 32'h1);
+    check(last_status == 2, "tap 127 is unmapped");
     write1(16'h0080, 32'd1);
     check(last_status == 0, "commit of bank 1, written at power-on");
     write1(16'h0080, 32'd1);
@@ -634,8 +654,12 @@ module tb_ctrl;
     read1(16'h0083);
     check(read_value()[0] == 1 && read_value()[20] && read_value()[10:3] == 0,
           $sformatf("bank 1 active, busy, bank 0 unwritten (0x%08x)", read_value()));
-    write1(16'h2000, 32'h1);
-    check(last_status == 3, "load within 100 us of the commit refused");
+    code_writes = 0;
+    foreach (refused_taps[i]) begin
+      write1(16'h2000 + refused_taps[i], 32'h1);
+      check(last_status == 3, $sformatf("load of tap %0d within 100 us of the commit refused", refused_taps[i]));
+    end
+    check(code_writes == 0, $sformatf("no code RAM write while the bank is busy (%0d)", code_writes));
     wait_us(100);
     code_writes = 0;
     begin
@@ -644,11 +668,11 @@ module tb_ctrl;
       access(1, 16'h2000, 64, taps);
       check(last_status == 0, "code 0 taps 0 to 63");
       taps.delete();
-      for (int t = 64; t < 100; t++) taps.push_back(t);
-      access(1, 16'h2000 + 64, 36, taps);
-      check(last_status == 0, "code 0 taps 64 to 99");
+      for (int t = 64; t < 110; t++) taps.push_back(t);
+      access(1, 16'h2000 + 64, 46, taps);
+      check(last_status == 0, "code 0 taps 64 to 109");
     end
-    check(code_writes == 100, $sformatf("100 code RAM writes (%0d)", code_writes));
+    check(code_writes == 110, $sformatf("110 code RAM writes (%0d)", code_writes));
     write1(16'h0080, 32'd0);
     check(last_status == 3, "commit after a partial load refused");
     read1(16'h0083);
@@ -657,11 +681,11 @@ module tb_ctrl;
       int unsigned taps[$];
       for (int code = 1; code < 8; code++) begin
         taps.delete();
-        for (int t = 0; t < 50; t++) taps.push_back(t);
-        access(1, 16'h2000 + 16'h80 * code, 50, taps);
-        access(1, 16'h2000 + 16'h80 * code + 50, 50, taps);
+        for (int t = 0; t < 55; t++) taps.push_back(t);
+        access(1, 16'h2000 + 16'h80 * code, 55, taps);
+        access(1, 16'h2000 + 16'h80 * code + 55, 55, taps);
       end
-      access(1, 16'h2000 + 16'h80 * 7, 50, taps);
+      access(1, 16'h2000 + 16'h80 * 7, 55, taps);
       check(last_status == 0, "replayed request accepted");
     end
     write1(16'h0080, 32'd0);
@@ -678,6 +702,32 @@ module tb_ctrl;
     check(last_status == 0, "low-band commit of bank 1");
     read1(16'h0083);
     check(read_value()[2:0] == 3'b110, $sformatf("active banks 0, 1, 1 (0x%08x)", read_value()));
+
+    // A host that loads taps 0 to 99 of every code has its commit refused
+    start_test("100-tap load refused");
+    code_writes = 0;
+    load_high_codes(1, 100);
+    check(code_writes == 800, $sformatf("800 code RAM writes for taps 0 to 99 (%0d)", code_writes));
+    read1(16'h0083);
+    check(read_value()[0] == 0 && read_value()[10:3] == 0,
+          $sformatf("bank 0 active, no code of bank 1 written (0x%08x)", read_value()));
+    write1(16'h0080, 32'd1);
+    check(last_status == 3 && last_index == 0, $sformatf("commit of bank 1 refused (status %0d)", last_status));
+    read1(16'h0083);
+    check(read_value()[0] == 0 && read_value()[10:3] == 0 && !read_value()[20],
+          $sformatf("bank 0 stays active and bank 1 unwritten (0x%08x)", read_value()));
+
+    // Load every tap again in order, and the commit goes through
+    code_writes = 0;
+    load_high_codes(1, 110);
+    check(code_writes == 880, $sformatf("880 code RAM writes for taps 0 to 109 (%0d)", code_writes));
+    read1(16'h0083);
+    check(read_value()[10:3] == 8'hFF, $sformatf("all eight codes of bank 1 written (0x%08x)", read_value()));
+    write1(16'h0080, 32'd1);
+    check(last_status == 0, $sformatf("commit of bank 1 after taps 0 to 109 accepted (status %0d)", last_status));
+    read1(16'h0083);
+    check(read_value()[0] == 1 && read_value()[20],
+          $sformatf("bank 1 active, bank 0 busy (0x%08x)", read_value()));
 
     // The link clock stops: a link read completes with status 4 within 2 us
     start_test("link clock loss");
