@@ -15,10 +15,10 @@ RTL_SIM   = $(shell $(PYTHON) flow/files.py --sim)
 LPF       = constraints/ivus.lpf
 GEN_HEX   = $(wildcard rtl/gen/*.hex)
 
-.PHONY: align-variants pnr-both ooc-both rates heartbeat netlist hold-plant cdc mutants test lint gen-check model-test model unit smoke faults recovery back-to-back rgmii-check rgmii-window coverage selftest long synth pack pnr pins tracker-target full clean fourstate
+.PHONY: align-variants pnr-both ooc-both rates heartbeat netlist hold-plant cdc mutants test lint gen-check model-test model unit smoke faults recovery back-to-back code-commit rgmii-check rgmii-window coverage selftest long synth pack pnr pins tracker-target full clean fourstate
 
 # CI entry point; run with -j so that synthesis overlaps the simulations
-test: gen-check model-test lint pins cdc unit smoke faults recovery back-to-back rgmii-check hold-plant pack mutants
+test: gen-check model-test lint pins cdc unit smoke faults recovery back-to-back code-commit rgmii-check hold-plant pack mutants
 	@echo "make test: all stages passed"
 
 gen-check:
@@ -52,6 +52,15 @@ recovery:
 back-to-back:
 	bash tb/run_top.sh ci_back_to_back
 
+# High-band code loads and commits in mid-traffic, then the same case with the commit
+# sent a line late, which must fail on the first line of the new bank
+code-commit:
+	bash tb/run_top.sh ci_code_commit
+	if TOP_RUN=ci_code_commit_late bash tb/run_top.sh ci_code_commit +code_step_late_tick=18 \
+	  +code_step_late_us=40 > $(BUILD)/code_commit_late.log 2>&1; then \
+	  echo "code-commit: the late commit was not caught"; exit 1; fi
+	grep "ERROR datagram line 19 rev 1 part 0 differs" $${TOP_BUILD:-build/tb-top}/ci_code_commit_late/run.log
+
 # Trained RGMII receive path at five clock delays on both grades, and with the PHY delay on
 rgmii-check:
 	$(PYTHON) tb/rgmii_window.py check
@@ -74,7 +83,7 @@ heartbeat:
 
 # Line coverage of the RTL over the top-level cases of make test
 coverage:
-	bash tb/coverage.sh $(BUILD)/coverage smoke ci_faults ci_recovery ci_back_to_back
+	bash tb/coverage.sh $(BUILD)/coverage smoke ci_faults ci_recovery ci_back_to_back ci_code_commit
 
 selftest:
 	bash tb/selftest/run_selftest.sh

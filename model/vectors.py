@@ -6,7 +6,7 @@ from pathlib import Path
 
 import numpy as np
 
-from model import link, net, records
+from model import constants, defaults, link, net, records
 
 START_CYCLES = 10_000
 GUARD_CYCLES = 2
@@ -30,6 +30,13 @@ PAUSE_OFFSET_US = 20.0
 HOLD_OFFSET_US = 34.5
 HEARTBEAT_MARK_US = 25.0
 ETH_RESET_OFFSET_US = 14.0
+
+# High-band code loads and commits: a load step may take this long in the image after
+# the time the model gives it, and the loaded codes are the default codes rotated by
+# three and cut to the 100 taps of the shorter code
+CODE_STEP_KINDS = ("load", "commit")
+CODE_LOAD_SPAN = 2500
+SHORT_CODE_TAPS = 100
 
 # A held window starts this many frames before the next one is due, which it then delays
 BACK_TO_BACK_FRAMES = 30
@@ -69,6 +76,7 @@ DEFAULTS = {
     "faults": [],
     "scene_options": {},
     "counters": False,
+    "code_steps": [],
 }
 
 
@@ -97,6 +105,10 @@ def load_case(path):
     L, band B until the next window is nearly due, so that the next window follows its
     last group without an idle group. The image loses the next window.
     A case with "counters": true makes the testbench check the drop counters at the end.
+    "code_steps" lists high-band code loads and commits, {"line": L, "do": "load", "bank": B,
+    "taps": N, "codes": [C, ...]} loading taps 0 to N - 1 of the listed codes (all eight by
+    default) into bank B, and {"line": L, "do": "commit", "bank": B}. The steps of a line start ACTION_AFTER_TICK_US after its tick and
+    run in order, and the model gives each its status and the BANK_STATUS read after it.
     A stop of the heartbeat scenario makes the host send its last HEARTBEAT so that the
     100 ms limit ends offset_us (25 us by default) after line L's tick.
 
@@ -156,9 +168,78 @@ def check_case(case):
     if sum(fault["kind"] == "pause" for fault in case["faults"]) > 1:
         raise ValueError("the host model sends one PAUSE only")
 
+    _check_code_steps(case)
+
     # Predict the counters only where no reset clears them and no window is aborted or flagged
     if case["counters"] and any(fault["kind"] not in ("drop_window", "back_to_back") for fault in case["faults"]):
         raise ValueError("counters are checked only with dropped and back-to-back windows")
+
+
+def _check_code_steps(case):
+    """Refuse code steps that the testbench cannot run."""
+    for step in case["code_steps"]:
+        if step.get("do") not in CODE_STEP_KINDS or step.get("bank") not in (0, 1):
+            raise ValueError(f"code step {step} needs do load or commit and bank 0 or 1")
+        if step["do"] == "load" and not 1 <= step.get("taps", 0) <= constants.HC_TAPS:
+            raise ValueError(f"code load {step} needs taps from 1 to {constants.HC_TAPS}")
+        if not set(_step_codes(step)) <= set(range(constants.CODES)) or not _step_codes(step):
+            raise ValueError(f"code load {step} names codes outside 0 to {constants.CODES - 1}")
+        if not case["first_line"] <= step["line"] <= case["lines"] - 2:
+            raise ValueError(f"code step on line {step['line']} is outside lines {case['first_line']} "
+                             f"to {case['lines'] - 2}")
+    if [step["line"] for step in case["code_steps"]] != sorted(step["line"] for step in case["code_steps"]):
+        raise ValueError("code steps must be in line order")
+    if any(fault["kind"] == "pause" for fault in case["faults"]) and case["code_steps"]:
+        raise ValueError("code steps and a PAUSE are not run together")
+
+
+def _step_codes(step):
+    return step.get("codes", list(range(constants.CODES)))
+
+
+def loaded_codes():
+    """Return the eight codes that a code load writes, 110 taps each."""
+    codes = np.zeros((constants.CODES, constants.HC_TAPS, 2), np.int64)
+    default = defaults.high_codes()
+    for code in range(constants.CODES):
+        codes[code, :SHORT_CODE_TAPS] = default[(code + 3) % constants.CODES, :SHORT_CODE_TAPS]
+    return codes
+
+
+def _code_step(sequencer, time, step):
+    """Apply a code step to the sequencer and keep its status and the BANK_STATUS after it."""
+    bank = step["bank"]
+    if step["do"] == "commit":
+        switches = bank != sequencer.hcode.active
+        status = sequencer.write(time, "hcode_commit", bank)
+        if status == records.OK and switches and not step["first"]:
+            raise ValueError(f"the commit on line {step['line']} takes effect at a time the model cannot give")
+    else:
+
+        # Keep the busy guard on one side of the whole load
+        if sequencer.hcode.busy(time) != sequencer.hcode.busy(time + CODE_LOAD_SPAN):
+            raise ValueError(f"the code load on line {step['line']} may meet the end of the busy guard")
+        statuses = {sequencer.write(time, "hcode_load", bank=bank, item=code, tap=tap)
+                    for code in _step_codes(step) for tap in range(step["taps"])}
+        if len(statuses) != 1:
+            raise ValueError(f"the code load on line {step['line']} gets more than one status")
+        status = statuses.pop()
+    step["time"] = time
+    step["status"] = status
+    step["bank_status"] = (sequencer.hcode.active | sequencer.lcode.active << 1 | sequencer.weights.active << 2
+                           | sequencer.hcode.written_mask() << 3)
+
+
+def _code_memory(steps):
+    """Return the high-band code memory after power-on and after each accepted load, as (time, codes)."""
+    memory = defaults.config()["hcodes"].copy()
+    snapshots = [(-1, memory.copy())]
+    for step in steps:
+        if step["do"] == "load" and step["status"] == records.OK:
+            for code in _step_codes(step):
+                memory[step["bank"], code, : step["taps"]] = loaded_codes()[code, : step["taps"]]
+            snapshots.append((step["time"], memory.copy()))
+    return snapshots
 
 
 def _place(fault):
@@ -292,6 +373,12 @@ def _actions(case, ticks):
             earliest, latest = _after_tick(ticks, fault["line"], _offset(case, fault, ETH_RESET_OFFSET_US))
             hits.append((fault["line"], kind, earliest, latest))
 
+    # Run the code steps of a line one after another from the action time after its tick
+    for index, step in enumerate(case["code_steps"]):
+        first = index == 0 or case["code_steps"][index - 1]["line"] != step["line"]
+        actions.append((ticks[step["line"]][0] + action_after_tick + index, "code_step",
+                        dict(step, first=first)))
+
     # Keep register writes out of a PAUSE, since their replies wait for its end
     for pause in _faults(case, "pause"):
         held_from, held_to = _pause_times(case, ticks, pause)
@@ -325,6 +412,8 @@ def _apply(sequencer, time, name, cause):
         sequencer.set_cause(time, cause, False)
     elif name == "ctrl_reset":
         sequencer.ctrl_reset(time)
+    elif name == "code_step":
+        _code_step(sequencer, time, cause)
 
 
 def _sequence(case, ticks, actions, lost=(), aborted=()):
@@ -553,7 +642,7 @@ def plan(case):
     return {"sequencer": sequencer, "windows": list(sequencer.records), "lines": lines,
             "matched": matched, "matcher": matcher, "assembler": assembler, "ticks": ticks,
             "lost_lines": sorted(hit | unsent), "unsent_lines": sorted(unsent), "held": held,
-            "busy": busy}
+            "busy": busy, "code_steps": [cause for _, name, cause in actions if name == "code_step"]}
 
 
 def build(case):
@@ -585,8 +674,12 @@ def build(case):
     chain = Chain()
     low = None
     datagrams = []
+    code_memory = _code_memory(planned["code_steps"])
     for band, sent, record, abort in planned["matched"]:
         window = samples[(sent["line"], band)]
+
+        # Read the codes that the memory held when the line fired
+        chain.config["hcodes"] = [codes for time, codes in code_memory if time < record["fire_time"]][-1]
         if band == records.LOW:
             low = (chain.low(window, record), abort)
             continue
@@ -689,6 +782,17 @@ def write(case, outdir):
         settings += [("counter_no_record", matcher.no_record), ("counter_stale", matcher.stale - busy),
                      ("counter_busy", matcher.busy_drops + busy), ("counter_aborted", 0), ("counter_parity", 0),
                      ("counter_unpaired", planned["assembler"].dropped)]
+
+    # Give the code steps with the model's outcome, and the words that a load writes
+    if planned["code_steps"]:
+        settings += [("code_step_offset_us", ACTION_AFTER_TICK_US)]
+        settings += [("code_step", f"{step['line']}:{CODE_STEP_KINDS.index(step['do'])}:{step['bank']}:"
+                                   f"{step.get('taps', 0)}:{sum(1 << code for code in _step_codes(step))}:"
+                                   f"{step['status']}:{step['bank_status']}")
+                     for step in planned["code_steps"]]
+        with open(outdir / "hcode_load.hex", "w") as words:
+            for real, imag in loaded_codes().reshape(-1, 2):
+                words.write(f"{(int(real) & 0xFFFF) << 16 | (int(imag) & 0xFFFF):08x}\n")
     with open(outdir / "tb_config.txt", "w") as config:
         config.writelines(f"{key} {value}\n" for key, value in settings)
     return windows, datagrams

@@ -28,6 +28,9 @@ module tb_top;
   localparam int RegCounters = 'h00A0;
   localparam int RegRxAlign = 'h00D2;
   localparam int RegRxAlignMap = 'h00D3;
+  localparam int RegHcodeCommit = 'h0080;
+  localparam int RegBankStatus = 'h0083;
+  localparam int RegHcode = 'h2000;
   localparam int TrainingFrames = 128;
 
   // Pins
@@ -158,7 +161,7 @@ module tb_top;
                        "eth_rx_reset_bits", "heartbeat_late_write_us", "back_to_back", "counter_no_record",
                        "counter_stale", "counter_busy", "counter_aborted", "counter_parity", "counter_unpaired",
                        "rgmii_rx_lead_ps", "rgmii_rx_skew_ps", "rgmii_rx_insertion_ps", "rgmii_rx_spread_ps",
-                       "rgmii_rx_duty", "speed_grade", "training_frames"};
+                       "rgmii_rx_duty", "speed_grade", "training_frames", "code_step_late_us"};
     bit ok;
     if (!$value$plusargs("vectors=%s", vector_dir)) vector_dir = "vectors";
     verbose = $test$plusargs("verbose");
@@ -992,6 +995,78 @@ module tb_top;
     end
   endtask
 
+  // Load and commit high-band codes after their ticks, and compare each reply status and the
+  // BANK_STATUS read after it with the model's
+  localparam int CodeWords = 8 * ivus_const_pkg::HC_TAPS;
+  localparam int RequestWords = 64;
+  int code_steps_asked;
+  int code_steps_done;
+
+  // Send the steps of one tick late on request, to see the bank check fail
+  real code_step_delay;
+  int code_step_late_tick = -1;
+
+  task automatic load_codes(int bank, int taps, int codes, int expected, output int status);
+    logic [31:0] code_words [CodeWords];
+    int words[$];
+    int ignored[$];
+    $readmemh({vector_dir, "/hcode_load.hex"}, code_words);
+    status = expected;
+    for (int code = 0; code < 8; code++)
+      for (int first = 0; codes[code] && first < taps; first += RequestWords) begin
+        words.delete();
+        for (int tap = first; tap < taps && tap < first + RequestWords; tap++) words.push_back(code_words[code * ivus_const_pkg::HC_TAPS + tap]);
+        u_host.access(2, RegHcode + 'h400 * bank + 'h80 * code + first, words.size(), words, status, ignored);
+        if (status != expected) return;
+      end
+  endtask
+
+  task automatic run_code_steps();
+    int steps[$];
+    int status;
+    int value;
+    int line;
+    int previous;
+    real planned;
+    string action;
+    parse_list(cfg_string("code_step", "none"), 7, steps);
+    if ($value$plusargs("code_step_late_tick=%d", code_step_late_tick))
+      note($sformatf("code steps of tick %0d sent %0.1f us late, as asked", code_step_late_tick,
+                     cfg_real("code_step_late_us", 0.0)));
+    code_steps_asked = steps.size() / 7;
+    previous = -1;
+    for (int i = 0; i + 6 < steps.size(); i += 7) begin
+      line = steps[i];
+
+      // Start the steps of a line at their time after its tick, while firing goes on
+      if (line != previous) begin
+        code_step_delay = (line == code_step_late_tick) ? cfg_real("code_step_late_us", 0.0) : 0.0;
+        wait_for_tick(line);
+        planned = tick_time[line] + (cfg_real("code_step_offset_us", 22.0) + code_step_delay) * UsToPs;
+        if ($realtime > planned + 2.0e6)
+          fail($sformatf("code steps of tick %0d start %0.2f us late", line, ($realtime - planned) / UsToPs));
+        wait_until(planned);
+        previous = line;
+      end
+      if (steps[i + 1] == 1) begin
+        action = $sformatf("commit of bank %0d", steps[i + 2]);
+        u_host.write_register(RegHcodeCommit, steps[i + 2], status);
+      end else begin
+        action = $sformatf("load of taps 0 to %0d of codes %02h into bank %0d", steps[i + 3] - 1, steps[i + 4],
+                           steps[i + 2]);
+        load_codes(steps[i + 2], steps[i + 3], steps[i + 4], steps[i + 5], status);
+      end
+      read_checked(RegBankStatus, value);
+      note($sformatf("tick %0d: %s gives status %0d, BANK_STATUS %08h", line, action, status, value));
+      if (status != steps[i + 5])
+        fail($sformatf("tick %0d: %s gives status %0d, the model gives %0d", line, action, status, steps[i + 5]));
+      if (value[10:0] != steps[i + 6])
+        fail($sformatf("tick %0d: BANK_STATUS %03h after the %s, the model gives %03h", line, value[10:0], action,
+                       steps[i + 6]));
+      code_steps_done++;
+    end
+  endtask
+
   // Require the receive path aligned after one scan, at the lower middle of the first longest
   // run of good settings. The run can wrap from setting 31 to 0 at a large clock delay, and
   // the rule then takes the longer part.
@@ -1062,6 +1137,8 @@ module tb_top;
                      hold_quiet_to[i] / UsToPs));
     end
     if (no_fire_from >= 0.0) check_no_fire("ctrl reset", no_fire_from, $realtime);
+    if (code_steps_done != code_steps_asked)
+      fail($sformatf("%0d of %0d code steps carried out", code_steps_done, code_steps_asked));
     lines_expected = datagrams_expected / 2;
     lines_failed = lines_expected - lines_passed;
     note(u_pim.summary());
@@ -1237,6 +1314,9 @@ module tb_top;
         join_none
       end
     end
+    fork
+      run_code_steps();
+    join_none
     for (int transmit = 0; transmit < 2; transmit++) begin
       int resets[$];
       parse_list(cfg_string(transmit ? "eth_tx_reset" : "eth_rx_reset", "none"), 2, resets);
