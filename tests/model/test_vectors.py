@@ -204,3 +204,34 @@ def test_ci_faults_case(tmp_path):
     assert values["scenario_26"] == ["link_reset"] and values["scenario_35"] == ["ctrl_reset"]
     assert values["pause_line"] == ["9"] and values["lost_line"] == ["21", "26"]
     assert float(values["link_ppm_ramp"][0]) != 0
+
+
+# High-band code loads and commits
+
+def test_code_steps_switch_banks_at_ticks():
+    case = vectors.load_case(CASES / "ci_code_commit.json")
+    planned = vectors.plan(case)
+    statuses = [step["status"] for step in planned["code_steps"]]
+    print(f"code steps: statuses {statuses}")
+    assert statuses == [records.OK, records.REFUSED, records.OK, records.OK, records.REFUSED, records.OK, records.OK]
+    banks = {record["line"]: record["code_bank"] for record in planned["windows"] if record["band"] == records.HIGH}
+    assert all(bank == (1 if 5 <= line <= 18 else 0) for line, bank in banks.items())
+
+    # Check that the lines after the last commit read the loaded codes, zero in taps 100 to 109
+    memory = vectors._code_memory(planned["code_steps"])
+    assert np.array_equal(memory[-1][1][0], vectors.loaded_codes())
+    assert not vectors.loaded_codes()[:, 100:].any() and vectors.loaded_codes()[:, :100].any(axis=(1, 2)).all()
+    print(f"code steps: high-band banks by line {banks}")
+
+
+@pytest.mark.parametrize("steps, message", [
+    ([{"line": 3, "do": "commit", "bank": 1}, {"line": 6, "do": "load", "bank": 0, "taps": 110},
+      {"line": 6, "do": "commit", "bank": 0}], "cannot give"),
+    ([{"line": 3, "do": "commit", "bank": 1}, {"line": 5, "do": "load", "bank": 0, "taps": 110}], "busy guard"),
+    ([{"line": 3, "do": "load", "bank": 1, "taps": 111}], "needs taps"),
+    ([{"line": 5, "do": "commit", "bank": 1}, {"line": 3, "do": "commit", "bank": 0}], "line order"),
+])
+def test_bad_code_steps_are_refused(steps, message):
+    with pytest.raises(ValueError, match=message):
+        vectors.plan(small_case([], code_steps=steps))
+    print(f"refused: {message}")
