@@ -24,7 +24,9 @@ to keep a run in a folder of its own name instead of the case name.
 ``make test`` runs three cases: ``make smoke`` with four clean lines, ``make faults``
 with the fault case and ``make recovery`` with lane holds and Ethernet resets, both
 described below. ``make rgmii-check`` adds eleven runs of the smoke case at clock delays
-across the RGMII receive budget, described under *Normal operation*. ``make rates`` and ``make
+across the RGMII receive budget, described under *Normal operation*. ``make code-commit``
+runs ``ci_code_commit``, which loads and commits high-band codes in mid-traffic, and then
+the same case with its last commit sent a line late, which must fail. ``make rates`` and ``make
 heartbeat`` run the full-length cases outside CI.
 
 .. list-table::
@@ -48,6 +50,11 @@ heartbeat`` run the full-length cases outside CI.
        ``eth_tx_clk`` reset, oscillator -50 ppm and host clock +150 ppm, see below
      - 1.22 ms
      - 24 s
+   * - ``ci_code_commit``
+     - high-band code loads and commits in mid-traffic, oscillator -60 ppm and host
+       clock +40 ppm, see below
+     - 1.33 ms
+     - 25 s
    * - ``faults``
      - a dropped window, a band flip and a parity error
      - 0.85 ms
@@ -216,6 +223,9 @@ in ``model/vectors.py``.
      - ``zero``, ``cycle`` or a map from line to ``FIRE_TABLE`` entry
    * - ``faults``
      - list of faults, see below
+   * - ``code_steps``
+     - high-band code loads and commits through the register port, see *CI code
+       commit case*
 
 Each fault names its kind and the line it acts on.
 
@@ -568,6 +578,64 @@ FCS, the read before it got no reply, and the reply to the ``RESET`` write arriv
 With the reset 1 µs earlier, at ``85eb939``, the cut came after 302 bytes with a
 receive error on the last byte.
 
+CI code commit case
+-------------------
+
+``ci_code_commit`` loads and commits high-band codes through the register port while
+lines are fired and processed, in 22 ticks at the nominal line period. Each entry of
+``code_steps`` names a tick, a load or a commit, a bank and, for a load, the taps 0 to
+*N* - 1 and the codes that it writes (all eight unless listed). The steps of a tick start
+22 µs after it, between the high-band FIRE and the end of that line's compression, and run
+one after another. A load writes 64 taps a request. After every step the host reads
+``BANK_STATUS``.
+
+The vector writer runs every step through the bank model and gives the testbench the
+reply status of each step and bits [10:0] of ``BANK_STATUS`` after it. The model switches
+the bank of the records at the first tick after an accepted commit, and the expected
+datagrams of each line are computed with the code memory as it was when the line fired.
+The loaded codes are the default codes rotated by three and cut to their first 100 taps,
+with taps 100 to 109 zero, as a host that keeps 100-tap codes would write them. The writer
+refuses a commit that changes the bank unless it is the first step of its tick, because
+its time would then be unknown, and a load that can meet the end of the 100 µs busy
+time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tick
+     - Step
+     - Expected outcome
+   * - 4
+     - commit bank 1
+     - status 0, bank 1 active, no code of bank 0 written, lines 5 and later read bank 1
+   * - 4
+     - load tap 0 of every code into bank 0, a few µs after the commit
+     - status 3 for each, bank 0 is busy
+   * - 7
+     - load taps 0 to 109 of codes 0 to 4, 6 and 7 into bank 0
+     - status 0, seven codes written (``BANK_STATUS`` [10:3] = 0xDF)
+   * - 7
+     - load taps 0 to 99 of code 5
+     - status 0, code 5 not written
+   * - 7
+     - commit bank 0
+     - status 3, bank 1 stays active
+   * - 7
+     - load taps 0 to 109 of code 5
+     - status 0, all eight codes written
+   * - 18
+     - commit bank 0, while line 18 is compressed with bank 1
+     - status 0, line 18 on bank 1, lines 19 and later read the loaded codes of bank 0
+
+Every datagram is compared with the model bit for bit, including the bank bit of the
+header, so a line that read the other bank, or a code with old taps 100 to 109, fails.
+At ``4517137`` the steps of tick 7 ran from 678 µs to 1,032 µs, which leaves 76 µs before
+the commit of tick 18 is due, and the testbench fails when the steps of a tick start more
+than 2 µs late. Replies to the loads wait behind the line datagrams, so a load request of
+64 taps takes about 20 µs. The
+plusargs ``+code_step_late_tick=T +code_step_late_us=U`` send the steps of tick *T* *U*
+µs late.
+
 Checks seen to fail
 -------------------
 
@@ -617,6 +685,17 @@ clock row at ``d174bf1``.
    * - eth_rx reset, queued request dropped
      - ``ci_recovery +eth_rx_reset_bits=0``
      - ``reply to request 0000104f, which the reset should have dropped``
+   * - code commit, every line from the bank of its tick
+     - ``ci_code_commit +code_step_late_tick=18 +code_step_late_us=40``, run by ``make
+       code-commit``, the commit lands after tick 19
+     - ``datagram line 19 rev 1 part 0 differs in 956 bytes``, the bank bit 1 against 0,
+       and lines 20 and 21 differ through the tracker
+   * - code commit, refusal of a code loaded with taps 0 to 99
+     - a copy of the tree at ``4517137`` whose ``ctrl_regs.sv`` counts 100 taps as a whole
+       high-band code
+     - the commit of tick 7 ``gives status 0, the model gives 3``, ``BANK_STATUS`` 7f9
+       against 6f9 after the 100-tap load, the last load refused, and lines 16 to 21
+       read bank 0 with the default taps 100 to 109 of code 5 and fail, 17 errors
 
 Coverage
 --------

@@ -191,6 +191,75 @@ Checks seen to fail
        utilisation section of the report or the result of the hold or setup check is
        missing, and ``--require-pass`` fails on a setup exit code of 1.
 
+Longer high-band code checks seen to fail
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The high-band code has 110 taps. The checks below cover the code map of taps 0 to 109,
+the rule that a code counts as written only when all 110 taps were loaded in order since
+the last bank switch, the 100 µs refusal of loads into the bank that a commit made
+inactive, and a 110-tap code whose taps 100 to 109 are zero. The 100-tap array vectors in
+``tests/cases/hc100`` were written once with the 100-tap model and are never written
+again, so a zero-padded code is compared with points that the 110-tap model did not make.
+Rows that name a script step fail that script unless the bad variant fails. The other
+rows were run once, at ``a184347`` unless they name another commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Check
+     - Bad variant
+     - Result
+   * - ``tests/model/test_long_code.py``: the model at 110 taps with the codes of
+       ``hc100``, padded with zero taps, gives ``hc_out.hex`` bit for bit
+     - tap 105 of bank 0 code 0 set to (1000, -1000), in the test itself
+     - the two lines of that code differ, the other four do not
+   * - ``tests/model/test_records.py``: busy guard over taps 0, 99, 100 and 109, a load
+       of taps 0 to 109 after it, case b with taps 100 to 109 refused
+     - a copy of the bank model that accepts taps 100 and up in a busy bank, and one with
+       a guard of 3,000 cycles
+     - ``test_bank_rules``, ``test_bank_refuses_a_short_code`` and case b fail, and
+       ``test_bank_rules`` and case b fail
+   * - ``tests/model/test_records.py``: taps 0 to 99 of every code leave the bank
+       unwritten and its commit refused
+     - a bank model that counts 100 taps as a whole code
+     - ``test_bank_refuses_a_short_code`` fails
+   * - ``tests/model/test_vectors.py``: statuses and banks of ``ci_code_commit``
+     - the same bank model counting 100 taps
+     - the writer refuses the accepted commit of tick 7, whose time it cannot give
+   * - ``tb/unit/compress/run.sh``: ``tb_hc_array`` at 110 taps and 37 a pass on
+       ``hc100``, the writes padded with zero writes of taps 100 to 109 at run time
+     - step ``nonzero tap 105 caught``: tap 105 of the first code written as 0x03E8FC18
+     - 1,840 errors in 7,168 points
+   * - the same
+     - step ``default taps 100 to 109 caught``: the writes of ``hc100`` without the
+       padding, so the default taps 100 to 109 stay
+     - 6,818 errors in 7,168 points
+   * - ``tb/unit/ctrl/tb_ctrl.sv``, test ``100-tap load refused``: taps 0 to 99 of every
+       code into the inactive bank, commit refused with status 3 at word 0, bank 0
+       stays active, then taps 0 to 109 and the commit is accepted
+     - step ``control unit fails with 100 taps counted as a whole code``: a copy of
+       ``ctrl_regs.sv`` whose high-band bank rules count 100 taps
+     - ``commit of bank 1 refused (status 0)`` and the checks after it fail
+   * - ``tb_ctrl``, test ``bank rules``: taps 100 and 109 mapped, 110 and 127 unmapped,
+       taps 0, 1, 99, 100, 105 and 109 refused within 100 µs of the commit with no code
+       RAM write, 110 writes for a whole code
+     - a copy of ``ctrl_regs.sv`` whose code map ends at tap 99
+     - 49 checks fail, among them ``load of tap 105 within 100 us of the commit
+       refused`` (status 2)
+   * - ``make code-commit``: every line of ``ci_code_commit`` bit for bit against the
+       model that switches bank at the tick
+     - the run with the commit of tick 18 sent 40 µs late, a step of the target
+     - lines 19 to 21 fail, the first with the bank bit 1 against 0
+   * - ``ci_code_commit``: the commit after taps 0 to 99 of code 5 refused
+     - a copy of the tree at ``4517137`` whose ``ctrl_regs.sv`` counts 100 taps
+     - the commit gives status 0 against 3, and lines 16 to 21 fail on the default taps
+       100 to 109 of code 5 (see the testbench guide)
+
+The array testbench also runs at 100 taps and 34 a pass on a 100-tap code from the model
+(``hcshort`` vectors), and the planted unequal tree and segment depths must fail at both
+34 and 37 taps a pass.
+
 Crossing reset checks seen to fail
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
