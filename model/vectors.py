@@ -31,9 +31,9 @@ HOLD_OFFSET_US = 34.5
 HEARTBEAT_MARK_US = 25.0
 ETH_RESET_OFFSET_US = 14.0
 
-# High-band code loads and commits: a load step may take this long in the image after
-# the time the model gives it, and the loaded codes are the default codes rotated by
-# three and cut to the 100 taps of the shorter code
+# A code load may take this long in the image after the time that the model gives it.
+# The loaded codes are the default codes rotated by three and cut to the 100 taps of the
+# shorter code.
 CODE_STEP_KINDS = ("load", "commit")
 CODE_LOAD_SPAN = 2500
 SHORT_CODE_TAPS = 100
