@@ -719,3 +719,77 @@ and on the release 1.0 logic. Each was worked the same way as a review finding.
      - None yet. The arc does not count as a hold failure.
      - ``runs/pnr-g8`` (``hold_fix.log`` of grade 8 seed 4)
      - open, weakness
+
+Longer high-band code
+---------------------
+
+The change of the high-band code from 100 to 110 taps was reviewed in the same way
+before it was built. Its findings are numbered L1 to L4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 28 20 10
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - L1
+     - medium
+     - Power-on loads 110-tap default codes. A host that still loads taps 0 to 99 of
+       each code and commits would run every code with taps 100 to 109 of the default,
+       which puts a false echo about 50 points shallower than every bright reflector,
+       with no error.
+     - A code counts as written only when all 110 taps were loaded in ascending order
+       since the last commit, so that commit is refused with status 3. The code map
+       grows to taps 0 to 109, and a shorter code is loaded with zeros in its last
+       taps (``doc/interface.rst``, *Loading codes*).
+     - ``tb_ctrl``: a load of taps 0 to 99 of every code is refused at the commit and
+       bank 0 stays active, and the commit is accepted after taps 0 to 109.
+       ``ci_code_commit`` (``make code-commit``, in ``make test``): a code loaded with
+       taps 0 to 99 only makes the commit fail, then codes zero in taps 100 to 109 are
+       committed in mid-traffic and every line matches the model bit for bit.
+       ``tb_hc_array`` at 110 taps and ``tests/model/test_long_code.py`` reproduce the
+       fixed 100-tap vectors of ``tests/cases/hc100`` with zero-padded codes. A
+       nonzero tap 105, the padding left out and copies that count 100 taps each fail
+       (``doc/verification.rst``).
+     - fixed
+   * - L2
+     - medium
+     - Line *n* ticks with bank A, the host commits B at once and starts loading A
+       while line *n*'s high-band window (about 20.5 µs to 52 µs) still reads A.
+     - Already fixed by the 100 µs refusal of loads into a bank after the commit that
+       made it inactive (R13). The bound takes the whole per-line budget, so it holds
+       at 110 taps (``doc/spec/control.rst``, *Bank rules*).
+     - ``tests/model/test_records.py`` and ``tb_ctrl`` at 110 taps: loads of taps 0,
+       99, 100, 105 and 109 are refused for 100 µs after the commit with no memory
+       write, and all 110 taps load afterwards. ``ci_code_commit`` refuses a load into
+       the bank that its commit made inactive.
+     - fixed
+   * - L3
+     - low
+     - The plan's unit table gave the front ends 24 multipliers and the compounder 4,
+       so the other units would hold 60 multipliers and the image 134, and regions
+       sized from the lower counts would not place.
+     - The counts are the built ones (front ends 12 and 6, compounder 2): 120
+       multipliers at 100 taps and 126 at 110. Regions are sized from the synthesis
+       report.
+     - Synthesis utilisation (126 MULT18X18D) and the multiplier table per row and
+       half of every routed seed (``doc/floorplan.rst``)
+     - fixed
+   * - L4
+     - low
+     - Measured from the die centre, the right half of a multiplier row holds 24
+       sites, not 26, and 72 sites cannot take 74 segment multipliers. Regions of other
+       units that share the spare right-half sites make the segment placement depend on
+       the seed.
+     - Halves are counted in site columns (4 to 59 and 62 to 119, 26 sites each per
+       row), every region is given in those columns, and no region of another unit
+       overlaps a segment region. ``flow/floorplan.py`` stops on a short region, a
+       shared site or an unheld multiplier.
+     - Floorplan log of the sites in each region, the multiplier table per row and
+       half from the routed placement of every seed, and the region check of
+       ``flow/floorplan_report.py``
+     - fixed
