@@ -103,6 +103,14 @@ Checks seen to fail
        a wrong lane map, a changed 8b/10b entry, wrong CRC polynomials, stale ages of
        924 and 3,000 cycles, a busy guard of 3,000 cycles, removed resume and bank
        checks) are each caught.
+   * - Busy drop in the record model
+     - Of the 8 tests in ``tests/model/test_records.py`` and
+       ``tests/model/test_vectors.py`` that ``-k "busy or back_to_back"`` selects, 7
+       fail on the record model of ``ab2ac7d``, whose 512-cycle read never finds a
+       buffer busy at these times. With the read times kept and the record left in
+       its queue, as that model did, 3 fail (1 stale record instead of 0 after a busy
+       drop, the dropped window's record left queued, and 4 stale instead of 3 in
+       ``ci_back_to_back``). A busy drop that skips the stale purge fails 1.
    * - Link receiver
      - Lock after 22 headers, loss after 6 misses, a wrong descrambler tap and a wrong
        serialiser tap each fail their checks. The reset, record and descriptor

@@ -47,6 +47,9 @@ SEQUENCE_HALF = 1 << 31
 LOW = 0
 HIGH = 1
 
+# Window reads follow the compression arrays, 3,072 and 1,792 proc_clk cycles a line
+READ_MIN = {LOW: 896, HIGH: 1536}
+
 
 class Bank:
     """Two banks of codes or weights with the load and commit rules."""
@@ -287,7 +290,8 @@ class RecordMatcher:
         self.stale = 0
         self.no_record = 0
         self.busy_drops = 0
-        self.busy_until = {LOW: -1, HIGH: -1}
+        self.released = {LOW: (-1, -1), HIGH: (-1, -1)}
+        self.unsure = []
 
     def push(self, record):
         queue = self.queues[record["band"]]
@@ -298,17 +302,32 @@ class RecordMatcher:
             self.stale += 1
         queue.append(record)
 
-    def window(self, band, time, read_cycles=WINDOW_CYCLES):
-        """Match a window starting at time; return its record or None."""
-        if time < self.busy_until[band]:
-            self.busy_drops += 1
-            return None
-        self.busy_until[band] = time + read_cycles
+    def window(self, band, time):
+        """Match a window that reaches processing at time; return its record or None.
 
+        A window read takes from READ_MIN to UNIT_BUDGET cycles. A window that may or
+        may not find its buffer still being read is listed in unsure and taken as started.
+        """
+        earliest, latest = self.released[band]
+        if earliest <= time < latest:
+            self.unsure.append((band, time))
+
+        # Discard the band's stale records, for a window dropped busy as well
         queue = self.queues[band]
         while queue and ((time - queue[0]["fire_time"]) & TIME_MASK) > STALE_AGE:
             queue.popleft()
             self.stale += 1
+
+        # Drop a window whose buffer is still being read, and the record it takes with it
+        if time < earliest:
+            self.busy_drops += 1
+            if queue:
+                queue.popleft()
+            return None
+
+        # Free the buffer once the read ends. The link judges it busy a link latency
+        # before the window reaches processing, so that latency is added here.
+        self.released[band] = (time + LINK_LATENCY + READ_MIN[band], time + LINK_LATENCY + UNIT_BUDGET)
         if not queue:
             self.no_record += 1
             return None
@@ -334,10 +353,11 @@ class LineAssembler:
         return low[0]
 
 
-def run_lines(sequencer, ticks, lost_windows=(), aborted_windows=(), extra=None):
+def run_lines(sequencer, ticks, lost_windows=(), aborted_windows=(), extra=None, held_windows=None):
     """Run ticks through the sequencer, the PIM windows and the matching.
 
     ticks is a list of (time, index). lost_windows and aborted_windows hold (line, band).
+    held_windows maps (line, band) to the cycles by which the PIM holds that window.
     extra(sequencer, time) is called before each tick for register writes or causes.
     Returns the paired lines as (low record, high record), the matcher, the assembler and
     every matched window in processing order as (band, sent record, matched record, abort).
@@ -356,6 +376,7 @@ def run_lines(sequencer, ticks, lost_windows=(), aborted_windows=(), extra=None)
         key = (record["line"], record["band"])
         if key not in lost_windows:
             start = record["fire_time"] + COMMAND_CYCLES + PIM_DELAY + LINK_LATENCY
+            start += (held_windows or {}).get(key, 0)
             events.append((start, 1, "window", record))
     events.sort(key=lambda event: (event[0], event[1]))
 

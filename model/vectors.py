@@ -36,11 +36,9 @@ BACK_TO_BACK_FRAMES = 30
 FRAME_NS = 320
 
 # Limits of the image that decide which lines a fault loses
-# The window reads follow the compression arrays, 3,072 and 1,792 proc_clk cycles a line
 RELOCK_LIMIT = 2500
 CLOCK_LOSS_CYCLES = 50
 LINE_DEADLINE = 10_000
-READ_MIN = {records.LOW: 896, records.HIGH: 1536}
 SEND_CYCLES = 2 * (8 + 14 + 20 + 8 + net.PAYLOAD_BYTES + 4 + net.GAP_BYTES) * 8 // records.CTRL_NS
 
 # A lane loses lock at the fifth bad header, so the PIM holds whole frames (16 cycles each)
@@ -327,7 +325,7 @@ def _apply(sequencer, time, name, cause):
         sequencer.ctrl_reset(time)
 
 
-def _sequence(case, ticks, actions, lost=(), aborted=()):
+def _sequence(case, ticks, actions, lost=(), aborted=(), held=None):
     sequencer = records.Sequencer(fire_table(case))
     pending = list(actions)
 
@@ -335,7 +333,8 @@ def _sequence(case, ticks, actions, lost=(), aborted=()):
         while pending and pending[0][0] < time:
             _apply(sequencer, *pending.pop(0))
 
-    lines, matcher, assembler, matched = records.run_lines(sequencer, ticks, lost, aborted, extra=act)
+    lines, matcher, assembler, matched = records.run_lines(sequencer, ticks, lost, aborted, extra=act,
+                                                           held_windows=held)
     return sequencer, lines, matcher, assembler, matched
 
 
@@ -343,7 +342,7 @@ def _window_times(record):
     """Return the start of a window at the link and the earliest and latest end of its read."""
     start = record["fire_time"] + records.COMMAND_CYCLES + records.PIM_DELAY
     read = start + records.LINK_LATENCY
-    return start, read + READ_MIN[record["band"]], read + records.UNIT_BUDGET
+    return start, read + records.READ_MIN[record["band"]], read + records.UNIT_BUDGET
 
 
 def _held_window(record, held_min, held_max):
@@ -462,16 +461,16 @@ def _hit_lines(case, ticks, windows, hits):
 
 
 def _back_to_back(case, windows):
-    """Return the PIM delay in ns of each held window, the windows that follow them and
-    the windows of the held band that find its buffer still being read.
+    """Return the PIM delay in ns of each held window, the same delays in cycles by window
+    and the windows that follow the held ones.
 
     The held window still takes its own record, which must stay well under the stale age.
-    Its read ends later, so a later window of its band can find the buffer busy. Such a
-    window is dropped with its record, and a later window of its band must follow it.
+    Its read ends later, so a later window of its band can find the buffer busy. The
+    matching model decides that and drops such a window with its record.
     """
     delays = []
+    cycles = {}
     followers = set()
-    busy = set()
     order = sorted(windows, key=lambda record: record["fire_time"])
     dropped = {(fault["line"], fault["band"]) for fault in _faults(case, "drop_window")}
     for fault in _faults(case, "back_to_back"):
@@ -489,32 +488,15 @@ def _back_to_back(case, windows):
         if age > records.STALE_AGE - records.MIN_PERIOD // 8:
             raise ValueError(f"back_to_back on line {fault['line']} makes its record {age:.0f} cycles old")
         delays.append((fault["line"], fault["band"], round(delay_ns)))
+        cycles[(fault["line"], fault["band"])] = round(delay)
         followers.add((following["line"], following["band"]))
 
-        # Check the held band's buffer before and after the held window
-        _, read_min, read_max = _window_times(record)
+        # Check the held band's buffer before the held window
         same = [other for other in order if other["band"] == record["band"]]
         position = same.index(record)
         if position > 0 and _window_times(same[position - 1])[2] >= _window_times(record)[0] + delay:
             raise ValueError(f"back_to_back on line {fault['line']} may find its own buffer busy")
-        for later in same[position + 1:]:
-            if (later["line"], later["band"]) in dropped | followers:
-                continue
-            start = _window_times(later)[0]
-            if start > read_max + delay:
-                break
-            if start >= read_min + delay:
-                raise ValueError(f"back_to_back on line {fault['line']} may or may not find line "
-                                 f"{later['line']}'s buffer busy")
-            busy.add((later["line"], later["band"]))
-
-    # Let a window purge each busy window's record in the model, whose count is corrected for it
-    lost = dropped | followers | busy
-    for line, band in busy:
-        same = [(other["line"], other["band"]) for other in order if other["band"] == band]
-        if not set(same[same.index((line, band)) + 1:]) - lost:
-            raise ValueError(f"line {line} is dropped busy with no later window of its band")
-    return delays, followers, busy
+    return delays, cycles, followers
 
 
 def plan(case):
@@ -537,10 +519,8 @@ def plan(case):
         if len(revolutions.get(line, ())) > 1:
             raise ValueError(f"{name}: line {line} fires in more than one revolution")
 
-    # Lose the window that follows a held one without an idle group, and those that find
-    # the held window's buffer still being read
-    held, lost, busy = _back_to_back(case, sequencer.records)
-    lost |= busy
+    # Lose the window that follows a held one without an idle group
+    held, cycles, lost = _back_to_back(case, sequencer.records)
     for fault in case["faults"]:
         key = (fault["line"] % records.LINES_PER_REVOLUTION, fault.get("band"))
         if fault["kind"] == "drop_window":
@@ -549,11 +529,15 @@ def plan(case):
             lost.add(key)
     aborted = {(line, band) for line in hit for band in (records.LOW, records.HIGH)}
 
-    sequencer, lines, matcher, assembler, matched = _sequence(case, ticks, actions, lost, aborted)
+    sequencer, lines, matcher, assembler, matched = _sequence(case, ticks, actions, lost, aborted, cycles)
+
+    # Refuse a window that may or may not find its buffer busy, since the read time decides it
+    if matcher.unsure:
+        band, time = matcher.unsure[0]
+        raise ValueError(f"the window of band {band} at cycle {time} may or may not find its buffer busy")
     return {"sequencer": sequencer, "windows": list(sequencer.records), "lines": lines,
             "matched": matched, "matcher": matcher, "assembler": assembler, "ticks": ticks,
-            "lost_lines": sorted(hit | unsent), "unsent_lines": sorted(unsent), "held": held,
-            "busy": busy}
+            "lost_lines": sorted(hit | unsent), "unsent_lines": sorted(unsent), "held": held}
 
 
 def build(case):
@@ -679,15 +663,9 @@ def write(case, outdir):
     # Give the held windows and the counters only to the cases that use them
     settings += [("back_to_back", f"{line}:{band}:{delay}") for line, band, delay in planned["held"]]
     if case["counters"]:
-
-        # Count a window dropped busy once, because it takes its record in the image while
-        # the matcher model leaves the record to go stale
         matcher = planned["matcher"]
-        if matcher.busy_drops:
-            raise ValueError("the matcher model drops a window busy, whose record count is not predicted")
-        busy = len(planned["busy"])
-        settings += [("counter_no_record", matcher.no_record), ("counter_stale", matcher.stale - busy),
-                     ("counter_busy", matcher.busy_drops + busy), ("counter_aborted", 0), ("counter_parity", 0),
+        settings += [("counter_no_record", matcher.no_record), ("counter_stale", matcher.stale),
+                     ("counter_busy", matcher.busy_drops), ("counter_aborted", 0), ("counter_parity", 0),
                      ("counter_unpaired", planned["assembler"].dropped)]
     with open(outdir / "tb_config.txt", "w") as config:
         config.writelines(f"{key} {value}\n" for key, value in settings)

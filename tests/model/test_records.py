@@ -270,9 +270,52 @@ def test_matching_by_band_and_drops():
     matcher.push(record(HIGH, 1, 977))
     assert matcher.window(HIGH, 1100)["line"] == 1
     assert matcher.window(LOW, 1100) is None and matcher.stale == 1 and matcher.no_record == 1
+    print("matching: other band untouched, a missing record drops the window")
 
-    # A window while its buffer is still read is dropped; its record stays
-    matcher.push(record(HIGH, 2, 2000))
-    assert matcher.window(HIGH, 1200) is None and matcher.busy_drops == 1
-    assert matcher.window(HIGH, 2100)["line"] == 2
-    print("matching: other band untouched, missing record and busy buffer drop the window")
+
+def test_window_dropped_busy_takes_its_own_record():
+    matcher = records.RecordMatcher()
+
+    # Hold the window of line 6 by 496 cycles, as a back-to-back PIM does
+    fire = 10_000
+    held = fire + 150 + 496
+    matcher.push(record(HIGH, 6, fire))
+    assert matcher.window(HIGH, held)["line"] == 6
+
+    # Start line 7 while line 6 is still read, then line 8 on time
+    matcher.push(record(HIGH, 7, fire + 1953))
+    busy = matcher.window(HIGH, fire + 1953 + 150)
+    matcher.push(record(HIGH, 8, fire + 2 * 1953))
+    taken = matcher.window(HIGH, fire + 2 * 1953 + 150)
+    print(f"matching: line 7 dropped busy ({matcher.busy_drops}), line 8 takes line "
+          f"{taken and taken['line']}, {matcher.stale} stale, {matcher.no_record} without record")
+    assert busy is None and matcher.busy_drops == 1
+    assert taken is not None and taken["line"] == 8
+    assert matcher.stale == 0 and matcher.no_record == 0
+
+
+def test_window_dropped_busy_discards_stale_records_first():
+    matcher = records.RecordMatcher()
+    assert matcher.window(LOW, 1000) is None and matcher.no_record == 1
+
+    # Queue a record that is stale by the busy window, then the busy window's own
+    matcher.push(record(LOW, 4, 900))
+    matcher.push(record(LOW, 5, 1750))
+    assert matcher.window(LOW, 1900) is None
+    print(f"matching: busy window at 1900 leaves {len(matcher.queues[LOW])} records, "
+          f"{matcher.stale} stale, {matcher.busy_drops} busy, {matcher.no_record} without record")
+    assert matcher.busy_drops == 1 and matcher.stale == 1 and matcher.no_record == 1
+    assert not matcher.queues[LOW]
+
+
+@pytest.mark.parametrize("gap, outcome", [(1585, "busy"), (1586, "unsure"), (1749, "unsure"), (1750, "started")])
+def test_busy_buffer_read_time_range(gap, outcome):
+    matcher = records.RecordMatcher()
+    matcher.push(record(HIGH, 1, 0))
+    matcher.window(HIGH, 150)
+    matcher.push(record(HIGH, 2, gap))
+    taken = matcher.window(HIGH, 150 + gap)
+    found = "busy" if matcher.busy_drops else "unsure" if matcher.unsure else "started"
+    print(f"matching: window {gap} cycles after the last one of its band is {found}")
+    assert found == outcome
+    assert (taken is None) == (outcome == "busy")

@@ -204,3 +204,21 @@ def test_ci_faults_case(tmp_path):
     assert values["scenario_26"] == ["link_reset"] and values["scenario_35"] == ["ctrl_reset"]
     assert values["pause_line"] == ["9"] and values["lost_line"] == ["21", "26"]
     assert float(values["link_ppm_ramp"][0]) != 0
+
+
+def test_back_to_back_counters_come_from_the_matcher(tmp_path):
+    case = vectors.load_case(CASES / "ci_back_to_back.json")
+    windows, datagrams = vectors.write(case, tmp_path)
+    planned = vectors.plan(case)
+    matcher = planned["matcher"]
+    matched = sorted((sent["line"], band) for band, sent, _, _ in planned["matched"])
+    settings = dict(line.split() for line in (tmp_path / "tb_config.txt").read_text().splitlines()
+                    if line.startswith("counter_"))
+    print(f"back_to_back: matched {matched}, stale {matcher.stale}, busy {matcher.busy_drops}, "
+          f"counters {settings}")
+
+    # Lose the windows after the held ones (3 high, 7 low), drop 7 high busy with its record
+    assert (7, records.HIGH) not in matched and (8, records.HIGH) in matched
+    assert matcher.busy_drops == 1 and matcher.stale == 3 and matcher.no_record == 0
+    assert settings["counter_busy"] == "1" and settings["counter_stale"] == "3"
+    assert sorted(lines_out(datagrams)) == [2, 5, 6, 8, 9]
