@@ -110,7 +110,9 @@ Checks seen to fail
        buffer busy at these times. With the read times kept and the record left in
        its queue, as that model did, 3 fail (1 stale record instead of 0 after a busy
        drop, the dropped window's record left queued, and 4 stale instead of 3 in
-       ``ci_back_to_back``). A busy drop that skips the stale purge fails 1.
+       ``ci_back_to_back``). A busy drop that skips the stale purge fails 1. The
+       ``ci_back_to_back`` vectors with the writer's former correction applied on top of
+       this model (stale 2, busy 2) fail the top-level run with two counter errors.
    * - Link receiver
      - Lock after 22 headers, loss after 6 misses, a wrong descrambler tap and a wrong
        serialiser tap each fail their checks. The reset, record and descriptor
