@@ -3,6 +3,7 @@
 
 module tb_top;
   import tb_pkg::*;
+  import align_pkg::*;
 
   localparam real FiringPeriod = 19.53e6;
   localparam real CtrlCycle = 20000.0;
@@ -1001,24 +1002,9 @@ module tb_top;
     int runs;
     int first;
     int length;
-    int start;
     read_checked(RegRxAlign, value);
     read_checked(RegRxAlignMap, map);
-    runs = 0;
-    length = 0;
-    first = 0;
-    start = -1;
-    for (int k = 0; k <= 32; k++)
-      if (k < 32 && map[k]) begin
-        if (start < 0) start = k;
-      end else if (start >= 0) begin
-        runs++;
-        if (k - start > length) begin
-          length = k - start;
-          first = start;
-        end
-        start = -1;
-      end
+    longest_run(map, first, length, runs);
     note($sformatf("RX_ALIGN %08h: setting %0d, aligned %0d, longest run %0d, %0d scans; RX_ALIGN_MAP %08h, %0d runs",
                    value, value[4:0], value[5], value[13:8], value[31:16], map, runs));
     if (!value[5] || value[31:16] != 1 || value[13:8] != length || value[4:0] != first + (length - 1) / 2 ||

@@ -28,7 +28,7 @@ variant() {
   fi
   if ! verilator --binary --timing -O1 -j 8 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
        --top-module tb_rx_align -Mdir "$copy/obj" -o tb_rx_align sim/prims/IDDRX1F.sv sim/prims/DELAYF.sv \
-       rtl/eth/eth_pkg.sv "$copy/rgmii_rx_io.sv" "$copy/rgmii_rx_align.sv" tb/unit/eth/tb_rx_align.sv \
+       rtl/eth/eth_pkg.sv "$copy/rgmii_rx_io.sv" "$copy/rgmii_rx_align.sv" tb/align_pkg.sv tb/unit/eth/tb_rx_align.sv \
        > "$copy/build.log" 2>&1; then
     echo "align-variants: $name FAILED, the copy did not build"
     failed=$((failed + 1))

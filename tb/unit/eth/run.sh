@@ -139,7 +139,7 @@ align_build() {
   shift
   verilator --binary --timing -O2 -j 8 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
     --top-module tb_rx_align -Mdir "$out/obj_$name" -o tb_rx_align \
-    sim/prims/IDDRX1F.sv sim/prims/DELAYF.sv "$@" tb/unit/eth/tb_rx_align.sv > "$out/${name}_build.log" 2>&1
+    sim/prims/IDDRX1F.sv sim/prims/DELAYF.sv "$@" tb/align_pkg.sv tb/unit/eth/tb_rx_align.sv > "$out/${name}_build.log" 2>&1
 }
 
 echo "eth: rx_align building"
