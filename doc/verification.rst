@@ -764,6 +764,11 @@ was made under ``build/top-variants`` with one line of ``rgmii_rx_align.sv`` cha
      - ``RX_ALIGN 00010530 and RX_ALIGN_MAP 000fc000, expected aligned after one scan
        at the lower middle of one run``
 
+Both testbenches take the longest run of a map from one function in ``tb/align_pkg.sv``.
+At ``f6c6326``, after that change, the run-length copy failed the smoke case again
+(``RX_ALIGN 00010630``, map ``000fe000``), and ``tb/unit/eth/align_variants.sh`` gave
+14 of 14 copies failing as required.
+
 The same ``aligned_while_moving`` copy passes the smoke case at *I* = 1.5 ns and 2.5 ns
 with 128 training frames. At 1.5 ns the chosen setting has tap 0, and at 2.5 ns the
 settings passed on the way are bad only in the gap between frames, so the top-level check
