@@ -103,6 +103,16 @@ Checks seen to fail
        a wrong lane map, a changed 8b/10b entry, wrong CRC polynomials, stale ages of
        924 and 3,000 cycles, a busy guard of 3,000 cycles, removed resume and bank
        checks) are each caught.
+   * - Busy drop in the record model
+     - Of the 8 tests in ``tests/model/test_records.py`` and
+       ``tests/model/test_vectors.py`` that ``-k "busy or back_to_back"`` selects, 7
+       fail on the record model of ``ab2ac7d``, whose 512-cycle read never finds a
+       buffer busy at these times. With the read times kept and the record left in
+       its queue, as that model did, 3 fail (1 stale record instead of 0 after a busy
+       drop, the dropped window's record left queued, and 4 stale instead of 3 in
+       ``ci_back_to_back``). A busy drop that skips the stale purge fails 1. The
+       ``ci_back_to_back`` vectors with the writer's former correction applied on top of
+       this model (stale 2, busy 2) fail the top-level run with two counter errors.
    * - Link receiver
      - Lock after 22 headers, loss after 6 misses, a wrong descrambler tap and a wrong
        serialiser tap each fail their checks. The reset, record and descriptor
@@ -822,6 +832,11 @@ was made under ``build/top-variants`` with one line of ``rgmii_rx_align.sv`` cha
      - run length published one short (``run_length <= best_length - 6'd1;``), smoke
      - ``RX_ALIGN 00010530 and RX_ALIGN_MAP 000fc000, expected aligned after one scan
        at the lower middle of one run``
+
+Both testbenches take the longest run of a map from one function in ``tb/align_pkg.sv``.
+At ``f6c6326``, after that change, the run-length copy failed the smoke case again
+(``RX_ALIGN 00010630``, map ``000fe000``), and ``tb/unit/eth/align_variants.sh`` gave
+14 of 14 copies failing as required.
 
 The same ``aligned_while_moving`` copy passes the smoke case at *I* = 1.5 ns and 2.5 ns
 with 128 training frames. At 1.5 ns the chosen setting has tap 0, and at 2.5 ns the
