@@ -513,12 +513,13 @@ and on the release 1.0 logic. Each was worked the same way as a review finding.
        ``model/records.py``) returns before it takes the record, which is then
        counted later as stale, so the model's stale and busy counts differ from the
        image's.
-     - None in the model. The vector writer moves each busy drop that it predicts
-       from the stale count to the busy count, and refuses a case in which the model
-       itself drops a window busy (``model/vectors.py``).
-     - ``ci_back_to_back`` reads the drop counters (stale 3, busy 1) and compares
-       them with the corrected counts.
-     - open, the model differs from the specification (known issues)
+     - The record model takes the record of a busy drop after the stale purge, as
+       ``rec_match`` does (``d1137ad``). The vector writer writes the drop counters from
+       the model unchanged, and refuses a case in which a window may or may not find
+       its buffer busy.
+     - ``ci_back_to_back`` reads stale 3 and busy 1 from the model alone. The model
+       tests of a busy drop fail on the former model (``doc/verification.rst``).
+     - fixed
    * - R40
      - low
      - The hold check subtracted the assumed 0.45 ns global clock skew from every
