@@ -36,9 +36,16 @@ for run in ${RUNS:-hc_array lc_array hfe lfe proc_chain}; do
   grep -E "^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD|MULT18X18D)$" "$out/$run.synth.log" | tail -6
 
   echo "ooc: placing and routing $run at 133 MHz, seed ${SEED:-1}, grade ${SPEED:-8}"
-  if ! FLOORPLAN_TOP=$top nextpnr-ecp5 "${floorplan[@]}" --85k --package CABGA381 --speed "${SPEED:-8}" --out-of-context --json "$out/$run.json" \
-      --freq 133 --placer static --seed "${SEED:-1}" --log "$out/$run.pnr.log" --report "$out/$run.report.json" \
-      > "$out/$run.pnr.out" 2>&1; then
+  # Stop a placer that has not converged, as the link units do
+  FLOORPLAN_TOP=$top timeout "${OOC_LIMIT:-1800}" nextpnr-ecp5 "${floorplan[@]}" --85k --package CABGA381 \
+    --speed "${SPEED:-8}" --out-of-context --json "$out/$run.json" \
+    --freq 133 --placer static --seed "${SEED:-1}" --log "$out/$run.pnr.log" --report "$out/$run.report.json" \
+    > "$out/$run.pnr.out" 2>&1
+  result=$?
+  if [ $result -eq 124 ]; then
+    echo "ooc: nextpnr stopped after ${OOC_LIMIT:-1800} s for $run, no routed result"
+    status=1
+  elif [ $result -ne 0 ]; then
     echo "ooc: nextpnr failed for $run"
     status=1
   fi
