@@ -197,7 +197,7 @@ module tb_request_reset;
   localparam int READ_BYTES = 72;
 
   task automatic send_read(input int unsigned number);
-    send_request(number, 1'b0, 16'h0000, '{}, '{32'h4956_5553, 32'h0001_0000});
+    send_request(number, 1'b0, 16'h0000, '{}, '{32'h4956_5553, 32'h0003_0000});
   endtask
 
   // Write a ctrl reset to RESET
