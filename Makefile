@@ -101,9 +101,9 @@ pnr: synth
 	@for seed in $(SEEDS); do \
 	  $(PYTHON) flow/stage.py --stamp $(BUILD)/pnr-g$(SPEED)-s$$seed/stamp \
 	    --inputs $(BUILD)/synth/ivus_top.json $(LPF) flow/pnr.sh flow/floorplan.py flow/hold_fix.py flow/hold_check.py \
-	      flow/setup_check.py \
+	      flow/setup_check.py flow/netlist_compare.py \
 	    --outputs $(BUILD)/pnr-g$(SPEED)-s$$seed/nextpnr.log $(BUILD)/pnr-g$(SPEED)-s$$seed/hold.log \
-	      $(BUILD)/pnr-g$(SPEED)-s$$seed/setup.log \
+	      $(BUILD)/pnr-g$(SPEED)-s$$seed/setup.log $(BUILD)/pnr-g$(SPEED)-s$$seed/netlist.log \
 	    --run "bash flow/pnr.sh $(BUILD)/synth/ivus_top.json $(BUILD)/pnr-g$(SPEED)-s$$seed $$seed $(SPEED); true" & \
 	done; wait
 	$(PYTHON) flow/report.py --require-pass $(foreach s,$(SEEDS),$(BUILD)/pnr-g$(SPEED)-s$(s))

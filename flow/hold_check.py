@@ -17,6 +17,10 @@ GLOBAL_BUFFERS = ("DCCA", "DCSC")
 GLOBAL_SKEW = 0.45
 GLOBAL_INSERTION = 2.5
 
+# Hold margin on every path within one clock, on top of the clock network margins
+# (doc/clocking.rst, Hold)
+HOLD_MARGIN = 0.05
+
 # The network reaches a tile from a spine over the vertical wire of its tap column
 # and then the horizontal branch of its row. Two tiles on the wires of one tap and
 # one spine are taken to differ by the wire between them, at the slowest per-tile
@@ -25,6 +29,7 @@ GLOBAL_INSERTION = 2.5
 # dedicated clock wires are faster than general routing. Both figures are assumed.
 TREE_BASE = 0.10
 TREE_PER_TILE = 0.045
+BELOW_LISTED = 100
 GLOBALS = os.path.join(os.environ.get("TRELLIS_DB", "/usr/local/share/trellis/database"),
                        "ECP5", "LFE5U-85F", "globals.json")
 
@@ -497,7 +502,7 @@ def check(path, margin, skew, insertion, shown, tiles=None, tree=None):
           f"{checks} setup/hold checks")
     print(f"hold: global clock skew margin {skew:.3f} ns between two registers on the global network, "
           f"global clock insertion margin {insertion:.3f} ns where only the capture clock is on it, "
-          f"extra margin {margin:.3f} ns on every path (skew and insertion assumed)")
+          f"hold margin {margin:.3f} ns on every path (skew and insertion assumed)")
 
     # Launch times per clock source and launch clock network
     starts = {}
@@ -583,7 +588,7 @@ def check(path, margin, skew, insertion, shown, tiles=None, tree=None):
         print(f"hold: {name}: {count} checks, worst slack {least:.3f} before that margin")
 
     # Worst slack per clock
-    print(f"hold: {'clock source':<48} {'endpoints':>9} {'worst slack':>12}")
+    print(f"hold: {'clock source':<48} {'endpoints':>9} {'worst slack':>12} {'without margin':>15}")
     worst_by_root = {}
     for result in results:
         slack, root = result[0], result[1][0]
@@ -592,7 +597,7 @@ def check(path, margin, skew, insertion, shown, tiles=None, tree=None):
     for root in roots:
         if root in worst_by_root:
             count, least = worst_by_root[root]
-            print(f"hold: {pin_name(root):<48} {count:>9} {least:>9.3f} ns")
+            print(f"hold: {pin_name(root):<48} {count:>9} {least:>9.3f} ns {least + margin:>12.3f} ns")
         else:
             print(f"hold: {pin_name(root):<48} {0:>9} {'no paths':>12}")
 
@@ -647,14 +652,27 @@ def check(path, margin, skew, insertion, shown, tiles=None, tree=None):
         elif term_name:
             print(f"hold:   {clock_term:8.3f}  {term_name}, assumed")
         if margin:
-            print(f"hold:   {margin:8.3f}  margin")
+            print(f"hold:   {margin:8.3f}  hold margin")
         if launch_edge != edge:
             print("hold:   opposite edges, checked as the same edge, which is pessimistic by half a period")
 
+    # List every check below the hold margin with its launch and clock term
+    below = [result for result in results if result[0] < 0]
+    for (slack, group, data_pin, clock_pin, clock_arrival, edge, hold, clock_term, term_name,
+         arrival, previous) in below[:BELOW_LISTED]:
+        pin = data_pin
+        while previous[pin] is not None:
+            pin = previous[pin]
+        print(f"hold: below margin: {pin_name(data_pin)} slack {slack:.3f} ns, {slack + margin:.3f} ns "
+              f"without the margin, from {pin_name(pin)}, {term_name or 'no clock margin'} {clock_term:.3f} ns")
+    if len(below) > BELOW_LISTED:
+        print(f"hold: below margin: {len(below) - BELOW_LISTED} more checks not listed")
+
     least = results[0][0]
-    failing = sum(1 for result in results if result[0] < 0)
+    failing = len(below)
     verdict = "FAIL" if failing else "PASS"
     print(f"hold: {verdict} {path}: worst slack {least:.3f} ns, {failing} failing checks, "
+          f"worst slack without the {margin:.3f} ns margin {least + margin:.3f} ns, "
           f"global clock skew margin {skew:.3f} ns")
     return failing == 0
 
@@ -663,7 +681,8 @@ def main():
     parser = argparse.ArgumentParser(description="Check hold on the SDF that nextpnr writes after routing.")
     parser.add_argument("sdf", nargs="+", help="SDF file written by nextpnr --sdf")
     parser.add_argument("--paths", type=int, default=5, help="worst paths to print per file")
-    parser.add_argument("--margin", type=float, default=0.0, help="extra hold margin in ns on every path")
+    parser.add_argument("--margin", type=float, default=HOLD_MARGIN,
+                        help=f"hold margin in ns on every path, at least the default {HOLD_MARGIN}")
     parser.add_argument("--skew", type=float, default=GLOBAL_SKEW,
                         help="skew of the global clock network in ns, taken from paths between two registers "
                              f"on it (default {GLOBAL_SKEW}, assumed)")
@@ -678,6 +697,8 @@ def main():
     for name in ("margin", "skew", "insertion"):
         if getattr(args, name) < 0:
             parser.error(f"--{name} must not be negative")
+    if args.margin < HOLD_MARGIN:
+        parser.error(f"--margin must be at least the hold margin of {HOLD_MARGIN} ns")
     sys.setrecursionlimit(100000)
 
     passed = True

@@ -8,13 +8,16 @@
 # 0.8 ns, with little between, so the window reaches 1.5 ns. The bound is a minimum
 # delay, and flow/setup_check.py checks setup on the repaired SDF.
 import heapq
+import json
 import os
 import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from hold_check import GLOBAL_SKEW, GLOBALS, read_taps, tile_skew  # noqa: E402
+from hold_check import GLOBAL_SKEW, GLOBALS, HOLD_MARGIN, read_taps, tile_skew  # noqa: E402
 
+# Across tap trees the full skew is needed. Clock to output exceeds the hold limit by
+# HOLD_SLOP_NS or more, so 0.45 ns of routing also covers the hold margin.
 REQUIRED_NS = 0.45
 LONGEST_NS = 1.50
 FALLBACK_NS = 0.06
@@ -32,6 +35,7 @@ MOVED_EXTRA_NS = 0.30
 MOVED_TRIES = 12
 CAPTURE_TYPES = ("TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D")
 CLOCK_PORTS = ("CLK", "CLKA", "CLKB", "CLK0", "CLK1", "CLK2", "CLK3")
+RAM_PORT = re.compile(r"(?:DI|AD|CS|WE|CE|OCE|RST)([AB])")
 
 # A capture register that still has no detour is placed on one of the nearest
 # RELOCATE_TRIES free flip-flop sites within RELOCATE_RADIUS tiles
@@ -145,6 +149,55 @@ def user_paths(net):
 
 def direct(user):
     return user.cell.type in CAPTURE_TYPES and user.port not in CLOCK_PORTS
+
+
+def port_nets(cell):
+    return {port: info.net for port, info in items(cell.ports) if info.net is not None}
+
+
+CLOCK_ROOTS = {}
+
+
+def clock_root(net):
+    """Return the name of the net that a clock net comes from through global buffers and
+    LUTs, as the hold check traces a clock to its source."""
+    name = net.name
+    if name not in CLOCK_ROOTS:
+        CLOCK_ROOTS[name] = name
+        driver = net.driver.cell
+        if driver is not None and driver.type in ("DCCA", "TRELLIS_COMB"):
+            inputs = port_nets(driver)
+            sources = [inputs[port] for port in ("CLKI", "A", "B", "C", "D") if port in inputs]
+
+            # Leave out enables from registers and constants, as the hold check does
+            roots = {clock_root(source) for source in sources
+                     if source.driver.cell is not None and source.driver.cell.type != "TRELLIS_FF"
+                     and source.driver.cell.name not in ("$PACKER_GND", "$PACKER_VCC")}
+            if len(roots) == 1:
+                CLOCK_ROOTS[name] = roots.pop()
+    return CLOCK_ROOTS[name]
+
+
+def capture_clocks(user):
+    """Return the clock roots that can capture a user input, or an empty set when unknown."""
+    nets = port_nets(user.cell)
+    if user.cell.type == "TRELLIS_FF":
+        ports = ["CLK"]
+    elif user.cell.type == "DP16KD":
+        side = RAM_PORT.match(user.port)
+        ports = [f"CLK{side.group(1)}"] if side else ["CLKA", "CLKB"]
+    elif user.cell.type == "MULT18X18D":
+        ports = ["CLK0", "CLK1", "CLK2", "CLK3"]
+    else:
+        ports = []
+    return {clock_root(nets[port]) for port in ports if port in nets}
+
+
+def crossing(launch_clock, user):
+    """Tell whether an arc runs between two clocks, which the hold check does not time.
+    A capture whose clock is unknown (LUT RAM) is taken as the launch clock's."""
+    clocks = capture_clocks(user)
+    return launch_clock is not None and bool(clocks) and launch_clock not in clocks
 
 
 def repair_arc(net, paths, keys, required):
@@ -390,20 +443,29 @@ def flop_sites(centre):
 
 
 def relocate(net, keys, launch, need):
-    """Place a capture register on another free flip-flop site and route its nets again."""
+    """Place a capture register on another free flip-flop site and route its nets again.
+    Return the move, or the reason why the register stays."""
     # Move only a register fed on M, without CE or LSR nets and with direct captures
     # alone on its output, because every arc that it touches then has a hold need
+    if os.environ.get("HOLD_FIX_MOVE") == "0":
+        return "register moves are off (HOLD_FIX_MOVE=0)"
     if len(keys) != 1 or keys[0][1] != "M":
-        return None
+        return "the sink is not the M input of one register"
     cell = ctx.cells[keys[0][0]]
-    ports = {port: info.net for port, info in items(cell.ports) if info.net is not None}
+    ports = port_nets(cell)
     if cell.type != "TRELLIS_FF" or set(ports) - {"M", "CLK", "Q"} or "Q" not in ports:
-        return None
+        extra = ", ".join(sorted(set(ports) - {"M", "CLK", "Q"})) or "no output"
+        return f"the register cannot move, it has {extra}"
     output = ports["Q"]
     clock = ports.get("CLK")
+    own_clock = clock_root(clock) if clock is not None else None
     outputs = list(user_paths(output).items())
     if len(outputs) != len(list(output.users)) or not all(direct(user) for key, (user, wires) in outputs):
-        return None
+        return "the register cannot move, its output feeds logic"
+
+    def output_need(place, user):
+        return 0.0 if crossing(own_clock, user) else max(need(place, tile(user.cell.bel)), 0.0)
+
     sink = ctx.getBelPinWire(cell.bel, "M")
     before = arrival(net, trace(net, sink))[sink]
     old_bel, strength = cell.bel, cell.belStrength
@@ -443,7 +505,7 @@ def relocate(net, keys, launch, need):
                 break
             wire = ctx.getBelPinWire(user.cell.bel, user.port)
             if wire not in output.wires:
-                routed = connect(output, wire, max(need(place, tile(user.cell.bel)), 0.0), LONGEST_NS,
+                routed = connect(output, wire, output_need(place, user), LONGEST_NS,
                                  MOVED_DEPTH, {output.name}, journal, lines) is not None
         if routed:
             # Write the new site into the placement that --write saves, because nextpnr
@@ -453,7 +515,8 @@ def relocate(net, keys, launch, need):
                 report(line)
             return before, after, old_bel, bel, len(outputs)
         rewind(journal, 0)
-    return None
+    return f"the register cannot move, none of {len(flop_sites(tile(old_bel)))} free sites within " \
+           f"{RELOCATE_RADIUS} tiles is legal and routable"
 
 
 def check_sources():
@@ -469,7 +532,36 @@ def check_sources():
                                "a placement written after a register was moved cannot be repaired again")
 
 
+def snapshot(path):
+    """Write every cell's type, parameters and connections and every net's driver and
+    users, in the form that flow/netlist_compare.py reads from a --write file."""
+    cells, nets = {}, {}
+    for name, cell in items(ctx.cells):
+        cells[name] = {"type": cell.type,
+                       "parameters": {key: str(value) for key, value in items(cell.params)},
+                       "connections": {port: net.name for port, net in port_nets(cell).items()}}
+    for name, net in items(ctx.nets):
+        users = []
+        for user in net.users:
+            users.append(f"{user.cell.name}/{user.port}")
+        driver = net.driver
+        nets[name] = {"driver": f"{driver.cell.name}/{driver.port}" if driver.cell is not None else None,
+                      "users": sorted(users)}
+    with open(path, "w") as handle:
+        json.dump({"cells": cells, "nets": nets}, handle, sort_keys=True)
+    report(f"netlist before the repair written to {path}: {len(cells)} cells, {len(nets)} nets")
+
+
 def repair():
+    # A snapshot that fails is reported and left out, so that the comparison after the
+    # run fails on the missing file while the repair still runs
+    if os.environ.get("HOLD_FIX_NETLIST"):
+        try:
+            snapshot(os.environ["HOLD_FIX_NETLIST"])
+        except Exception as error:
+            report(f"ERROR netlist snapshot not written: {error!r}")
+            if os.path.exists(os.environ["HOLD_FIX_NETLIST"]):
+                os.remove(os.environ["HOLD_FIX_NETLIST"])
     check_sources()
     tree = read_taps(os.environ.get("HOLD_FIX_GLOBALS", GLOBALS))
 
@@ -481,9 +573,9 @@ def repair():
     def need(launch, capture):
         if every_tree or tree(*launch)[0] != tree(*capture)[0]:
             return REQUIRED_NS
-        return tile_skew(launch, capture, GLOBAL_SKEW, tree)[0] - HOLD_SLOP_NS
+        return tile_skew(launch, capture, GLOBAL_SKEW, tree)[0] + HOLD_MARGIN - HOLD_SLOP_NS
 
-    arcs = fixed = 0
+    arcs = detoured = moves = crossings = 0
     longest = 0.0
     failed = []
     for name, net in list(items(ctx.nets)):
@@ -491,7 +583,9 @@ def repair():
         if driver.cell is None or driver.cell.type != "TRELLIS_FF" or driver.port != "Q":
             continue
         launch = tile(driver.cell.bel)
-        tried = set()
+        launch_net = port_nets(driver.cell).get("CLK")
+        launch_clock = clock_root(launch_net) if launch_net is not None else None
+        tried, logged = set(), set()
         while True:
             paths = user_paths(net)
 
@@ -501,14 +595,33 @@ def repair():
                 capture = tile(user.cell.bel)
                 if not direct(user) or launch is None or capture is None:
                     continue
-                groups.setdefault(wires[0], []).append((key, need(launch, capture)))
+                groups.setdefault(wires[0], []).append((key, need(launch, capture), user))
             pending = []
             for sink, members in groups.items():
-                required = max(level for key, level in members)
-                keys = [key for key, level in members]
-                if (sink not in tried and required > 0
-                        and arrival(net, paths[keys[0]][1])[sink] < required):
+                if sink in tried:
+                    continue
+
+                # Leave arcs between clocks as routed, because the hold check does not time them
+                timed = [(key, level) for key, level, user in members if not crossing(launch_clock, user)]
+                short = arrival(net, paths[members[0][0]][1])[sink]
+                if (len(timed) < len(members) and sink not in logged
+                        and short < max(level for key, level, user in members)):
+                    logged.add(sink)
+                    crossings += len(members) - len(timed)
+                    for key, level, user in members:
+                        if crossing(launch_clock, user):
+                            report(f"between clocks, left as routed: {name} -> {key[0]}/{key[1]}: {short:.3f} ns, "
+                                   f"launch clock {launch_clock}, capture clock "
+                                   f"{', '.join(sorted(capture_clocks(user)))}")
+                if not timed:
+                    tried.add(sink)
+                    continue
+                required = max(level for key, level in timed)
+                keys = [key for key, level in timed]
+                if required > 0 and short < required:
                     pending.append((sink, keys, required))
+                else:
+                    tried.add(sink)
             if not pending:
                 break
             sink, keys, required = pending[0]
@@ -521,28 +634,32 @@ def repair():
                     rip_up_arc(net, paths, keys, before + FALLBACK_NS)
                 if ripped is None:
                     moved = relocate(net, keys, launch, need)
-                    if moved is None:
-                        failed.append(f"{label}: no free detour, route kept")
+                    if isinstance(moved, str):
+                        failed.append(f"{label}: {before:.3f} ns of routing against {required:.3f} ns needed "
+                                      f"(short by {required - before:.3f} ns); no free detour, no route over "
+                                      f"{MOVED_WIRES} wires of other nets, and {moved}; route kept")
                         continue
                     before, after, old_bel, bel, users = moved
-                    fixed += len(keys)
+                    moves += 1
                     longest = max(longest, after)
                     report(f"{label}: {before:.3f} ns -> {after:.3f} ns, register moved from {old_bel} "
                            f"to {bel}, {users} users of its output routed again")
                     continue
                 before, after, moved = ripped
-                fixed += len(keys)
+                detoured += len(keys)
                 longest = max(longest, after)
                 report(f"{label}: {before:.3f} ns -> {after:.3f} ns"
                        + (f", {moved} users of other nets moved" if moved else ", second search"))
                 continue
-            fixed += len(keys)
+            detoured += len(keys)
             longest = max(longest, latest)
             report(f"{label}: {before:.3f} ns -> {after:.3f} ns"
                    + (f", {moved} users delayed together" if moved > len(keys) else ""))
-    report(f"{arcs} direct arcs below their skew, {fixed} rerouted, "
-           f"longest detour {longest:.3f} ns")
+    report(f"{arcs} direct arcs below their skew and {HOLD_MARGIN:.3f} ns hold margin, {detoured} detoured, "
+           f"{moves} registers moved, {len(failed)} not repaired, longest detour {longest:.3f} ns; "
+           f"{crossings} arcs between clocks left as routed")
     for line in failed:
         report(f"not rerouted: {line}")
+
 
 repair()

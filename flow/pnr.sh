@@ -22,7 +22,8 @@ fi
 # 35 to 60 minutes, and some seeds never leave the static placer's spreading loop.
 echo "pnr: $json seed $seed grade $speed into $out"
 start=$(date +%s)
-HOLD_FIX_LOG="$out/hold_fix.log" timeout 5400 nextpnr-ecp5 "${args[@]}" --pre-place flow/floorplan.py --post-route flow/hold_fix.py \
+rm -f "$out/netlist_before.json"
+HOLD_FIX_LOG="$out/hold_fix.log" HOLD_FIX_NETLIST="$out/netlist_before.json" timeout 5400 nextpnr-ecp5 "${args[@]}" --pre-place flow/floorplan.py --post-route flow/hold_fix.py \
   --textcfg "$out/ivus_top.config" --write "$out/placed.json" --sdf "$out/ivus_top.sdf" -q
 status=$?
 if [ $status -eq 124 ]; then
@@ -37,7 +38,13 @@ if [ -f "$out/ivus_top.sdf" ]; then
   python3 flow/hold_check.py "$out/ivus_top.sdf" --placement "$out/placed.json" --paths 3 > "$out/hold.log"
   echo $? > "$out/hold_exit"
   grep -E "direct arcs|not rerouted" "$out/hold_fix.log"
-  grep -E "^hold: (clock source|  |[A-Za-z_$].* ns$)|PASS|FAIL" "$out/hold.log" | head -12
+  grep -E "^hold: (clock source|  |[A-Za-z_$].* ns$|below margin)|PASS|FAIL" "$out/hold.log" | head -20
+
+  # Compare the connectivity that nextpnr writes after the repair with the snapshot
+  # that the repair takes before its first change
+  python3 flow/netlist_compare.py "$out/netlist_before.json" "$out/placed.json" > "$out/netlist.log"
+  echo $? > "$out/netlist_exit"
+  grep -E "^netlist: (PASS|FAIL|ERROR)" "$out/netlist.log"
 
   # Check setup on the same delays, because nextpnr reports its Fmax before the detours
   python3 flow/setup_check.py "$out/ivus_top.sdf" --placement "$out/placed.json" --lpf constraints/ivus.lpf \

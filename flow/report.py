@@ -10,7 +10,13 @@ CELLS = ["TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D",
          "TRELLIS_IO", "IOLOGIC", "SIOLOGIC", "EHXPLLL", "CLKDIVF", "ECLKSYNCB", "DCCA"]
 FMAX_LINE = re.compile(r"(?:Info|ERROR): Max frequency for clock +'(.+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
 CROSS_LINE = re.compile(r"Info: Max delay (.+) -> (.+): ([0-9.]+) ns")
-HOLD_LINE = re.compile(r"^hold: (\S+) +(\d+) +(-?[0-9.]+) ns$", re.M)
+HOLD_LINE = re.compile(r"^hold: (\S+) +(\d+) +(-?[0-9.]+) ns +(-?[0-9.]+) ns$", re.M)
+HOLD_SUMMARY = re.compile(r"^hold: (PASS|FAIL) .*: worst slack (-?[0-9.]+) ns, (\d+) failing checks, "
+                          r"worst slack without the ([0-9.]+) ns margin (-?[0-9.]+) ns", re.M)
+BELOW_LINE = re.compile(r"^hold: below margin: (\S+) slack (-?[0-9.]+) ns", re.M)
+FIX_SUMMARY = re.compile(r"^hold_fix: (\d+) direct arcs .*, (\d+) detoured, (\d+) registers moved, "
+                         r"(\d+) not repaired, longest detour ([0-9.]+) ns; (\d+) arcs between clocks", re.M)
+FIX_FAILED = re.compile(r"^hold_fix: not rerouted: \S+ -> (.+?): (.*)$", re.M)
 SETUP_LINE = re.compile(r"^setup: (\S+) +\S+ +[0-9.]+ ns +\d+ +(-?[0-9.]+) ns +([0-9.]+) MHz  (PASS|FAIL)$", re.M)
 
 
@@ -67,11 +73,31 @@ def read_run(folder):
     if header < 0:
         raise ReportError(f"{hold_path}: no slack by clock")
     run["hold"] = {}
-    for name, endpoints, slack in HOLD_LINE.findall(hold_text[header:hold_text.find("hold: capture cell type")]):
-        run["hold"][name] = float(slack)
+    for name, endpoints, slack, bare in HOLD_LINE.findall(hold_text[header:hold_text.find("hold: capture cell type")]):
+        run["hold"][name] = (float(slack), float(bare))
     if not run["hold"]:
         raise ReportError(f"{hold_path}: no clock with a hold slack")
+    summary = HOLD_SUMMARY.search(hold_text)
+    if not summary:
+        raise ReportError(f"{hold_path}: no verdict line")
+    run["hold_worst"] = (float(summary.group(2)), float(summary.group(5)), float(summary.group(4)),
+                         int(summary.group(3)))
+    run["hold_below"] = BELOW_LINE.findall(hold_text)
     run["hold_exit"] = int(hold_exit.read_text())
+
+    # Repair counts, and the reason for every arc that it left short
+    fix_path = folder / "hold_fix.log"
+    fix_text = fix_path.read_text() if fix_path.is_file() else ""
+    fix = FIX_SUMMARY.search(fix_text)
+    if not fix:
+        raise ReportError(f"{fix_path}: no repair summary")
+    run["fix"] = tuple(int(value) for value in fix.group(1, 2, 3, 4, 6)) + (float(fix.group(5)),)
+    run["fix_failed"] = dict(FIX_FAILED.findall(fix_text))
+
+    netlist_exit = folder / "netlist_exit"
+    if not netlist_exit.is_file() or not (folder / "netlist.log").is_file():
+        raise ReportError(f"{folder}/netlist.log or its exit code is missing")
+    run["netlist_exit"] = int(netlist_exit.read_text())
 
     setup_path = folder / "setup.log"
     setup_exit = folder / "setup_exit"
@@ -112,9 +138,18 @@ def print_run(run):
     print("   clock                                   achieved  target  verdict")
     for name, (achieved, target, verdict) in sorted(run["clocks"].items()):
         print(f"   {name:40s} {achieved:8.2f} {target:7.2f}  {verdict}")
-    for name, slack in sorted(run["hold"].items()):
-        print(f"   hold {name:35s} worst slack {slack:6.3f} ns")
-    print(f"   hold check exit code {run['hold_exit']}")
+    for name, (slack, bare) in sorted(run["hold"].items()):
+        print(f"   hold {name:35s} worst slack {slack:6.3f} ns, {bare:6.3f} ns without the margin")
+    worst, bare, margin, failing = run["hold_worst"]
+    arcs, detoured, moved, short, crossings, longest = run["fix"]
+    print(f"   hold worst slack {worst:.3f} ns with the {margin:.3f} ns margin, {bare:.3f} ns without it, "
+          f"{failing} failing checks")
+    print(f"   hold repair: {arcs} arcs below their need, {detoured} detoured, {moved} registers moved, "
+          f"{short} not repaired, longest detour {longest:.3f} ns, {crossings} arcs between clocks left as routed")
+    for pin, slack in run["hold_below"]:
+        reason = run["fix_failed"].get(pin, "not an arc that the repair lengthens (logic, or within its need)")
+        print(f"   hold below margin {pin}: slack {slack} ns; {reason}")
+    print(f"   hold check exit code {run['hold_exit']}, netlist comparison exit code {run['netlist_exit']}")
     for name, (slack, fmax, verdict) in sorted(run["setup"].items()):
         print(f"   setup {name:34s} worst slack {slack:6.3f} ns, {fmax:.2f} MHz after the hold repair  {verdict}")
     print(f"   setup check exit code {run['setup_exit']}")
@@ -149,8 +184,20 @@ def main():
     for run in runs:
         print_run(run)
 
+    # One hold line per run, for the run records
+    print("report: run                       hold worst  no margin  failing  arcs  detoured  moved  short  crossings")
+    for run in runs:
+        if run["unfinished"]:
+            print(f"report: {run['folder'][-24:]:24s}  did not finish")
+            continue
+        worst, bare, margin, failing = run["hold_worst"]
+        arcs, detoured, moved, short, crossings, longest = run["fix"]
+        print(f"report: {run['folder'][-24:]:24s}  {worst:7.3f} ns {bare:7.3f} ns  {failing:7d} {arcs:5d} "
+              f"{detoured:9d} {moved:6d} {short:6d} {crossings:10d}")
+
     passing = [not run["unfinished"] and all(v[2] == "PASS" for v in run["clocks"].values())
-               and run["exit_code"] == 0 and run["hold_exit"] == 0 and run["setup_exit"] == 0 for run in runs]
+               and run["exit_code"] == 0 and run["hold_exit"] == 0 and run["setup_exit"] == 0
+               and run.get("netlist_exit") == 0 for run in runs]
     print(f"report: {sum(passing)} of {len(runs)} runs meet every clock, hold and setup after the repair too")
     if args.require_pass and not (passing[0] and sum(passing[1:]) >= 1):
         sys.exit(1)
