@@ -583,9 +583,9 @@ def check(path, margin, skew, insertion, shown, tiles=None, tree=None):
     for result in results:
         name = result[8] or "no clock margin"
         count, least = kinds.get(name, (0, float("inf")))
-        kinds[name] = (count + 1, min(least, result[0] + result[7]))
+        kinds[name] = (count + 1, min(least, result[0] + result[7] + margin))
     for name, (count, least) in sorted(kinds.items()):
-        print(f"hold: {name}: {count} checks, worst slack {least:.3f} before that margin")
+        print(f"hold: {name}: {count} checks, worst slack {least:.3f} before that margin and the hold margin")
 
     # Worst slack per clock
     print(f"hold: {'clock source':<48} {'endpoints':>9} {'worst slack':>12} {'without margin':>15}")

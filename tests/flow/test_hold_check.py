@@ -95,7 +95,7 @@ def buffer(name):
 """
 
 
-def global_flops(launch_buffer="gbuf", capture_buffer="gbuf", data="100:120:140"):
+def global_flops(launch_buffer="gbuf", capture_buffer="gbuf", data="150:170:190"):
     """Return a launch and a capture flop clocked from one pad over global buffers."""
     connections = [("clk\\$tr_io/O", "gbuf/CLKI", "250:260:270"),
                    ("clk\\$tr_io/O", "other_gbuf/CLKI", "250:260:270"),
@@ -110,7 +110,7 @@ def global_flops(launch_buffer="gbuf", capture_buffer="gbuf", data="100:120:140"
                                 flop("launch"), flop("capture")])
 
 
-def two_flops(launch_clock, capture_clock, data="100:120:140"):
+def two_flops(launch_clock, capture_clock, data="150:170:190"):
     """Return a launch and a capture flop with their own clock delays from one pad."""
     return design(
         [("clk\\$tr_io/O", "launch/CLK", launch_clock),
@@ -122,22 +122,39 @@ def two_flops(launch_clock, capture_clock, data="100:120:140"):
 def test_same_clock_arrival_passes(tmp_path):
     code, out = run(tmp_path, two_flops("500:550:600", "500:550:600"))
     assert code == 0, out
-    # 0.500 + 0.300 + 0.100 - 0.500 - 0.220
+    # 0.500 + 0.300 + 0.150 - 0.500 - 0.220 - 0.050
     assert "worst slack 0.180 ns" in out
 
 
 def test_clock_pin_interconnect_sets_the_skew(tmp_path):
     code, out = run(tmp_path, two_flops("500:550:600", "800:850:900"))
     assert code == 1, out
-    # 0.500 + 0.300 + 0.100 - 0.800 - 0.220
+    # 0.500 + 0.300 + 0.150 - 0.800 - 0.220 - 0.050
     assert "worst slack -0.120 ns" in out
     assert "FAIL" in out
 
 
 def test_margin_is_subtracted(tmp_path):
-    code, out = run(tmp_path, two_flops("500:550:600", "500:550:600"), "--margin", "0.2")
+    code, out = run(tmp_path, two_flops("500:550:600", "500:550:600"), "--margin", "0.25")
     assert code == 1, out
     assert "worst slack -0.020 ns" in out
+    assert "worst slack without the 0.250 ns margin 0.230 ns" in out
+
+
+def test_margin_below_the_hold_margin_is_refused(tmp_path):
+    code, out = run(tmp_path, two_flops("500:550:600", "500:550:600"), "--margin", "0.049")
+    assert code == 2
+
+
+def test_hold_margin_fails_a_path_that_clears_the_clocks(tmp_path):
+    # 0.300 + 0.000 - 0.060 - 0.220 - 0.050, with the clocks alone the path would pass
+    code, out = run(tmp_path, two_flops("0:0:0", "60:60:60", data="0:0:0"), "--paths", "0")
+    assert code == 1, out
+    assert "hold: below margin: capture/DI slack -0.030 ns, 0.020 ns without the margin, from launch/Q" in out
+    assert "1 failing checks, worst slack without the 0.050 ns margin 0.020 ns" in out
+    code, out = run(tmp_path, two_flops("0:0:0", "0:0:0", data="0:0:0"), "--paths", "0")
+    assert code == 0, out
+    assert "below margin" not in out
 
 
 def test_capture_clock_through_lut_fails(tmp_path):
@@ -149,8 +166,8 @@ def test_capture_clock_through_lut_fails(tmp_path):
         [pad(), flop("launch"), flop("capture"), lut("buf")])
     code, out = run(tmp_path, text)
     assert code == 1, out
-    # 0.300 + 0.100 - (0.400 + 0.150 + 0.300) - 0.220
-    assert "worst slack -0.670 ns" in out
+    # 0.300 + 0.100 - (0.400 + 0.150 + 0.300) - 0.220 - 0.050
+    assert "worst slack -0.720 ns" in out
 
 
 def test_gate_enable_from_a_register_is_not_a_clock(tmp_path):
@@ -160,11 +177,11 @@ def test_gate_enable_from_a_register_is_not_a_clock(tmp_path):
          ("clk\\$tr_io/O", "gate/A", "0:0:0"),
          ("enable/Q", "gate/B", "100:100:100"),
          ("gate/F", "capture/CLK", "0:0:0"),
-         ("launch/Q", "capture/DI", "100:120:140")],
+         ("launch/Q", "capture/DI", "150:170:190")],
         [pad(), flop("launch"), flop("enable"), flop("capture"), lut("gate")])
     code, out = run(tmp_path, text)
     assert code == 0, out
-    # 0.300 + 0.100 - 0.150 - 0.220
+    # 0.300 + 0.150 - 0.150 - 0.220 - 0.050
     assert "worst slack 0.030 ns" in out
     assert "1 clock sources" in out
 
@@ -231,7 +248,7 @@ def test_no_register_path_fails(tmp_path):
 def test_global_skew_default_is_subtracted(tmp_path):
     code, out = run(tmp_path, global_flops())
     assert code == 1, out
-    # 0.250 + 0.300 + 0.100 - 0.250 - 0.220 - 0.450
+    # 0.250 + 0.300 + 0.150 - 0.250 - 0.220 - 0.450 - 0.050
     assert "worst slack -0.270 ns" in out
     assert "global clock skew margin 0.450 ns" in out
     assert "0.450  global clock skew, assumed" in out
@@ -246,7 +263,7 @@ def test_skew_larger_than_worst_slack_fails(tmp_path, skew, slack, code):
     result, out = run(tmp_path, global_flops(), "--skew", skew)
     assert result == code, out
     assert f"worst slack {slack} ns" in out
-    assert "global clock skew: 1 checks, worst slack 0.180 before that margin" in out
+    assert "global clock skew: 1 checks, worst slack 0.230 before that margin" in out
 
 
 def test_two_global_buffers_of_one_source_take_the_skew(tmp_path):
@@ -258,7 +275,7 @@ def test_two_global_buffers_of_one_source_take_the_skew(tmp_path):
 def test_insertion_when_only_the_capture_clock_is_global(tmp_path):
     code, out = run(tmp_path, global_flops("fabric", "gbuf"), "--insertion", "0.2")
     assert code == 0, out
-    # 0.100 + 0.150 + 0.240 + 0.300 + 0.100 - 0.250 - 0.220 - 0.200
+    # 0.100 + 0.150 + 0.240 + 0.300 + 0.150 - 0.250 - 0.220 - 0.200 - 0.050
     assert "worst slack 0.220 ns" in out
     assert "global clock insertion: 1 checks" in out
     code, out = run(tmp_path, global_flops("fabric", "gbuf"))
@@ -269,7 +286,7 @@ def test_insertion_when_only_the_capture_clock_is_global(tmp_path):
 def test_no_clock_margin_when_only_the_launch_clock_is_global(tmp_path):
     code, out = run(tmp_path, global_flops("gbuf", "fabric"))
     assert code == 1, out
-    # 0.250 + 0.300 + 0.100 - (0.100 + 0.150 + 0.240) - 0.220
+    # 0.250 + 0.300 + 0.150 - (0.100 + 0.150 + 0.240) - 0.220 - 0.050
     assert "worst slack -0.060 ns" in out
     assert "no clock margin: 1 checks" in out
 
@@ -328,8 +345,8 @@ def test_same_tile_launch_does_not_hide_another_tile(tmp_path):
     placed = placement(tmp_path, {"near": (5, 5), "far": (22, 5), "capture": (5, 5), "join": (5, 5)})
     code, out = run(tmp_path, text, "--placement", placed)
     assert code == 1, out
-    # 0.250 + 0.300 + 0.150 + 0.150 - 0.250 - 0.220 - 0.450
-    assert "worst slack -0.070 ns" in out
+    # 0.250 + 0.300 + 0.150 + 0.150 - 0.250 - 0.220 - 0.450 - 0.050
+    assert "worst slack -0.120 ns" in out
 
 
 def test_unreadable_placement_fails(tmp_path):
@@ -345,7 +362,7 @@ def test_skew_within_one_tap_grows_with_distance(tmp_path):
     placed = placement(tmp_path, {"launch": (14, 20), "capture": (15, 20)})
     code, out = run(tmp_path, global_flops(), "--placement", placed)
     assert code == 0, out
-    # 0.180 - (0.100 + 0.045)
+    # 0.230 - (0.100 + 0.045) - 0.050
     assert "worst slack 0.035 ns" in out
     assert "global clock skew, one tap: 1 checks" in out
 
@@ -354,7 +371,7 @@ def test_skew_within_one_tap_counts_rows(tmp_path):
     placed = placement(tmp_path, {"launch": (15, 20), "capture": (16, 21)})
     code, out = run(tmp_path, global_flops(), "--placement", placed)
     assert code == 1, out
-    # 0.180 - (0.100 + 2 * 0.045)
+    # 0.230 - (0.100 + 2 * 0.045) - 0.050
     assert "worst slack -0.010 ns" in out
 
 

@@ -32,6 +32,7 @@ class Cell:
         self.bel = bel
         self.belStrength = WEAK
         self.ports = {}
+        self.params = {}
         self.attrs = {"NEXTPNR_BEL": bel}
 
     def setAttr(self, key, value):
@@ -182,11 +183,13 @@ def flop_bel(context, bel):
     return prefix
 
 
-def boxed_in_capture(with_site=True, with_enable=False):
+def boxed_in_capture(with_site=True, with_enable=False, capture_clock=None):
     """Return a register feeding a register across the tap boundary of columns 43 and
     44 over the only route into its M input, which is 0.33 ns long, with every other
     feed held by a net that the repair must not move. A free site at X43/Y48 can be
-    reached over 0.50 ns, and X43/Y47 slice B is free but not legal."""
+    reached over 0.50 ns, and X43/Y47 slice B is free but not legal. With capture_clock
+    the capture register takes its clock from a second global buffer, fed from the
+    launch clock's source ("same") or from another PLL output ("other")."""
     context = Context()
     launch = flop_bel(context, "X44/Y47/SLICED.FF1")
     capture = flop_bel(context, "X43/Y47/SLICED.FF1")
@@ -223,8 +226,28 @@ def boxed_in_capture(with_site=True, with_enable=False):
     buffer = context.cell("gbuf", "DCCA", "X40/Y47/DCC")
     other = context.cell("other", "TRELLIS_COMB", "X43/Y46/SLICEA.K0")
     context.bel("X43/Y46/SLICEA.K0", "TRELLIS_COMB", {"F": "other_out"})
-    context.net("clock", buffer, "CLKO", [(cell, "CLK") for cell in cells.values()],
-                [("clock_out", f"{prefix}_CLK") for prefix in (launch, capture, sink)])
+    if capture_clock is None:
+        context.net("clock", buffer, "CLKO", [(cell, "CLK") for cell in cells.values()],
+                    [("clock_out", f"{prefix}_CLK") for prefix in (launch, capture, sink)])
+    else:
+        second = context.cell("gbuf2", "DCCA", "X40/Y48/DCC")
+        context.bel("X40/Y48/DCC", "DCCA", {"CLKO": "clock2_out"})
+        for prefix in (capture, near, site):
+            context.pip("clock2_out", f"{prefix}_CLK", 0)
+        context.net("clock", buffer, "CLKO", [(cells["launch"], "CLK"), (cells["sink"], "CLK")],
+                    [("clock_out", f"{prefix}_CLK") for prefix in (launch, sink)])
+        context.net("clock2", second, "CLKO", [(cells["capture"], "CLK")], [("clock2_out", f"{capture}_CLK")])
+        pll = context.cell("pll", "EHXPLLL", "X0/Y0/PLL")
+        sources = {"same": (("pll_op", buffer), ("pll_op", second)),
+                   "other": (("pll_op", buffer), ("pll_os", second))}[capture_clock]
+        for name, user in sources:
+            net = context.nets.get(name)
+            if net is None:
+                net = context.nets[name] = Net(name)
+                net.driver = PortRef(pll, "CLKOP" if name == "pll_op" else "CLKOS")
+                pll.ports[net.driver.port] = PortInfo(net)
+            net.users.append(PortRef(user, "CLKI"))
+            user.ports["CLKI"] = PortInfo(net)
     context.net("data", cells["launch"], "Q", [(cells["capture"], "M")],
                 [(f"{launch}_Q", "hop"), ("hop", "m_feed"), ("m_feed", f"{capture}_M")])
     context.net("output", cells["capture"], "Q", [(cells["sink"], "M")],
@@ -309,3 +332,83 @@ def test_routes_that_miss_their_driver_stop_the_repair(tmp_path, monkeypatch):
     context.bindBel("X43/Y48/SLICEA.FF0", context.cells["capture"], WEAK)
     with pytest.raises(RuntimeError, match="routes of output do not start at capture/Q"):
         repair(context, tmp_path, monkeypatch)
+
+
+def test_capture_on_another_clock_is_left_as_routed(tmp_path, monkeypatch):
+    context = boxed_in_capture(capture_clock="other")
+    before = snapshot(context)
+    report = repair(context, tmp_path, monkeypatch)
+    assert "between clocks, left as routed: data -> capture/M: 0.330 ns, launch clock pll_op, " \
+           "capture clock pll_os" in report
+    assert "0 direct arcs below their skew" in report
+    assert "1 arcs between clocks left as routed" in report
+    assert snapshot(context) == before
+
+
+def test_capture_on_a_second_buffer_of_one_clock_is_repaired(tmp_path, monkeypatch):
+    context = boxed_in_capture(capture_clock="same")
+    report = repair(context, tmp_path, monkeypatch)
+    assert context.cells["capture"].bel == "X43/Y48/SLICEA.FF0", report
+    assert "1 registers moved" in report
+    assert "0 arcs between clocks" in report
+
+
+def test_short_arc_gives_its_shortfall_and_reason(tmp_path, monkeypatch):
+    context = boxed_in_capture(with_enable=True)
+    report = repair(context, tmp_path, monkeypatch)
+    assert "not rerouted: data -> capture/M: 0.330 ns of routing against 0.450 ns needed (short by 0.120 ns)" \
+        in report
+    assert "the register cannot move, it has CE" in report
+    assert "1 not repaired" in report
+
+
+def test_moves_can_be_turned_off(tmp_path, monkeypatch):
+    monkeypatch.setenv("HOLD_FIX_MOVE", "0")
+    context = boxed_in_capture()
+    before = snapshot(context)
+    report = repair(context, tmp_path, monkeypatch)
+    assert "register moves are off (HOLD_FIX_MOVE=0)" in report
+    assert snapshot(context) == before
+
+
+def written(context):
+    """Return the design of a context in the form of nextpnr --write."""
+    bits = {name: index + 2 for index, name in enumerate(context.nets)}
+    cells = {}
+    for name, cell in context.cells.items():
+        directions = {}
+        for port, info in cell.ports.items():
+            directions[port] = "output" if info.net.driver.cell is cell and info.net.driver.port == port \
+                else "input"
+        cells[name] = {"type": cell.type, "parameters": dict(cell.params), "port_directions": directions,
+                       "connections": {port: [bits[info.net.name]] for port, info in cell.ports.items()}}
+    netnames = {name: {"bits": [bit]} for name, bit in bits.items()}
+    return {"modules": {"top": {"attributes": {"top": "00000000000000000000000000000001"},
+                                "cells": cells, "netnames": netnames}}}
+
+
+def test_moved_register_keeps_its_connectivity(tmp_path, monkeypatch):
+    import json
+    import subprocess
+    import sys
+    context = boxed_in_capture()
+    context.cells["capture"].params["SRMODE"] = "LSR_OVER_CE"
+    monkeypatch.setenv("HOLD_FIX_NETLIST", str(tmp_path / "before.json"))
+    report = repair(context, tmp_path, monkeypatch)
+    assert "register moved" in report
+    assert "netlist before the repair written" in report
+    compare = SCRIPT.parent / "netlist_compare.py"
+    after = tmp_path / "placed.json"
+    after.write_text(json.dumps(written(context)))
+    result = subprocess.run([sys.executable, str(compare), str(tmp_path / "before.json"), str(after)],
+                            capture_output=True, text=True)
+    assert result.returncode == 0, result.stdout
+    assert "netlist: PASS" in result.stdout
+
+    # A capture register fed from another net after the repair must fail
+    context.cells["capture"].ports["M"] = PortInfo(context.nets["output"])
+    after.write_text(json.dumps(written(context)))
+    result = subprocess.run([sys.executable, str(compare), str(tmp_path / "before.json"), str(after)],
+                            capture_output=True, text=True)
+    assert result.returncode == 1, result.stdout
+    assert "netlist: cell capture connections: M 'data' -> 'output'" in result.stdout
