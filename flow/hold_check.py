@@ -461,6 +461,8 @@ def tile_skew(launch_tile, capture_tile, skew, tree):
         return skew, "global clock skew"
     if launch_tile == capture_tile:
         return 0.0, "global clock skew, same tile"
+    if tree is None:
+        return skew, "global clock skew"
     launch_tree, launch_across, launch_along = tree(*launch_tile)
     capture_tree, capture_across, capture_along = tree(*capture_tile)
     if launch_tree == capture_tree:
@@ -693,6 +695,8 @@ def main():
                                             "out between two registers of one tile and reduced within one tap")
     parser.add_argument("--globals", default=GLOBALS,
                         help="clock taps of the device from the Trellis database, read with --placement")
+    parser.add_argument("--no-taps", action="store_true",
+                        help="with --placement, take the full skew between any two tiles (planted tests)")
     args = parser.parse_args()
     for name in ("margin", "skew", "insertion"):
         if getattr(args, name) < 0:
@@ -706,10 +710,14 @@ def main():
     if args.placement:
         try:
             tiles = read_tiles(args.placement)
-            tree = read_taps(args.globals)
-            print(f"hold: {len(tiles)} placed cells from {args.placement}, clock taps from {args.globals}")
-            print(f"hold: skew within one tap {TREE_BASE:.3f} ns + {TREE_PER_TILE:.3f} ns per tile "
-                  f"(assumed), none within one tile")
+            if args.no_taps:
+                print(f"hold: {len(tiles)} placed cells from {args.placement}, full skew between any two tiles, "
+                      "none within one tile")
+            else:
+                tree = read_taps(args.globals)
+                print(f"hold: {len(tiles)} placed cells from {args.placement}, clock taps from {args.globals}")
+                print(f"hold: skew within one tap {TREE_BASE:.3f} ns + {TREE_PER_TILE:.3f} ns per tile "
+                      f"(assumed), none within one tile")
         except SdfError as error:
             print(f"hold: ERROR {error}")
             return 1

@@ -1,6 +1,7 @@
 // Planted hold test
 module hold_plant #(
-    parameter LATE_CLOCK = 1
+    parameter LATE_CLOCK = 1,
+    parameter MIRROR     = 0
 ) (
     input  wire clk,
     output wire parity
@@ -41,6 +42,17 @@ module hold_plant #(
     always @(posedge capture_clk)
         capture <= launch;
 
-    assign parity = ^capture;
+    // With MIRROR, a third row copies the second, so that every second-row register
+    // feeds registers alone and the hold repair may move it
+    generate
+        if (MIRROR != 0) begin : g_mirror
+            reg [7:0] mirror = 8'd0;
+            always @(posedge capture_clk)
+                mirror <= capture;
+            assign parity = ^mirror;
+        end else begin : g_parity
+            assign parity = ^capture;
+        end
+    endgenerate
 
 endmodule
