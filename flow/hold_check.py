@@ -535,8 +535,8 @@ def check(path, margin, skew, insertion, shown, tiles=None, tree=None):
     print(f"hold: {len(roots)} clock sources: " + ", ".join(pin_name(root) for root in roots))
     ordered = design.order()
 
-    # Keep the worst launch network for every capture check
-    worst = {}
+    # Keep every launch network of each capture check
+    entries = {}
     reached = {}
     for group in sorted(starts, key=lambda item: (item[0], item[1] or "")):
         root, launch_network = group
@@ -548,26 +548,46 @@ def check(path, margin, skew, insertion, shown, tiles=None, tree=None):
                 continue
             clock_term, term_name = clock_margin(launch_network, capture_network, skew, insertion)
             slack = arrival[data_pin] - clock_arrival - hold - margin - clock_term
+            entries.setdefault((data_pin, clock_pin), []).append(
+                (slack, group, data_pin, clock_pin, clock_arrival, edge, hold, clock_term, term_name,
+                 arrival, previous))
 
-            # Registers in one tile or on the wires of one tap see less than the full skew. Take
-            # the skew of each launch that fails with the full figure, and keep the
-            # worst slack of them.
-            if tiles is not None and term_name == "global clock skew" and slack < 0:
-                capture_tile = tiles.get(data_pin[0])
-                limit = clock_arrival + hold + margin + skew
-                slack = float("inf")
-                for output, time in launches_within(design, data_pin, starts[group], limit):
-                    term, name = tile_skew(tiles.get(output[0]), capture_tile, skew, tree)
-                    if time - clock_arrival - hold - margin - term < slack:
-                        slack = time - clock_arrival - hold - margin - term
-                        clock_term, term_name = term, name
-                if slack == float("inf"):
-                    raise SdfError(f"{pin_name(data_pin)}: no launch found for a failing hold path")
-            key = (data_pin, clock_pin)
-            if key not in worst or slack < worst[key][0]:
-                worst[key] = (slack, group, data_pin, clock_pin, clock_arrival, edge, hold,
-                              clock_term, term_name, arrival, previous)
-    results = list(worst.values())
+    # Registers in one tile or on the wires of one tap see less than the full skew. Take
+    # the skew of each launch of a check, and keep the worst slack of them.
+    def refine(entry):
+        slack, group, data_pin, clock_pin, clock_arrival, edge, hold, clock_term, term_name, arrival, previous = entry
+        if term_name != "global clock skew" or id(entry) in refined:
+            return entry
+        # A launch at least the skew after the earliest one cannot be worse than it
+        capture_tile = tiles.get(data_pin[0])
+        limit = arrival[data_pin] + skew + 1e-9
+        slack = float("inf")
+        for output, time in launches_within(design, data_pin, starts[group], limit):
+            term, name = tile_skew(tiles.get(output[0]), capture_tile, skew, tree)
+            if time - clock_arrival - hold - margin - term < slack:
+                slack = time - clock_arrival - hold - margin - term
+                clock_term, term_name = term, name
+        if slack == float("inf"):
+            raise SdfError(f"{pin_name(data_pin)}: no launch found for a hold path within the skew")
+        result = (slack, group, data_pin, clock_pin, clock_arrival, edge, hold, clock_term, term_name,
+                  arrival, previous)
+        refined.add(id(result))
+        return result
+
+    # Take the tile skew on every failing check, then on the least slacks until no check
+    # with the full skew can be below the worst one found, since the full skew is an upper bound
+    refined = set()
+    if tiles is not None:
+        for key, group_entries in entries.items():
+            if min(entry[0] for entry in group_entries) < 0:
+                entries[key] = [refine(entry) for entry in group_entries]
+        least = float("inf")
+        for key in sorted(entries, key=lambda key: min(entry[0] for entry in entries[key])):
+            if min(entry[0] for entry in entries[key]) >= least:
+                break
+            entries[key] = [refine(entry) for entry in entries[key]]
+            least = min(least, min(entry[0] for entry in entries[key]))
+    results = [min(group_entries, key=lambda entry: entry[0]) for group_entries in entries.values()]
 
     crossing, unreached, pairs = count_crossings(captures, reached)
     print(f"hold: {len(results)} flop-to-flop checks; {crossing} endpoints reached only from other clocks "

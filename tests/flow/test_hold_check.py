@@ -402,3 +402,16 @@ def test_missing_clock_taps_fail(tmp_path):
     code, out = run(tmp_path, global_flops(), "--placement", placed, "--globals", str(tmp_path / "none.json"))
     assert code == 1, out
     assert "no clock taps" in out
+
+
+def test_passing_check_takes_its_tile_skew_for_the_worst_slack(tmp_path):
+    # 0.250 + 0.300 + 0.500 - 0.250 - 0.220 - 0.050, less 0.450 with the full skew
+    text = global_flops(data="500:520:540")
+    code, out = run(tmp_path, text)
+    assert code == 0, out
+    assert "worst slack 0.080 ns" in out
+    placed = placement(tmp_path, {"launch": (10, 20), "capture": (10, 20)})
+    code, out = run(tmp_path, text, "--placement", placed)
+    assert code == 0, out
+    assert "worst slack 0.530 ns" in out
+    assert "worst slack without the 0.050 ns margin 0.580 ns" in out
