@@ -35,7 +35,6 @@ MOVED_EXTRA_NS = 0.30
 MOVED_TRIES = 12
 CAPTURE_TYPES = ("TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D")
 CLOCK_PORTS = ("CLK", "CLKA", "CLKB", "CLK0", "CLK1", "CLK2", "CLK3")
-RAM_PORT = re.compile(r"(?:DI|AD|CS|WE|CE|OCE|RST)([AB])")
 
 # A capture register that still has no detour is placed on one of the nearest
 # RELOCATE_TRIES free flip-flop sites within RELOCATE_RADIUS tiles
@@ -180,12 +179,13 @@ def clock_root(net):
 
 def capture_clocks(user):
     """Return the clock roots that can capture a user input, or an empty set when unknown."""
+    # Take both clocks of a block RAM, because in the 36-bit mode the DIB inputs are
+    # written on CLKA, and the check times them so
     nets = port_nets(user.cell)
     if user.cell.type == "TRELLIS_FF":
         ports = ["CLK"]
     elif user.cell.type == "DP16KD":
-        side = RAM_PORT.match(user.port)
-        ports = [f"CLK{side.group(1)}"] if side else ["CLKA", "CLKB"]
+        ports = ["CLKA", "CLKB"]
     elif user.cell.type == "MULT18X18D":
         ports = ["CLK0", "CLK1", "CLK2", "CLK3"]
     else:
