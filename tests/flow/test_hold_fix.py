@@ -412,3 +412,58 @@ def test_moved_register_keeps_its_connectivity(tmp_path, monkeypatch):
                             capture_output=True, text=True)
     assert result.returncode == 1, result.stdout
     assert "netlist: cell capture connections: M 'data' -> 'output'" in result.stdout
+
+
+def ram_capture(write_clock):
+    """Return a register feeding the DIB3 input of a block RAM across the tap boundary of
+    columns 43 and 44 over 0.33 ns, with a free detour of 0.50 ns. CLKA runs on the launch
+    clock ("same") or on another PLL output ("other"), CLKB on the other output."""
+    context = Context()
+    launch = flop_bel(context, "X44/Y47/SLICED.FF1")
+    context.bel("X43/Y47/EBR", "DP16KD", {port: f"ram_{port}" for port in ("DIB3", "CLKA", "CLKB")})
+    context.bel("X40/Y47/DCC", "DCCA", {"CLKO": "clock_out"})
+    context.bel("X40/Y48/DCC", "DCCA", {"CLKO": "clock2_out"})
+    context.pip(f"{launch}_Q", "hop", 50)
+    context.pip("hop", "ram_DIB3", 280)
+    context.pip(f"{launch}_Q", "long", 400)
+    context.pip("long", "ram_DIB3", 100)
+    context.pip("clock_out", f"{launch}_CLK", 0)
+    context.pip("clock_out", "ram_CLKA", 0)
+    context.pip("clock2_out", "ram_CLKA", 0)
+    context.pip("clock2_out", "ram_CLKB", 0)
+
+    register = context.cell("launch", "TRELLIS_FF", "X44/Y47/SLICED.FF1")
+    ram = context.cell("ram", "DP16KD", "X43/Y47/EBR")
+    first = context.cell("gbuf", "DCCA", "X40/Y47/DCC")
+    second = context.cell("gbuf2", "DCCA", "X40/Y48/DCC")
+    on_first = [(register, "CLK")] + ([(ram, "CLKA")] if write_clock == "same" else [])
+    on_second = [(ram, "CLKB")] + ([(ram, "CLKA")] if write_clock == "other" else [])
+    context.net("clock", first, "CLKO", on_first, [("clock_out", f"{launch}_CLK")]
+                + ([("clock_out", "ram_CLKA")] if write_clock == "same" else []))
+    context.net("clock2", second, "CLKO", on_second, [("clock2_out", "ram_CLKB")]
+                + ([("clock2_out", "ram_CLKA")] if write_clock == "other" else []))
+    context.net("data", register, "Q", [(ram, "DIB3")], [(f"{launch}_Q", "hop"), ("hop", "ram_DIB3")])
+    pll = context.cell("pll", "EHXPLLL", "X0/Y0/PLL")
+    for name, port, user in (("pll_os", "CLKOS", first), ("pll_op", "CLKOP", second)):
+        net = context.nets[name] = Net(name)
+        net.driver = PortRef(pll, port)
+        pll.ports[port] = PortInfo(net)
+        net.users.append(PortRef(user, "CLKI"))
+        user.ports["CLKI"] = PortInfo(net)
+    return context
+
+
+def test_ram_input_written_on_the_launch_clock_is_repaired(tmp_path, monkeypatch):
+    # In the 36-bit mode DIB is written on CLKA, so the arc is within one clock
+    context = ram_capture("same")
+    report = repair(context, tmp_path, monkeypatch)
+    assert "data -> ram/DIB3: 0.330 ns -> 0.500 ns" in report
+    assert "0 arcs between clocks" in report
+
+
+def test_ram_input_on_two_other_clocks_is_left_as_routed(tmp_path, monkeypatch):
+    context = ram_capture("other")
+    report = repair(context, tmp_path, monkeypatch)
+    assert "between clocks, left as routed: data -> ram/DIB3: 0.330 ns, launch clock pll_os, " \
+           "capture clock pll_op" in report
+    assert "1 arcs between clocks left as routed" in report
