@@ -17,6 +17,7 @@ BELOW_LINE = re.compile(r"^hold: below margin: (\S+) slack (-?[0-9.]+) ns", re.M
 FIX_SUMMARY = re.compile(r"^hold_fix: (\d+) direct arcs .*, (\d+) detoured, (\d+) registers moved, "
                          r"(\d+) not repaired, longest detour ([0-9.]+) ns; (\d+) arcs between clocks", re.M)
 FIX_FAILED = re.compile(r"^hold_fix: not rerouted: \S+ -> (.+?): (.*)$", re.M)
+FIX_CROSSING = re.compile(r"^hold_fix: between clocks, left as routed: \S+ -> (.+?): (.*)$", re.M)
 SETUP_LINE = re.compile(r"^setup: (\S+) +\S+ +[0-9.]+ ns +\d+ +(-?[0-9.]+) ns +([0-9.]+) MHz  (PASS|FAIL)$", re.M)
 
 
@@ -92,7 +93,9 @@ def read_run(folder):
     if not fix:
         raise ReportError(f"{fix_path}: no repair summary")
     run["fix"] = tuple(int(value) for value in fix.group(1, 2, 3, 4, 6)) + (float(fix.group(5)),)
-    run["fix_failed"] = dict(FIX_FAILED.findall(fix_text))
+    run["fix_failed"] = {pin: f"between clocks, left as routed ({reason})"
+                         for pin, reason in FIX_CROSSING.findall(fix_text)}
+    run["fix_failed"].update(FIX_FAILED.findall(fix_text))
 
     netlist_exit = folder / "netlist_exit"
     if not netlist_exit.is_file() or not (folder / "netlist.log").is_file():
@@ -147,7 +150,8 @@ def print_run(run):
     print(f"   hold repair: {arcs} arcs below their need, {detoured} detoured, {moved} registers moved, "
           f"{short} not repaired, longest detour {longest:.3f} ns, {crossings} arcs between clocks left as routed")
     for pin, slack in run["hold_below"]:
-        reason = run["fix_failed"].get(pin, "not an arc that the repair lengthens (logic, or within its need)")
+        reason = run["fix_failed"].get(pin, "the repair logged nothing for it (a path through logic, or an arc "
+                                            "that met the repair's need)")
         print(f"   hold below margin {pin}: slack {slack} ns; {reason}")
     print(f"   hold check exit code {run['hold_exit']}, netlist comparison exit code {run['netlist_exit']}")
     for name, (slack, fmax, verdict) in sorted(run["setup"].items()):
@@ -185,14 +189,15 @@ def main():
         print_run(run)
 
     # One hold line per run, for the run records
-    print("report: run                       hold worst  no margin  failing  arcs  detoured  moved  short  crossings")
+    print("report: run              hold worst  no margin  failing  arcs  detoured  moved  short  crossings")
     for run in runs:
+        name = re.sub(r".*pnr-g(\d+)-s(\d+)$", r"grade \1 seed \2", run["folder"].rstrip("/"))
         if run["unfinished"]:
-            print(f"report: {run['folder'][-24:]:24s}  did not finish")
+            print(f"report: {name:16s}  did not finish")
             continue
         worst, bare, margin, failing = run["hold_worst"]
         arcs, detoured, moved, short, crossings, longest = run["fix"]
-        print(f"report: {run['folder'][-24:]:24s}  {worst:7.3f} ns {bare:7.3f} ns  {failing:7d} {arcs:5d} "
+        print(f"report: {name:16s}  {worst:7.3f} ns {bare:7.3f} ns  {failing:7d} {arcs:5d} "
               f"{detoured:9d} {moved:6d} {short:6d} {crossings:10d}")
 
     passing = [not run["unfinished"] and all(v[2] == "PASS" for v in run["clocks"].values())
