@@ -474,9 +474,7 @@ Every clock passes on all eight seeds. The tightest clock on grade 7 is ``proc_c
 seeds, against 17.9% to 32.2% on grade 8. ``link_clk`` follows on grade 7, 11.9% to
 15.8% above its target.
 
-Hold is not part of these figures. It is checked on the routed delays of each seed
-after the repair, with an assumed skew of the global clock network, and
-``runs/hold-check`` records the method and its results.
+Hold is not part of these figures and is described under *Hold* below.
 
 Setup is checked again on the same delays after the repair by ``flow/setup_check.py``,
 which ``flow/pnr.sh`` runs after the hold check. On the eight seeds of ``5227dc0`` it
@@ -497,6 +495,59 @@ and 4.25 to 4.26 ns on grade 8 without the register, and 0.78 to 0.84 ns and 0.6
 0.72 ns with it. The netlist of ``make pnr-both`` at ``5227dc0`` maps every one of
 these 18 memories to a DP16KD with ``REGMODE_B`` set to ``OUTREG`` (22,353 LUT4,
 5,934 CCU2C, 35,851 flip-flops, 38 DP16KD and 120 MULT18X18D).
+
+Hold
+----
+
+``flow/pnr.sh`` checks hold on the routed delays of each seed after the repair of
+``flow/hold_fix.py`` with ``flow/hold_check.py``, which adds an assumed skew and
+insertion delay of the global clock network. ``runs/hold-check`` records the method and
+its results.
+
+Every register-to-register path within one clock must also clear its hold limit by a
+hold margin of 0.05 ns, on top of the clock network figures. The margin stands for what
+the timing model leaves out. The check reads the minimum delays of the Trellis database
+at one corner, without derating or on-chip variation, and the repair measures a detour
+by the sum of its pip delays. A 5% derate of the data path of the shortest repaired arc
+(0.33 ns clock to output and 0.45 ns of routing on grade 8, 0.38 ns and 0.45 ns on
+grade 7) is 0.039 ns to 0.042 ns, which is rounded up to 0.05 ns. The check fails any
+path below the margin and refuses a smaller one. The repair adds the margin to the
+route it asks of an arc within one tap tree. Across tap trees it asks 0.45 ns, which
+already leaves about 0.09 ns over the skew, because clock to output exceeds the hold
+limit by at least that much on both grades.
+
+Paths between two clocks are not timed for hold, because every crossing is
+synchronised and bounded as listed above, so the repair leaves such arcs as routed. A
+capture register whose clock the repair cannot tell (LUT RAM) is taken as being on the
+launch clock.
+
+The repair changes routes and the sites of registers, never the logic. Before its first
+change it writes the type, parameters and connections of every cell and the driver and
+users of every net, and ``flow/pnr.sh`` compares them with the design that nextpnr
+writes after the repair (``flow/netlist_compare.py``). A seed with any difference fails.
+
+``flow/report.py`` gives one hold line per seed, with these columns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Meaning
+   * - hold worst
+     - least hold slack with the 0.05 ns margin, negative when a check fails
+   * - no margin
+     - the same slack without the margin
+   * - failing
+     - checks below the margin
+   * - arcs
+     - arcs within one clock that the repair found below their need
+   * - detoured, moved, short
+     - arcs detoured, registers moved, and arcs left below their need
+   * - crossings
+     - short arcs between clocks, left as routed
+
+For every check below the margin it adds the reason that the repair logged for the
+arc, or says that the repair does not lengthen it.
 
 Running the check
 -----------------
