@@ -577,7 +577,7 @@ def repair():
 
     arcs = detoured = moves = crossings = 0
     longest = 0.0
-    failed = []
+    failed, partial = [], []
     for name, net in list(items(ctx.nets)):
         driver = net.driver
         if driver.cell is None or driver.cell.type != "TRELLIS_FF" or driver.port != "Q":
@@ -650,14 +650,21 @@ def repair():
                 longest = max(longest, after)
                 report(f"{label}: {before:.3f} ns -> {after:.3f} ns"
                        + (f", {moved} users of other nets moved" if moved else ", second search"))
-                continue
-            detoured += len(keys)
-            longest = max(longest, latest)
-            report(f"{label}: {before:.3f} ns -> {after:.3f} ns"
-                   + (f", {moved} users delayed together" if moved > len(keys) else ""))
-    report(f"{arcs} direct arcs below their skew and {HOLD_MARGIN:.3f} ns hold margin, {detoured} detoured, "
-           f"{moves} registers moved, {len(failed)} not repaired, longest detour {longest:.3f} ns; "
-           f"{crossings} arcs between clocks left as routed")
+            else:
+                detoured += len(keys)
+                longest = max(longest, latest)
+                report(f"{label}: {before:.3f} ns -> {after:.3f} ns"
+                       + (f", {moved} users delayed together" if moved > len(keys) else ""))
+
+            # A detour from the fallback window can stay below the need
+            if after < required - 0.0005:
+                partial.append(f"{label}: {after:.3f} ns of routing against {required:.3f} ns needed (short by "
+                               f"{required - after:.3f} ns); no detour within the window, a longer one taken")
+    report(f"{arcs} direct arcs below their skew and {HOLD_MARGIN:.3f} ns hold margin, {detoured} detoured "
+           f"({len(partial)} still below their need), {moves} registers moved, {len(failed)} not repaired, "
+           f"longest detour {longest:.3f} ns; {crossings} arcs between clocks left as routed")
+    for line in partial:
+        report(f"below need: {line}")
     for line in failed:
         report(f"not rerouted: {line}")
 

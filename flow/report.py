@@ -14,9 +14,10 @@ HOLD_LINE = re.compile(r"^hold: (\S+) +(\d+) +(-?[0-9.]+) ns +(-?[0-9.]+) ns$", 
 HOLD_SUMMARY = re.compile(r"^hold: (PASS|FAIL) .*: worst slack (-?[0-9.]+) ns, (\d+) failing checks, "
                           r"worst slack without the ([0-9.]+) ns margin (-?[0-9.]+) ns", re.M)
 BELOW_LINE = re.compile(r"^hold: below margin: (\S+) slack (-?[0-9.]+) ns", re.M)
-FIX_SUMMARY = re.compile(r"^hold_fix: (\d+) direct arcs .*, (\d+) detoured, (\d+) registers moved, "
+FIX_SUMMARY = re.compile(r"^hold_fix: (\d+) direct arcs .*, (\d+) detoured(?: \(\d+ still below their need\))?, "
+                         r"(\d+) registers moved, "
                          r"(\d+) not repaired, longest detour ([0-9.]+) ns; (\d+) arcs between clocks", re.M)
-FIX_FAILED = re.compile(r"^hold_fix: not rerouted: \S+ -> (.+?): (.*)$", re.M)
+FIX_FAILED = re.compile(r"^hold_fix: (?:not rerouted|below need): \S+ -> (.+?): (.*)$", re.M)
 FIX_CROSSING = re.compile(r"^hold_fix: between clocks, left as routed: \S+ -> (.+?): (.*)$", re.M)
 SETUP_LINE = re.compile(r"^setup: (\S+) +\S+ +[0-9.]+ ns +\d+ +(-?[0-9.]+) ns +([0-9.]+) MHz  (PASS|FAIL)$", re.M)
 

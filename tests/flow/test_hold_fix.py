@@ -183,7 +183,7 @@ def flop_bel(context, bel):
     return prefix
 
 
-def boxed_in_capture(with_site=True, with_enable=False, capture_clock=None):
+def boxed_in_capture(with_site=True, with_enable=False, capture_clock=None, short_detour=False):
     """Return a register feeding a register across the tap boundary of columns 43 and
     44 over the only route into its M input, which is 0.33 ns long, with every other
     feed held by a net that the repair must not move. A free site at X43/Y48 can be
@@ -205,6 +205,9 @@ def boxed_in_capture(with_site=True, with_enable=False, capture_clock=None):
     context.pip("m_feed", f"{capture}_M", 20)
     context.pip("other_out", "busy", 10)
     context.pip("busy", "m_feed", 20)
+    if short_detour:
+        context.pip(f"{launch}_Q", "slow", 360)
+        context.pip("slow", "m_feed", 30)
 
     # Capture output into the next register, and the clock network
     context.pip(f"{capture}_Q", "out_hop", 50)
@@ -467,3 +470,13 @@ def test_ram_input_on_two_other_clocks_is_left_as_routed(tmp_path, monkeypatch):
     assert "between clocks, left as routed: data -> ram/DIB3: 0.330 ns, launch clock pll_os, " \
            "capture clock pll_op" in report
     assert "1 arcs between clocks left as routed" in report
+
+
+def test_detour_below_the_need_is_reported(tmp_path, monkeypatch):
+    # Only a 0.41 ns detour is free, above the 0.39 ns fallback and below the 0.45 ns need
+    context = boxed_in_capture(short_detour=True)
+    report = repair(context, tmp_path, monkeypatch)
+    assert "data -> capture/M: 0.330 ns -> 0.410 ns" in report
+    assert "below need: data -> capture/M: 0.410 ns of routing against 0.450 ns needed (short by 0.040 ns)" \
+        in report
+    assert "1 detoured (1 still below their need)" in report
