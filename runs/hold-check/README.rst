@@ -7,10 +7,11 @@ because nextpnr's own hold report cannot be trusted for sign-off on the ECP5.
 You run it with::
 
    python3 flow/hold_check.py RUN/ivus_top.sdf [more SDF files] [--paths N]
-       [--skew NS] [--insertion NS] [--margin NS]
+       [--skew NS] [--insertion NS] [--margin NS] [--placement RUN/placed.json]
 
 The SDF comes from ``nextpnr-ecp5 ... --sdf RUN/ivus_top.sdf``. The script exits
-with 1 when a slack is negative, when a file is missing, when the SDF holds a
+with 1 when a slack is below the hold margin (0.05 ns from ``6b41005``, 0 ns before,
+see *Hold margin* below), when a file is missing, when the SDF holds a
 construct that it does not read, when a clock pin has no single clock source, when
 the netlist has a combinational loop, and when no register-to-register path is
 found. It prints the clock network margins it applies, the crossings it leaves out,
@@ -814,6 +815,220 @@ register without a routable site and one with a clock enable must be left exactl
 they were, and routes that miss their driver must stop the repair. The first and the
 last fail on the script of ``5227dc0``.
 
+Hold margin
+-----------
+
+From ``6b41005`` the check and the repair take a hold margin of 0.05 ns on every path
+within one clock, on top of the assumed skew and insertion delay. ``doc/clocking.rst``
+(*Hold*) gives the figure and its reason. The check fails any path below it, lists
+each such path with its launch and slack, and prints the worst slack with and without
+the margin. The repair adds the margin to what it asks of an arc within one tap tree,
+says for an arc that stays short by how much and why, and counts the arcs detoured and
+the registers moved. ``flow/report.py`` joins both into one hold line per seed.
+
+Worst slack of the earlier runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 met hold by 0.001 ns to 0.006 ns, which looked as if a margin would undo
+it. That figure was a bound and not the slack. The check took the skew of the tap tree
+only on checks that failed with the full 0.45 ns, so a passing check between two tiles
+of one tap kept the full skew. Those are the arcs that the repair lengthens to the tap
+figure less 0.09 ns, which leaves a few picoseconds against the full skew. From
+``49d568f`` the check also refines the passing checks in order of slack until no check
+with the full skew can be lower than the worst refined one, so the worst slack is that
+of the tap model. Failing counts do not change. The routed seeds of ``4ac3973``
+(``make pnr-both`` of release 2.0), checked again at ``49d568f``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Worst slack printed at ``4ac3973``
+     - Worst slack at ``49d568f``, without the margin
+     - With the 0.05 ns margin
+   * - grade 8, seed 1
+     - 0.001 ns
+     - 0.097 ns
+     - 0.047 ns, pass
+   * - grade 8, seeds 2 to 4
+     - 0.004 to 0.006 ns
+     - 0.098 ns
+     - 0.048 ns, pass
+   * - grade 7, seeds 1 to 4
+     - 0.002 to 0.003 ns
+     - 0.126 ns
+     - 0.076 ns, pass
+
+The worst checks are now arcs across two tap trees that the repair lengthened to
+0.45 ns: 0.45 ns of routing plus 0.329 ns of clock to output, less the 0.231 ns hold
+limit and the 0.45 ns skew, leaves 0.098 ns on grade 8. The old release therefore met
+the margin, and the repair of ``6b41005`` keeps it by construction, not by chance.
+
+Arcs between clocks
+~~~~~~~~~~~~~~~~~~~
+
+The repair lengthened arcs whose capture register runs on another clock, which the
+check does not time (R54). In the ``hold_fix.log`` of the eight seeds of ``4ac3973``,
+25 of the 462 lengthened arcs crossed clocks: 1, 6, 0 and 11 on grade 8 seeds 1 to 4,
+and 1, 4, 1 and 1 on grade 7. They are handshake and register-peek data, first stages
+of bit synchronisers and one Gray-code synchroniser. Every one but an ARP handshake
+from ``RGMII_RXC`` into ``eth_tx_clk`` has ``ctrl_clk`` on one side. The one arc that grade 8 seed 4 logged as not rerouted
+(``u_rx_settings.u_handshake.held[93]``) is one of them. From ``6b41005`` the repair
+traces the clock of the launch register and of the capture input through global
+buffers and LUTs to its source, as the check does, and leaves an arc between two
+sources as routed, with a line in ``hold_fix.log``. A capture whose clock it cannot
+tell (LUT RAM) is repaired as before, and so is an arc into a block RAM with either
+clock on the launch clock.
+
+The first version (``6b41005``) took a DIB input of a block RAM as a CLKB input. In
+the 36-bit mode the DIB inputs are written on CLKA, and the SDF times them so. On
+grade 7 seed 1 it left ``lcode_wr_data[21]`` into a low-band code bank (``DIB3``,
+0.251 ns from ``ctrl_clk``) as routed, and the check failed it:
+
+.. code-block:: text
+
+   hold: below margin: u_proc_chain.u_lc_array.bank[1].u_code.mem.0.0/DIB3 slack -0.098 ns, -0.048 ns without the margin, from u_ctrl.u_regs.lcode_wr_data_TRELLIS_FF_Q_20/Q, global clock skew 0.450 ns
+
+``3f56855`` takes both clocks of a block RAM. The tests in ``tests/flow`` cover an arc
+into another PLL output, which is left alone, one into a second buffer of the same
+output, which is repaired, and a block RAM written on the launch clock, which is
+repaired and which fails on the script of ``6b41005``.
+
+Planted move and connectivity
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make hold-plant`` at ``48145cc`` plants a capture register that only a move can
+repair. A third row of registers makes every second-row register feed registers alone,
+and ``flow/hold_plant/box_in.py`` runs before the repair. It takes the second-row
+register with the shortest input from another tile and binds every free feed of that
+route with a locked strength, which the repair neither uses nor moves. The check runs
+with ``--no-taps``, the full skew between any two tiles, as the repair does with
+``HOLD_FIX_EVERY_TREE``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Required
+     - Result at ``48145cc``
+   * - plain route
+     - fail on the boxed-in input
+     - fail, ``capture_TRELLIS_FF_Q_3/M`` -0.096 ns (-0.046 ns without the margin)
+   * - box and repair
+     - register moved, pass
+     - moved from ``X62/Y48/SLICED.FF1`` to ``X62/Y48/SLICEA.FF0``, 0.306 ns to
+       0.633 ns, worst slack 0.055 ns
+   * - box and repair, ``HOLD_FIX_MOVE=0``
+     - fail (required failure)
+     - fail, the same input -0.096 ns, logged as 0.144 ns short with moves off
+   * - connectivity after the move
+     - equal to the snapshot
+     - pass, 45 cells, 54 nets, 135 ports
+   * - copy with the moved input on its own output net
+     - fail
+     - fail, 3 differences
+
+.. code-block:: text
+
+   hold-plant: boxed in capture_TRELLIS_FF_Q_3 at X62/Y48/SLICED.FF1, launch[2] into M over 0.306 ns: 17 free feeds taken, 10 held by other nets
+   hold_fix: launch[2] -> capture_TRELLIS_FF_Q_3/M: 0.306 ns -> 0.633 ns, register moved from X62/Y48/SLICED.FF1 to X62/Y48/SLICEA.FF0, 1 users of its output routed again
+   hold_fix: not rerouted: launch[2] -> capture_TRELLIS_FF_Q_3/M: 0.306 ns of routing against 0.450 ns needed (short by 0.144 ns); no free detour, no route over 2 wires of other nets, and register moves are off (HOLD_FIX_MOVE=0); route kept
+   netlist: cell capture_TRELLIS_FF_Q_3 connections: M 'launch[2]' -> 'capture[2]'
+
+The repaired variant 0 of the plant keeps 0.064 ns with the margin and the full skew,
+and its connectivity matches as well.
+
+Connectivity of the routed design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+nextpnr can write a design only once, after every post-route script, so no ``--write``
+before the repair exists. The repair therefore writes a snapshot from nextpnr's own
+data before its first change (``HOLD_FIX_NETLIST``): every cell with its type,
+parameters and port-to-net connections, and every net with its driver and users.
+``flow/netlist_compare.py`` reads the design that nextpnr writes with ``--write``
+after the repair, through its own reader of the JSON file, and compares the two.
+``flow/pnr.sh`` runs it on every seed and ``flow/report.py`` counts a seed that differs
+as failing. The snapshot is the packed design that nextpnr placed and routed, not the
+synthesis netlist, so the check covers the repair and not the packer. Attributes, bels
+and routes are left out, because those are what the repair may change.
+
+Whole design with the margin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make pnr SPEED=7 SEEDS=1`` and ``make pnr SPEED=8 SEEDS=1`` ran side by side on a
+clean copy of ``3f56855`` (grade 7 in 1,111 s, grade 8 in 1,121 s). The netlist is
+byte for byte that of ``make pnr-both`` at ``ab2ac7d``, the last commit before this
+work, and placement and routing before the repair are the same as in that run, so it
+is the run before. Its ``hold.log`` was written with the check of ``ab2ac7d``, so its
+figures below come from the check of ``49d568f`` on its SDF and placement. The first
+grade 7 run, at ``6b41005``, is the failure described under *Arcs between clocks*.
+``make pnr SPEED=8 SEEDS=2`` ran at ``6b41005`` with the repair of ``3f56855`` put
+into its copy before routing ended (below). Every seed exits ``make pnr`` with 1,
+because ``flow/report.py --require-pass`` asks for the committed seed and one other.
+
+.. code-block:: text
+
+   report: run              hold worst  no margin  failing  arcs  detoured  moved  short  crossings
+   report: grade 7 seed 1      0.076 ns   0.126 ns        0    29        29      0      0          1
+   report: grade 8 seed 1      0.034 ns   0.084 ns        0    80        80      0      0          3
+   netlist: PASS every cell type, parameter and connection (324745 ports) and every net driver and user are the same
+
+.. list-table:: Hold with the 0.05 ns margin, before and after
+   :header-rows: 1
+   :widths: 16 20 16 16 32
+
+   * - Run
+     - Repair
+     - Worst slack, with and without the margin
+     - Failing checks
+     - Arcs detoured, registers moved, arcs between clocks
+   * - grade 7, seed 1
+     - ``ab2ac7d``
+     - 0.076 ns, 0.126 ns
+     - 0
+     - 29 (1 between clocks), 0
+   * - grade 7, seed 1
+     - ``6b41005``
+     - -0.098 ns, -0.048 ns
+     - 1
+     - 28, 0, 2 left (one of them a block RAM on the launch clock)
+   * - grade 7, seed 1
+     - ``3f56855``
+     - 0.076 ns, 0.126 ns
+     - 0
+     - 29, 0, 1 left
+   * - grade 8, seed 1
+     - ``ab2ac7d``
+     - 0.034 ns, 0.084 ns
+     - 0
+     - 83 (3 between clocks), 0
+   * - grade 8, seed 1
+     - ``3f56855``
+     - 0.034 ns, 0.084 ns
+     - 0
+     - 80, 0, 3 left
+
+Every clock meets its target on both seeds, with the same Fmax and the same setup
+slack after the repair as the run before (``proc_clk`` 108.46 MHz and 0.780 ns on
+grade 7, 125.47 MHz and 2.030 ns on grade 8). The connectivity check passes on both:
+75,899 cells, 94,710 nets and 324,745 connected ports. No register was moved and no
+arc was left short, so neither seed exercised the move or the reason lines.
+
+The worst slack is the same before and after, because the worst checks are not arcs
+that the margin changes. On grade 7 they are direct arcs across two tap trees that
+the router left at 0.465 ns, above the 0.45 ns that the repair asks, so the repair
+does not touch them (0.465 ns, 0.379 ns clock to output, less the 0.268 ns hold limit,
+0.45 ns skew and the margin leaves 0.076 ns). On grade 8 the worst (``u_ctrl.u_table.u_ram`` DIA0 register,
+0.034 ns) is an arc that found no detour between 0.45 ns and 1.50 ns and took the
+fallback, 0.314 ns to 0.426 ns, in both runs (0.436 ns in the SDF, a difference
+between the repair's sum of pip delays and the SDF writer that was not looked into).
+The repair logged it as an ordinary detour. From ``71ee508`` such an arc is logged as below its need with its shortfall.
+
+The routed crossing check (``flow/cdc_check.py --routed``) fails on grade 7 seed 1 in
+both runs: ``ctrl_clk`` into ``eth_tx_clk`` is 8.02 ns against 8 ns. That figure is
+nextpnr's, taken before the repair, and the same in the run before, so it does not
+come from this work. It is listed under *Not checked*.
+
 Not checked
 -----------
 
@@ -822,13 +1037,20 @@ Not checked
   (0.10 ns and 0.045 ns per tile), and must be confirmed from the family data sheet or
   a vendor timing report.
 * Setup after the hold repair, in this record. It is checked in ``runs/setup-check``.
-* The search that moves other nets, and the move of a capture register, on a planted
-  case. ``make hold-plant`` needs neither. The move has been exercised on the model
-  graph of ``tests/flow``, on the reloaded grade 8 seed 1 and in ``make pnr-both`` at
-  ``4ac3973``, where it moved two registers on grade 8 seed 1 and every seed of both
-  grades met hold (``runs/pnr-g8``, ``runs/pnr-g7``).
-* A moved register in the bitstream beyond packing. Its logic is unchanged by
-  construction, and no simulation of the repaired netlist was run.
+* The search that moves other nets, on a planted case. The move of a capture register
+  is planted in ``make hold-plant`` from ``48145cc``. Neither was exercised by the runs
+  of ``3f56855``, which moved no register.
+* A moved register in the bitstream beyond packing. The connectivity of the repaired
+  design is compared with the design before the repair on every seed from
+  ``6b41005``, but no simulation of the repaired netlist was run, and the comparison
+  covers the packed design, not the packer.
+* The hold margin itself. 0.05 ns rounds up a 5% derate of the shortest repaired data
+  path and is not taken from a vendor figure.
+* ``make pnr`` on grade 8 seed 2, the committed seed, with the whole new flow from a
+  clean copy (see above), and grade 7 seeds 2 to 4 and grade 8 seeds 3 and 4.
+* The routed crossing bound of ``ctrl_clk`` into ``eth_tx_clk`` on grade 7 seed 1 of
+  ``ab2ac7d``, 8.02 ns against 8 ns, which fails ``flow/cdc_check.py --routed`` before
+  and after this work.
 * The I/O registers as nextpnr writes them. Every IOLOGIC output has a generic
   clock-to-output of 500 ps and every IOLOGIC data input a hold limit of 0 ps, while
   the Trellis database gives 281 ps (grade 8) and 318 ps (grade 7) for IDDRX1F and
