@@ -962,15 +962,20 @@ work, and placement and routing before the repair are the same as in that run, s
 is the run before. Its ``hold.log`` was written with the check of ``ab2ac7d``, so its
 figures below come from the check of ``49d568f`` on its SDF and placement. The first
 grade 7 run, at ``6b41005``, is the failure described under *Arcs between clocks*.
-``make pnr SPEED=8 SEEDS=2`` ran at ``6b41005`` with the repair of ``3f56855`` put
-into its copy before routing ended (below). Every seed exits ``make pnr`` with 1,
-because ``flow/report.py --require-pass`` asks for the committed seed and one other.
+``make pnr SPEED=8 SEEDS=2`` ran on a copy of ``6b41005`` into which the repair of
+``3f56855`` was copied while the router was still running, so that it ran that repair
+(3,098 s, 90 minutes allowed). Its ``hold.log`` comes from the check of ``6b41005``,
+which printed 0.001 ns with the margin, and the figures below come from the check of
+``71ee508`` on its SDF. Every seed exits ``make pnr`` with 1, because ``flow/report.py
+--require-pass`` asks for the committed seed and one other.
 
 .. code-block:: text
 
    report: run              hold worst  no margin  failing  arcs  detoured  moved  short  crossings
    report: grade 7 seed 1      0.076 ns   0.126 ns        0    29        29      0      0          1
    report: grade 8 seed 1      0.034 ns   0.084 ns        0    80        80      0      0          3
+   report: ache/ivus-hold/pnr-g8-s2    0.001 ns   0.051 ns        0    71        70      0      1          0
+   hold: PASS /var/cache/ivus-hold/pnr-g8-s2/ivus_top.sdf: worst slack 0.035 ns, 0 failing checks, worst slack without the 0.050 ns margin 0.085 ns, global clock skew margin 0.450 ns
    netlist: PASS every cell type, parameter and connection (324745 ports) and every net driver and user are the same
 
 .. list-table:: Hold with the 0.05 ns margin, before and after
@@ -1007,12 +1012,27 @@ because ``flow/report.py --require-pass`` asks for the committed seed and one ot
      - 0.034 ns, 0.084 ns
      - 0
      - 80, 0, 3 left
+   * - grade 8, seed 2
+     - ``3f56855``
+     - 0.035 ns, 0.085 ns
+     - 0
+     - 70 and 1 short, 0, 0 left
 
-Every clock meets its target on both seeds, with the same Fmax and the same setup
-slack after the repair as the run before (``proc_clk`` 108.46 MHz and 0.780 ns on
-grade 7, 125.47 MHz and 2.030 ns on grade 8). The connectivity check passes on both:
-75,899 cells, 94,710 nets and 324,745 connected ports. No register was moved and no
-arc was left short, so neither seed exercised the move or the reason lines.
+Every clock meets its target on the three seeds. On grade 7 seed 1 and grade 8 seed 1
+the Fmax and the setup slack after the repair are those of the run before
+(``proc_clk`` 108.46 MHz and 0.780 ns on grade 7, 125.47 MHz and 2.030 ns on grade 8).
+Grade 8 seed 2 gives ``proc_clk`` 129.28 MHz and 2.265 ns after the repair, and its
+routed crossings pass. The connectivity check passes on all three: 75,899 cells,
+94,710 nets and 324,745 connected ports. No register was moved.
+
+On grade 8 seed 2 one arc stayed short, and the repair says why:
+
+.. code-block:: text
+
+   hold_fix: not rerouted: u_proc_chain.u_hc_array.segment[1].history[354] -> u_proc_chain.u_hc_array.segment[1].history_TRELLIS_FF_Q_503/M: 0.437 ns of routing against 0.450 ns needed (short by 0.013 ns); no free detour, no route over 2 wires of other nets, and the register cannot move, it has CE; route kept
+
+The check passes it at 0.035 ns with the margin, since 0.45 ns asks about 0.04 ns more
+than the margin needs across tap trees. It is the worst check of that seed.
 
 The worst slack is the same before and after, because the worst checks are not arcs
 that the margin changes. On grade 7 they are direct arcs across two tap trees that
