@@ -1017,6 +1017,11 @@ which printed 0.001 ns with the margin, and the figures below come from the chec
      - 0
      - 80, 0, 3 left
    * - grade 8, seed 2
+     - ``ab2ac7d``
+     - 0.035 ns, 0.085 ns
+     - 0
+     - 70 and 1 short (none between clocks), 0
+   * - grade 8, seed 2
      - ``3f56855``
      - 0.035 ns, 0.085 ns
      - 0
@@ -1036,7 +1041,10 @@ On grade 8 seed 2 one arc stayed short, and the repair says why:
    hold_fix: not rerouted: u_proc_chain.u_hc_array.segment[1].history[354] -> u_proc_chain.u_hc_array.segment[1].history_TRELLIS_FF_Q_503/M: 0.437 ns of routing against 0.450 ns needed (short by 0.013 ns); no free detour, no route over 2 wires of other nets, and the register cannot move, it has CE; route kept
 
 The check passes it at 0.035 ns with the margin, since 0.45 ns asks about 0.04 ns more
-than the margin needs across tap trees. It is the worst check of that seed.
+than the margin needs across tap trees. It is the worst check of that seed. The run of
+``ab2ac7d`` leaves the same arc short (``no free detour, route kept``, without a
+reason) and has the same worst slack under the check of ``71ee508``, 0.005 ns under its
+own check.
 
 The worst slack is the same before and after, because the worst checks are not arcs
 that the margin changes. On grade 7 they are direct arcs across two tap trees that
