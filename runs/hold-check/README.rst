@@ -862,7 +862,9 @@ of the tap model. Failing counts do not change. The routed seeds of ``4ac3973``
 The worst checks are now arcs across two tap trees that the repair lengthened to
 0.45 ns: 0.45 ns of routing plus 0.329 ns of clock to output, less the 0.231 ns hold
 limit and the 0.45 ns skew, leaves 0.098 ns on grade 8. The old release therefore met
-the margin, and the repair of ``6b41005`` keeps it by construction, not by chance.
+the margin. From ``6b41005`` the repair asks for it on every arc that it lengthens, and
+an arc that stays below that need is logged with its shortfall, so the margin no longer
+rests on the slack that the 0.45 ns happens to leave.
 
 Arcs between clocks
 ~~~~~~~~~~~~~~~~~~~
