@@ -17,6 +17,10 @@ GLOBAL_BUFFERS = ("DCCA", "DCSC")
 GLOBAL_SKEW = 0.45
 GLOBAL_INSERTION = 2.5
 
+# Hold margin on every path within one clock, on top of the clock network margins
+# (doc/clocking.rst, Hold)
+HOLD_MARGIN = 0.05
+
 # The network reaches a tile from a spine over the vertical wire of its tap column
 # and then the horizontal branch of its row. Two tiles on the wires of one tap and
 # one spine are taken to differ by the wire between them, at the slowest per-tile
@@ -25,6 +29,7 @@ GLOBAL_INSERTION = 2.5
 # dedicated clock wires are faster than general routing. Both figures are assumed.
 TREE_BASE = 0.10
 TREE_PER_TILE = 0.045
+BELOW_LISTED = 100
 GLOBALS = os.path.join(os.environ.get("TRELLIS_DB", "/usr/local/share/trellis/database"),
                        "ECP5", "LFE5U-85F", "globals.json")
 
@@ -456,6 +461,8 @@ def tile_skew(launch_tile, capture_tile, skew, tree):
         return skew, "global clock skew"
     if launch_tile == capture_tile:
         return 0.0, "global clock skew, same tile"
+    if tree is None:
+        return skew, "global clock skew"
     launch_tree, launch_across, launch_along = tree(*launch_tile)
     capture_tree, capture_across, capture_along = tree(*capture_tile)
     if launch_tree == capture_tree:
@@ -497,7 +504,7 @@ def check(path, margin, skew, insertion, shown, tiles=None, tree=None):
           f"{checks} setup/hold checks")
     print(f"hold: global clock skew margin {skew:.3f} ns between two registers on the global network, "
           f"global clock insertion margin {insertion:.3f} ns where only the capture clock is on it, "
-          f"extra margin {margin:.3f} ns on every path (skew and insertion assumed)")
+          f"hold margin {margin:.3f} ns on every path (skew and insertion assumed)")
 
     # Launch times per clock source and launch clock network
     starts = {}
@@ -528,8 +535,8 @@ def check(path, margin, skew, insertion, shown, tiles=None, tree=None):
     print(f"hold: {len(roots)} clock sources: " + ", ".join(pin_name(root) for root in roots))
     ordered = design.order()
 
-    # Keep the worst launch network for every capture check
-    worst = {}
+    # Keep every launch network of each capture check
+    entries = {}
     reached = {}
     for group in sorted(starts, key=lambda item: (item[0], item[1] or "")):
         root, launch_network = group
@@ -541,26 +548,46 @@ def check(path, margin, skew, insertion, shown, tiles=None, tree=None):
                 continue
             clock_term, term_name = clock_margin(launch_network, capture_network, skew, insertion)
             slack = arrival[data_pin] - clock_arrival - hold - margin - clock_term
+            entries.setdefault((data_pin, clock_pin), []).append(
+                (slack, group, data_pin, clock_pin, clock_arrival, edge, hold, clock_term, term_name,
+                 arrival, previous))
 
-            # Registers in one tile or on the wires of one tap see less than the full skew. Take
-            # the skew of each launch that fails with the full figure, and keep the
-            # worst slack of them.
-            if tiles is not None and term_name == "global clock skew" and slack < 0:
-                capture_tile = tiles.get(data_pin[0])
-                limit = clock_arrival + hold + margin + skew
-                slack = float("inf")
-                for output, time in launches_within(design, data_pin, starts[group], limit):
-                    term, name = tile_skew(tiles.get(output[0]), capture_tile, skew, tree)
-                    if time - clock_arrival - hold - margin - term < slack:
-                        slack = time - clock_arrival - hold - margin - term
-                        clock_term, term_name = term, name
-                if slack == float("inf"):
-                    raise SdfError(f"{pin_name(data_pin)}: no launch found for a failing hold path")
-            key = (data_pin, clock_pin)
-            if key not in worst or slack < worst[key][0]:
-                worst[key] = (slack, group, data_pin, clock_pin, clock_arrival, edge, hold,
-                              clock_term, term_name, arrival, previous)
-    results = list(worst.values())
+    # Registers in one tile or on the wires of one tap see less than the full skew. Take
+    # the skew of each launch of a check, and keep the worst slack of them.
+    def refine(entry):
+        slack, group, data_pin, clock_pin, clock_arrival, edge, hold, clock_term, term_name, arrival, previous = entry
+        if term_name != "global clock skew" or id(entry) in refined:
+            return entry
+        # A launch at least the skew after the earliest one cannot be worse than it
+        capture_tile = tiles.get(data_pin[0])
+        limit = arrival[data_pin] + skew + 1e-9
+        slack = float("inf")
+        for output, time in launches_within(design, data_pin, starts[group], limit):
+            term, name = tile_skew(tiles.get(output[0]), capture_tile, skew, tree)
+            if time - clock_arrival - hold - margin - term < slack:
+                slack = time - clock_arrival - hold - margin - term
+                clock_term, term_name = term, name
+        if slack == float("inf"):
+            raise SdfError(f"{pin_name(data_pin)}: no launch found for a hold path within the skew")
+        result = (slack, group, data_pin, clock_pin, clock_arrival, edge, hold, clock_term, term_name,
+                  arrival, previous)
+        refined.add(id(result))
+        return result
+
+    # Take the tile skew on every failing check, then on the least slacks until no check
+    # with the full skew can be below the worst one found, since the full skew is an upper bound
+    refined = set()
+    if tiles is not None:
+        for key, group_entries in entries.items():
+            if min(entry[0] for entry in group_entries) < 0:
+                entries[key] = [refine(entry) for entry in group_entries]
+        least = float("inf")
+        for key in sorted(entries, key=lambda key: min(entry[0] for entry in entries[key])):
+            if min(entry[0] for entry in entries[key]) >= least:
+                break
+            entries[key] = [refine(entry) for entry in entries[key]]
+            least = min(least, min(entry[0] for entry in entries[key]))
+    results = [min(group_entries, key=lambda entry: entry[0]) for group_entries in entries.values()]
 
     crossing, unreached, pairs = count_crossings(captures, reached)
     print(f"hold: {len(results)} flop-to-flop checks; {crossing} endpoints reached only from other clocks "
@@ -578,12 +605,12 @@ def check(path, margin, skew, insertion, shown, tiles=None, tree=None):
     for result in results:
         name = result[8] or "no clock margin"
         count, least = kinds.get(name, (0, float("inf")))
-        kinds[name] = (count + 1, min(least, result[0] + result[7]))
+        kinds[name] = (count + 1, min(least, result[0] + result[7] + margin))
     for name, (count, least) in sorted(kinds.items()):
-        print(f"hold: {name}: {count} checks, worst slack {least:.3f} before that margin")
+        print(f"hold: {name}: {count} checks, worst slack {least:.3f} before that margin and the hold margin")
 
     # Worst slack per clock
-    print(f"hold: {'clock source':<48} {'endpoints':>9} {'worst slack':>12}")
+    print(f"hold: {'clock source':<48} {'endpoints':>9} {'worst slack':>12} {'without margin':>15}")
     worst_by_root = {}
     for result in results:
         slack, root = result[0], result[1][0]
@@ -592,7 +619,7 @@ def check(path, margin, skew, insertion, shown, tiles=None, tree=None):
     for root in roots:
         if root in worst_by_root:
             count, least = worst_by_root[root]
-            print(f"hold: {pin_name(root):<48} {count:>9} {least:>9.3f} ns")
+            print(f"hold: {pin_name(root):<48} {count:>9} {least:>9.3f} ns {least + margin:>12.3f} ns")
         else:
             print(f"hold: {pin_name(root):<48} {0:>9} {'no paths':>12}")
 
@@ -647,14 +674,27 @@ def check(path, margin, skew, insertion, shown, tiles=None, tree=None):
         elif term_name:
             print(f"hold:   {clock_term:8.3f}  {term_name}, assumed")
         if margin:
-            print(f"hold:   {margin:8.3f}  margin")
+            print(f"hold:   {margin:8.3f}  hold margin")
         if launch_edge != edge:
             print("hold:   opposite edges, checked as the same edge, which is pessimistic by half a period")
 
+    # List every check below the hold margin with its launch and clock term
+    below = [result for result in results if result[0] < 0]
+    for (slack, group, data_pin, clock_pin, clock_arrival, edge, hold, clock_term, term_name,
+         arrival, previous) in below[:BELOW_LISTED]:
+        pin = data_pin
+        while previous[pin] is not None:
+            pin = previous[pin]
+        print(f"hold: below margin: {pin_name(data_pin)} slack {slack:.3f} ns, {slack + margin:.3f} ns "
+              f"without the margin, from {pin_name(pin)}, {term_name or 'no clock margin'} {clock_term:.3f} ns")
+    if len(below) > BELOW_LISTED:
+        print(f"hold: below margin: {len(below) - BELOW_LISTED} more checks not listed")
+
     least = results[0][0]
-    failing = sum(1 for result in results if result[0] < 0)
+    failing = len(below)
     verdict = "FAIL" if failing else "PASS"
     print(f"hold: {verdict} {path}: worst slack {least:.3f} ns, {failing} failing checks, "
+          f"worst slack without the {margin:.3f} ns margin {least + margin:.3f} ns, "
           f"global clock skew margin {skew:.3f} ns")
     return failing == 0
 
@@ -663,7 +703,8 @@ def main():
     parser = argparse.ArgumentParser(description="Check hold on the SDF that nextpnr writes after routing.")
     parser.add_argument("sdf", nargs="+", help="SDF file written by nextpnr --sdf")
     parser.add_argument("--paths", type=int, default=5, help="worst paths to print per file")
-    parser.add_argument("--margin", type=float, default=0.0, help="extra hold margin in ns on every path")
+    parser.add_argument("--margin", type=float, default=HOLD_MARGIN,
+                        help=f"hold margin in ns on every path, at least the default {HOLD_MARGIN}")
     parser.add_argument("--skew", type=float, default=GLOBAL_SKEW,
                         help="skew of the global clock network in ns, taken from paths between two registers "
                              f"on it (default {GLOBAL_SKEW}, assumed)")
@@ -674,10 +715,14 @@ def main():
                                             "out between two registers of one tile and reduced within one tap")
     parser.add_argument("--globals", default=GLOBALS,
                         help="clock taps of the device from the Trellis database, read with --placement")
+    parser.add_argument("--no-taps", action="store_true",
+                        help="with --placement, take the full skew between any two tiles (planted tests)")
     args = parser.parse_args()
     for name in ("margin", "skew", "insertion"):
         if getattr(args, name) < 0:
             parser.error(f"--{name} must not be negative")
+    if args.margin < HOLD_MARGIN:
+        parser.error(f"--margin must be at least the hold margin of {HOLD_MARGIN} ns")
     sys.setrecursionlimit(100000)
 
     passed = True
@@ -685,10 +730,14 @@ def main():
     if args.placement:
         try:
             tiles = read_tiles(args.placement)
-            tree = read_taps(args.globals)
-            print(f"hold: {len(tiles)} placed cells from {args.placement}, clock taps from {args.globals}")
-            print(f"hold: skew within one tap {TREE_BASE:.3f} ns + {TREE_PER_TILE:.3f} ns per tile "
-                  f"(assumed), none within one tile")
+            if args.no_taps:
+                print(f"hold: {len(tiles)} placed cells from {args.placement}, full skew between any two tiles, "
+                      "none within one tile")
+            else:
+                tree = read_taps(args.globals)
+                print(f"hold: {len(tiles)} placed cells from {args.placement}, clock taps from {args.globals}")
+                print(f"hold: skew within one tap {TREE_BASE:.3f} ns + {TREE_PER_TILE:.3f} ns per tile "
+                      f"(assumed), none within one tile")
         except SdfError as error:
             print(f"hold: ERROR {error}")
             return 1
