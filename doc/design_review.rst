@@ -302,7 +302,12 @@ of the grade 8 image. Each was worked the same way as a review finding.
        arrives before the skew (0.45 ns across trees, the tap figure less 0.09 ns
        within one). A shared wire is detoured instead where every register below it
        is a direct capture. A detour is at most 1.50 ns and touches no arc with
-       logic, and the Fmax that nextpnr reports is taken before it.
+       logic, and the Fmax that nextpnr reports is taken before it. From ``6b41005``
+       the check and the repair ask a hold margin of 0.05 ns on every path within one
+       clock on top of the skew (``doc/clocking.rst``, *Hold*). From ``49d568f`` the
+       check gives the exact tap-tree worst slack. The 0.001 ns to 0.006 ns of
+       ``4ac3973`` was a bound taken with the full skew on passing checks, and the
+       exact figures of those routes are 0.097 ns (grade 8) and 0.126 ns (grade 7).
      - ``tests/flow`` (34 of 34) and ``make hold-plant`` at ``4dc08cc``. Variant 0
        fails on its plain route (-0.091 ns, 7 checks) and passes after the repair
        (0.019 ns). A repair that stops at 0.30 ns leaves 5 checks failing
@@ -312,9 +317,10 @@ of the grade 8 image. Each was worked the same way as a review finding.
        2 to 4 fail two each (R44), and grade 8 seed 3 was stopped after 90 minutes in routing. Before the
        repair the tap model failed 29, 18 and 13 checks on grade 8 seeds 1, 2 and 4
        and 24 and 13 on grade 7 seeds 3 and 4 (routed SDFs of ``b56fcd1``,
-       ``e6d3727``).
-     - met on all four seeds of both grades at ``4ac3973`` (R44). Skew figures
-       assumed
+       ``e6d3727``). ``tests/flow`` (71 of 71) and ``make hold-plant`` with the margin
+       at ``3f56855``, and the seeds of ``make pnr-both`` (``runs/hold-check``).
+     - met with the 0.05 ns margin on the seeds that ``runs/hold-check`` lists. Skew
+       figures and margin assumed
    * - R31
      - high
      - Ready and credit signals ran combinationally from one processing unit into the
@@ -589,9 +595,12 @@ and on the release 1.0 logic. Each was worked the same way as a review finding.
        register fed on M, with no CE or LSR net, that still has no detour is placed on
        one of the 24 nearest free and legal flip-flop sites within two tiles, and its
        clock, data and output nets are routed again to the hold need of the new tile.
+       Each short arc is logged with its shortfall and the reason.
      - ``make pnr-both`` at ``e96e672``, ``5227dc0`` and ``4ac3973``
        (``runs/pnr-g7``, ``runs/pnr-g8``, ``runs/hold-check``), ``tests/flow`` (the
-       move test fails on the script before ``cfde9b6``)
+       move test fails on the script before ``cfde9b6``). ``make hold-plant`` plants a
+       capture register whose free feeds are all taken, so that only a move repairs
+       it, and requires the check to fail with ``HOLD_FIX_MOVE=0`` (``48145cc``)
      - met on all four seeds of both grades at ``4ac3973``. At ``5227dc0`` grade 8
        seed 1 missed one check by 0.046 ns with no free detour, which the register
        move of ``cfde9b6`` repairs. The committed grade 8 seed is seed 2
@@ -704,12 +713,19 @@ and on the release 1.0 logic. Each was worked the same way as a review finding.
        hold check, which reads sites from that file, would take the old tile.
      - The repair writes the new site into ``NEXTPNR_BEL`` of a moved register, and it
        stops on a placement whose saved routes do not start at their driver
-       (``cfde9b6``). The saved routes are still the router's.
+       (``cfde9b6``). The saved routes are still the router's. From ``6b41005``
+       ``flow/netlist_compare.py`` compares every cell's type, parameters and
+       connections and every net's driver and users in the saved placement with a
+       snapshot that the repair takes before its first change, on every seed, so the
+       repair is shown to change no logic. nextpnr can write a design only once, so
+       the snapshot is its netlist in memory at the start of the repair, not the
+       synthesis netlist.
      - ``tests/flow`` (a route that misses its driver stops the repair, which fails on
        the script before ``cfde9b6``). A reload of the repaired grade 8 seed 1
        placement stops with nextpnr exit code 125 and writes no SDF
-       (``runs/hold-check``).
-     - fixed for sites, routes in the saved placement open
+       (``runs/hold-check``). ``make hold-plant`` compares the repaired plants and
+       fails on a copy with one connection changed.
+     - fixed for sites and connectivity, routes in the saved placement open
    * - R54
      - low
      - The repair detours short arcs that cross between clocks as well, although the
@@ -717,9 +733,11 @@ and on the release 1.0 logic. Each was worked the same way as a review finding.
        checks instead. Wires spent on them are lost to arcs that need them, and grade 8
        seed 4 of ``5227dc0`` logs one such arc as not rerouted
        (``u_rx_settings.u_handshake.held[93]``).
-     - None yet. The arc does not count as a hold failure.
-     - ``runs/pnr-g8`` (``hold_fix.log`` of grade 8 seed 4)
-     - open, weakness
+     - The repair leaves arcs between clock sources as routed (``6b41005``), and a
+       block RAM counts as on the launch clock if either of its clocks is
+       (``3f56855``). 25 of the 462 arcs lengthened at ``4ac3973`` were crossings.
+     - ``tests/flow`` (the block RAM case fails on ``6b41005``), ``runs/hold-check``
+     - fixed
 
 Longer high-band code
 ---------------------
