@@ -400,3 +400,42 @@ hold (0.003, 0.002, 0.002 and 0.003 ns), setup and the crossings are as in the t
 above. ``make pnr SPEED=7`` reports ``4 of 4 runs meet every clock, hold and setup
 after the repair too``, and every bitstream packs. The seeds took 1,789 s, 935 s,
 2,722 s and 3,080 s.
+
+Baseline of the 110-tap code: ``ab2ac7d``
+-----------------------------------------
+
+``make pnr-both`` on a checkout of ``ab2ac7d`` with an empty build folder
+(``runs/pnr-g8``), with the 110-tap netlist and the floorplan of the 100-tap image.
+
+==== ======== ======== ======== ========== ========= ======== ============== ===========
+Seed Time     proc_clk link_clk eth_tx_clk RGMII_RXC ctrl_clk Hold, tap-tree Setup after
+                                                              skew, repaired the repair
+==== ======== ======== ======== ========== ========= ======== ============== ===========
+1    1,643 s  108.46   121.02   158.70     154.27    82.10    0.002 ns       0.780 ns
+2    1,789 s  116.28   115.61   156.42     154.80    82.87    0.005 ns       1.350 ns
+3    5,049 s  109.53   109.76   158.25     159.16    71.37    0.003 ns       0.870 ns
+4    1,589 s  107.28   118.88   159.49     148.81    83.97    0.012 ns       0.679 ns
+==== ======== ======== ======== ========== ========= ======== ============== ===========
+
+Every clock, hold and setup pass on all four seeds, and every bitstream packs, but
+``make pnr SPEED=7`` fails. On the committed seed 1 the routed crossing from
+``ctrl_clk`` into ``eth_tx_clk`` takes 8.02 ns against its 8 ns bound. The path is the
+assertion of the Ethernet transmit reset, from ``pll_rst`` through the LUT of
+``por_arst`` and the LUT of ``u_eth_tx_reset.arst`` into the synchroniser's LSR::
+
+  Info:   clk-to-q  0.46  0.46 Source pll_rst_TRELLIS_FF_Q.Q
+  Info:    routing  1.73  2.19 Net pll_rst (33,7) -> (45,21)
+  Info:    routing  2.24  4.63 Net por_arst (45,21) -> (58,41)
+  Info:    routing  2.82  7.66 Net u_eth_tx_reset.arst (58,41) -> (68,75)
+  Info:      setup  0.36  8.02 Source u_eth_tx_reset.stage_TRELLIS_FF_Q.LSR
+
+The fix registers the power-on reset and each domain's reset in ``ctrl_clk``, so that
+every wire to a synchroniser starts at a flop. The other seeds pass the crossing check
+(seed 3 gives 8.12 ns from ``ctrl_clk`` into ``link_clk`` against 10 ns).
+
+The four spare right-half multiplier sites were taken by other units here too. Seed 1
+has the tracker 2 in row 34 and ``hfe`` 1 and ``lfe`` 1 in row 58, and seeds 2 to 4
+have the compounder 2 in row 34 and ``hfe`` 2 in row 58. Against the 100-tap image
+(109.64, 109.30, 116.39 and 102.89 MHz) ``proc_clk`` moved by -1% to +6%.
+
+.. image:: ab2ac7d-seed1-placement.png

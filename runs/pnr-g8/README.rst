@@ -625,3 +625,47 @@ failed at ``5227dc0`` and one more that the new step reached first::
 ``make pnr SPEED=8`` reports ``4 of 4 runs meet every clock, hold and setup after the
 repair too``, every bitstream packs, and the routed crossings pass. The committed seed
 stays 2.
+
+Baseline of the 110-tap code: ``ab2ac7d``
+-----------------------------------------
+
+``make pnr-both`` on a checkout of ``ab2ac7d`` with an empty build folder, whose
+netlist has the 110-tap code (37 taps per pass, 126 MULT18X18D, 22,463 LUT4 and
+36,577 flip-flops in synthesis) and whose floorplan, LPF and flow are those of the
+100-tap image. The machine carried other place-and-route and simulation runs at the
+same time (load about 30 on 15 cores), so the times are longer than before.
+
+==== ======== ======== ======== ========== ========= ======== ============== ===========
+Seed Time     proc_clk link_clk eth_tx_clk RGMII_RXC ctrl_clk Hold, tap-tree Setup after
+                                                              skew, repaired the repair
+==== ======== ======== ======== ========== ========= ======== ============== ===========
+1    1,733 s  125.47   132.24   188.47     174.00    94.41    0.006 ns       2.030 ns
+2    4,161 s  129.28   141.66   166.22     178.28    87.81    0.005 ns       1.984 ns
+3    1,782 s  128.90   126.98   170.79     198.69    95.32    0.004 ns       2.125 ns
+4    5,400 s  stopped in routing with about 71,000 overused wires
+==== ======== ======== ======== ========== ========= ======== ============== ===========
+
+Every clock and hold pass on seeds 1 to 3, and ``make pnr SPEED=8`` reports ``3 of 4
+runs meet every clock, hold and setup after the repair too`` and passes. The routed
+crossings pass on every routed seed and every bitstream packs. The hold figures are
+those of the check of ``ab2ac7d`` (no margin, full-skew bound on passing checks).
+
+The 74 segment multipliers all sit in the right halves of rows 10, 34 and 58 (26, 24
+and 24 sites), but the four spare right-half sites were taken by other units on every
+routed seed, which L4 of the review rules out:
+
+==== ====================================== ==========================================
+Seed Row 34 right half                      Row 58 right half
+==== ====================================== ==========================================
+1    ``hc_array`` 24, compounder 2          ``hc_array`` 24, ``hfe`` 2
+2    ``hc_array`` 24, compounder 2          ``hc_array`` 24, ``hfe`` 2
+3    ``hc_array`` 24, compounder 2          ``hc_array`` 24, ``hfe`` 2
+==== ====================================== ==========================================
+
+Against the 100-tap image (``5227dc0``, 129.65, 127.93, 132.15 and 117.95 MHz), the
+``proc_clk`` figures of the routed seeds moved by -3.2% to +1.1%. The cost shows in
+routing time instead. The right halves of the multiplier rows are now full, seed 2
+routed in 4,161 s where it took 762 s, and seed 4 did not finish. The load of the
+machine accounts for part of that, and the run does not separate the two causes.
+
+.. image:: ab2ac7d-seed2-placement.png
