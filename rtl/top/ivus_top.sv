@@ -86,33 +86,56 @@ module ivus_top
   assign eth_rx_clk = RGMII_RXC;
 
   // Power-on reset waits for the PLL and a clean RESET_N
-  logic pll_rst, reset_n_level, reset_n_rise, por_arst;
+  logic pll_rst, reset_n_level, reset_n_rise;
 
   reset_sync u_pll_reset (.clk(ctrl_clk), .arst(!pll_locked), .rst(pll_rst));
 
   input_filter #(.STABLE_CYCLES(1000)) u_reset_filter (
     .clk(ctrl_clk), .rst(pll_rst), .pin(RESET_N), .level(reset_n_level), .rise(reset_n_rise));
 
-  assign por_arst = pll_rst || !reset_n_level;
-
   // One reset per domain, each also taken on request
   logic [3:0] reset_request;
   logic       link_clock_ok;
+
+  // Register each domain's reset before it leaves ctrl_clk, so that only one LUT
+  // stands between a flop and a synchroniser. With two, the assertion into
+  // eth_tx_clk took 8.02 ns on grade 7, over the 8 ns crossing bound. pll_rst stays
+  // outside the flops because it must assert with no clock. Both flops start set,
+  // as configuration leaves them, so that every domain is in reset from the start.
+  /* verilator lint_off PROCASSINIT */
+  logic       por_request = 1'b1;
+  logic [3:0] domain_request = '1;
+  /* verilator lint_on PROCASSINIT */
+  logic       por_arst;
+  logic [3:0] domain_arst;
+
+  always_ff @(posedge ctrl_clk or posedge pll_rst)
+    if (pll_rst) begin
+      por_request    <= 1'b1;
+      domain_request <= '1;
+    end else begin
+      por_request    <= !reset_n_level;
+      domain_request <= {4{!reset_n_level}} | reset_request;
+    end
+
+  assign por_arst    = pll_rst || por_request;
+  assign domain_arst = {4{pll_rst}} | domain_request;
+
   logic       ctrl_por_rst, ctrl_rst, link_por_rst, link_rst, proc_rst, eth_tx_rst, eth_rx_rst;
   logic       eth_tx_por_rst, eth_rx_por_rst;
 
   reset_sync u_ctrl_reset     (.clk(ctrl_clk),   .arst(por_arst), .rst(ctrl_por_rst));
   reset_sync u_link_por_reset (.clk(link_clk),   .arst(por_arst), .rst(link_por_rst));
-  reset_sync u_link_reset     (.clk(link_clk),   .arst(por_arst || reset_request[0] || !link_clock_ok),
+  reset_sync u_link_reset     (.clk(link_clk),   .arst(domain_arst[0] || !link_clock_ok),
                                .rst(link_rst));
-  reset_sync u_proc_reset     (.clk(proc_clk),   .arst(por_arst || reset_request[1]), .rst(proc_rst));
+  reset_sync u_proc_reset     (.clk(proc_clk),   .arst(domain_arst[1]), .rst(proc_rst));
 
   // The processing chain resets synchronously, so it gets its own reset flops
   logic proc_sync_rst;
 
-  reset_sync u_proc_sync_reset (.clk(proc_clk), .arst(por_arst || reset_request[1]), .rst(proc_sync_rst));
-  reset_sync u_eth_tx_reset   (.clk(eth_tx_clk), .arst(por_arst || reset_request[2]), .rst(eth_tx_rst));
-  reset_sync u_eth_rx_reset   (.clk(eth_rx_clk), .arst(por_arst || reset_request[3]), .rst(eth_rx_rst));
+  reset_sync u_proc_sync_reset (.clk(proc_clk), .arst(domain_arst[1]), .rst(proc_sync_rst));
+  reset_sync u_eth_tx_reset   (.clk(eth_tx_clk), .arst(domain_arst[2]), .rst(eth_tx_rst));
+  reset_sync u_eth_rx_reset   (.clk(eth_rx_clk), .arst(domain_arst[3]), .rst(eth_rx_rst));
   reset_sync u_eth_tx_por_reset (.clk(eth_tx_clk), .arst(por_arst), .rst(eth_tx_por_rst));
   reset_sync u_eth_rx_por_reset (.clk(eth_rx_clk), .arst(por_arst), .rst(eth_rx_por_rst));
 
