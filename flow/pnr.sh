@@ -23,8 +23,9 @@ fi
 echo "pnr: $json seed $seed grade $speed into $out"
 start=$(date +%s)
 HOLD_FIX_LOG="$out/hold_fix.log" timeout 5400 nextpnr-ecp5 "${args[@]}" --pre-place flow/floorplan.py --post-route flow/hold_fix.py \
-  --textcfg "$out/ivus_top.config" --write "$out/placed.json" --sdf "$out/ivus_top.sdf" -q
-status=$?
+  --textcfg "$out/ivus_top.config" --write "$out/placed.json" --sdf "$out/ivus_top.sdf" -q 2>&1 | tee "$out/nextpnr.out"
+status=${PIPESTATUS[0]}
+grep "^floorplan:" "$out/nextpnr.out" > "$out/floorplan.log"
 if [ $status -eq 124 ]; then
   echo "pnr: seed $seed stopped after 5400 s" | tee -a "$out/nextpnr.log"
 fi
@@ -53,5 +54,7 @@ fi
 if [ -f "$out/placed.json" ]; then
   python3 flow/placement_png.py "$out/placed.json" "$out/placement.png"
   python3 flow/floorplan_report.py "$out/placed.json" > "$out/floorplan.txt"
+  echo $? > "$out/floorplan_exit"
+  grep -E "^(multipliers|FAIL|PASS)" "$out/floorplan.txt"
 fi
 exit $status
