@@ -83,6 +83,11 @@ def read_run(folder):
         raise ReportError(f"{setup_path}: no clock with a setup slack")
     run["setup_exit"] = int(setup_exit.read_text())
 
+    floorplan_exit = folder / "floorplan_exit"
+    if not (folder / "floorplan.txt").is_file() or not floorplan_exit.is_file():
+        raise ReportError(f"{folder / 'floorplan.txt'} or its exit code is missing")
+    run["floorplan_exit"] = int(floorplan_exit.read_text())
+
     if not report_path.is_file():
         raise ReportError(f"{report_path} is missing")
     report = json.loads(report_path.read_text())
@@ -118,6 +123,7 @@ def print_run(run):
     for name, (slack, fmax, verdict) in sorted(run["setup"].items()):
         print(f"   setup {name:34s} worst slack {slack:6.3f} ns, {fmax:.2f} MHz after the hold repair  {verdict}")
     print(f"   setup check exit code {run['setup_exit']}")
+    print(f"   floorplan check exit code {run['floorplan_exit']}")
     print("   cell            used / available")
     for cell, (used, available) in run["util"].items():
         print(f"   {cell:15s} {used:6d} / {available}")
@@ -134,8 +140,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folders", nargs="+")
     parser.add_argument("--require-pass", action="store_true",
-                        help="fail unless every clock, hold and setup after the repair pass on the first run "
-                             "(the committed seed) and on one other")
+                        help="fail unless every clock, hold and setup after the repair and the floorplan check "
+                             "pass on the first run (the committed seed) and on one other")
     args = parser.parse_args()
 
     runs = []
@@ -150,8 +156,10 @@ def main():
         print_run(run)
 
     passing = [not run["unfinished"] and all(v[2] == "PASS" for v in run["clocks"].values())
-               and run["exit_code"] == 0 and run["hold_exit"] == 0 and run["setup_exit"] == 0 for run in runs]
-    print(f"report: {sum(passing)} of {len(runs)} runs meet every clock, hold and setup after the repair too")
+               and run["exit_code"] == 0 and run["hold_exit"] == 0 and run["setup_exit"] == 0
+               and run["floorplan_exit"] == 0 for run in runs]
+    print(f"report: {sum(passing)} of {len(runs)} runs meet every clock, hold and setup after the repair too, "
+          "with every multiplier in its region")
     if args.require_pass and not (passing[0] and sum(passing[1:]) >= 1):
         sys.exit(1)
 
