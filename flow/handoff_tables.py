@@ -13,6 +13,9 @@ UNITS = ["u_link", "u_rec_match", "u_hfe", "u_hc_array", "u_lfe", "u_lc_array", 
          "u_low_env", "u_tracker", "u_compounder", "u_eth", "u_ctrl"]
 HARD_NAMES = {"MULT18X18D": ("multiplier", "multipliers"), "DP16KD": ("block RAM", "block RAMs")}
 HARD_ENTRY = re.compile(r"(\d+) (MULT18X18D|DP16KD) row (\d+)")
+MULT_LINE = re.compile(r"^row +(\d+) (left|right) +(\d+)  ?(.*)$", re.M)
+MULT_ROWS = (10, 34, 58)
+UNIT_COUNT = re.compile(r"([a-z_]+) (\d+)")
 
 
 class TableError(Exception):
@@ -45,7 +48,7 @@ def placement(folder):
     if not path.is_file():
         raise TableError(f"{path} is missing")
     units = {}
-    for line in path.read_text().splitlines()[1:]:
+    for line in path.read_text().split("\n\n")[0].splitlines()[1:]:
         fields = line.split(None, 4)
         if len(fields) < 4:
             raise TableError(f"{path}: unparsed line: {line}")
@@ -55,6 +58,22 @@ def placement(folder):
     if missing:
         raise TableError(f"{path}: no line for {', '.join(missing)}")
     return units
+
+
+def multipliers(folder):
+    """Multipliers by row and half, and the count outside their regions, from floorplan.txt."""
+    path = pathlib.Path(folder) / "floorplan.txt"
+    if not path.is_file():
+        raise TableError(f"{path} is missing")
+    text = path.read_text()
+    halves = {(int(row), half): (int(count), units.strip())
+              for row, half, count, units in MULT_LINE.findall(text)}
+    if len(halves) != len(MULT_ROWS) * 2:
+        raise TableError(f"{path}: no multiplier count by row and half")
+    outside = re.search(r"^multipliers outside their regions: (\d+) of (\d+)$", text, re.M)
+    if not outside or not re.search(r"^(PASS|FAIL) ", text, re.M):
+        raise TableError(f"{path}: no region check")
+    return halves, int(outside.group(1)), int(outside.group(2))
 
 
 def span(text):
@@ -122,6 +141,42 @@ def placement_table(args):
     return list_table(header, rows, [14, 8, 11, 11, 11, 11, 34])
 
 
+def multiplier_table(args):
+    # Every seed of both grades, committed seeds first within each grade
+    folders = sorted([args.grade8, args.grade7] + args.other,
+                     key=lambda folder: (-int(run_name(folder).split()[1]), folder not in (args.grade8, args.grade7),
+                                         run_name(folder)))
+    names = [run_name(folder) for folder in folders]
+    for grade in (8, 7):
+        for seed in (1, 2, 3, 4):
+            if f"grade {grade} seed {seed}" not in names:
+                raise TableError(f"no placement of grade {grade} seed {seed}")
+    header = ["Run"] + [f"Row {row}, {half}" for row in MULT_ROWS for half in ("left", "right")] + \
+             ["Outside their regions"]
+    rows = []
+    for folder in folders:
+        halves, outside, total = multipliers(folder)
+        label = run_name(folder).capitalize().replace(" seed", ", seed")
+        if folder in (args.grade8, args.grade7):
+            label += " (committed)"
+        rows.append([label] + [str(halves[(row, half)][0]) for row in MULT_ROWS for half in ("left", "right")] +
+                    [f"{outside} of {total}"])
+    totals = list_table(header, rows, [26, 9, 9, 9, 9, 9, 9, 20])
+
+    # Units by row and half on the committed seeds
+    first, _, _ = multipliers(args.grade8)
+    second, _, _ = multipliers(args.grade7)
+    unit_rows = []
+    for row in MULT_ROWS:
+        for half in ("left", "right"):
+            units = UNIT_COUNT.sub(r"``\1`` \2", first[(row, half)][1])
+            other = UNIT_COUNT.sub(r"``\1`` \2", second[(row, half)][1])
+            unit_rows.append([f"Row {row}, {half} half", units or "none",
+                              "same" if other == units else (other or "none")])
+    header = ["Sites", run_name(args.grade8).capitalize(), run_name(args.grade7).capitalize()]
+    return totals + "\n" + list_table(header, unit_rows, [20, 40, 40])
+
+
 def clock_table(args):
     # Routed Fmax of every seed, committed seeds first within each grade
     sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
@@ -171,7 +226,7 @@ def main():
             f".. Do not edit by hand.\n\n")
     try:
         tables = (("crossings.rst", crossing_table(args)), ("placement.rst", placement_table(args)),
-                  ("clocks.rst", clock_table(args)))
+                  ("clocks.rst", clock_table(args)), ("multipliers.rst", multiplier_table(args)))
         for name, table in tables:
             print(f"handoff_tables: writing {out / name}", flush=True)
             (out / name).write_text(note + table)
