@@ -24,8 +24,9 @@ for run in ${RUNS:-hc_array hc_array_37 lc_array hfe lfe proc_chain}; do
     options="-G HC_TAPS=110"
   fi
 
-  # Keep the segments of an array on their multiplier rows, and the tracker of the
-  # chain in its region, as in the whole design
+  # Keep the segments of an array on their multiplier rows, and every region of the
+  # chain, as in the whole design. The front ends alone are placed free: with its
+  # multipliers held, hfe kept the static placer in its spreading loop.
   floorplan=()
   if [ "$top" = hc_array ] || [ "$top" = lc_array ] || [ "$top" = proc_chain ]; then
     floorplan=(--pre-place flow/floorplan.py)
