@@ -17,20 +17,23 @@ UNIT_REGIONS = [
 # segment, which takes the samples and the code words, nearest the front end.
 # The other units share the left halves (columns 4 to 59). Prefixes are relative
 # to the unit, and an empty prefix takes every multiplier of the unit.
+# Each box spans eight rows either side of its multiplier rows, which hold no logic.
+# The static placer spreads the cells of a region inside its box, and with boxes one
+# row high hc_array alone never left its spreading loop.
 # With every cell of a segment in its region, the static placer's strict
 # legalisation of hc_array ran for over 15 minutes without finishing, so only
 # the multipliers are held and their trees follow them.
 MULTIPLIER_REGIONS = {
     "hc_array": [
-        ("segment[0].", (62, 10, 119, 10)),
-        ("segment[1].", (62, 34, 119, 34)),
-        ("segment[2].", (62, 58, 119, 58)),
+        ("segment[0].", (62, 2, 119, 18)),
+        ("segment[1].", (62, 26, 119, 42)),
+        ("segment[2].", (62, 50, 119, 66)),
     ],
-    "lc_array": [("", (22, 10, 59, 10))],
-    "lfe": [("", (4, 10, 18, 34))],
-    "tracker": [("", (22, 34, 41, 58))],
-    "compounder": [("", (44, 34, 59, 34))],
-    "hfe": [("", (44, 58, 59, 58))],
+    "lc_array": [("", (22, 2, 59, 18))],
+    "lfe": [("", (4, 2, 18, 42))],
+    "tracker": [("", (22, 26, 41, 66))],
+    "compounder": [("", (44, 26, 59, 42))],
+    "hfe": [("", (44, 50, 59, 66))],
 }
 SEGMENT_UNIT = "hc_array"
 MULTIPLIER = "MULT18X18D"
@@ -135,8 +138,6 @@ def apply(ctx, top):
                 if kind == "unit":
                     continue
                 sites[name].add((x, y))
-            elif kind != "unit":
-                continue
             ctx.addBelToRegion(name, bel)
 
     # Constrain the cells, multipliers to their multiplier region only

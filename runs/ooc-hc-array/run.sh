@@ -24,12 +24,11 @@ for run in ${RUNS:-hc_array hc_array_37 lc_array hfe lfe proc_chain}; do
     options="-G HC_TAPS=110"
   fi
 
-  # Keep the segments of an array on their multiplier rows, and every region of the
-  # chain, as in the whole design. The front ends alone are placed free: with its
-  # multipliers held, hfe kept the static placer in its spreading loop.
-  floorplan=()
-  if [ "$top" = hc_array ] || [ "$top" = lc_array ] || [ "$top" = proc_chain ]; then
-    floorplan=(--pre-place flow/floorplan.py)
+  # Hold the multipliers of each unit, and every region of the chain, as in the
+  # whole design. The fabric array has no multiplier cell to hold.
+  floorplan=(--pre-place flow/floorplan.py)
+  if [ "$run" = hc_array_fabric ]; then
+    floorplan=()
   fi
   if [ "$run" = proc_chain ]; then
     files="$cells $sources rtl/compress/hfe.sv rtl/compress/hc_array.sv rtl/compress/lfe.sv"
