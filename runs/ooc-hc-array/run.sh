@@ -20,11 +20,11 @@ for run in ${RUNS:-hc_array lc_array hfe lfe proc_chain}; do
     options="-G DSP_REGS=0 -G PRIMITIVE=0 -G MULT_IN_REGS=2 -G MULT_OUT_REGS=3"
   fi
 
-  # Keep the segments of an array on their multiplier rows, and the tracker of the
-  # chain in its region, as in the whole design
-  floorplan=()
-  if [ "$top" = hc_array ] || [ "$top" = lc_array ] || [ "$top" = proc_chain ]; then
-    floorplan=(--pre-place flow/floorplan.py)
+  # Hold the multipliers of each unit, and every region of the chain, as in the
+  # whole design. The fabric array has no multiplier cell to hold.
+  floorplan=(--pre-place flow/floorplan.py)
+  if [ "$run" = hc_array_fabric ]; then
+    floorplan=()
   fi
   if [ "$run" = proc_chain ]; then
     files="$cells $sources rtl/compress/hfe.sv rtl/compress/hc_array.sv rtl/compress/lfe.sv"
