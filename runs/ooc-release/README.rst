@@ -164,3 +164,47 @@ of the arrays use the regions of ``flow/floorplan.py`` for their multipliers onl
 they do not show the competition for multiplier sites of the whole design
 (``doc/floorplan.rst``). ``make ooc-both`` was not run again at ``9c5d423``, whose
 change reaches only the chain.
+
+Baseline of the 110-tap code: ``ab2ac7d``
+-----------------------------------------
+
+``make ooc-both`` on the checkout of ``ab2ac7d`` that ran the place-and-route baseline
+(``runs/pnr-g8``), with the scripts and regions of the 100-tap image and seed 1. The
+high-band array is built at 37 taps per pass. The run named ``hc_array_37`` was the
+same top and gave the same figures, so it was dropped from ``make ooc``
+(``fd39a0c``).
+
+============== ================== ================== ==================
+Top            Target             Grade 8            Grade 7
+============== ================== ================== ==================
+``hc_array``   133 MHz            172.27             150.35
+``lc_array``   133 MHz            stopped (note 1)   154.18
+``hfe``        133 MHz            192.64             168.10
+``lfe``        133 MHz            161.81             138.03
+``tracker``    133 MHz            159.49             140.63
+``env_cordic`` 133 MHz            216.12             188.75
+``compounder`` 133 MHz            180.25             153.26
+``lane_rx``    133 MHz            209.03             179.63
+``link_window`` 133 MHz           201.86, 242.42     174.70, 212.00
+``link_rx``    133 MHz            stopped (note 2)   stopped (note 2)
+``rec_match``  133 MHz            173.40, 275.03     146.50, 217.44
+``eth_core``   167 MHz            222.22, 230.84     193.80, 190.08
+``proc_chain`` 133 MHz            151.93             stopped (note 3)
+============== ================== ================== ==================
+
+Two figures give ``link_clk`` and ``proc_clk`` (``link_window``), ``proc_clk`` and
+``ctrl_clk`` (``rec_match``), or ``eth_rx_clk`` and ``eth_tx_clk`` (``eth_core``).
+Every unit that routed meets its target, and the units other than the arrays gave
+exactly the figures of release 2.0, since their netlists did not change. The array at
+37 taps gave the figures that release 2.0 measured for it (172.27 and 150.35 MHz).
+The processing chain as one top loses 4.7% against its slowest unit on grade 8
+(151.93 MHz against the tracker's 159.49 MHz).
+
+1. ``lc_array`` on grade 8 sat in the static placer's spreading loop with one of its
+   two block RAMs overlapping (iteration 83,210 after 58 minutes) and was stopped by
+   hand. The compression script had no time limit then and now stops a run after 30
+   minutes, as the link script does.
+2. ``link_rx`` was stopped by its script after 30 minutes on both grades, as at
+   release 2.0.
+3. ``proc_chain`` on grade 7 was still placing after 145 minutes and was stopped by
+   hand.
