@@ -65,6 +65,16 @@ def multipliers(folder):
     path = pathlib.Path(folder) / "floorplan.txt"
     if not path.is_file():
         raise TableError(f"{path} is missing")
+
+    # Refuse a placement left over from an earlier run of the folder. A stopped
+    # nextpnr writes no placed.json, and flow/pnr.sh would report the old one.
+    folder = pathlib.Path(folder)
+    placed, exit_file, seconds = folder / "placed.json", folder / "exit_code", folder / "seconds"
+    if not placed.is_file() or not exit_file.is_file() or not seconds.is_file():
+        raise TableError(f"{folder}: no placed.json, exit_code or seconds")
+    start = exit_file.stat().st_mtime - int(seconds.read_text()) - 1
+    if placed.stat().st_mtime < start:
+        raise TableError(f"{placed} is older than the last nextpnr run of its folder")
     text = path.read_text()
     halves = {(int(row), half): (int(count), units.strip())
               for row, half, count, units in MULT_LINE.findall(text)}
