@@ -400,3 +400,78 @@ hold (0.003, 0.002, 0.002 and 0.003 ns), setup and the crossings are as in the t
 above. ``make pnr SPEED=7`` reports ``4 of 4 runs meet every clock, hold and setup
 after the repair too``, and every bitstream packs. The seeds took 1,789 s, 935 s,
 2,722 s and 3,080 s.
+
+110-tap floorplan: ``706178d``
+------------------------------
+
+The regions and their cause are described in ``runs/pnr-g8`` (same section). The runs
+were ``make pnr SPEED=7 SEEDS="1 2"`` and then ``SEEDS="3 4"`` in the worktree, on the
+netlist of ``ab2ac7d``, against the baseline ``make pnr-both`` at ``ab2ac7d`` with the
+regions of the 100-tap image.
+
+==================== ======== ======== ======== ========== ========= ======== ======== ========== ===========
+Run                  Time     proc_clk link_clk eth_tx_clk RGMII_RXC ctrl_clk Hold     Setup      Multipliers
+                                                                                       after the  outside
+                                                                                       repair     regions
+==================== ======== ======== ======== ========== ========= ======== ======== ========== ===========
+``ab2ac7d`` seed 1   1,643 s  108.46   121.02   158.70     154.27    82.10    pass     pass       1
+``ab2ac7d`` seed 2   1,789 s  116.28   115.61   156.42     154.80    82.87    not read not read   1
+``ab2ac7d`` seed 3   stalled
+``ab2ac7d`` seed 4   1,589 s  107.28   118.88   159.49     148.81    83.97    pass     pass       1
+``4d8d13c`` seed 2   1,077 s  114.04   115.94   163.21     156.81    76.13    0.005 ns 1.231 ns   0
+``4d8d13c`` seed 1   stopped
+``706178d`` seed 1   1,548 s  117.00   125.52   149.52     147.56    75.83    0.003 ns 1.453 ns   0
+``706178d`` seed 2   stopped
+``706178d`` seed 3   793 s    113.37   116.60   150.99     158.45    78.26    0.005 ns 1.179 ns   0
+``706178d`` seed 4   2,983 s  121.01   121.83   167.06     159.74    78.19    0.003 ns 1.736 ns   0
+==================== ======== ======== ======== ========== ========= ======== ======== ========== ===========
+
+At ``ab2ac7d`` seed 3 was still routing with about 78,000 arcs left after 1,732 s of
+routing when it was read, and the hold and setup logs of seed 2 were not read. At
+``4d8d13c`` seed 1 was stopped by hand after 48 minutes with 84 arcs left in routing,
+because the boxes were replaced, and at ``706178d`` seed 2 after 27 minutes in routing
+with 96,239 arcs left.
+
+At ``706178d`` the committed seed 1 and seeds 3 and 4 meet every clock, hold with the
+tap-tree skew and setup after the repair, with every multiplier in its region, and
+``make pnr SPEED=7 SEEDS="3 4"`` reports ``2 of 2 runs meet every clock, hold and
+setup after the repair too, with every multiplier in its region``. ``SEEDS="1 2"``
+failed its verdict only because seed 2 was stopped. ``proc_clk`` has 13% to 21% over
+its target, against 7% to 16% with the old regions. Seed 2 had its router at about
+110,000 arcs left for ten minutes before it was stopped, so whether it would have
+routed is not known. ``python3 flow/cdc_check.py --routed`` passes on seed 1
+(largest ``ctrl_clk`` into ``eth_rx_clk`` 7.84 ns against 8 ns, ``ctrl_clk`` into
+``link_clk`` 7.31 ns against 10 ns). Every bitstream of a routed seed packs.
+
+.. image:: 706178d-seed1-placement.png
+
+The tracker paths, measured as in ``runs/pnr-g8`` (worst ``proc_clk`` slack in ns):
+
+==================== ============== ================== ==================
+Run                  Inside tracker Chain into tracker Tracker into chain
+==================== ============== ================== ==================
+``ab2ac7d`` seed 1   1.130          2.442              3.719
+``ab2ac7d`` seed 4   1.518          above 4.557        3.652
+``4d8d13c`` seed 2   1.231          4.753              3.495
+``706178d`` seed 1   1.453          3.191              4.466
+==================== ============== ================== ==================
+
+The worst path of the committed seed stays inside the tracker, from the line buffer's
+write select into the pairing decision, and no crossing path needed a register.
+
+Out of context on grade 7, seed 1, at ``706178d`` (MHz against 133):
+
+============== =========== =========== ============================
+Run            ``ab2ac7d`` ``706178d`` Note
+============== =========== =========== ============================
+``proc_chain`` not read    134.93      132.40 with one-row boxes (``lc_array`` code RAM into its load register)
+``hc_array``   150.35      152.98
+``lc_array``   154.18      151.70
+``lfe``        138.03      141.44
+``hfe``        168.10      156.59
+tracker        140.63      134.57      ``ab2ac7d`` without a region
+compounder     153.26      154.97
+============== =========== =========== ============================
+
+Every run meets 133 MHz, the chain by 1.5% and the tracker by 1.2%. The baseline
+``proc_chain`` run had not finished when this was written. Only seed 1 was run.

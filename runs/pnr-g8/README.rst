@@ -625,3 +625,143 @@ failed at ``5227dc0`` and one more that the new step reached first::
 ``make pnr SPEED=8`` reports ``4 of 4 runs meet every clock, hold and setup after the
 repair too``, every bitstream packs, and the routed crossings pass. The committed seed
 stays 2.
+
+110-tap floorplan: ``706178d``
+------------------------------
+
+With the 110-tap high-band code of ``ab2ac7d`` the three ``hc_array`` segments hold
+26, 24 and 24 multipliers, and the image 126 of 156. The baseline is ``make
+pnr-both`` at ``ab2ac7d`` with the regions of the 100-tap image. The segments stayed
+in their rows there, but the other units filled the four right-half sites that the
+segments leave (two tracker products, both compounder multipliers and two ``hfe``
+multipliers on seed 1), and one ``lc_array`` multiplier sat at ``X59/Y10``, outside
+its region, on each of the five seeds that routed. Read from their ``placed.json``:
+
+.. code-block:: text
+
+   pnr-g8-s1 outside: u_proc_chain.u_lc_array.slot[3].u_ii.dsp.u_mult X59/Y10/MULT18_1
+      (10, 'L') {'lfe': 9, 'lc_array': 16}
+      (34, 'R') {'compounder': 2, 'hc_array': 24}
+      (58, 'R') {'hfe': 2, 'hc_array': 24}
+
+The cause is the annealing refinement after the static placer. A move of an unheld
+``lfe`` multiplier onto a site of the ``lc_array`` region pushes the ``lc_array``
+multiplier there out, because the displaced cell is not checked against its region
+(``doc/floorplan.rst``). The fix holds every multiplier in one of eight disjoint
+regions, the segments on the right halves and the other units in 70 of the 78
+left-half sites, and takes the multiplier sites out of the tracker and matcher
+regions (``4d8d13c``). With multiplier boxes one row high the whole design placed,
+but ``hc_array`` and ``hfe`` alone stayed in the static placer's spreading loop, so
+``706178d`` gives every multiplier region a box eight rows either side of its sites.
+
+The runs were ``make pnr SPEED=8 SEEDS="2 1"`` and then ``SEEDS="3 4"`` in the
+worktree, at ``706178d`` for the regions and ``4d8d13c`` for the one-row boxes, on the
+netlist of ``ab2ac7d``.
+
+==================== ======== ======== ======== ========== ========= ======== ======== ========== ===========
+Run                  Time     proc_clk link_clk eth_tx_clk RGMII_RXC ctrl_clk Hold     Setup      Multipliers
+                                                                                       after the  outside
+                                                                                       repair     regions
+==================== ======== ======== ======== ========== ========= ======== ======== ========== ===========
+``ab2ac7d`` seed 1   1,733 s  125.47   132.24   188.47     174.00    94.41    pass     pass       1
+``ab2ac7d`` seed 2   stalled
+``ab2ac7d`` seed 3   1,782 s  128.90   126.98   170.79     198.69    95.32    pass     pass       1
+``ab2ac7d`` seed 4   stalled
+``4d8d13c`` seed 2   1,205 s  123.98   144.11   208.72     174.25    84.35    0.006 ns 1.934 ns   0
+``4d8d13c`` seed 1   1,203 s  123.75   142.31   157.95     194.06    90.82    0.006 ns 1.919 ns   0
+``4d8d13c`` seed 3   1,440 s  116.67   135.15   201.57     182.35    90.73    -0.046   1.429 ns   0
+``4d8d13c`` seed 4   stopped
+``706178d`` seed 2   1,390 s  137.63   133.14   196.04     191.53    91.81    0.001 ns 2.734 ns   0
+``706178d`` seed 1   1,331 s  142.69   142.33   197.98     176.65    89.40    0.001 ns 2.992 ns   0
+``706178d`` seed 3   4,431 s  134.86   136.52   173.64     181.06    86.23    0.006 ns 2.585 ns   0
+``706178d`` seed 4   2,040 s  133.74   142.82   184.64     192.57    92.76    0.001 ns 2.523 ns   0
+==================== ======== ======== ======== ========== ========= ======== ======== ========== ===========
+
+At ``ab2ac7d`` seeds 2 and 4 were still routing with about 24,000 and 70,000 arcs
+left after 1,795 s and 1,719 s of routing when they were read. At ``4d8d13c`` seed 4
+was stopped by hand in routing with 115,387 arcs left, because the boxes were
+replaced.
+
+At ``706178d`` all four seeds meet every clock, hold with the tap-tree skew and setup
+after the repair, and ``make pnr SPEED=8`` with ``SEEDS="2 1"`` and ``SEEDS="3 4"``
+reports ``2 of 2 runs meet every clock, hold and setup after the repair too, with
+every multiplier in its region`` each time. ``proc_clk`` has 34% to 43% over its
+100 MHz target, against 25% and 29% on the two seeds that routed with the old
+regions. Seed 3 spent most of its 4,431 s in the last few hundred arcs of routing. Every bitstream packs, and the routed crossings of seed 2 pass
+(``ctrl_clk`` into ``link_clk`` 6.63 ns against 10 ns, ``ctrl_clk`` into
+``eth_tx_clk`` 6.51 ns against 8 ns). The hold miss of ``4d8d13c`` seed 3 is one
+``ctrl_clk`` arc in ``u_ctrl.u_mdio`` for which the repair found no detour::
+
+  hold_fix: not rerouted: u_ctrl.u_mdio.captured[1] -> u_ctrl.u_mdio.captured_TRELLIS_FF_Q_1/M: no free detour, route kept
+
+Every multiplier sits in its region on every routed seed, and no logic cell of the
+tracker or matcher sits outside its rectangle at ``706178d``. The multipliers of the
+committed seed by row and half, from ``floorplan.txt``::
+
+  row 10 left  23  lc_array 16, lfe 7
+  row 10 right 26  hc_array 26
+  row 34 left  13  compounder 2, lfe 5, tracker 6
+  row 34 right 24  hc_array 24
+  row 58 left  16  hfe 6, tracker 10
+  row 58 right 24  hc_array 24
+  multipliers outside their regions: 0 of 126
+
+.. image:: 706178d-seed2-placement.png
+
+Paths of the tracker
+~~~~~~~~~~~~~~~~~~~~
+
+The tracker's multipliers moved from columns 17 to 78 to columns 22 to 41, and its
+logic follows them away from the segments. ``flow/setup_check.py --paths 3000`` listed
+the worst ``proc_clk`` path to each of the 3,000 worst endpoints of each routed SDF,
+and ``python3 runs/pnr-g8/tracker_paths.py LISTING`` gives the worst path inside the
+tracker and between the tracker and the rest of the processing chain (worst slack in
+ns, paths above the slack of the last listed path are not seen).
+
+==================== ============== ================== ==================
+Run                  Inside tracker Chain into tracker Tracker into chain
+==================== ============== ================== ==================
+``ab2ac7d`` seed 1   3.213          2.566              above 5.186
+``4d8d13c`` seed 2   1.934          3.006              above 5.371
+``4d8d13c`` seed 1   1.919          4.790              above 5.425
+``706178d`` seed 2   3.060          5.172              5.074
+``706178d`` seed 1   3.154          above 5.453        5.152
+==================== ============== ================== ==================
+
+At ``706178d`` the worst tracker path stays inside the tracker, from the line buffer
+lock into the pairing decision (``buffer_lock`` to ``pair_ok``), and the paths that
+cross the tracker boundary have more than 5 ns of slack. No pipeline register was
+added, because no measured crossing path needed one.
+
+Out of context
+~~~~~~~~~~~~~~
+
+At ``706178d`` every run of ``runs/ooc-hc-array/run.sh`` holds its multipliers in the
+unit's regions, ``proc_chain`` takes every region of the chain, and
+``runs/ooc-tracker/run.sh`` holds the tracker's and the compounder's multipliers.
+They ran on seed 1 with ``RUNS`` and ``TOPS`` split into two streams (not ``make
+ooc``, which starts fourteen runs at once). The ``ab2ac7d`` figures are from ``make
+ooc-both`` with the old regions and with none for the front ends, the tracker and the
+compounder.
+
+============== =========== =========== ============================
+Run            ``ab2ac7d`` ``706178d`` Note
+============== =========== =========== ============================
+``proc_chain`` 151.93      163.64      146.50 with one-row boxes
+``hc_array``   172.27      178.92      stuck in spreading with one-row boxes
+``lc_array``   not routed  177.56      ``ab2ac7d`` stayed in the spreading loop
+``lfe``        161.81      161.13
+``hfe``        192.64      193.80      stuck in spreading with one-row boxes
+tracker        159.49      162.71      166.42 with one-row boxes
+compounder     180.25      181.49
+============== =========== =========== ============================
+
+Every run meets 133 MHz. ``hc_array_37`` is ``hc_array`` since ``ab2ac7d`` and was not
+run again.
+
+Not run or unchecked
+~~~~~~~~~~~~~~~~~~~~
+
+The link and Ethernet runs out of context use no region and were not run again, and
+the out-of-context runs used seed 1 only. The
+routing stalls of seeds 2 and 4 at ``ab2ac7d`` were not looked into.
