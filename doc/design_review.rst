@@ -738,6 +738,35 @@ and on the release 1.0 logic. Each was worked the same way as a review finding.
        (``3f56855``). 25 of the 462 arcs lengthened at ``4ac3973`` were crossings.
      - ``tests/flow`` (the block RAM case fails on ``6b41005``), ``runs/hold-check``
      - fixed
+   * - R55
+     - low
+     - One ``lc_array`` multiplier landed outside its region on every routed seed. The
+       ``lfe`` multipliers had no region and took six sites of the ``lc_array`` region,
+       and nextpnr's annealing checks a swap against the region of the moving cell only,
+       so the displaced ``lc_array`` multiplier was pushed out.
+     - Every multiplier is held in exactly one region, and the multiplier sites of the
+       regions are disjoint (``4d8d13c``).
+     - ``flow/floorplan_report.py`` on every routed seed, which fails on a multiplier
+       outside its region or in none (``tests/flow/test_floorplan.py``)
+     - fixed
+   * - R56
+     - low
+     - With region boxes one multiplier row high, ``hc_array`` and ``hfe`` placed alone
+       stayed in the static placer's spreading loop (multiplier overlap 23% and 17%).
+     - Each box reaches eight rows either side of its multiplier sites and holds the
+       same sites (``706178d``).
+     - ``make ooc`` on both grades (``runs/pnr-g8``, *110-tap floorplan*)
+     - fixed
+   * - R57
+     - low
+     - On grade 7 seed 1 of ``ab2ac7d`` the assertion of the Ethernet transmit reset,
+       from ``pll_rst`` through two LUTs into the synchroniser, took 8.02 ns against the
+       8 ns bound of ``ctrl_clk`` into ``eth_tx_clk``.
+     - The power-on reset and each domain's reset request are registered in
+       ``ctrl_clk``, so one LUT stands between a flop and each synchroniser.
+     - ``flow/cdc_check.py --routed`` in ``make pnr`` on both grades
+       (``runs/pnr-g7``)
+     - fixed in the RTL, see the README for the routed figures
 
 Longer high-band code
 ---------------------
