@@ -100,6 +100,13 @@ through a ``reset_sync`` (two flops) clocked by the domain's own clock, so the r
 always meets the domain's timing. The table lists the reset of each domain and what
 asserts it.
 
+Apart from ``pll_rst``, each cause is registered in ``ctrl_clk`` before it leaves the
+control domain, and the flop is ORed with ``pll_rst`` in one LUT in front of each
+synchroniser. The assertion of a reset requested through ``RESET``, or of ``RESET_N``
+low, therefore reaches the synchronisers one ``ctrl_clk`` cycle later than its cause.
+The long wire to each synchroniser then starts at a flop, which keeps the routed
+reset assertion within the crossing bounds below (R57 of the review table).
+
 .. list-table::
    :header-rows: 1
    :widths: 18 18 64
@@ -164,7 +171,7 @@ After power-up the resets are released in this order:
 
 #. The PLL locks, and ``pll_rst`` is released two ``ctrl_clk`` cycles later.
 #. ``RESET_N`` has been high for 1,000 ``ctrl_clk`` cycles (20 µs), so ``por_arst``
-   falls.
+   falls one ``ctrl_clk`` cycle later.
 #. ``ctrl_por_rst``, ``proc_rst``, ``proc_sync_rst``, ``eth_tx_rst`` and
    ``eth_tx_por_rst`` are released two cycles of their own clocks later, and
    ``ctrl_rst`` one ``ctrl_clk`` cycle after ``ctrl_por_rst``. ``PHY_RESET_N`` rises
