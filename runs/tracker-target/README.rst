@@ -623,6 +623,29 @@ Release 2.0
 scene on seeds 1 and 2, eight runs side by side, 98 s in all). Its sixteen figures
 equal those of the table above for seeds 1 and 2, and every one misses the target.
 
+Release 3.0, 110-tap code
+-------------------------
+
+``make tracker-target`` ran in ``make full`` on a clean clone of ``e323c06``, whose
+scenes and default high-band codes use the 0.55 µs chirp. Every frame still misses
+the target, with figures close to those of the 100-tap code:
+
+======= ============ ============ ============ ============
+Scene   Seed 1, f. 1 Seed 1, f. 2 Seed 2, f. 1 Seed 2, f. 2
+======= ============ ============ ============ ============
+points  0.392        0.342        0.381        0.400
+layered 0.834        0.733        0.757        0.924
+strut   1.162        0.755        0.932        0.734
+ramp    0.710        0.824        0.985        0.844
+======= ============ ============ ============ ============
+
+The figures are RMS lag errors in output points over 512 lines, frame 1 from power-on
+and frame 2 without a restart. Against the 100-tap code the range moved from 0.33 to
+1.08 points to 0.34 to 1.16 points. The longer code changes the envelopes, whose
+high-band peak grows by about a tenth, but not the limit of the early-late
+discriminator described above. No new attempt was made on the tracker for this
+release.
+
 Not run
 -------
 
