@@ -60,3 +60,15 @@ before the case's traffic, passed with 32 of 32 datagrams and a longest latency 
 smoke, ci_faults, ci_recovery and ci_back_to_back passing. ``make netlist`` gave 8 of 8
 datagrams on the synthesised netlist, ``make fourstate`` 20 of 20 and ``make model``
 passed every run and caught every planted fault.
+
+Release 3.0, 110-tap code: ``e323c06`` and ``fb602ee``
+--------------------------------------------------------
+
+``make long`` in ``make full`` on a clean clone of ``e323c06`` passed with 32 of 32
+datagrams and a longest latency of 53.31 µs. ``make coverage`` in the same clone gave
+94.8% (3,576 of 3,774 lines) over smoke, ci_faults, ci_recovery and ci_back_to_back.
+``make fourstate`` gave 20 of 20, and ``make model`` passed every run and caught every
+planted fault. ``make netlist`` failed to build there, because the code steps that
+``tb_top`` gained read the tap count from the constant package, which the netlist
+build did not compile. With the package added (``fb602ee``), ``make netlist`` on a
+clean clone of ``fb602ee`` gave 8 of 8 datagrams on the synthesised netlist.

@@ -197,3 +197,16 @@ firings/s, 25,600.0 lines/s (25,600.4 before), 426.21 Mb/s of UDP payload and
 aligned at 87 µs, before the first firing. The lines-per-second and payload figures of
 the nominal case differ in the last digit from the earlier runs, and the cause was not
 looked into. The cases took 493 s and 403 s.
+
+Release 3.0, 110-tap code: ``e323c06``
+--------------------------------------
+
+``make rates`` ran in ``make full`` on a clean clone of ``e323c06``, whose vectors
+come from the model with the 110-tap code and whose reset causes are registered in
+``ctrl_clk``. Both cases gave 1,024 of 1,024 datagrams bit for bit. The nominal case
+gave 51,199.8 firings/s, 25,600.0 lines/s, 426.21 Mb/s of UDP payload and 453.26 Mb/s
+on the wire, and the shortest period 53,995.7 firings/s, 26,997.8 lines/s, 449.47
+and 478.00 Mb/s. The longest latency was 53.36 µs and 53.34 µs, 0.10 µs more than
+with the 100-tap code, as the specification derives from the longer array fill. The
+receive path aligned at 87 µs at setting 16. The cases took 634 s and 417 s with the
+place-and-route seeds running beside them.
