@@ -66,7 +66,8 @@ Release 3.0, 110-tap code: ``e323c06`` and ``fb602ee``
 
 ``make long`` in ``make full`` on a clean clone of ``e323c06`` passed with 32 of 32
 datagrams and a longest latency of 53.31 µs. ``make coverage`` in the same clone gave
-94.8% (3,576 of 3,774 lines) over smoke, ci_faults, ci_recovery and ci_back_to_back.
+94.8% (3,576 of 3,774 lines) over smoke, ci_faults, ci_recovery, ci_back_to_back and
+ci_code_commit.
 ``make fourstate`` gave 20 of 20, and ``make model`` passed every run and caught every
 planted fault. ``make netlist`` failed to build there, because the code steps that
 ``tb_top`` gained read the tap count from the constant package, which the netlist
