@@ -130,3 +130,12 @@ resume refused while the heartbeat was missing, no FIRE from the STOP at
 103,459.61 µs to the accepted resume at 103,541.60 µs, and 5,144 of 5,144 datagrams
 bit for bit (425.70 Mb/s of UDP payload, longest latency 53.27 µs). The run took
 1,934 s of Verilator time. The 0.05 µs shorter stop time was not looked into.
+
+Release 3.0, 110-tap code: ``e323c06``
+--------------------------------------
+
+``make heartbeat`` in ``make full`` on a clean clone of ``e323c06`` passed. STOP
+followed the missed heartbeat 1.53 µs after the cause (limit 19.53 µs), the resume
+with stop number 24 was refused while the heartbeat was missing, and 5,144 of 5,144
+datagrams (2,572 lines) passed bit for bit. The run took 2,172 s of Verilator time
+with other runs beside it.
