@@ -208,3 +208,36 @@ The processing chain as one top loses 4.7% against its slowest unit on grade 8
    release 2.0.
 3. ``proc_chain`` on grade 7 was still placing after 145 minutes and was stopped by
    hand.
+
+Release 3.0: ``e323c06``
+------------------------
+
+``make ooc-both`` in ``make full`` on a clean clone of ``e323c06``, seed 1, with the
+110-tap code and the regions of the 110-tap floorplan, which now hold the multipliers
+of every unit (``runs/pnr-g8``, *110-tap floorplan*).
+
+============== ================== ================== ==================
+Top            Target             Grade 8            Grade 7
+============== ================== ================== ==================
+``hc_array``   133 MHz            178.92             152.98
+``lc_array``   133 MHz            177.56             151.70
+``hfe``        133 MHz            193.80             156.59
+``lfe``        133 MHz            161.13             141.44
+``tracker``    133 MHz            162.71             134.57
+``env_cordic`` 133 MHz            216.12             188.75
+``compounder`` 133 MHz            181.49             154.97
+``lane_rx``    133 MHz            209.03             179.63
+``link_window`` 133 MHz           201.86, 242.42     174.70, 212.00
+``link_rx``    133 MHz            stopped            stopped
+``rec_match``  133 MHz            173.40, 275.03     146.50, 217.44
+``eth_core``   167 MHz            222.22, 230.84     193.80, 190.08
+``proc_chain`` 133 MHz            163.64             134.93
+============== ================== ================== ==================
+
+Every unit that routed meets its target on both grades. ``link_rx`` was stopped by its
+script after 30 minutes in the static placer's spreading loop on both grades, as at
+release 2.0, so it has no figure in this run. The margins on grade 7 are thin for the
+tracker (1.2%) and the chain (1.5%). The chain as one top does not lose against its
+units here: it gives 163.64 MHz on grade 8 against 161.13 MHz for ``lfe`` alone and
+134.93 MHz on grade 7 against 134.57 MHz for the tracker alone. With the regions of
+the 100-tap floorplan the chain gave 151.93 MHz on grade 8 (``ab2ac7d``, above).
