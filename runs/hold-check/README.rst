@@ -1099,3 +1099,21 @@ Not checked
   check.
 * Grade 7 seed 1 of ``827d344``, which stopped at the 90-minute limit while routing
   and wrote no SDF, and grade 8 seeds 2 and 4, which were not routed for this record.
+
+Release 3.0 run: ``e323c06``
+----------------------------
+
+``make pnr-both`` on a clean clone of ``e323c06`` gives one hold line per routed seed
+from ``flow/report.py``::
+
+  report: run              hold worst  no margin  failing  arcs  detoured  moved  short  crossings
+  report: grade 8 seed 2      0.061 ns   0.111 ns        0    85        85      0      0          0
+  report: grade 7 seed 3     -0.062 ns  -0.012 ns        1    37        36      0      1          2
+
+Grade 8 seed 2, the committed seed, meets hold with the 0.05 ns margin. Grade 7 seed
+3 misses on one arc into the tracker's line buffer
+(``u_proc_chain.u_tracker.line_buffer.even_bank.mem.0.1_DOB8_TRELLIS_FF_Q/M``), 0.123 ns
+short of its need, with no free detour, no route over two wires of other nets and a
+register that cannot move because its output feeds logic. It misses even without the
+margin (-0.012 ns). The connectivity comparison passed on both seeds. The other six
+seeds stopped in routing and have no hold figure (``runs/pnr-g8``, ``runs/pnr-g7``).

@@ -514,3 +514,35 @@ compounder     153.26      154.97
 
 Every run meets 133 MHz, the chain by 1.5% and the tracker by 1.2%. The baseline
 ``proc_chain`` run had not finished when this was written. Only seed 1 was run.
+
+Release 3.0 run: ``e323c06``
+----------------------------
+
+``make pnr-both`` in ``make full`` on a clean clone of ``e323c06`` (``runs/pnr-g8``).
+
+==== ======== ======== ======== ========== ========= ======== ============== ===========
+Seed Time     proc_clk link_clk eth_tx_clk RGMII_RXC ctrl_clk Hold, margin   Setup after
+                                                              (without)      the repair
+==== ======== ======== ======== ========== ========= ======== ============== ===========
+1    5,400 s  stopped in routing, about 107,000 arcs left (placer estimate 93.91 MHz)
+2    5,400 s  stopped in routing, about 124,000 arcs left (placer estimate 97.82 MHz)
+3    1,923 s  102.63   128.19   152.58     169.92    74.14    -0.062 (-0.012) 0.256 ns
+4    5,400 s  stopped in routing, 90 arcs left (placer estimate 90.25 MHz)
+==== ======== ======== ======== ========== ========= ======== ============== ===========
+
+Only seed 3 routed. It meets every clock, with ``proc_clk`` 2.6% above 100 MHz, setup
+after the repair, the connectivity comparison and the routed crossings (largest
+6.61 ns, ``proc_clk`` into ``link_clk``), and every multiplier is in its region. It
+misses hold on one arc into the tracker's line buffer, which the repair could neither
+detour nor move::
+
+  hold_fix: not rerouted: u_proc_chain.u_tracker.line_buffer.odd_bank.mem.0.1_DIB8 -> u_proc_chain.u_tracker.line_buffer.even_bank.mem.0.1_DOB8_TRELLIS_FF_Q/M: 0.327 ns of routing against 0.450 ns needed (short by 0.123 ns); no free detour, no route over 2 wires of other nets, and the register cannot move, its output feeds logic; route kept
+  hold: FAIL build/pnr-g7-s3/ivus_top.sdf: worst slack -0.062 ns, 1 failing checks, worst slack without the 0.050 ns margin -0.012 ns
+
+``make pnr SPEED=7`` therefore fails: the committed seed 1 did not route, and seed 3
+misses hold by 0.012 ns even without the margin. The placer estimates of the stalled
+seeds (90.25 to 97.82 MHz) are well below those of ``706178d`` on the netlist of
+``ab2ac7d``, where seeds 1, 3 and 4 routed at 113.37 to 121.01 MHz. The cause of the
+difference was not found.
+
+.. image:: e323c06-seed3-placement.png

@@ -809,3 +809,35 @@ Not run or unchecked
 The link and Ethernet runs out of context use no region and were not run again, and
 the out-of-context runs used seed 1 only. The
 routing stalls of seeds 2 and 4 at ``ab2ac7d`` were not looked into.
+
+Release 3.0 run: ``e323c06``
+----------------------------
+
+``make pnr-both`` in ``make full`` on a clean clone of ``e323c06`` with an empty
+build folder: the 110-tap netlist with the reset causes registered in ``ctrl_clk``
+(22,501 LUT4, 6,026 CCU2C, 36,582 flip-flops, 126 MULT18X18D), the floorplan of
+``706178d``, the 0.05 ns hold margin and the connectivity check of the hold repair.
+The simulations and out-of-context runs of ``make full`` ran beside it.
+
+==== ======== ======== ======== ========== ========= ======== ============== ===========
+Seed Time     proc_clk link_clk eth_tx_clk RGMII_RXC ctrl_clk Hold, margin   Setup after
+                                                              (without)      the repair
+==== ======== ======== ======== ========== ========= ======== ============== ===========
+1    5,400 s  stopped in routing, about 82,000 arcs left (placer estimate 97.98 MHz)
+2    1,186 s  117.44   144.11   199.48     181.32    87.80    0.061 (0.111)  1.485 ns
+3    5,400 s  stopped in routing, about 29,000 arcs left (placer estimate 113.83 MHz)
+4    5,400 s  stopped in routing, about 78,000 arcs left (placer estimate 114.56 MHz)
+==== ======== ======== ======== ========== ========= ======== ============== ===========
+
+The committed seed 2 meets every clock, hold with the margin (85 arcs detoured, no
+register moved), setup after the repair, the connectivity comparison and the routed
+crossings (largest 4.34 ns, ``link_clk`` into ``ctrl_clk``), and has every multiplier
+in its region with the four spare right-half sites empty. Its bitstream packs. The
+other three seeds stopped at the 90-minute limit of ``flow/pnr.sh`` with router1
+making no progress, so ``make pnr SPEED=8`` fails for want of a second seed. The same
+floorplan on the netlist of ``ab2ac7d`` routed all four seeds (``706178d``, above),
+and the baseline of ``ab2ac7d`` lost seed 4 the same way, so the stall is not new
+(R45), but three stalled seeds out of four were not seen before. The congested region
+was not found.
+
+.. image:: e323c06-seed2-placement.png
