@@ -766,7 +766,8 @@ and on the release 1.0 logic. Each was worked the same way as a review finding.
        ``ctrl_clk``, so one LUT stands between a flop and each synchroniser.
      - ``flow/cdc_check.py --routed`` in ``make pnr`` on both grades
        (``runs/pnr-g7``)
-     - fixed in the RTL, see the README for the routed figures
+     - fixed: both routed seeds of ``e323c06`` within every bound (largest 4.34 ns on
+       grade 8 and 6.61 ns on grade 7)
 
 Longer high-band code
 ---------------------
@@ -824,8 +825,8 @@ before it was built. Its findings are numbered L1 to L4.
      - The counts are the built ones (front ends 12 and 6, compounder 2): 120
        multipliers at 100 taps and 126 at 110. Regions are sized from the synthesis
        report.
-     - Synthesis utilisation (126 MULT18X18D) and the multiplier table per row and
-       half of every routed seed (``doc/floorplan.rst``)
+     - Synthesis utilisation (126 MULT18X18D) and the multiplier count per row and
+       half in ``floorplan.txt`` of every routed seed (``doc/floorplan.rst``)
      - fixed
    * - L4
      - low
@@ -840,4 +841,6 @@ before it was built. Its findings are numbered L1 to L4.
      - Floorplan log of the sites in each region, the multiplier table per row and
        half from the routed placement of every seed, and the region check of
        ``flow/floorplan_report.py``
-     - fixed
+     - fixed on every routed seed (seven of ``706178d``, two of ``e323c06``). The table
+       of every seed is not generated, because six seeds of ``e323c06`` stopped in
+       routing

@@ -237,7 +237,10 @@ Routed placement
 ``doc/generated/multipliers.rst`` from every seed of both grades. It fails when a
 grade lacks the placement of any of seeds 1 to 4, or when a ``placed.json`` is older
 than the last nextpnr run of its folder. That table has not been generated for
-``706178d`` yet, because grade 7 seed 2 was stopped in routing (``runs/pnr-g7``). The
+``706178d``, because grade 7 seed 2 was stopped in routing (``runs/pnr-g7``), nor for
+the release run of ``e323c06``, where only grade 8 seed 2 and grade 7 seed 3 routed.
+Both of those have every multiplier in its region, the segments alone in the right
+halves and the four spare right-half sites empty. The
 seven routed seeds of ``706178d`` have every multiplier in its region, and the
 committed seeds (grade 8 seed 2, grade 7 seed 1) place them alike:
 
