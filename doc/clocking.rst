@@ -446,7 +446,11 @@ for every pair that has a crossing.
 ``python3 flow/cdc_check.py --routed <run>/nextpnr.log``, which fails on any pair
 over its bound or on a log without the figures.
 
-The figures below come from ``make pnr-both`` at ``5227dc0``, whose RTL and LPF the
+The tables below are generated from ``make pnr-both`` at ``5227dc0`` (100-tap code), because
+``flow/handoff_tables.py`` needs every seed routed and the release run of ``e323c06``
+routed one seed per grade. Its two routed seeds stay within every bound (largest
+4.34 ns on grade 8 seed 2 and 6.61 ns on grade 7 seed 3, ``runs/pnr-g8``,
+``runs/pnr-g7``). The figures below come from ``make pnr-both`` at ``5227dc0``, whose RTL and LPF the
 later commits leave unchanged. ``flow/report.py`` gives the longest routed delay of each
 clock pair from the ``crossing`` lines of each routed seed, and ``flow/cdc_check.py
 --routed`` passes on the log of every seed of both grades (14 pairs each).
