@@ -1115,5 +1115,6 @@ Grade 8 seed 2, the committed seed, meets hold with the 0.05 ns margin. Grade 7 
 (``u_proc_chain.u_tracker.line_buffer.even_bank.mem.0.1_DOB8_TRELLIS_FF_Q/M``), 0.123 ns
 short of its need, with no free detour, no route over two wires of other nets and a
 register that cannot move because its output feeds logic. It misses even without the
-margin (-0.012 ns). The connectivity comparison passed on both seeds. The other six
-seeds stopped in routing and have no hold figure (``runs/pnr-g8``, ``runs/pnr-g7``).
+margin (-0.012 ns). The connectivity comparison passed on both seeds. Grade 8 seed 3
+was stopped by the 90-minute limit during the repair, and the other five seeds in
+routing, so they have no hold figure (``runs/pnr-g8``, ``runs/pnr-g7``).

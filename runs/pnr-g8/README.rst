@@ -825,16 +825,19 @@ Seed Time     proc_clk link_clk eth_tx_clk RGMII_RXC ctrl_clk Hold, margin   Set
 ==== ======== ======== ======== ========== ========= ======== ============== ===========
 1    5,400 s  stopped in routing, about 82,000 arcs left (placer estimate 97.98 MHz)
 2    1,186 s  117.44   144.11   199.48     181.32    87.80    0.061 (0.111)  1.485 ns
-3    5,400 s  stopped in routing, about 29,000 arcs left (placer estimate 113.83 MHz)
+3    5,400 s  125.16   132.43   185.46     187.51    84.10    stopped in the hold repair
 4    5,400 s  stopped in routing, about 78,000 arcs left (placer estimate 114.56 MHz)
 ==== ======== ======== ======== ========== ========= ======== ============== ===========
 
 The committed seed 2 meets every clock, hold with the margin (85 arcs detoured, no
 register moved), setup after the repair, the connectivity comparison and the routed
 crossings (largest 4.34 ns, ``link_clk`` into ``ctrl_clk``), and has every multiplier
-in its region with the four spare right-half sites empty. Its bitstream packs. The
-other three seeds stopped at the 90-minute limit of ``flow/pnr.sh`` with router1
-making no progress, so ``make pnr SPEED=8`` fails for want of a second seed. The same
+in its region with the four spare right-half sites empty. Its bitstream packs. Seed 3
+finished routing just before the 90-minute limit of ``flow/pnr.sh`` (nextpnr's Fmax
+after routing is in the table) and was stopped by the limit during the hold repair, so
+it wrote no SDF and has no hold or setup figure. Seeds 1 and 4 stopped in routing
+with router1 making no progress. ``make pnr SPEED=8`` therefore fails for want of a
+second seed. The same
 floorplan on the netlist of ``ab2ac7d`` routed all four seeds (``706178d``, above),
 and the baseline of ``ab2ac7d`` lost seed 4 the same way, so the stall is not new
 (R45), but three stalled seeds out of four were not seen before. The congested region
