@@ -448,7 +448,7 @@ over its bound or on a log without the figures.
 
 The tables below are generated from ``make pnr-both`` at ``5227dc0`` (100-tap code), because
 ``flow/handoff_tables.py`` needs every seed routed and the release run of ``e323c06``
-routed one seed per grade. Its two routed seeds stay within every bound (largest
+finished one seed per grade. Those two seeds stay within every bound (largest
 4.34 ns on grade 8 seed 2 and 6.61 ns on grade 7 seed 3, ``runs/pnr-g8``,
 ``runs/pnr-g7``). The figures below come from ``make pnr-both`` at ``5227dc0``, whose RTL and LPF the
 later commits leave unchanged. ``flow/report.py`` gives the longest routed delay of each

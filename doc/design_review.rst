@@ -842,5 +842,4 @@ before it was built. Its findings are numbered L1 to L4.
        half from the routed placement of every seed, and the region check of
        ``flow/floorplan_report.py``
      - fixed on every routed seed (seven of ``706178d``, two of ``e323c06``). The table
-       of every seed is not generated, because six seeds of ``e323c06`` stopped in
-       routing
+       of every seed is not generated, because six seeds of ``e323c06`` did not finish
