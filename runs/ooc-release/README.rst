@@ -174,23 +174,23 @@ high-band array is built at 37 taps per pass. The run named ``hc_array_37`` was 
 same top and gave the same figures, so it was dropped from ``make ooc``
 (``fd39a0c``).
 
-============== ================== ================== ==================
-Top            Target             Grade 8            Grade 7
-============== ================== ================== ==================
-``hc_array``   133 MHz            172.27             150.35
-``lc_array``   133 MHz            stopped (note 1)   154.18
-``hfe``        133 MHz            192.64             168.10
-``lfe``        133 MHz            161.81             138.03
-``tracker``    133 MHz            159.49             140.63
-``env_cordic`` 133 MHz            216.12             188.75
-``compounder`` 133 MHz            180.25             153.26
-``lane_rx``    133 MHz            209.03             179.63
-``link_window`` 133 MHz           201.86, 242.42     174.70, 212.00
-``link_rx``    133 MHz            stopped (note 2)   stopped (note 2)
-``rec_match``  133 MHz            173.40, 275.03     146.50, 217.44
-``eth_core``   167 MHz            222.22, 230.84     193.80, 190.08
-``proc_chain`` 133 MHz            151.93             stopped (note 3)
-============== ================== ================== ==================
+=============== ================== ================== ==================
+Top             Target             Grade 8            Grade 7
+=============== ================== ================== ==================
+``hc_array``    133 MHz            172.27             150.35
+``lc_array``    133 MHz            stopped (note 1)   154.18
+``hfe``         133 MHz            192.64             168.10
+``lfe``         133 MHz            161.81             138.03
+``tracker``     133 MHz            159.49             140.63
+``env_cordic``  133 MHz            216.12             188.75
+``compounder``  133 MHz            180.25             153.26
+``lane_rx``     133 MHz            209.03             179.63
+``link_window`` 133 MHz            201.86, 242.42     174.70, 212.00
+``link_rx``     133 MHz            stopped (note 2)   stopped (note 2)
+``rec_match``   133 MHz            173.40, 275.03     146.50, 217.44
+``eth_core``    167 MHz            222.22, 230.84     193.80, 190.08
+``proc_chain``  133 MHz            151.93             stopped (note 3)
+=============== ================== ================== ==================
 
 Two figures give ``link_clk`` and ``proc_clk`` (``link_window``), ``proc_clk`` and
 ``ctrl_clk`` (``rec_match``), or ``eth_rx_clk`` and ``eth_tx_clk`` (``eth_core``).
@@ -216,23 +216,23 @@ Release 3.0: ``e323c06``
 110-tap code and the regions of the 110-tap floorplan, which now hold the multipliers
 of every unit (``runs/pnr-g8``, *110-tap floorplan*).
 
-============== ================== ================== ==================
-Top            Target             Grade 8            Grade 7
-============== ================== ================== ==================
-``hc_array``   133 MHz            178.92             152.98
-``lc_array``   133 MHz            177.56             151.70
-``hfe``        133 MHz            193.80             156.59
-``lfe``        133 MHz            161.13             141.44
-``tracker``    133 MHz            162.71             134.57
-``env_cordic`` 133 MHz            216.12             188.75
-``compounder`` 133 MHz            181.49             154.97
-``lane_rx``    133 MHz            209.03             179.63
-``link_window`` 133 MHz           201.86, 242.42     174.70, 212.00
-``link_rx``    133 MHz            stopped            stopped
-``rec_match``  133 MHz            173.40, 275.03     146.50, 217.44
-``eth_core``   167 MHz            222.22, 230.84     193.80, 190.08
-``proc_chain`` 133 MHz            163.64             134.93
-============== ================== ================== ==================
+=============== ================== ================== ==================
+Top             Target             Grade 8            Grade 7
+=============== ================== ================== ==================
+``hc_array``    133 MHz            178.92             152.98
+``lc_array``    133 MHz            177.56             151.70
+``hfe``         133 MHz            193.80             156.59
+``lfe``         133 MHz            161.13             141.44
+``tracker``     133 MHz            162.71             134.57
+``env_cordic``  133 MHz            216.12             188.75
+``compounder``  133 MHz            181.49             154.97
+``lane_rx``     133 MHz            209.03             179.63
+``link_window`` 133 MHz            201.86, 242.42     174.70, 212.00
+``link_rx``     133 MHz            stopped            stopped
+``rec_match``   133 MHz            173.40, 275.03     146.50, 217.44
+``eth_core``    167 MHz            222.22, 230.84     193.80, 190.08
+``proc_chain``  133 MHz            163.64             134.93
+=============== ================== ================== ==================
 
 Every unit that routed meets its target on both grades. ``link_rx`` was stopped by its
 script after 30 minutes in the static placer's spreading loop on both grades, as at

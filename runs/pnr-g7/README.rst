@@ -407,7 +407,7 @@ Baseline of the 110-tap code: ``ab2ac7d``
 ``make pnr-both`` on a checkout of ``ab2ac7d`` with an empty build folder
 (``runs/pnr-g8``), with the 110-tap netlist and the floorplan of the 100-tap image.
 
-==== ======== ======== ======== ========== ========= ======== ============== ====
+==== ======== ======== ======== ========== ========= ======== ============== ===========
 Seed Time     proc_clk link_clk eth_tx_clk RGMII_RXC ctrl_clk Hold, tap-tree Setup after
                                                               skew, repaired the repair
 ==== ======== ======== ======== ========== ========= ======== ============== ===========
@@ -439,7 +439,7 @@ have the compounder 2 in row 34 and ``hfe`` 2 in row 58. Against the 100-tap ima
 (109.64, 109.30, 116.39 and 102.89 MHz) ``proc_clk`` moved by -1% to +6%.
 
 .. image:: ab2ac7d-seed1-placement.png
-=======
+
 110-tap floorplan: ``706178d``
 ------------------------------
 
@@ -521,13 +521,13 @@ Release 3.0 run: ``e323c06``
 ``make pnr-both`` in ``make full`` on a clean clone of ``e323c06`` (``runs/pnr-g8``).
 
 ==== ======== ======== ======== ========== ========= ======== ============== ===========
-Seed Time     proc_clk link_clk eth_tx_clk RGMII_RXC ctrl_clk Hold, margin   Setup after
-                                                              (without)      the repair
+Seed Time     proc_clk link_clk eth_tx_clk RGMII_RXC ctrl_clk Hold, margin/  Setup after
+                                                              none, ns       the repair
 ==== ======== ======== ======== ========== ========= ======== ============== ===========
-1    5,400 s  stopped in routing, about 107,000 arcs left (placer estimate 93.91 MHz)
-2    5,400 s  stopped in routing, about 124,000 arcs left (placer estimate 97.82 MHz)
-3    1,923 s  102.63   128.19   152.58     169.92    74.14    -0.062 (-0.012) 0.256 ns
-4    5,400 s  stopped in routing, 90 arcs left (placer estimate 90.25 MHz)
+1    5,400 s  -        -        -          -         -        -              stopped in routing, about 107,000 arcs left (placer estimate 93.91 MHz)
+2    5,400 s  -        -        -          -         -        -              stopped in routing, about 124,000 arcs left (placer estimate 97.82 MHz)
+3    1,923 s  102.63   128.19   152.58     169.92    74.14    -0.062/-0.012  0.256 ns
+4    5,400 s  -        -        -          -         -        -              stopped in routing, 90 arcs left (placer estimate 90.25 MHz)
 ==== ======== ======== ======== ========== ========= ======== ============== ===========
 
 Only seed 3 routed. It meets every clock, with ``proc_clk`` 2.6% above 100 MHz, setup

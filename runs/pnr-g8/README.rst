@@ -635,14 +635,14 @@ netlist has the 110-tap code (37 taps per pass, 126 MULT18X18D, 22,463 LUT4 and
 100-tap image. The machine carried other place-and-route and simulation runs at the
 same time (load about 30 on 15 cores), so the times are longer than before.
 
-==== ======== ======== ======== ========== ========= ======== ============== ====
+==== ======== ======== ======== ========== ========= ======== ============== ===========
 Seed Time     proc_clk link_clk eth_tx_clk RGMII_RXC ctrl_clk Hold, tap-tree Setup after
                                                               skew, repaired the repair
 ==== ======== ======== ======== ========== ========= ======== ============== ===========
 1    1,733 s  125.47   132.24   188.47     174.00    94.41    0.006 ns       2.030 ns
 2    4,161 s  129.28   141.66   166.22     178.28    87.81    0.005 ns       1.984 ns
 3    1,782 s  128.90   126.98   170.79     198.69    95.32    0.004 ns       2.125 ns
-4    5,400 s  stopped in routing with about 71,000 overused wires
+4    5,400 s  -        -        -          -         -        -              stopped in routing with about 71,000 overused wires
 ==== ======== ======== ======== ========== ========= ======== ============== ===========
 
 Every clock and hold pass on seeds 1 to 3, and ``make pnr SPEED=8`` reports ``3 of 4
@@ -669,7 +669,7 @@ routed in 4,161 s where it took 762 s, and seed 4 did not finish. The load of th
 machine accounts for part of that, and the run does not separate the two causes.
 
 .. image:: ab2ac7d-seed2-placement.png
-=======
+
 110-tap floorplan: ``706178d``
 ------------------------------
 
@@ -820,13 +820,13 @@ build folder: the 110-tap netlist with the reset causes registered in ``ctrl_clk
 The simulations and out-of-context runs of ``make full`` ran beside it.
 
 ==== ======== ======== ======== ========== ========= ======== ============== ===========
-Seed Time     proc_clk link_clk eth_tx_clk RGMII_RXC ctrl_clk Hold, margin   Setup after
-                                                              (without)      the repair
+Seed Time     proc_clk link_clk eth_tx_clk RGMII_RXC ctrl_clk Hold, margin/  Setup after
+                                                              none, ns       the repair
 ==== ======== ======== ======== ========== ========= ======== ============== ===========
-1    5,400 s  stopped in routing, about 82,000 arcs left (placer estimate 97.98 MHz)
-2    1,186 s  117.44   144.11   199.48     181.32    87.80    0.061 (0.111)  1.485 ns
-3    5,400 s  125.16   132.43   185.46     187.51    84.10    stopped in the hold repair
-4    5,400 s  stopped in routing, about 78,000 arcs left (placer estimate 114.56 MHz)
+1    5,400 s  -        -        -          -         -        -              stopped in routing, about 82,000 arcs left (placer estimate 97.98 MHz)
+2    1,186 s  117.44   144.11   199.48     181.32    87.80    0.061/0.111    1.485 ns
+3    5,400 s  125.16   132.43   185.46     187.51    84.10    -              stopped in the hold repair
+4    5,400 s  -        -        -          -         -        -              stopped in routing, about 78,000 arcs left (placer estimate 114.56 MHz)
 ==== ======== ======== ======== ========== ========= ======== ============== ===========
 
 The committed seed 2 meets every clock, hold with the margin (85 arcs detoured, no
