@@ -3,10 +3,12 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 BUILD  ?= build
-# Committed seed of each grade, then three others for the release check
+# Committed seed of each grade, then three others for the release check. With the ctrl_clk
+# resets on the global network, grade 8 seeds 1 and 4 and grade 7 seeds 3 and 4 met every
+# check and the others stalled in routing (runs/pnr-g8, runs/pnr-g7)
 SPEED  ?= 8
-SEED_8 ?= 2
-SEED_7 ?= 1
+SEED_8 ?= 1
+SEED_7 ?= 3
 SEED   ?= $(SEED_$(SPEED))
 SEEDS  ?= $(SEED) $(filter-out $(SEED),1 2 3 4)
 
@@ -98,7 +100,7 @@ fourstate:
 # Synthesis reruns only when the content of a source changes
 synth:
 	$(PYTHON) flow/stage.py --stamp $(BUILD)/synth/stamp \
-	  --inputs $(RTL) $(GEN_HEX) flow/synth.sh \
+	  --inputs $(RTL) $(GEN_HEX) flow/synth.sh flow/reset_globals.py \
 	  --outputs $(BUILD)/synth/ivus_top.json \
 	  --run "bash flow/synth.sh $(BUILD)/synth"
 
