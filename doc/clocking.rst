@@ -190,6 +190,36 @@ logic within a few cycles of each other, and the link and receive domains to fol
 whenever their outside clocks start. What a reset of one domain alone does to the
 data in flight is given in the Resets section of the specification.
 
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+``ctrl_rst`` and ``ctrl_por_rst`` reach registers of every unit: 885 and 639 register
+reset inputs on the release netlist. Routed as general nets, both ran through the
+middle of the device between the multiplier rows, where the control unit, the
+Ethernet core and the edges of the high-band segments meet, and that area held the
+routing congestion that stalled the router on most seeds of the 110-tap image
+(R45 of the review table, ``runs/pnr-g8``). The synthesis flow therefore puts both
+nets on the primary clock network: ``flow/reset_globals.py`` inserts a ``DCCA``
+buffer behind each net's register (cells ``ctrl_rst_dcc`` and ``ctrl_por_rst_dcc``,
+nets ``ctrl_rst_glb`` and ``ctrl_por_rst_glb``) and moves every register reset input
+(``LSR``) of the net onto it. The few LUT inputs of the same nets stay on the general
+routing, because the global network reaches the clock, reset and enable inputs of a
+slice but not the LUT inputs. The function is unchanged: the buffer passes its input
+with its enable tied high, and the netlist simulation uses a model of it
+(``sim/prims/DCCA.sv``).
+
+nextpnr puts a buffer whose output drives non-clock inputs on one of the eight
+global networks that reach the fabric. The six clocks take globals 0 to 5 first, so
+these two resets take globals 6 and 7 and no other net can follow them there with
+this nextpnr. ``eth_rx_rst`` and ``eth_tx_rst``, the next nets by users in that area,
+stay on the general routing.
+
+The release of a reset over the global network is timed like any other path inside
+its clock: nextpnr writes the global network with 0 ns for the reset and for the
+capture clock alike, so the check takes the same skew margin as between two
+registers on the global network (Hold, below). The assertion is asynchronous and
+not timed.
+
 Crossings
 ---------
 
@@ -447,10 +477,13 @@ for every pair that has a crossing.
 over its bound or on a log without the figures.
 
 The tables below are generated from ``make pnr-both`` at ``5227dc0`` (100-tap code), because
-``flow/handoff_tables.py`` needs every seed routed and the release run of ``e323c06``
-finished one seed per grade. Those two seeds stay within every bound (largest
-4.34 ns on grade 8 seed 2 and 6.61 ns on grade 7 seed 3, ``runs/pnr-g8``,
-``runs/pnr-g7``). The figures below come from ``make pnr-both`` at ``5227dc0``, whose RTL and LPF the
+``flow/handoff_tables.py`` needs every seed routed and the release run of ``6363f0c``
+finished two seeds of grade 8 and three of grade 7. Those seeds stay within every bound: largest
+5.20 ns on the committed grade 8 seed 1 (``ctrl_clk`` into ``link_clk``) and 5.70 ns on
+seed 4 (``proc_clk`` into ``ctrl_clk``), 6.25 ns on the committed grade 7 seed 3
+(``proc_clk`` into ``ctrl_clk``) and 6.53 ns on seed 4 (``ctrl_clk`` into
+``eth_rx_clk``, 1.47 ns inside 8 ns), and 6.00 ns on grade 7 seed 2 (``link_clk`` into
+``proc_clk``), ``runs/pnr-g8``, ``runs/pnr-g7``. The figures below come from ``make pnr-both`` at ``5227dc0``, whose RTL and LPF the
 later commits leave unchanged. ``flow/report.py`` gives the longest routed delay of each
 clock pair from the ``crossing`` lines of each routed seed, and ``flow/cdc_check.py
 --routed`` passes on the log of every seed of both grades (14 pairs each).

@@ -616,10 +616,20 @@ and on the release 1.0 logic. Each was worked the same way as a review finding.
        causes it was not found. Router2 routed this seed in 217 s but
        left ``link_clk`` at 94.89 MHz, and on grade 8 seed 1 and grade 7 seeds 2
        and 4 it still had 400 to 2,300 overused wires after 100 iterations, so the
-       flow keeps router1. The seed is reported as failing.
-     - ``make pnr-both`` at ``26ff0c7``, ``e96e672`` and ``5227dc0``
-       (``runs/pnr-g8``)
-     - not seen at ``5227dc0``, where the seed routed in 2,748 s. Cause not found
+       flow keeps router1. The seed is reported as failing. At ``e323c06`` (110
+       taps) six of eight seeds stalled. The router2 congestion maps of those
+       placements put the overuse in columns 64 to 87, rows 16 to 39, between the
+       multiplier rows, where ``ctrl_rst`` and ``ctrl_por_rst`` had about 710 and
+       480 of their users and the Ethernet and control logic meet the segments.
+       Moving the Ethernet core to the top right cut router2's overuse from 4,216
+       to 51 wires but router1 still stalled on seven of eight seeds. With both
+       ``ctrl_clk`` resets on the global network (``flow/reset_globals.py``), five
+       of eight seeds route (four in about 19 minutes) and meet every check
+     - router2 congestion maps and ``make pnr-both`` at ``e323c06``, the two
+       attempts and ``make pnr-both`` at ``6363f0c`` (``runs/pnr-g8``,
+       ``runs/pnr-g7``)
+     - partly fixed at ``6363f0c``: grade 8 seeds 1 and 4 and grade 7 seeds 2, 3
+       and 4 meet every check, the other three still stall (known issues)
    * - R46
      - medium
      - The processing chain as one out-of-context top reaches 110.84 MHz on grade 8
@@ -767,7 +777,8 @@ and on the release 1.0 logic. Each was worked the same way as a review finding.
      - ``flow/cdc_check.py --routed`` in ``make pnr`` on both grades
        (``runs/pnr-g7``)
      - fixed: both routed seeds of ``e323c06`` within every bound (largest 4.34 ns on
-       grade 8 and 6.61 ns on grade 7)
+       grade 8 and 6.61 ns on grade 7), and the four routed seeds of ``6363f0c``
+       (largest 6.53 ns, ``ctrl_clk`` into ``eth_rx_clk`` on grade 7 seed 4)
 
 Longer high-band code
 ---------------------
@@ -841,5 +852,6 @@ before it was built. Its findings are numbered L1 to L4.
      - Floorplan log of the sites in each region, the multiplier table per row and
        half from the routed placement of every seed, and the region check of
        ``flow/floorplan_report.py``
-     - fixed on every routed seed (seven of ``706178d``, two of ``e323c06``). The table
-       of every seed is not generated, because six seeds of ``e323c06`` did not finish
+     - fixed on every routed seed (seven of ``706178d``, two of ``e323c06``, five of
+       ``6363f0c``). The table of every seed is not generated, because three seeds of
+       ``6363f0c`` (six of ``e323c06``) did not finish

@@ -238,11 +238,12 @@ Routed placement
 grade lacks the placement of any of seeds 1 to 4, or when a ``placed.json`` is older
 than the last nextpnr run of its folder. That table has not been generated for
 ``706178d``, because grade 7 seed 2 was stopped in routing (``runs/pnr-g7``), nor for
-the release run of ``e323c06``, where only grade 8 seed 2 and grade 7 seed 3 routed.
-Both of those have every multiplier in its region, the segments alone in the right
-halves and the four spare right-half sites empty. The
-seven routed seeds of ``706178d`` have every multiplier in its region, and the
-committed seeds (grade 8 seed 2, grade 7 seed 1) place them alike:
+the release runs of ``e323c06`` and ``6363f0c``, where six and three seeds of eight
+stalled in routing (grade 8 seeds 2 and 3 and grade 7 seed 1 at ``6363f0c``). Every routed
+seed has every multiplier in its region and the segments alone in the right halves.
+At ``6363f0c`` the committed seeds (grade 8 seed 1, grade 7 seed 3) and grade 7 seed
+4 place them as below; grade 8 seed 4 and grade 7 seed 2 have one ``lfe`` multiplier
+more in row 10 and one fewer in row 34:
 
 .. list-table::
    :header-rows: 1
@@ -261,8 +262,9 @@ committed seeds (grade 8 seed 2, grade 7 seed 1) place them alike:
      - ``hfe`` 6, tracker 10
      - segment 2, 24
 
-No logic cell of the tracker sat outside its rectangle on any of them, and zero to two
-cells of the matcher did.
+On the seven routed seeds of ``706178d`` no logic cell of the tracker sat outside its
+rectangle, and zero to two cells of the matcher did; this was not counted again at
+``6363f0c``.
 
 The next table gives where each unit sits on the committed seeds: the columns and rows
 that hold the middle 80% of its cells, and its multipliers and block RAMs by row. It
@@ -271,10 +273,10 @@ been written again for ``706178d``.
 
 .. include:: generated/placement.rst
 
-The pictures of the committed placements of ``706178d`` are
-``runs/pnr-g8/706178d-seed2-placement.png`` and
-``runs/pnr-g7/706178d-seed1-placement.png``, one colour per unit as listed by
-``flow/placement_png.py``.
+The pictures of the committed placements of release 3.0 (``6363f0c``) are
+``runs/pnr-g8/6363f0c-seed1-placement.png`` and
+``runs/pnr-g7/6363f0c-seed3-placement.png``, one colour per unit as listed by
+``flow/placement_png.py``; those of ``706178d`` are beside them.
 
 Out-of-context runs
 -------------------

@@ -200,6 +200,11 @@ Checks seen to fail
      - ``flow/report.py`` fails when a log, its post-route clock summary, the
        utilisation section of the report or the result of the hold or setup check is
        missing, and ``--require-pass`` fails on a setup exit code of 1.
+   * - Reset promotion onto the global network
+     - ``flow/reset_globals.py`` stops on a missing net, a bus, a net driven by logic,
+       a net with no register reset and a second promotion of the same net
+       (``tests/flow/test_reset_globals.py``). A copy that moves every user of the net
+       instead of the register resets alone fails two of its six tests.
 
 Longer high-band code checks seen to fail
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -546,3 +546,40 @@ seeds (90.25 to 97.82 MHz) are well below those of ``706178d`` on the netlist of
 difference was not found.
 
 .. image:: e323c06-seed3-placement.png
+
+Routing stalls of the release netlist: cause and fix
+----------------------------------------------------
+
+The congestion that stalled the grade 7 seeds of ``e323c06`` is the same as on grade
+8, in columns 64 to 87, rows 16 to 39, and was fixed the same way: the two
+``ctrl_clk`` resets on the global network (``runs/pnr-g8``, which gives both
+attempts and their figures for both grades). On grade 7 the router2 maps of seeds 1,
+2 and 4 put 9% of their last 20 iterations' overuse in each of their first blocks,
+columns 72 to 79 and 64 to 71, rows 16 to 31.
+
+Release 3.0 run: ``6363f0c``
+----------------------------
+
+``make pnr-both`` on a clean clone of ``6363f0c`` (``runs/pnr-g8``). The committed
+grade 7 seed is now seed 3.
+
+==== ======== ======== ======== ========== ========= ======== ============== ===========
+Seed Time     proc_clk link_clk eth_tx_clk RGMII_RXC ctrl_clk Hold, margin/  Setup after
+                                                              none, ns       the repair
+==== ======== ======== ======== ========== ========= ======== ============== ===========
+1    5,400 s  -        -        -          -         -        -              stopped in routing, about 66,000 arcs left
+2    2,447 s  108.81   119.26   149.86     140.98    78.46    0.076/0.126    0.810 ns
+3    1,120 s  115.14   121.94   147.67     162.73    77.85    0.076/0.126    1.228 ns
+4    1,080 s  107.47   124.60   165.37     157.36    73.25    0.076/0.126    0.695 ns
+==== ======== ======== ======== ========== ========= ======== ============== ===========
+
+Seeds 2, 3 and 4 meet every clock, hold with the margin (35, 40 and 22 arcs detoured,
+no register moved), setup after the repair, the connectivity comparison, the routed
+crossings (largest 6.00 ns, ``link_clk`` into ``proc_clk``; 6.25 ns, ``proc_clk`` into
+``ctrl_clk``; 6.53 ns, ``ctrl_clk`` into ``eth_rx_clk`` against 8 ns) and the region
+check, and their bitstreams pack. ``make pnr SPEED=7`` passes. The line-buffer hold
+arc of ``e323c06`` seed 3 does not come back on these placements. Seed 1 (placer
+estimate of ``proc_clk`` 95.68 MHz) stalled in routing; router2 routed it in 251
+iterations, but router2 is not the flow's router (``runs/pnr-g8``).
+
+.. image:: 6363f0c-seed3-placement.png

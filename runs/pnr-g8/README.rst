@@ -844,3 +844,108 @@ and the baseline of ``ab2ac7d`` lost seed 4 the same way, so the stall is not ne
 was not found.
 
 .. image:: e323c06-seed2-placement.png
+
+Routing stalls of the release netlist: cause and fix
+----------------------------------------------------
+
+The stalls of ``e323c06`` were looked into on its own netlist, seed by seed on both
+grades. Placement is repeatable: run again with ``--no-route --write``, every seed
+gave the same placer estimate as in the release run. The tools used are
+``runs/pnr-g8/congestion.py`` (``heat`` sums the congestion maps that nextpnr writes
+with ``--router2-heatmap``, ``nets`` ranks the high-fanout nets by their users in an
+area of a placement).
+
+Where the congestion is
+~~~~~~~~~~~~~~~~~~~~~~~
+
+router2, given the same placements, routed grade 8 seed 1 and grade 7 seed 3 and
+left the others with overused wires when they were stopped after about 25 minutes.
+Its maps put the overuse of every unrouted seed in the same place, columns 64 to 87
+and rows 16 to 39, between the segment rows of the high-band array and left of
+them::
+
+  congestion: 109 iterations, last 20: 184567 overused wire-iterations      (grade 8 seed 4)
+  congestion: columns 64 to 71, rows 24 to 31: 15116 (8%)
+  congestion: columns 72 to 79, rows 16 to 23: 13597 (7%)
+  congestion: columns 72 to 79, rows 24 to 31: 13426 (7%)
+  congestion: columns 72 to 79, rows 32 to 39: 11619 (6%)
+  congestion: worst tiles X70/Y26 419, X70/Y24 409, X72/Y21 406, X72/Y25 389, ...
+
+The other stopped seeds (grade 8 seeds 2 and 3, grade 7 seeds 1, 2 and 4) give the
+same blocks first. That area is only 61% full of cells (5,653 of 9,216 slice
+positions on grade 8 seed 4): the control unit, the Ethernet core with its 16
+line-ring block RAMs in RAM row 22, and the left edges of two segments. What crowds
+it is the nets through it. The high-fanout nets with most users inside columns 60 to
+90, rows 14 to 42, are four resets::
+
+  congestion:   711 of   890 pins inside  ctrl_rst
+  congestion:   494 of  1138 pins inside  eth_rx_rst
+  congestion:   449 of   642 pins inside  ctrl_por_rst
+  congestion:   303 of  1121 pins inside  eth_tx_rst
+
+router1 rips up the arcs that use a wire it takes over, so a trunk wire of a reset
+tree taken in this area puts hundreds of arcs back in its queue. That matches the
+stalled runs, which rip up about half of each batch while 80,000 to 120,000 arcs
+stay left.
+
+Attempt 1: the Ethernet core in the top right
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Ethernet core (7,923 cells and 18 block RAMs) was held in columns 62 to 123,
+rows 68 to 94, which has RAM rows 70 and 82 and no multiplier site, so that its line
+ring leaves RAM row 22. router2's overuse on grade 8 seed 4 at iteration 97 fell from
+4,216 wires to 61 (51 at iteration 210), and grade 7 seed 1 routed (but at ``proc_clk`` 96.47 MHz and
+``link_clk`` 85.19 MHz, so router2 stays out of the flow). The congestion moved to
+columns 64 to 79, rows 56 to 79, beside the new region. router1, which the flow uses,
+routed only grade 8 seed 1 (2,586 s; ``proc_clk`` 128.21 MHz after the repair, hold
+0.047 ns with the margin, setup slack 2.200 ns, every check met). The other seven
+seeds had 80,000 to 118,000 arcs left after 1,600 to 2,400 s, more than the release
+run at the same iteration, and were stopped by hand. The region was not kept.
+
+Attempt 2: the ``ctrl_clk`` resets on the global network
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/reset_globals.py`` puts the register resets of ``ctrl_rst`` and
+``ctrl_por_rst`` on a DCCA each after synthesis (``doc/clocking.rst``, Reset
+distribution), with the floorplan unchanged. nextpnr gives them globals 6 and 7,
+the last two that reach the fabric, so ``eth_rx_rst`` and ``eth_tx_rst`` could not
+follow. The synthesis netlist is the release netlist with the two buffers, byte for
+byte the one of the release run below. Four of the eight seeds (grade 8 seeds 1 and 4,
+grade 7 seeds 3 and 4) routed in 1,080 to 1,146 s, where the fastest seed of
+``e323c06`` took 1,186 s, and grade 7 seed 2 in 2,447 s; all five meet every check.
+The other three still stalled (below).
+
+Release 3.0 run: ``6363f0c``
+----------------------------
+
+``make pnr-both`` on a clean clone of ``6363f0c`` with an empty build folder: the
+netlist of ``e323c06`` with ``ctrl_rst`` and ``ctrl_por_rst`` on globals 6 and 7 (8 of
+56 DCCA), the floorplan of ``706178d``, the 0.05 ns hold margin and the connectivity
+check of the hold repair. The committed grade 8 seed is now seed 1. ``.ci/run`` and
+``make netlist`` (8 of 8 datagrams) ran on clean clones of the same commit beside it.
+
+==== ======== ======== ======== ========== ========= ======== ============== ===========
+Seed Time     proc_clk link_clk eth_tx_clk RGMII_RXC ctrl_clk Hold, margin/  Setup after
+                                                              none, ns       the repair
+==== ======== ======== ======== ========== ========= ======== ============== ===========
+1    1,146 s  119.37   147.10   188.54     171.14    88.18    0.033/0.083    1.623 ns
+2    5,400 s  -        -        -          -         -        -              stopped in routing, about 83,000 arcs left
+3    5,400 s  -        -        -          -         -        -              stopped in routing, about 61,000 arcs left
+4    1,095 s  117.83   150.78   162.89     174.79    87.44    0.035/0.085    1.513 ns
+==== ======== ======== ======== ========== ========= ======== ============== ===========
+
+Seeds 1 and 4 meet every clock, hold with the margin (90 and 80 arcs detoured, no
+register moved; on seed 4 two arcs already met their need after the detours of
+others), setup after the repair, the connectivity comparison, the routed crossings
+(largest 5.20 ns, ``ctrl_clk`` into ``link_clk``, and 5.70 ns, ``proc_clk`` into
+``ctrl_clk``) and the region check, and their bitstreams pack. ``make pnr SPEED=8``
+passes::
+
+  report: grade 8 seed 1      0.033 ns   0.083 ns        0    90        90      0      0          4
+  report: grade 8 seed 4      0.035 ns   0.085 ns        0    82        80      0      2          0
+
+Seeds 2 and 3 placed as at ``e323c06`` with the reset buffers (placer estimates of
+``proc_clk`` 113.03 and 117.99 MHz) and stalled in routing as before. router2 on
+seed 2 of this netlist still had 1,240 overused wires after 484 iterations.
+
+.. image:: 6363f0c-seed1-placement.png
