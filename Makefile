@@ -4,8 +4,8 @@ SHELL := /bin/bash
 PYTHON ?= python3
 BUILD  ?= build
 # Committed seed of each grade, then three others for the release check. With the ctrl_clk
-# resets on the global network, grade 8 seeds 1 and 4 and grade 7 seeds 3 and 4 met every
-# check and the others stalled in routing (runs/pnr-g8, runs/pnr-g7)
+# resets on the global network, grade 8 seeds 1 and 4 and grade 7 seeds 2, 3 and 4 met
+# every check and the others stalled in routing (runs/pnr-g8, runs/pnr-g7)
 SPEED  ?= 8
 SEED_8 ?= 1
 SEED_7 ?= 3
