@@ -212,7 +212,8 @@ nextpnr puts a buffer whose output drives non-clock inputs on one of the eight
 global networks that reach the fabric. The six clocks take globals 0 to 5 first, so
 these two resets take globals 6 and 7 and no other net can follow them there with
 this nextpnr. ``eth_rx_rst`` and ``eth_tx_rst``, the next nets by users in that area,
-stay on the general routing.
+stay on the general routing. Copies of their registers, 64 register resets each,
+lengthened every placement and were not kept (``runs/pnr-g8``, attempt 3).
 
 The release of a reset over the global network is timed like any other path inside
 its clock: nextpnr writes the global network with 0 ns for the reset and for the

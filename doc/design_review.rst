@@ -624,10 +624,12 @@ and on the release 1.0 logic. Each was worked the same way as a review finding.
        Moving the Ethernet core to the top right cut router2's overuse from 4,216
        to 51 wires but router1 still stalled on seven of eight seeds. With both
        ``ctrl_clk`` resets on the global network (``flow/reset_globals.py``), five
-       of eight seeds route (four in about 19 minutes) and meet every check
-     - router2 congestion maps and ``make pnr-both`` at ``e323c06``, the two
-       attempts and ``make pnr-both`` at ``6363f0c`` (``runs/pnr-g8``,
-       ``runs/pnr-g7``)
+       of eight seeds route (four in about 19 minutes) and meet every check.
+       Copies of the ``eth_rx_rst`` and ``eth_tx_rst`` registers, 64 resets each,
+       lengthened every placement by 4% to 8% and were not kept
+     - router2 congestion maps and ``make pnr-both`` at ``e323c06``, the three
+       attempts and ``make pnr-both`` at ``6363f0c`` and ``44339c7``
+       (``runs/pnr-g8``, ``runs/pnr-g7``)
      - partly fixed at ``6363f0c``: grade 8 seeds 1 and 4 and grade 7 seeds 2, 3
        and 4 meet every check, the other three still stall (known issues)
    * - R46

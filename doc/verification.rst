@@ -205,6 +205,18 @@ Checks seen to fail
        a net with no register reset and a second promotion of the same net
        (``tests/flow/test_reset_globals.py``). A copy that moves every user of the net
        instead of the register resets alone fails two of its six tests.
+   * - Free disk space before CI
+     - ``.ci/run`` stops with exit code 1 before the first stage when less than 10 GB
+       are free under ``build/``. Run on a clean clone of ``570d9a5`` with
+       ``CI_MIN_FREE_GB=100000`` it printed ``ci: 110 GB free under build/, 100000 GB
+       needed`` and stopped with exit code 1.
+   * - Placement of a stopped seed
+     - ``flow/handoff_tables.py`` takes the placement of a seed whose routing was
+       stopped from a placement-only run (``flow/place.sh``) only when the placer's
+       last timing cost and wire length equal those of the stopped run. Given the
+       placement of grade 8 seed 3 in the folder of seed 2, it stopped with ``the placer
+       ended at timing cost 4347, wire length 299847, the stopped run at 6561, 299308``
+       and exit code 1.
 
 Longer high-band code checks seen to fail
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

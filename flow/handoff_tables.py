@@ -27,6 +27,46 @@ def run_name(folder):
     return f"grade {grade} seed {seed}"
 
 
+PLACER_LINE = re.compile(r"^Info: +at iteration #\d+: temp = [0-9.]+, timing cost = (\d+), wirelen = (\d+)", re.M)
+
+
+def finished(folder):
+    """True when nextpnr finished routing in the folder."""
+    sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+    from report import ReportError, read_run
+    try:
+        return not read_run(folder)["unfinished"]
+    except ReportError as error:
+        raise TableError(str(error))
+
+
+def placer_end(folder):
+    """The placer's last timing cost and wire length in the folder's log."""
+    log_path = pathlib.Path(folder) / "nextpnr.log"
+    if not log_path.is_file():
+        raise TableError(f"{log_path} is missing")
+    found = PLACER_LINE.findall(log_path.read_text(errors="replace"))
+    if not found:
+        raise TableError(f"{log_path}: no placer figures")
+    return found[-1]
+
+
+def placed_runs(args):
+    """Placement-only folders, each matched to the stopped run of its seed."""
+    stopped = {run_name(folder): folder for folder in args.other if not finished(folder)}
+    matched = []
+    for folder in args.placed:
+        name = run_name(folder)
+        if name not in stopped:
+            raise TableError(f"{folder}: no stopped run of {name} among the other seeds")
+        if placer_end(folder) != placer_end(stopped[name]):
+            raise TableError(f"{folder}: the placer ended at timing cost {placer_end(folder)[0]}, wire length "
+                             f"{placer_end(folder)[1]}, the stopped run at {placer_end(stopped[name])[0]}, "
+                             f"{placer_end(stopped[name])[1]}")
+        matched.append(folder)
+    return matched
+
+
 def crossings(folder):
     log_path = pathlib.Path(folder) / "nextpnr.log"
     if not log_path.is_file():
@@ -116,7 +156,7 @@ def list_table(header, rows, widths):
 def crossing_table(args):
     first = crossings(args.grade8)
     second = crossings(args.grade7)
-    others = [crossings(folder) for folder in args.other]
+    others = [crossings(folder) for folder in args.other if finished(folder)]
     rows = []
     for pair in sorted(set(first) | set(second)):
         source, sink = pair
@@ -152,8 +192,11 @@ def placement_table(args):
 
 
 def multiplier_table(args):
-    # Every seed of both grades, committed seeds first within each grade
-    folders = sorted([args.grade8, args.grade7] + args.other,
+    # Every seed of both grades, committed seeds first within each grade; a seed whose
+    # routing was stopped gives the placement of its placement-only run
+    placed = placed_runs(args)
+    routed = [folder for folder in args.other if finished(folder)]
+    folders = sorted([args.grade8, args.grade7] + routed + placed,
                      key=lambda folder: (-int(run_name(folder).split()[1]), folder not in (args.grade8, args.grade7),
                                          run_name(folder)))
     names = [run_name(folder) for folder in folders]
@@ -169,6 +212,8 @@ def multiplier_table(args):
         label = run_name(folder).capitalize().replace(" seed", ", seed")
         if folder in (args.grade8, args.grade7):
             label += " (committed)"
+        if folder in placed:
+            label += " (placed, routing stopped)"
         rows.append([label] + [str(halves[(row, half)][0]) for row in MULT_ROWS for half in ("left", "right")] +
                     [f"{outside} of {total}"])
     totals = list_table(header, rows, [26, 9, 9, 9, 9, 9, 9, 20])
@@ -227,6 +272,8 @@ def main():
     parser.add_argument("--grade8", required=True, help="run folder of the committed grade 8 seed")
     parser.add_argument("--grade7", required=True, help="run folder of the committed grade 7 seed")
     parser.add_argument("--other", nargs="*", default=[], help="run folders of the other routed seeds")
+    parser.add_argument("--placed", nargs="*", default=[],
+                        help="placement-only folders (flow/place.sh) of the seeds whose routing was stopped")
     parser.add_argument("--out", default="doc/generated")
     args = parser.parse_args()
 

@@ -583,3 +583,12 @@ estimate of ``proc_clk`` 95.68 MHz) stalled in routing; router2 routed it in 251
 iterations, but router2 is not the flow's router (``runs/pnr-g8``).
 
 .. image:: 6363f0c-seed3-placement.png
+
+Attempt 3: copies of the Ethernet reset registers
+-------------------------------------------------
+
+Copies of the ``eth_rx_rst`` and ``eth_tx_rst`` registers, 64 register resets each,
+made every grade 7 placement longer by 4% to 8% in wire length, and after 30 minutes
+all four seeds were still routing with 61,421 to 87,423 arcs left, where seeds 3 and 4
+of ``6363f0c`` had routed in 1,120 and 1,080 s. The copies were not kept
+(``runs/pnr-g8``, attempt 3, with the figures of both grades).

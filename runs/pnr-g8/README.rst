@@ -949,3 +949,40 @@ Seeds 2 and 3 placed as at ``e323c06`` with the reset buffers (placer estimates 
 seed 2 of this netlist still had 1,240 overused wires after 484 iterations.
 
 .. image:: 6363f0c-seed1-placement.png
+
+Attempt 3: copies of the Ethernet reset registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``eth_rx_rst`` and ``eth_tx_rst`` cannot take a global (attempt 2), so the next
+attempt cut them into smaller nets. A variant of ``flow/reset_globals.py`` copied the
+register that drives each of them, with the same data, clock, reset and parameters,
+and dealt the net's register resets (1,128 and 1,111, in the order of their cell
+names) out in runs of at most 64, 17 copies per net. Every copy holds the same value
+as the register in every cycle, so the function is unchanged. The netlist was the
+release netlist of ``6363f0c`` with the copies added, placed and routed with
+``flow/pnr.sh`` on all eight seeds side by side. After 30 minutes every seed was still
+routing, and the run was stopped by hand:
+
+==== ==== ======================= ================ ===================================
+Gr.  Seed Placer end: timing      Arcs left after  ``6363f0c``: placer end, and
+          cost, wire length       30 minutes       routing time
+==== ==== ======================= ================ ===================================
+8    1    7,772, 311,485          126,454          2,160, 293,266; routed in 1,146 s
+8    2    7,000, 312,009          114,194          6,561, 299,308; stopped at 5,400 s
+8    3    1,844, 318,220          86,865           4,347, 299,847; stopped at 5,400 s
+8    4    5,899, 312,429          37,898           1,586, 299,953; routed in 1,095 s
+7    1    5,772, 313,663          87,423           9,064, 294,296; stopped at 5,400 s
+7    2    7,684, 312,640          86,782           9,732, 296,765; routed in 2,447 s
+7    3    11,401, 313,421         61,421           1,942, 300,605; routed in 1,120 s
+7    4    7,407, 314,612          75,246           3,585, 292,765; routed in 1,080 s
+==== ==== ======================= ================ ===================================
+
+The copies made every placement worse: the placer ended with 4% to 8% more wire
+length on every seed and with a higher timing cost on five, and the four seeds that
+had routed in 18 to 19 minutes (grade 8 seeds 1 and 4, grade 7 seeds 3 and 4) had
+37,898 to 126,454 arcs left after 30. A run of
+64 users taken by name spans most of its MAC, so each copy adds a bounding box nearly
+as large as that of the whole net to the placer's wire length; that is the likely
+reason, and it was not looked into further. The copies were not kept. A split by
+placement would need the copies made and placed inside nextpnr after placement,
+which the flow does not do.
