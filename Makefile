@@ -17,7 +17,7 @@ RTL_SIM   = $(shell $(PYTHON) flow/files.py --sim)
 LPF       = constraints/ivus.lpf
 GEN_HEX   = $(wildcard rtl/gen/*.hex)
 
-.PHONY: align-variants pnr-both ooc-both rates heartbeat netlist hold-plant cdc mutants test lint gen-check model-test model unit smoke faults recovery back-to-back code-commit rgmii-check rgmii-window coverage selftest long synth pack pnr pins tracker-target full clean fourstate
+.PHONY: align-variants handoff pnr-both ooc-both rates heartbeat netlist hold-plant cdc mutants test lint gen-check model-test model unit smoke faults recovery back-to-back code-commit rgmii-check rgmii-window coverage selftest long synth pack pnr pins tracker-target full clean fourstate
 
 # CI entry point; run with -j so that synthesis overlaps the simulations
 test: gen-check model-test lint pins cdc unit smoke faults recovery back-to-back code-commit rgmii-check hold-plant pack mutants
@@ -181,8 +181,14 @@ ooc-both:
 	$(MAKE) ooc SPEED=8
 	$(MAKE) ooc SPEED=7
 
+# Hand-off tables of doc/generated from the runs of make pnr-both, with placement-only
+# runs of the seeds whose routing was stopped
+handoff:
+	bash flow/handoff.sh $(BUILD) $(SEED_8) $(SEED_7) $$(git rev-parse --short HEAD)
+
 # Every result from committed files
 full: test long rates heartbeat fourstate netlist coverage model tracker-target rgmii-window ooc-both pnr-both
+	$(MAKE) handoff
 	@echo "make full: done"
 
 clean:

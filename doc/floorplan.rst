@@ -233,47 +233,36 @@ Routed placement
 ----------------
 
 ``flow/floorplan_report.py`` writes the multipliers by row and half into each run's
-``floorplan.txt``, and ``flow/handoff_tables.py`` writes them as
-``doc/generated/multipliers.rst`` from every seed of both grades. It fails when a
-grade lacks the placement of any of seeds 1 to 4, or when a ``placed.json`` is older
-than the last nextpnr run of its folder. That table has not been generated for
-``706178d``, because grade 7 seed 2 was stopped in routing (``runs/pnr-g7``), nor for
-the release runs of ``e323c06`` and ``6363f0c``, where six and three seeds of eight
-stalled in routing (grade 8 seeds 2 and 3 and grade 7 seed 1 at ``6363f0c``). Every routed
-seed has every multiplier in its region and the segments alone in the right halves.
-At ``6363f0c`` the committed seeds (grade 8 seed 1, grade 7 seed 3) and grade 7 seed
-4 place them as below; grade 8 seed 4 and grade 7 seed 2 have one ``lfe`` multiplier
-more in row 10 and one fewer in row 34:
+``floorplan.txt``, and ``make handoff`` (``flow/handoff.sh``, ``flow/handoff_tables.py``)
+writes them as ``doc/generated/multipliers.rst`` from every seed of both grades. A
+seed whose routing was stopped by the 90-minute limit is placed again with
+``flow/place.sh`` (the same netlist, constraints, floorplan, placer and seed, with
+``--no-route``), and its placement is taken only when the placer ended at the same
+timing cost and wire length as the stopped run. The table fails when a grade lacks the
+placement of any of seeds 1 to 4, or when a ``placed.json`` is older than the last
+nextpnr run of its folder. The table below comes from ``make pnr-both`` in ``make
+full`` at ``44339c7`` (release 3.0); grade 8 seeds 2 and 3 and grade 7 seed 1 are
+placements of stopped seeds, placed again on the build folder of that run.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 42 42
+.. include:: generated/multipliers.rst
 
-   * - Row
-     - Left half
-     - Right half
-   * - 10
-     - ``lc_array`` 16, ``lfe`` 7
-     - segment 0, 26
-   * - 34
-     - ``compounder`` 2, ``lfe`` 5, tracker 6
-     - segment 1, 24
-   * - 58
-     - ``hfe`` 6, tracker 10
-     - segment 2, 24
+Every seed has every multiplier in its region and the segments alone in the right
+halves. The committed seeds (grade 8 seed 1, grade 7 seed 3) place them by unit as in
+the second table; grade 8 seed 4 and grade 7 seed 2 have one ``lfe`` multiplier more
+in row 10 and one fewer in row 34.
 
 On the seven routed seeds of ``706178d`` no logic cell of the tracker sat outside its
 rectangle, and zero to two cells of the matcher did; this was not counted again at
-``6363f0c``.
+``44339c7``.
 
 The next table gives where each unit sits on the committed seeds: the columns and rows
-that hold the middle 80% of its cells, and its multipliers and block RAMs by row. It
-was written from ``make pnr-both`` at ``5227dc0`` (100 taps, old regions) and has not
-been written again for ``706178d``.
+that hold the middle 80% of its cells, and its multipliers and block RAMs by row,
+from the same run of ``44339c7``.
 
 .. include:: generated/placement.rst
 
-The pictures of the committed placements of release 3.0 (``6363f0c``) are
+The pictures of the committed placements of release 3.0 (``6363f0c``, the same
+placements as ``44339c7``) are
 ``runs/pnr-g8/6363f0c-seed1-placement.png`` and
 ``runs/pnr-g7/6363f0c-seed3-placement.png``, one colour per unit as listed by
 ``flow/placement_png.py``; those of ``706178d`` are beside them.
