@@ -477,3 +477,23 @@ The out-of-context limits of the grade 8 record still apply: the routes to
 the IDDRX2F and DELAYF cells in bank 6 and the crossing paths are not timed
 here, and the whole design has not been placed on grade 7 with these
 sources.
+
+``link_rx`` with the analytic placer: ``44339c7``
+-------------------------------------------------
+
+Because the static placer stays in its spreading loop on ``link_rx`` for most seeds,
+``runs/ooc-link/run.sh`` places ``link_rx`` with ``--placer heap``, nextpnr's default
+analytic placer; the other link units keep the static placer. The same netlist was
+first placed this way by hand on seed 1 of both grades, then by ``make ooc-both`` in
+``make full`` on a clean clone of ``44339c7`` with the same figures:
+
+====== ============ ============ ============
+Grade  ``link_clk`` ``proc_clk`` ``ctrl_clk``
+====== ============ ============ ============
+8      157.65 MHz   206.53 MHz   305.53 MHz
+7      143.10 MHz   217.58 MHz   267.24 MHz
+====== ============ ============ ============
+
+Both meet 133 MHz on every clock, on seed 1. The placer's own estimate before routing
+gave ``link_clk`` 112.02 MHz (grade 8) and 99.75 MHz (grade 7); the routed figures are
+those above. Only seed 1 was run with the analytic placer.

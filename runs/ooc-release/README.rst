@@ -241,3 +241,33 @@ tracker (1.2%) and the chain (1.5%). The chain as one top does not lose against 
 units here: it gives 163.64 MHz on grade 8 against 161.13 MHz for ``lfe`` alone and
 134.93 MHz on grade 7 against 134.57 MHz for the tracker alone. With the regions of
 the 100-tap floorplan the chain gave 151.93 MHz on grade 8 (``ab2ac7d``, above).
+
+Release 3.0: ``44339c7``
+------------------------
+
+``make ooc-both`` in ``make full`` on a clean clone of ``44339c7``, seed 1. Every unit
+other than ``link_rx`` gave exactly the figures of ``e323c06`` above, since its netlist
+and script did not change. ``link_rx`` is now placed with the analytic placer
+(``runs/ooc-link``) and routes on both grades:
+
+=============== ================== ================== ==================
+Top             Target             Grade 8            Grade 7
+=============== ================== ================== ==================
+``hc_array``    133 MHz            178.92             152.98
+``lc_array``    133 MHz            177.56             151.70
+``hfe``         133 MHz            193.80             156.59
+``lfe``         133 MHz            161.13             141.44
+``tracker``     133 MHz            162.71             134.57
+``env_cordic``  133 MHz            216.12             188.75
+``compounder``  133 MHz            181.49             154.97
+``lane_rx``     133 MHz            209.03             179.63
+``link_window`` 133 MHz            201.86, 242.42     174.70, 212.00
+``link_rx``     133 MHz            157.65, 206.53     143.10, 217.58
+``rec_match``   133 MHz            173.40, 275.03     146.50, 217.44
+``eth_core``    167 MHz            222.22, 230.84     193.80, 190.08
+``proc_chain``  133 MHz            163.64             134.93
+=============== ================== ================== ==================
+
+The two figures of ``link_rx`` are ``link_clk`` and ``proc_clk``; its ``ctrl_clk``
+reaches 305.53 and 267.24 MHz. Every unit meets its target on both grades. The thin
+grade 7 margins of the tracker (1.2%) and the chain (1.5%) are unchanged.

@@ -592,3 +592,25 @@ made every grade 7 placement longer by 4% to 8% in wire length, and after 30 min
 all four seeds were still routing with 61,421 to 87,423 arcs left, where seeds 3 and 4
 of ``6363f0c`` had routed in 1,120 and 1,080 s. The copies were not kept
 (``runs/pnr-g8``, attempt 3, with the figures of both grades).
+
+Release 3.0: ``make full`` at ``44339c7``
+-----------------------------------------
+
+``make pnr-both`` in ``make full`` on a clean clone of ``44339c7`` (``runs/pnr-g8``)
+repeated the figures of ``6363f0c`` on the same netlist: seeds 2 (2,913 s), 3
+(1,063 s) and 4 (978 s) give ``proc_clk`` 108.81, 115.14 and 107.47 MHz and every
+other figure of the table above, hold 0.076 ns with the margin on all three, setup
+slack 0.810, 1.228 and 0.695 ns, and ``make pnr SPEED=7`` passes::
+
+  report: grade 7 seed 3      0.076 ns   0.126 ns        0    40        40      0      0          0
+  report: grade 7 seed 1    did not finish
+  report: grade 7 seed 2      0.076 ns   0.126 ns        0    35        35      0      0          1
+  report: grade 7 seed 4      0.076 ns   0.126 ns        0    22        22      0      0          2
+  report: 3 of 4 runs meet every clock, hold and setup after the repair too, with every multiplier in its region
+
+Seed 1 was stopped at 5,400 s with 67,037 arcs left. Seed 2 took 2,913 s here against
+2,447 s at ``6363f0c``, beside the out-of-context runs of ``make full``.
+``flow/cdc_check.py --routed`` passes on seed 3 (largest 6.25 ns, ``proc_clk`` into
+``ctrl_clk``). ``make handoff`` placed seed 1 again (473 s), and the placer ended at
+timing cost 9,064 and wire length 294,296, as in the stopped run, with every
+multiplier in its region.

@@ -257,3 +257,11 @@ with it on, where the window falls in the step between settings 31 and 0. There 
 chosen setting has almost no margin, and the simulation passes only because the host
 meets the budget's worst case exactly. The margin at those points was not computed for
 8k + 7 taps.
+
+Release 3.0: ``44339c7``
+------------------------
+
+``make rgmii-window`` in ``make full`` on a clean clone of ``44339c7`` passed: every
+insertion delay from 0 to 8.5 ns on both grades, PHY delay off and on, trained and
+passed bit for bit (141 of 141 runs), and the sweep reported every
+setting passed.

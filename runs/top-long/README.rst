@@ -73,3 +73,12 @@ planted fault. ``make netlist`` failed to build there, because the code steps th
 ``tb_top`` gained read the tap count from the constant package, which the netlist
 build did not compile. With the package added (``fb602ee``), ``make netlist`` on a
 clean clone of ``fb602ee`` gave 8 of 8 datagrams on the synthesised netlist.
+
+Release 3.0: ``44339c7``
+------------------------
+
+In ``make full`` on a clean clone of ``44339c7``, ``make long`` gave 32 of 32
+datagrams bit for bit, ``make fourstate`` 20 of 20, ``make netlist`` 8 of 8 datagrams
+on the synthesised netlist with the two reset buffers of ``flow/reset_globals.py``,
+``make model`` passed every run and caught every planted fault, and ``make coverage``
+gave 94.8% (3,576 of 3,774 lines).

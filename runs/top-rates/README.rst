@@ -210,3 +210,12 @@ and 478.00 Mb/s. The longest latency was 53.36 µs and 53.34 µs, 0.10 µs more 
 with the 100-tap code, as the specification derives from the longer array fill. The
 receive path aligned at 87 µs at setting 16. The cases took 634 s and 417 s with the
 place-and-route seeds running beside them.
+
+Release 3.0: ``44339c7``
+------------------------
+
+``make rates`` in ``make full`` on a clean clone of ``44339c7`` (the RTL and vectors of
+``e323c06``) gave the same figures: 1,024 of 1,024 datagrams bit for bit in both cases,
+51,199.8 firings/s and 426.21 Mb/s of UDP payload at the nominal period, 53,995.7
+firings/s and 449.47 Mb/s at the shortest, longest latency 53.36 µs and 53.34 µs. The
+cases took 570 s and 493 s with the other runs of ``make full`` beside them.

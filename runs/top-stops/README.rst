@@ -139,3 +139,8 @@ followed the missed heartbeat 1.53 µs after the cause (limit 19.53 µs), the re
 with stop number 24 was refused while the heartbeat was missing, and 5,144 of 5,144
 datagrams (2,572 lines) passed bit for bit. The run took 2,172 s of Verilator time
 with other runs beside it.
+
+``make heartbeat`` in ``make full`` on a clean clone of ``44339c7`` (release 3.0, the
+RTL of ``e323c06``) passed with the same figures: STOP 1.53 µs after the missed
+heartbeat, 5,144 of 5,144 datagrams (2,572 lines) bit for bit, longest latency
+53.36 µs. The run took 2,386 s of Verilator time.

@@ -664,3 +664,7 @@ memory after every line that leaves one, on 13 cases at one point every three cy
 point per cycle and at a random pace. On commit 772e27e it gave 39 passed and 0
 failed, the corrupted-vector runs included. It was not changed by the fourth
 attempt.
+
+``make tracker-target`` in ``make full`` on a clean clone of ``44339c7`` (release 3.0,
+the model of ``e323c06``) gave the sixteen figures of the table above again, every
+frame missing the 0.25-point target.
