@@ -630,8 +630,9 @@ and on the release 1.0 logic. Each was worked the same way as a review finding.
      - router2 congestion maps and ``make pnr-both`` at ``e323c06``, the three
        attempts and ``make pnr-both`` at ``6363f0c`` and ``44339c7``
        (``runs/pnr-g8``, ``runs/pnr-g7``)
-     - partly fixed at ``6363f0c``: grade 8 seeds 1 and 4 and grade 7 seeds 2, 3
-       and 4 meet every check, the other three still stall (known issues)
+     - partly fixed at ``6363f0c`` and so in release 3.0 (``44339c7``): grade 8
+       seeds 1 and 4 and grade 7 seeds 2, 3 and 4 meet every check, the other three
+       still stall (known issues)
    * - R46
      - medium
      - The processing chain as one out-of-context top reaches 110.84 MHz on grade 8
@@ -779,8 +780,9 @@ and on the release 1.0 logic. Each was worked the same way as a review finding.
      - ``flow/cdc_check.py --routed`` in ``make pnr`` on both grades
        (``runs/pnr-g7``)
      - fixed: both routed seeds of ``e323c06`` within every bound (largest 4.34 ns on
-       grade 8 and 6.61 ns on grade 7), and the four routed seeds of ``6363f0c``
-       (largest 6.53 ns, ``ctrl_clk`` into ``eth_rx_clk`` on grade 7 seed 4)
+       grade 8 and 6.61 ns on grade 7), and the five routed seeds of ``6363f0c`` and
+       of ``44339c7`` (largest 6.53 ns, ``ctrl_clk`` into ``eth_rx_clk`` on grade 7
+       seed 4)
 
 Longer high-band code
 ---------------------
@@ -854,6 +856,7 @@ before it was built. Its findings are numbered L1 to L4.
      - Floorplan log of the sites in each region, the multiplier table per row and
        half from the routed placement of every seed, and the region check of
        ``flow/floorplan_report.py``
-     - fixed on every routed seed (seven of ``706178d``, two of ``e323c06``, five of
-       ``6363f0c``). The table of every seed is not generated, because three seeds of
-       ``6363f0c`` (six of ``e323c06``) did not finish
+     - fixed on every seed of release 3.0 (``44339c7``): ``doc/generated/multipliers.rst``
+       gives 0 of 126 multipliers outside their regions on all eight seeds, the three
+       seeds stopped in routing taken from placement-only runs (``make handoff``), and
+       earlier on every routed seed of ``706178d`` and ``e323c06``

@@ -216,7 +216,9 @@ Checks seen to fail
        last timing cost and wire length equal those of the stopped run. Given the
        placement of grade 8 seed 3 in the folder of seed 2, it stopped with ``the placer
        ended at timing cost 4347, wire length 299847, the stopped run at 6561, 299308``
-       and exit code 1.
+       and exit code 1. ``flow/handoff.sh`` on a build folder without place-and-route
+       runs stops with ``handoff: FAIL /tmp/nobuild/pnr-g8-s1 has no exit code`` and
+       exit code 1.
 
 Longer high-band code checks seen to fail
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
