@@ -668,3 +668,50 @@ attempt.
 ``make tracker-target`` in ``make full`` on a clean clone of ``44339c7`` (release 3.0,
 the model of ``e323c06``) gave the sixteen figures of the table above again, every
 frame missing the 0.25-point target.
+
+Model tests at 3f9fb49
+----------------------
+
+The tracker's model tests ran at ``3f9fb49``, whose ``model`` and ``tests/model``
+equal those of ``44339c7`` (``git diff 44339c7 3f9fb49 -- model tests/model`` is
+empty), first as CI runs them and then with the expected-failure markers ignored,
+so that every case prints its figure::
+
+   python3 -m pytest -q tests/model/test_tracker.py -rxX
+   python3 -m pytest -q -s --runxfail tests/model/test_tracker.py
+
+The first run gave ``4 passed, 8 xfailed in 3.72s``. The second run failed the same
+eight cases, and printed these lines among others::
+
+   restarted line from lag 0 on a point scatterer at 300.0 points
+   largest lag used 4.961 points
+   restarted line from lag 0 on a point scatterer at 517.4 points
+   largest lag used 4.133 points
+   tracking line from a zero knot memory on a point scatterer at 300.0 points
+   largest lag used 0.074 points
+   tracking line from a zero knot memory on a point scatterer at 517.4 points
+   largest lag used 0.109 points
+   scale 0.0625: RMS trajectory difference 0.092 points
+   scale 4.0: RMS trajectory difference 0.659 points
+   RMS trajectory difference 4.670 points
+   8 lines of the points scene
+   RMS lag error 0.715 points
+   8 lines of the layered scene
+   RMS lag error 1.009 points
+   8 lines of the strut scene
+   RMS lag error 0.680 points
+   8 lines of the ramp scene
+   RMS lag error 1.013 points
+
+On the restarted line the lag used steps by exactly 5 units of 2\ :sup:`-8` point
+per block over the last 100 blocks at both depths, where no echo gives an error, so
+the integrator holds a residue of the point's errors. The lag swings to -2.36 and
+-2.18 points at the point (blocks 75 and 129) and reaches its largest value at
+block 255. The strut-level case was repeated at other scales with the same
+``trajectory_difference`` of the test, in one scratch run: 0.011 points at 0.25,
+0.373 at 1.5, 0.007 at 2.0, 0.326 at 3.0 and 0.659 at 4.0. At the powers of two
+the line reference and the block errors scale together and their leading ones
+shift alike, so only saturation separates the trajectories. At 1.5 and 3.0 the
+leading-one normalisation cannot follow a gain that is not a power of two, which is
+the likely cause of the larger differences there. The suite tests powers of two
+only. The README lists the eight cases under *Known issues*.

@@ -31,8 +31,9 @@ def frame_envelopes_line(kind, seed, line, scale):
     return frame_runs.envelopes((kind, seed, line, scale))
 
 
-@pytest.mark.xfail(strict=True, reason="known issue: on a restarted line the block pattern error of an isolated "
-                                        "point moves the lag by 3 to 4 points")
+@pytest.mark.xfail(strict=True, reason="known issue: the restart loop's integrator keeps a residue of the opposite "
+                                        "errors of an isolated point, so the lag ramps to 4.961 points at 300 points "
+                                        "and 4.133 points at 517.4 points by block 255")
 @pytest.mark.parametrize("depth", [300.0, 517.4])
 def test_tracker_holds_zero_lag_on_a_point(depth):
     print("restarted line from lag 0 on a point scatterer at {} points".format(depth))
@@ -100,7 +101,8 @@ def test_loop_gain_does_not_follow_amplitude():
     assert trajectory_difference(1.0 / 16, normalisation) < 0.25
 
 
-@pytest.mark.xfail(strict=True, reason="known issue: saturation at strut level changes the envelopes themselves")
+@pytest.mark.xfail(strict=True, reason="known issue: at four times the amplitude the samples and the envelopes "
+                                        "saturate, so the trajectories differ by 0.659 points RMS")
 def test_loop_gain_at_strut_level():
     assert trajectory_difference(4.0, "line") < 0.25
 
@@ -116,7 +118,8 @@ def test_unnormalised_loop_follows_amplitude():
     assert difference > 1.0
 
 
-@pytest.mark.xfail(strict=True, reason="known issue: RMS lag error of 0.7 to 1.4 points against a 0.25 point target")
+@pytest.mark.xfail(strict=True, reason="known issue: RMS lag error of 0.680 to 1.013 points over eight lines "
+                                        "against a 0.25 point target")
 @pytest.mark.parametrize("kind", scene.KINDS)
 def test_short_run_meets_target(kind):
     print("{} lines of the {} scene".format(SHORT_LINES, kind))
