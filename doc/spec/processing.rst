@@ -498,30 +498,13 @@ Tracking accuracy
 ~~~~~~~~~~~~~~~~~
 
 The specification's target is an RMS lag error under 0.25 output points over full
-modelled frames of every scene. It is not met. The best figures are those of the
-tracker described above, over every block of every line of a 512-line frame from
-power-on. They were run on commit 10a300b, and you can repeat a run with
-``python3 -m model.frame_runs --scene KIND --lines 512 --seed SEED``, where ``KIND``
+modelled frames of every scene. It is not met. The README gives the figures of the
+tracker described above under *Known issues*, over every block of every line of two
+512-line frames, the first from power-on and the second without a restart. It lists
+there as well the model tests of the tracker that miss their bounds, a restarted
+line on a single point among them. You can repeat a run with ``python3 -m
+model.frame_runs --scene KIND --lines 512 --seed SEED --frames 2``, where ``KIND``
 is ``points``, ``layered``, ``strut`` or ``ramp``.
-
-.. list-table:: RMS lag error in points over 512 lines, target 0.25
-   :header-rows: 1
-
-   * - Scene
-     - Seed 1
-     - Seed 2
-   * - points
-     - 0.382
-     - 0.377
-   * - layered
-     - 0.735
-     - 0.751
-   * - strut
-     - 1.084
-     - 0.939
-   * - ramp
-     - 0.771
-     - 0.905
 
 Four attempts were made. The first three kept the early-late discriminator and
 changed the loop around it. A lag memory of every block let the block noise
@@ -538,9 +521,9 @@ and 50 MHz speckle is not correlated, so only the sheath, the interfaces, the
 points and the strut carry lag. In the low band an interface shares its 18-point
 envelope with the speckle around it, which moves its apparent position from line
 to line. Even at the true lag and with the lag drift held still, a quadratic lag
-profile fitted to the block errors of 16 lines stays at 0.35 to 0.41 points on
-the layered and ramp scenes with the tracker's depth-scaled weights, above the
-target before any loop dynamics. A gate that knows the scene's interfaces does not
+profile fitted to the block errors of 16 lines stays above the target on the
+layered and ramp scenes with the tracker's depth-scaled weights, before any loop
+dynamics. A gate that knows the scene's interfaces does not
 lower it. The figures, the attempts and the causes are kept in
 ``runs/tracker-target/README.rst``. With ``--structure line`` you run the
 earlier tracker, which carries the second-order loop from line to line, and with
