@@ -431,7 +431,10 @@ the conversion meets 125 MHz. The check accepts it by name only.
 Every ``gray_sync`` and ``async_fifo`` pointer assumes that its count steps by at most
 one per source cycle. The ring and window pointers, the buffer release counts and
 both time counters do. No ``pulse_sync`` is used, and no single-cycle pulse enters a
-``sync_bit``.
+``sync_bit``. A ``pulse_sync`` gives one destination pulse for each source pulse
+while the source pulses are at least two destination cycles apart. Closer pulses can
+be lost, both of a pair, because its toggle can return to its old value before the
+destination samples it.
 
 Bounds on the routed delays
 ---------------------------

@@ -842,6 +842,15 @@ next cycle.
    * - tick latency
      - 200 to 220 ns
      -
+   * - table entry read and low-band FIRE requested, two cycles
+     - 40 ns
+     - RTL
+   * - wait for the symbol boundary
+     - 0 to 180 ns
+     - RTL
+   * - low-band FIRE starts on ``CMD``
+     - 240 to 440 ns
+     -
 
 Every tick has the same latency within one cycle, so the sequencer measures the time
 between two ticks to within ±20 ns of the time between their pin edges.

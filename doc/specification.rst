@@ -145,7 +145,9 @@ A crossing holds both of its sides in reset while either side is in reset, so a
 crossing flushes and neither side accepts a transfer until both are out of reset. No
 port accepts a transfer while the logic behind it is in reset. A register access that
 needs a domain in reset, or the link domain while its clock is lost, completes with
-status 4 within 2 µs.
+status 4 within 2 µs. A reset of one domain clears the counters of that domain in the
+register map and no others, so a ctrl reset clears ``TICKS_SKIPPED``, 0x00A8, 0x00A9,
+0x00AA and 0x00AF and keeps the link, proc and Ethernet counters.
 
 Three crossings out of the ctrl domain see only the power-on reset on their
 ``ctrl_clk`` side, so a ctrl reset alone does not hold them. The register reply
@@ -169,14 +171,15 @@ values through a ctrl reset.
    * - proc
      - Windows, records and lines in processing are dropped. The line memory ring is
        flushed, so lines that were waiting to be sent are lost and the host sees the
-       gap in the line numbers. The tracker restarts from ``LAG_INIT``. Firing goes
+       gap in the line numbers. A line datagram on the wire is cut short and ends
+       with ``TX_ER``. The tracker restarts from ``LAG_INIT``. Firing goes
        on, and the first line whose records arrive after the reset is processed as
        usual with the ``restarted`` flag. A record that finds the record crossing in
        reset is dropped and counted with the records that a full FIFO refuses, so its
        window is then dropped for lack of a record.
    * - ctrl
-     - Firing stops and is latched with the ``ctrl`` cause. Status and counters
-       clear. Settings (network addresses, loop gains and ``LAG_INIT``), code and
+     - Firing stops and is latched with the ``ctrl`` cause. Status clears. Settings
+       (network addresses, loop gains and ``LAG_INIT``), code and
        weight memories, the firing table, the stop number, ``LAST_SEQUENCE``, the
        trained lane taps and the time counter keep their values. Lines are numbered again from the next
        index tick, so nothing fires before it even after a resume. Lines fired before

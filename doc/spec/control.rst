@@ -15,7 +15,8 @@ is cleared by nothing else. The encoder gives a line tick on each rising edge of
 ``ENC_LINE``, 512 per revolution, and ``ENC_INDEX`` is high during tick 0 of a
 revolution. The line number is the count of ticks since the last index tick, modulo
 512, and the index tick is line 0. The 16-bit revolution number increments at each
-index tick and is 0 after power-on, so the first revolution is revolution 1. After
+index tick and is 0 after power-on and after a ``ctrl_clk`` reset, so the first index
+tick after either starts revolution 1. After
 power-on and after a ``ctrl_clk`` reset no line is fired until the first index tick
 has given the line number again.
 
@@ -24,8 +25,9 @@ tick, or when it is the first tick after a reset. An earlier tick is skipped and
 counted in ``TICKS_SKIPPED``, but it still advances the line number, so the line is
 lost and later lines keep their numbers. On an accepted tick, while firing is
 enabled, the sequencer reads the line's entry in the 512-entry firing table,
-latches the active code and weight banks, requests the low-band FIRE at once and
-requests the high-band FIRE 977 cycles after the tick.
+latches the active code and weight banks, requests the low-band FIRE two cycles
+after the tick, once the table entry is read, and requests the high-band FIRE
+977 cycles after the tick.
 
 .. list-table::
    :header-rows: 1
@@ -157,9 +159,11 @@ one.
 The tracker pairs each high-band line with the low-band result of the same line and
 revolution. A high-band window without that low-band result, or with an aborted
 window in either band, is dropped before the line memory and counted, and the next
-line restarts its tracker from ``LAG_INIT`` with the ``restarted`` flag. A lost or
-dropped window therefore costs exactly one line, and it never shifts the number,
-code or bank of a later line.
+line restarts its tracker from ``LAG_INIT`` with the ``restarted`` flag. While the
+PIM starts every window within its assumed delay, a lost or dropped window therefore
+costs exactly one line, and it never shifts the number, code or bank of a later line.
+A window that the PIM holds longer can also cost the next line of its band, as
+described under *Window rule and abort*.
 
 The following case shows the rule at work. The motor runs 5% fast, with ticks
 every 37.1 µs (1,855 cycles), and the low-band window of line *N* is lost on the
@@ -235,7 +239,10 @@ Firing stops, and one STOP command is sent, when any of these causes appears.
 
 Every path stays inside one firing period (19.53 µs). At a ctrl reset the command
 already on the line finishes, and a FIRE that still waits for its symbol boundary
-is withdrawn with the rest of the sequencer. Causes 0 to 3 are levels and
+is withdrawn with the rest of the sequencer. The sequencer then asks for a STOP
+during the 16 cycles of the reset and once more after it. You therefore see two STOP
+commands when the line reaches a free symbol boundary during the reset, and one when
+the command on the line runs past the end of the reset. Causes 0 to 3 are levels and
 are shown live in ``CAUSE_ACTIVE``. A ctrl reset and a host stop are events. The
 heartbeat timer is cleared only by a heartbeat write and by power-on, so it runs on
 through a ``ctrl_clk`` reset. The encoder late limit starts at the first accepted
@@ -377,7 +384,9 @@ out. A write request is carried out when its number *s* is the same as that numb
 reply and counted in the old-write counter (0x00AF), and nothing of it is applied.
 A write request counts as carried out once it has passed the format check, also
 when one of its words then fails, so its repeat is carried out again. A malformed
-request is answered with status 1 and leaves the number alone.
+request is answered with status 1 and leaves the number alone. The format check
+comes first, so a malformed write request with an old number is answered with
+status 1 and is not counted at 0x00AF.
 
 Read requests are always carried out and never change the number. The number is
 0 after power-on and keeps its value through a ``ctrl_clk`` reset, so a write sent

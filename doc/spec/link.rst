@@ -218,8 +218,10 @@ sweeps the tap from 0 to 124 in steps of 4 (32 settings). At each setting it
 dwells for 32 frame times (10.24 µs) and counts a setting as good when the lane is
 locked at the end of the dwell and saw no header miss and no parity error during
 it. The trained tap is the centre of the widest run of good settings. A sweep
-takes about 330 µs. A sweep that finds no good setting reports it in the lane
-status and keeps the stored tap.
+takes about 330 µs. A sweep that finds no good setting returns to the stored tap.
+``LANE_STATUS`` has no flag for it. The lane then shows its stored tap and is not
+training, and like a lane that has lost its lock it shows locked only once it
+relocks at that tap.
 
 The trained tap of every lane is stored in a ``ctrl_clk`` register that only the
 power-on reset clears. After every link reset the stored tap is loaded back into
