@@ -144,9 +144,12 @@ Line datagrams
 Every line leaves as two UDP datagrams, part 0 with points 0 to 511 and part 1 with
 points 512 to 1,023. Both are sent from the image's MAC and IP address, UDP port
 5001, to the host's MAC and IP address, UDP port 5001, as set in the address
-registers. The IPv4 header has version 4, IHL 5, TOS 0, an identification that
-counts every datagram, the DF flag set (0x4000), TTL 64, protocol 17 and a correct
-header checksum. The UDP checksum is 0. A datagram is never fragmented.
+registers. The IPv4 header has version 4, IHL 5, TOS 0, an identification, the DF
+flag set (0x4000), TTL 64, protocol 17 and a correct header checksum. The UDP
+checksum is 0. A datagram is never fragmented. The identification counts every IPv4
+datagram that the image sends, register replies included, from 0 after power-on and
+after an ``eth_tx`` reset. A proc reset can leave a gap of one in it, because it
+withdraws a line datagram that the transmitter has already numbered.
 
 The payload is 1,040 bytes, big-endian.
 
@@ -189,14 +192,20 @@ Ethernet behaviour
 
 The MAC runs RGMII at 1 Gb/s. It drops received frames with a bad FCS, frames not
 addressed to the image's MAC address, the broadcast address or the PAUSE address,
-and IPv4 packets with options or fragments. It answers an ARP request for the image's IP address
-with an ARP reply, and ignores other ARP packets. Register requests are taken from
-UDP port 5000 of the image. Other UDP ports and other EtherTypes are dropped.
+IPv4 packets with options or fragments, with a bad header checksum, addressed to
+another IP address or of a protocol other than UDP. It answers an ARP request for
+the image's IP address with an ARP reply, and ignores other ARP packets. Register
+requests are taken from UDP port 5000 of the image. Other UDP ports and other
+EtherTypes are dropped.
 
-A received PAUSE frame (destination 01:80:C2:00:00:01, EtherType 0x8808, opcode
-0x0001) holds line datagrams for its number of quanta of 512 bit times. The hold is
-honoured only until the oldest queued line has 40 µs left before its 200 µs
-deadline, and is then overridden and counted.
+A received PAUSE frame (EtherType 0x8808, opcode 0x0001) to 01:80:C2:00:00:01, or to
+the image's own MAC address as IEEE 802.3 Annex 31B allows, holds every frame that
+the image sends for its number of quanta of 512 bit times. Line datagrams, register
+replies and ARP replies wait alike. MAC control frames with another opcode are
+ignored. The hold stays in force for the whole pause time, except that the oldest
+queued line is sent, and counted at 0x00AE, once it has 40 µs left before its
+200 µs deadline. A register or ARP reply that waits can go ahead of that line, as
+it can between any two lines.
 
 Receive alignment
 ~~~~~~~~~~~~~~~~~
@@ -305,9 +314,10 @@ completes with status 4 within 2 µs. The rules are given in the specification u
 Register map
 ------------
 
-Addresses are 32-bit word addresses. The domain column names the clock domain that
-an access needs. An access to a domain in reset, and an access to ``link`` while the
-link clock is lost, fails with status 4. Reads of a write-only address and writes
+Addresses are 32-bit word addresses. Bits outside the named fields are ignored on a
+write and read as 0, except that ``LAG_INIT`` reads sign-extended. The domain column
+names the clock domain that an access needs. An access to a domain in reset, and an
+access to ``link`` while the link clock is lost, fails with status 4. Reads of a write-only address and writes
 to a read-only address fail with status 2, as do all addresses not listed.
 
 .. list-table::
@@ -434,8 +444,7 @@ to a read-only address fail with status 2, as do all addresses not listed.
      - ``LAG_INIT``
      - RW
      - proc
-     - [15:0] signed start lag in 2\ :sup:`-8` point, read sign-extended. Reads need
-       ctrl only.
+     - [15:0] signed start lag in 2\ :sup:`-8` point. Reads need ctrl only.
    * - 0x0091
      - ``LOOP_KP``
      - RW
@@ -461,23 +470,24 @@ to a read-only address fail with status 2, as do all addresses not listed.
    * - 0x00A2
      - windows dropped, buffer busy
      - R
-     - link
+     - proc
      - counter
    * - 0x00A3
      - aborted windows
      - R
-     - link
+     - proc
      - counter
    * - 0x00A4
      - parity errors
      - R
-     - link
+     - proc
      - counter of windows with a parity error
    * - 0x00A5
      - lines dropped, unpaired
      - R
      - proc
-     - counter
+     - counter of high-band windows whose low-band result is missing. An aborted
+       window of a line whose low-band result is present is counted at 0x00A3 only.
    * - 0x00A6
      - lines dropped, ring full
      - R
@@ -522,7 +532,8 @@ to a read-only address fail with status 2, as do all addresses not listed.
      - PAUSE overrides
      - R
      - eth_tx
-     - counter of PAUSE holds ended by a line deadline
+     - counter of lines whose first datagram was sent while a PAUSE hold was in
+       force, one count per line
    * - 0x00AF
      - old writes dropped
      - R
@@ -563,8 +574,8 @@ to a read-only address fail with status 2, as do all addresses not listed.
      - W
      - ctrl
      - [15:0] data to write, [20:16] PHY register address, [25:21] PHY address,
-       [26] 1 read, 0 write. Bits 31 to 27 are ignored. A write starts one
-       management frame and is refused with status 3 while a frame is in progress.
+       [26] 1 read, 0 write. A write starts one management frame and is refused
+       with status 3 while a frame is in progress.
    * - 0x00D1
      - ``MDIO_STATUS``
      - R
@@ -611,11 +622,13 @@ to a read-only address fail with status 2, as do all addresses not listed.
      - bank *b*, depth *d* = 0 to 1,023: [31:16] high-band weight, [15:0] low-band
        weight, unsigned
 
-The settings at 0x0090 to 0x0092 and 0x00C0 to 0x00C5, the firing table, the codes,
+The settings at 0x0090 to 0x0092 and 0x00C0 to 0x00C5, the codes,
 the weights, the stop number, ``LAST_SEQUENCE``, the time counter, the trained
 lane taps and the RGMII receive alignment keep their values through every reset
 except power-on. Power-on loads
-the default codes and weights into both banks and the default settings.
+the default codes and weights into both banks and the default settings. The firing
+table keeps its entries through every reset, power-on included, and every entry is
+0 after configuration.
 
 Loading codes
 ~~~~~~~~~~~~~
@@ -766,9 +779,9 @@ event on one address or resource, and its outcome.
      - applied in order, the last write stays
    * - a commit and a line tick in the same ``ctrl_clk`` cycle
      - the tick latches the old bank, and the next line uses the new one
-   * - a load into a bank and the commit of that bank in one request
-     - applied in order, so a commit before the last tap is refused and one after it
-       succeeds
+   * - a load into a bank and the commit of that bank in two consecutive requests
+     - carried out in order, so a commit before the last tap is refused and one
+       after it succeeds
    * - a load into the bank that a line ticked before the last commit still reads
      - refused with status 3 for 100 µs, which outlasts the read (see *Bank rules*)
    * - a ``RESUME`` write and a new cause in the same cycle
@@ -785,7 +798,10 @@ event on one address or resource, and its outcome.
      - the order is free, the line uses either the old or the new entry
    * - a ``LAG_INIT``, ``LOOP_KP`` or ``LOOP_KI`` write while a line is tracked
      - the order is free for that line, and every line that starts after the
-       reply uses the new value
+       reply uses the new value. A line that starts while one request writes several
+       of them can use any mix of old and new values, each constant over the line.
+       To change them together, write them while no line starts, for example while
+       firing is stopped.
    * - an address register write while a frame is being sent
      - the frame keeps its addresses, and the order is free for frames already
        queued
@@ -794,7 +810,9 @@ event on one address or resource, and its outcome.
    * - a ``RESET`` write and a later word or request that needs that domain
      - the access fails with status 4 while the domain is in reset
    * - a request arriving while the engine is busy with another
-     - queued in the request FIFO, and dropped and counted when the FIFO is full
+     - queued in the 1,024-byte receive ring, in which each request takes its UDP
+       payload and 12 bytes, so at least three writes of 64 words fit. A request
+       that does not fit is dropped without a reply and not counted.
    * - a delayed copy of a write request arriving after a newer write was carried
        out
      - dropped without a reply and counted at 0x00AF, also across a ``ctrl_clk``
