@@ -149,7 +149,7 @@ flag set (0x4000), TTL 64, protocol 17 and a correct header checksum. The UDP
 checksum is 0. A datagram is never fragmented. The identification counts every IPv4
 datagram that the image sends, register replies included, from 0 after power-on and
 after an ``eth_tx`` reset. A proc reset can leave a gap of one in it, because it
-withdraws a line datagram that the transmitter has already numbered.
+cuts short or withdraws a line datagram that the transmitter has already numbered.
 
 The payload is 1,040 bytes, big-endian.
 

@@ -162,8 +162,8 @@ window in either band, is dropped before the line memory and counted, and the ne
 line restarts its tracker from ``LAG_INIT`` with the ``restarted`` flag. While the
 PIM starts every window within its assumed delay, a lost or dropped window therefore
 costs exactly one line, and it never shifts the number, code or bank of a later line.
-A window that the PIM holds longer can also cost the next line of its band, as
-described under *Window rule and abort*.
+A window that the PIM holds longer can also cost the next line, as described under
+*Window rule and abort*.
 
 The following case shows the rule at work. The motor runs 5% fast, with ticks
 every 37.1 µs (1,855 cycles), and the low-band window of line *N* is lost on the
