@@ -17,10 +17,10 @@ RTL_SIM   = $(shell $(PYTHON) flow/files.py --sim)
 LPF       = constraints/ivus.lpf
 GEN_HEX   = $(wildcard rtl/gen/*.hex)
 
-.PHONY: align-variants handoff pnr-both ooc-both rates heartbeat netlist hold-plant cdc mutants test lint gen-check model-test model unit smoke faults recovery back-to-back code-commit rgmii-check rgmii-window coverage selftest long synth pack pnr pins tracker-target full clean fourstate
+.PHONY: ctrl-resets align-variants handoff pnr-both ooc-both rates heartbeat netlist hold-plant cdc mutants test lint gen-check model-test model unit smoke faults recovery back-to-back code-commit rgmii-check rgmii-window coverage selftest long synth pack pnr pins tracker-target full clean fourstate
 
 # CI entry point; run with -j so that synthesis overlaps the simulations
-test: gen-check model-test lint pins cdc unit smoke faults recovery back-to-back code-commit rgmii-check hold-plant pack mutants
+test: gen-check model-test lint pins cdc unit smoke faults recovery back-to-back code-commit ctrl-resets rgmii-check hold-plant pack mutants
 	@echo "make test: all stages passed"
 
 gen-check:
@@ -53,6 +53,12 @@ recovery:
 
 back-to-back:
 	bash tb/run_top.sh ci_back_to_back
+
+# Ctrl resets just after a high-band FIRE starts, and between short revolutions with
+# LAG_INIT beyond the lag limit
+ctrl-resets:
+	bash tb/run_top.sh ci_ctrl_fire
+	bash tb/run_top.sh ci_ctrl_pairing
 
 # High-band code loads and commits in mid-traffic, then the same case with the commit
 # sent a line late, which must fail on the first line of the new bank

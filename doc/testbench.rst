@@ -23,7 +23,7 @@ to keep a run in a folder of its own name instead of the case name.
 
 ``make test`` runs three cases: ``make smoke`` with four clean lines, ``make faults``
 with the fault case and ``make recovery`` with lane holds and Ethernet resets, both
-described below. ``make rgmii-check`` adds eleven runs of the smoke case at clock delays
+described below. ``make ctrl-resets`` runs the two ctrl reset cases. ``make rgmii-check`` adds eleven runs of the smoke case at clock delays
 across the RGMII receive budget, described under *Normal operation*. ``make code-commit``
 runs ``ci_code_commit``, which loads and commits high-band codes in mid-traffic, and then
 the same case with its last commit sent a line late, which must fail. ``make rates`` and ``make
@@ -55,6 +55,16 @@ heartbeat`` run the full-length cases outside CI.
        clock +40 ppm, see below
      - 1.33 ms
      - 25 s
+   * - ``ci_ctrl_fire``
+     - seven ctrl resets 40 ns to 80 ns after the start of a high-band FIRE, revolutions
+       of two lines, see below
+     - 1.97 ms
+     - 47 s
+   * - ``ci_ctrl_pairing``
+     - eight ctrl resets between revolutions of two lines, ``LAG_INIT`` of 20,000 and
+       then -20,000, see below
+     - 1.28 ms
+     - 32 s
    * - ``faults``
      - a dropped window, a band flip and a parity error
      - 0.85 ms
@@ -264,6 +274,11 @@ Each fault names its kind and the line it acts on.
      - ``line``, ``us``
      - the host sends PAUSE with 65,535 quanta 20 µs after the tick and releases it
        ``us`` microseconds later
+   * - ``ctrl_reset``
+     - ``line``, ``fire_offset_ns``, ``resume_late``
+     - the host pulses the ``ctrl_clk`` reset 22 µs after the tick, or so that it starts
+       ``fire_offset_ns`` after the first bit of the tick's high-band FIRE, and resumes
+       1 µs after the reset starts, or 5 µs after the next tick with ``resume_late``
 
 Stops come in line order, and each stop's resume line is at least two lines after it
 and no later than the stop that follows. A link reset or dropout needs three lines,
@@ -278,6 +293,13 @@ falls in its uncertain range, for example a proc reset that may meet the previou
 datagrams, a reset that may meet a FIRE, a resume that cannot follow a 50 µs relock
 before its tick, or a register write that falls in a PAUSE, whose reply would wait for
 its end. Choose another line, line period or resume line then.
+
+The case keys ``index_every`` (512) and ``lag_init`` (0) give an index tick every
+*N* ticks and the ``LAG_INIT`` written before firing. With ``index_every`` below 512
+every tick has echoes of its own, so that a line paired with the window of another
+firing fails the comparison. Each entry of ``lag_init_steps`` (``line``, ``value``)
+writes ``LAG_INIT`` again after the ctrl reset of that tick. ``windows.txt`` and
+``expected.txt`` carry the tick of each window and datagram in their last column.
 
 Settings
 --------
@@ -322,6 +344,12 @@ name overrides a setting. Repeated keys form a list.
      - lines that the writer expects a reset or dropout to lose, printed at the start
    * - ``fire_entry``
      - ``line:value`` written to ``FIRE_TABLE`` before firing
+   * - ``index_every``, ``lag_init``, ``lag_init_step``
+     - ticks from one index tick to the next, ``LAG_INIT`` before firing, and
+       ``tick:value`` of a later ``LAG_INIT`` write
+   * - ``ctrl_reset``, ``late_resume_us``
+     - ``tick:offset_ns:late`` of a ctrl reset, an offset of 0 for a reset 22 µs after
+       the tick, and the time after the next tick of a late resume
    * - ``osc_ppm``, ``eth_ppm``
      - offsets of the oscillator and of the host's RGMII clock. A plusarg changes the
        oscillator but not the vectors, to see the clock check fail
@@ -635,6 +663,39 @@ than 2 µs late. Replies to the loads wait behind the line datagrams, so a load 
 64 taps takes about 20 µs. The
 plusargs ``+code_step_late_tick=T +code_step_late_us=U`` send the steps of tick *T* *U*
 µs late.
+
+CI ctrl reset cases
+-------------------
+
+Both cases run at the nominal 39.0625 µs line period with an index tick every other
+tick, so a revolution has two lines and every line 0 is a restarted line. After a ctrl
+reset lines are numbered again from the next index tick, and the revolution number
+starts again at 1, so the same line and revolution numbers are fired many times.
+
+For each ctrl reset the host reads ``STOP_NUMBER`` at the tick, sends the ``RESET``
+write and then ``RESUME`` with the next stop number, without waiting for the reply to
+the reset, which can wait behind a line's datagrams. The start of the reset is taken
+from the design (``ctrl_rst`` of ``ivus_top``), since no pin shows it, so both cases
+need the design probes. The ``RESET`` reply and the resume must both give status 0.
+
+``ci_ctrl_fire`` first pulses the reset 22 µs after tick 3 to measure the delay from
+the host's send time to the start of the reset (2.04 µs). It then resets after the
+high-band FIRE of line 0 of revolution 2 on ticks 6, 10 and so on, seven times. The
+testbench predicts the start of that FIRE on the CMD pin from the FIREs before it and
+sends the ``RESET`` write so that the reset starts ``fire_offset_ns`` after the FIRE's
+first bit. It prints where each reset started and fails a reset that comes before the
+FIRE or after its end, since the vectors assume that the FIRE is sent. The line of the
+FIRE must be processed and sent, the next tick fires nothing, and firing starts again
+at the next index tick. The case checks 25 lines.
+
+``ci_ctrl_pairing`` pulses the reset 22 µs after the ticks of line 1, after the
+high-band FIRE has ended, eight times. Six of the resumes come 5 µs after the next
+index tick, so line 0 is not fired and line 1 of revolution 1 follows line 1 of the
+revolution before. Each line must be computed from its own two windows. ``LAG_INIT``
+is 20,000 before firing and -20,000 from the ctrl reset of tick 9 on, beyond the
+±8,192 of the lag, so every restarted line must carry that value as its lag at block
+0, use it for blocks 0 and 1 and carry the lag-saturated flag from its first update.
+The case checks 14 lines.
 
 Checks seen to fail
 -------------------

@@ -218,14 +218,21 @@ class Sequencer:
     def ctrl_reset(self, time):
         self.advance(time - 1)
 
-        # Cut a command in flight; the PIM ignores it for its CRC
-        self.commands = [c for c in self.commands if c["start"] + COMMAND_CYCLES <= time]
-        self.records = [r for r in self.records if r["fire_time"] + COMMAND_CYCLES <= time]
-        self.link_free = time
+        # Finish a command already on the line and keep its record, since the serialiser
+        # sees only the power-on reset. A FIRE still waiting for its symbol boundary is withdrawn.
+        withdrawn = [c for c in self.commands if c["start"] >= time]
+        for command in withdrawn:
+            if command["record"] is not None:
+                self.records.remove(command["record"])
+        self.commands = [c for c in self.commands if c["start"] < time]
+        self.link_free = max([time] + [c["start"] + COMMAND_CYCLES for c in self.commands])
         self.firing = False
         self.active.discard(ENCODER_LATE)
         self._stop(time, CTRL_RESET)
         self._reset_state(time)
+
+        # Number revolutions again from the next index tick
+        self.revolution = 0
 
     # Encoder
 

@@ -12,12 +12,16 @@ START_CYCLES = 10_000
 GUARD_CYCLES = 2
 PACKET_FAULTS = ("drop_window", "flip_band", "parity_error")
 ETH_RESETS = ("eth_tx_reset", "eth_rx_reset")
-FAULT_KINDS = PACKET_FAULTS + ETH_RESETS + ("stop", "lane_hold", "proc_reset", "pause", "back_to_back")
+FAULT_KINDS = PACKET_FAULTS + ETH_RESETS + ("stop", "lane_hold", "proc_reset", "pause", "back_to_back", "ctrl_reset")
 STOP_SCENARIOS = ("host_stop", "link_dropout", "link_reset", "late_tick", "ctrl_reset", "lane_hold", "heartbeat")
 
 # Testbench actions after a tick
 ACTION_AFTER_TICK_US = 22.0
 RESET_CYCLES = 20
+
+# A resume after a ctrl reset, and a LAG_INIT write behind it, take up to 8 us after the reset
+RESUME_CYCLES = 400
+LATE_RESUME_US = 5.0
 
 # Allow 0.5 us to 6 us from a write's send time to its effect, since a stop by reset
 # first reads STOP_NUMBER and the request then crosses the Ethernet receiver
@@ -75,6 +79,9 @@ DEFAULTS = {
     "scene_options": {},
     "counters": False,
     "code_steps": [],
+    "index_every": records.LINES_PER_REVOLUTION,
+    "lag_init": 0,
+    "lag_init_steps": [],
 }
 
 
@@ -110,6 +117,15 @@ def load_case(path):
     A stop of the heartbeat scenario makes the host send its last HEARTBEAT so that the
     100 ms limit ends offset_us (25 us by default) after line L's tick.
 
+    {"kind": "ctrl_reset", "line": L} pulses the ctrl_clk reset through RESET
+    ACTION_AFTER_TICK_US after tick L, and {"kind": "ctrl_reset", "line": L, "fire_offset_ns": T}
+    makes it start T ns after the first bit of tick L's high-band FIRE. The host resumes
+    1 us after the reset starts, or with "resume_late": true LATE_RESUME_US after tick
+    L + 1, so that an index tick passes unfired.
+    "index_every": N gives an index tick every N ticks, and the windows of every tick then
+    hold echoes of their own. "lag_init" is written to LAG_INIT before firing, and each
+    {"line": L, "value": V} of "lag_init_steps" writes V after the actions of tick L.
+
     A fault's line counts ticks from the first index tick, so it can lie in a later
     revolution. The PIM and the matching know windows by line number only, so a packet
     fault or a lost line must not have its number fired in two revolutions.
@@ -142,6 +158,8 @@ def check_case(case):
             if fault.get("frames", 0) < LOSS_FRAMES:
                 raise ValueError(f"lane_hold needs at least {LOSS_FRAMES} frames to lose lock")
 
+    _check_ctrl_resets(case)
+
     # Keep the stops in order, each gap closed before the next stop
     stops = _stops(case)
     for scenario in [stop["scenario"] for stop in stops]:
@@ -171,6 +189,20 @@ def check_case(case):
     # Predict the counters only where no reset clears them and no window is aborted or flagged
     if case["counters"] and any(fault["kind"] not in ("drop_window", "back_to_back") for fault in case["faults"]):
         raise ValueError("counters are checked only with dropped and back-to-back windows")
+
+
+def _check_ctrl_resets(case):
+    """Refuse ctrl resets and LAG_INIT steps that the testbench cannot place."""
+    if not 2 <= case["index_every"] <= records.LINES_PER_REVOLUTION:
+        raise ValueError(f"index_every {case['index_every']} is outside 2 to 512")
+    for fault in _faults(case, "ctrl_reset"):
+        if "fire_offset_ns" in fault and not 20 <= fault["fire_offset_ns"] <= 500:
+            raise ValueError(f"ctrl reset on tick {fault['line']} needs fire_offset_ns from 20 to 500")
+    if any(stop["scenario"] == "ctrl_reset" for stop in _stops(case)) and _faults(case, "ctrl_reset"):
+        raise ValueError("a ctrl_reset stop and ctrl_reset faults are not run together")
+    for step in case["lag_init_steps"]:
+        if not -32768 <= step["value"] <= 32767 or not case["first_line"] <= step["line"] <= case["lines"] - 2:
+            raise ValueError(f"LAG_INIT step {step} needs a 16-bit value and a tick within the case")
 
 
 def _check_code_steps(case):
@@ -292,7 +324,7 @@ def tick_times(case):
     # Delay the tick after a late_tick stop, and every tick after it with it
     late = [stop["line"] + 1 for stop in _stops(case) if stop["scenario"] == "late_tick"]
     delay = [(LATE_FACTOR - 1.0) * period if late and k >= late[0] else 0.0 for k in range(case["lines"])]
-    return [(START_CYCLES + round(k * period + delay[k]), k % records.LINES_PER_REVOLUTION == 0)
+    return [(START_CYCLES + round(k * period + delay[k]), k % case["index_every"] == 0)
             for k in range(case["lines"])]
 
 
@@ -363,6 +395,7 @@ def _actions(case, ticks):
             if resume > ticks[stop["resume"]][0] - 2 * CLOCK_LOSS_CYCLES:
                 raise ValueError(f"resume before line {stop['resume']} cannot follow the relock at this period")
             actions.append((resume, "resume", None))
+    actions += _ctrl_reset_actions(case, ticks, action_after_tick)
     for fault in _faults(case, "proc_reset"):
         earliest, latest = _after_tick(ticks, fault["line"], round(ctrl_cycles(case, PROC_RESET_OFFSET_US * 1000)))
         hits.append((fault["line"], "proc_reset", earliest, latest))
@@ -388,6 +421,40 @@ def _actions(case, ticks):
     if any(time >= ticks[-1][0] for time, _, _ in actions):
         raise ValueError("the last stop or resume comes after the last tick")
     return sorted(actions, key=lambda action: action[0]), hits
+
+
+def _ctrl_reset_actions(case, ticks, action_after_tick):
+    """Return the ctrl resets of the case and the resume after each.
+
+    A reset after the high-band FIRE is placed from the model's start of that command.
+    The testbench measures its own start and fails a reset that comes before it.
+    """
+    actions = []
+    for fault in _faults(case, "ctrl_reset"):
+        tick = ticks[fault["line"]][0]
+        if "fire_offset_ns" in fault:
+            start = -(-(tick + records.HIGH_DELAY) // records.SYMBOL_CYCLES) * records.SYMBOL_CYCLES
+            earliest = latest = start + max(1, round(ctrl_cycles(case, fault["fire_offset_ns"])))
+        else:
+            earliest, latest = _after_tick(ticks, fault["line"], action_after_tick)
+            if earliest - tick < records.HIGH_DELAY + records.SYMBOL_CYCLES + records.COMMAND_CYCLES:
+                raise ValueError(f"ctrl reset after tick {fault['line']} can meet its high-band FIRE")
+
+        # Resume well before the next tick, which the testbench also checks
+        if latest + records.SYMBOL_CYCLES + records.COMMAND_CYCLES + RESUME_CYCLES >= ticks[fault["line"] + 1][0]:
+            raise ValueError(f"ctrl reset after tick {fault['line']} and its resume can meet the next tick")
+        actions.append((latest, "ctrl_reset", None))
+        if fault.get("resume_late"):
+            resume = ticks[fault["line"] + 1][0] + round(ctrl_cycles(case, LATE_RESUME_US * 1000)) + REGISTER_DELAY[1]
+            if resume + RESUME_CYCLES >= ticks[fault["line"] + 2][0]:
+                raise ValueError(f"late resume after tick {fault['line']} can meet tick {fault['line'] + 2}")
+            actions.append((resume, "resume", None))
+        else:
+            actions.append((latest + 1, "resume", None))
+    for step in case["lag_init_steps"]:
+        if not any(fault["line"] == step["line"] for fault in _faults(case, "ctrl_reset")):
+            raise ValueError(f"LAG_INIT step on tick {step['line']} needs a ctrl reset on that tick")
+    return actions
 
 
 def _pause_times(case, ticks, pause):
@@ -637,15 +704,20 @@ def build(case):
 
     planned = plan(case)
     table = fire_table(case)
-    fired = sorted({record["line"] for record in planned["windows"]})
+
+    # Key the echoes by line, or by tick where short revolutions fire a line number many times
+    per_tick = case["index_every"] < records.LINES_PER_REVOLUTION
+    key = (lambda record: _record_tick(planned["ticks"], record)) if per_tick else (lambda record: record["line"])
+    fired = sorted({key(record) for record in planned["windows"]})
     span = list(range(fired[0], fired[-1] + 1))
+    numbers = [tick % case["index_every"] for tick in span] if per_tick else span
     scene = make_scene(case["scene"], case["seed"], len(span), first_line=fired[0],
-                       high_codes=[table[line] & 7 for line in span],
-                       low_codes=[(table[line] >> 4) & 7 for line in span], **case["scene_options"])
+                       high_codes=[table[line] & 7 for line in numbers],
+                       low_codes=[(table[line] >> 4) & 7 for line in numbers], **case["scene_options"])
     samples = {}
-    for line, echo in zip(span, scene):
-        samples[(line, records.LOW)] = np.asarray(echo["low"], dtype=np.int64)
-        samples[(line, records.HIGH)] = np.asarray(echo["high"], dtype=np.int64)
+    for index, echo in zip(span, scene):
+        samples[(index, records.LOW)] = np.asarray(echo["low"], dtype=np.int64)
+        samples[(index, records.HIGH)] = np.asarray(echo["high"], dtype=np.int64)
 
     # Parity flags of windows with an error outside the start packet
     parity_flags = {}
@@ -656,12 +728,14 @@ def build(case):
             parity_flags[line] = parity_flags.get(line, 0) | bit
 
     # Process the matched windows in order; the chain drops unpaired and aborted lines
-    chain = Chain()
+    chain = Chain({"lag_init": case["lag_init"]})
+    planned["datagram_ticks"] = []
+    steps = sorted((step["line"], step["value"]) for step in case["lag_init_steps"])
     low = None
     datagrams = []
     code_memory = _code_memory(planned["code_steps"])
     for band, sent, record, abort in planned["matched"]:
-        window = samples[(sent["line"], band)]
+        window = samples[(key(sent), band)]
 
         # Read the codes that the memory held when the line fired
         chain.config["hcodes"] = [codes for time, codes in code_memory if time < record["fire_time"]][-1]
@@ -669,6 +743,12 @@ def build(case):
             low = (chain.low(window, record), abort)
             continue
         paired = low is not None and (low[0].record["line"], low[0].record["rev"]) == (record["line"], record["rev"])
+
+        # Start a restarted line from the LAG_INIT written before its tick, as written
+        tick = _record_tick(planned["ticks"], record)
+        chain.config["lag_init"] = ([case["lag_init"]] + [value for line, value in steps if line < tick])[-1]
+        if any(line == tick for line, _ in steps) and chain.start_state(record["line"])[1]:
+            raise ValueError(f"LAG_INIT step on tick {tick} meets a restarted line")
         result = chain.high(window, record, low[0] if paired else None,
                             parity_flags.get(record["line"], 0), abort or (paired and low[1]))
         low = None
@@ -681,10 +761,17 @@ def build(case):
         for part in range(2):
             datagrams.append((record["line"], record["rev"], part,
                               net.line_payload(header, part, result.points)))
+            planned["datagram_ticks"].append(tick)
 
     windows = [(record["line"], record["rev"], record["band"], record["code"],
-                samples[(record["line"], record["band"])]) for record in planned["windows"]]
+                samples[(key(record), record["band"])]) for record in planned["windows"]]
+    planned["window_ticks"] = [_record_tick(planned["ticks"], record) for record in planned["windows"]]
     return windows, datagrams, planned
+
+
+def _record_tick(ticks, record):
+    """Return the tick whose firing a record is, the last tick before its FIRE."""
+    return max(index for index, (time, _) in enumerate(ticks) if time <= record["fire_time"])
 
 
 def _fault_values(case, kind):
@@ -714,15 +801,15 @@ def write(case, outdir):
 
     # Write the windows in firing order
     with open(outdir / "windows.hex", "w") as hex_file, open(outdir / "windows.txt", "w") as text:
-        for index, (line, rev, band, code, samples) in enumerate(windows):
+        for index, ((line, rev, band, code, samples), tick) in enumerate(zip(windows, planned["window_ticks"])):
             hex_file.write("".join(f"{int(value) & link.SAMPLE_MASK:04x}\n" for value in samples))
-            text.write(f"{index} {line} {rev} {band} {code}\n")
+            text.write(f"{index} {line} {rev} {band} {code} {tick}\n")
 
     # Write the expected datagram payloads
     with open(outdir / "expected.hex", "w") as hex_file, open(outdir / "expected.txt", "w") as text:
-        for index, (line, rev, part, payload) in enumerate(datagrams):
+        for index, ((line, rev, part, payload), tick) in enumerate(zip(datagrams, planned["datagram_ticks"])):
             hex_file.write("".join(f"{byte:02x}\n" for byte in payload))
-            text.write(f"{index} {line} {rev} {part}\n")
+            text.write(f"{index} {line} {rev} {part} {tick}\n")
 
     # Write the testbench settings, one key and one value a line
     table = fire_table(case)
@@ -752,6 +839,12 @@ def write(case, outdir):
     for pause in _faults(case, "pause"):
         settings += [("pause_line", pause["line"]), ("pause_us", pause["us"])]
     settings += [("lost_line", line) for line in planned["lost_lines"]] or [("lost_line", "none")]
+    settings += [("index_every", case["index_every"]), ("lag_init", case["lag_init"])]
+    settings += [("lag_init_step", f"{step['line']}:{step['value']}") for step in case["lag_init_steps"]]
+    settings += [("ctrl_reset", f"{fault['line']}:{fault.get('fire_offset_ns', 0)}:{int(fault.get('resume_late', False))}")
+                 for fault in _faults(case, "ctrl_reset")]
+    if _faults(case, "ctrl_reset"):
+        settings += [("late_resume_us", LATE_RESUME_US)]
     settings += [("fire_entry", f"{line}:{table[line]}") for line in fired]
 
     # Give the held windows and the counters only to the cases that use them

@@ -37,7 +37,7 @@ module encoder_model (
         next_time += late_delay - period;
         note($sformatf("encoder tick %0d is %0.2f us after the previous one", tick, late_delay / UsToPs));
       end
-      if (tick % LinesPerRev == 0) begin
+      if (tick % index_every == 0) begin
         wait_until(next_time - IndexLead);
         index = 1;
       end

@@ -267,7 +267,8 @@ module pim_model (
     int found;
     found = -1;
     for (int i = 0; i < window_line.size(); i++)
-      if (window_line[i] == line && window_band[i] == band && (window_rev[i] & 255) == rev8) found = i;
+      if (window_line[i] == line && window_band[i] == band && (window_rev[i] & 255) == rev8 &&
+          window_tick[i] == last_tick) found = i;
     if (window_dropped(line, band)) begin
       windows_dropped++;
       note($sformatf("PIM drops the window of line %0d band %0d as the scenario asks", line, band));
@@ -308,14 +309,14 @@ module pim_model (
         if (band != 0) fires_high++;
         else fires_low++;
         tick = last_tick;
-        if (tick < 0 || tick % LinesPerRev != line) begin
+        if (tick < 0 || tick % index_every != line) begin
           fail($sformatf("PIM FIRE line %0d band %0d does not match the last encoder tick %0d", line, band, tick));
         end else begin
           if (band != 0) begin
             fire_start[tick] = start;
             fire_end[tick] = finish;
           end
-          if (((tick / LinesPerRev) + 1) % 256 != int'(bytes[2]))
+          if (index_every == LinesPerRev && ((tick / LinesPerRev) + 1) % 256 != int'(bytes[2]))
             fail($sformatf("PIM FIRE line %0d carries revolution %0d, the encoder is in %0d",
                            line, bytes[2], (tick / LinesPerRev) + 1));
         end

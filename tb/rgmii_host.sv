@@ -518,7 +518,7 @@ module rgmii_host (
     for (int i = expected_next; i < found; i++) miss(i, "is missing");
     expected_next = found + 1;
 
-    tick = tick_of(line, rev);
+    tick = expected_tick[found];
 
     // Measure the line from its high-band FIRE to the end of its last datagram
     latency = -1.0;

@@ -23,12 +23,14 @@ package tb_pkg;
   int window_rev[$];
   int window_band[$];
   int window_code[$];
+  int window_tick[$];
 
   // Expected datagrams
   byte unsigned expected_bytes[];
   int expected_line[$];
   int expected_rev[$];
   int expected_part[$];
+  int expected_tick[$];
 
   // Event logs
   real tick_time[int];
@@ -51,6 +53,9 @@ package tb_pkg;
   localparam int DatagramBytes = 1040;
   localparam int WindowSamples = 2048;
   localparam int LinesPerRev = 512;
+
+  // Ticks from one index tick to the next, 512 unless a case gives short revolutions
+  int index_every = LinesPerRev;
 
   // Report a failed check
   function automatic void fail(string message);
@@ -144,8 +149,10 @@ package tb_pkg;
     int rev;
     int band;
     int code;
+    int tick;
     int value;
     string text;
+    window_tick.delete();
     window_line.delete();
     window_rev.delete();
     window_band.delete();
@@ -156,8 +163,10 @@ package tb_pkg;
       return 0;
     end
     while ($fgets(text, fd) != 0) begin
-      count = $sscanf(text, "%d %d %d %d %d", index, line, rev, band, code);
-      if (count == 5) begin
+      count = $sscanf(text, "%d %d %d %d %d %d", index, line, rev, band, code, tick);
+      if (count == 5) tick = tick_of(line, rev);
+      if (count == 5 || count == 6) begin
+        window_tick.push_back(tick);
         if (index != window_line.size())
           fail($sformatf("windows.txt entry %0d out of order", index));
         window_line.push_back(line);
@@ -195,8 +204,10 @@ package tb_pkg;
     int line;
     int rev;
     int part;
+    int tick;
     int value;
     string text;
+    expected_tick.delete();
     expected_line.delete();
     expected_rev.delete();
     expected_part.delete();
@@ -206,8 +217,10 @@ package tb_pkg;
       return 0;
     end
     while ($fgets(text, fd) != 0) begin
-      count = $sscanf(text, "%d %d %d %d", index, line, rev, part);
-      if (count == 4) begin
+      count = $sscanf(text, "%d %d %d %d %d", index, line, rev, part, tick);
+      if (count == 4) tick = tick_of(line, rev);
+      if (count == 4 || count == 5) begin
+        expected_tick.push_back(tick);
         if (index != expected_line.size())
           fail($sformatf("expected.txt entry %0d out of order", index));
         expected_line.push_back(line);

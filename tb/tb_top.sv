@@ -169,6 +169,7 @@ module tb_top;
     ok = load_config({vector_dir, "/tb_config.txt"});
     if (!ok) fail({"missing vector file ", vector_dir, "/tb_config.txt"});
     written_osc_ppm = cfg_real("osc_ppm", 0.0);
+    index_every = cfg_int("index_every", LinesPerRev);
     override_from_plusargs(keys);
     ok &= load_windows(vector_dir);
     ok &= load_expected(vector_dir);
@@ -181,7 +182,7 @@ module tb_top;
     int values[$];
     int gap_line[$];
     int gap_resume[$];
-    foreach (window_line[i]) fired_tick[tick_of(window_line[i], window_rev[i])] = 1;
+    foreach (window_tick[i]) fired_tick[window_tick[i]] = 1;
     previous = -2;
     foreach (fired_tick[tick]) begin
       if (tick != previous + 1) begin
@@ -223,6 +224,7 @@ module tb_top;
 
     // Check that the stops account for every gap in the fired ticks
     for (int i = 0; i + 1 < run_start.size(); i++) begin
+      if (ctrl_reset_gap(run_end[i], run_start[i + 1])) continue;
       gap_line.push_back(run_end[i]);
       gap_resume.push_back(run_start[i + 1]);
     end
@@ -1123,6 +1125,7 @@ module tb_top;
                      hold_quiet_to[i] / UsToPs));
     end
     if (no_fire_from >= 0.0) check_no_fire("ctrl reset", no_fire_from, $realtime);
+    check_ctrl_resets();
     if (code_steps_done != code_steps_asked)
       fail($sformatf("%0d of %0d code steps carried out", code_steps_done, code_steps_asked));
     lines_expected = datagrams_expected / 2;
@@ -1151,6 +1154,8 @@ module tb_top;
       $finish;
     end
   endfunction
+
+  `include "tb_top_ctrl.svh"
 
   // Main sequence
   initial begin
@@ -1240,6 +1245,7 @@ module tb_top;
       run_heartbeat(cfg_real("heartbeat_us", 20000.0) * UsToPs);
     join_none
     write_fire_table();
+    if (cfg_int("lag_init", 0) != 0) write_lag_init(cfg_int("lag_init", 0));
     wait_for_lock(cfg_real("lock_timeout_us", 3000.0) * UsToPs, locked_at);
     if (locked_at < 0.0) finish_run();
     note("link locked, encoder starts");
@@ -1302,6 +1308,7 @@ module tb_top;
     end
     fork
       run_code_steps();
+      run_ctrl_resets();
     join_none
     for (int transmit = 0; transmit < 2; transmit++) begin
       int resets[$];

@@ -40,7 +40,7 @@ def test_smoke_files(tmp_path):
     expected = read_hex(tmp_path / "expected.hex", 1040)
     assert windows.shape == (8, 2048) and windows.max() < 1 << 14
     assert expected.shape == (8, 1040)
-    assert [line.split() for line in (tmp_path / "windows.txt").read_text().splitlines()][1] == ["1", "2", "1", "1", "2"]
+    assert [line.split() for line in (tmp_path / "windows.txt").read_text().splitlines()][1] == ["1", "2", "1", "1", "2", "2"]
 
     settings = [line.split() for line in (tmp_path / "tb_config.txt").read_text().splitlines()]
     assert all(len(pair) == 2 for pair in settings)
