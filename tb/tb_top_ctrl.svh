@@ -169,8 +169,13 @@
     real predicted;
     real high_fire;
     real started;
+    int reset_early_ns = 0;
     parse_list(cfg_string("ctrl_reset", "none"), 3, values);
     parse_list(cfg_string("lag_init_step", "none"), 2, steps);
+
+    // Send the resets timed to a FIRE early on request, to see the placement check fail
+    if ($value$plusargs("ctrl_reset_early_ns=%d", reset_early_ns))
+      note($sformatf("ctrl resets timed to a FIRE sent %0d ns early, as asked", reset_early_ns));
     for (int i = 0; i + 2 < values.size(); i += 3) begin
       tick = values[i];
       offset = values[i + 1];
@@ -191,7 +196,7 @@
           return;
         end
         if (ambiguous) note($sformatf("high-band FIRE of tick %0d has two possible starts, the later is taken", tick));
-        planned = predicted + offset * 1.0e3 - ctrl_reset_delay;
+        planned = predicted + offset * 1.0e3 - ctrl_reset_delay - reset_early_ns * 1.0e3;
       end
       if ($realtime > planned) fail($sformatf("ctrl reset after tick %0d is due in the past", tick));
       wait (!u_host.busy);
