@@ -56,10 +56,10 @@ heartbeat`` run the full-length cases outside CI.
      - 1.33 ms
      - 25 s
    * - ``ci_ctrl_fire``
-     - seven ctrl resets 40 ns to 80 ns after the start of a high-band FIRE, revolutions
+     - eight ctrl resets 40 ns to 100 ns after the start of a high-band FIRE, revolutions
        of two lines, see below
-     - 1.97 ms
-     - 47 s
+     - 2.12 ms
+     - 46 s
    * - ``ci_ctrl_pairing``
      - eight ctrl resets between revolutions of two lines, ``LAG_INIT`` of 20,000 and
        then -20,000, see below
@@ -680,13 +680,15 @@ need the design probes. The ``RESET`` reply and the resume must both give status
 
 ``ci_ctrl_fire`` first pulses the reset 22 µs after tick 3 to measure the delay from
 the host's send time to the start of the reset (2.04 µs). It then resets after the
-high-band FIRE of line 0 of revolution 2 on ticks 6, 10 and so on, seven times. The
+high-band FIRE of line 0 of revolution 2 on ticks 6, 10 and so on, eight times. The
 testbench predicts the start of that FIRE on the CMD pin from the FIREs before it and
 sends the ``RESET`` write so that the reset starts ``fire_offset_ns`` after the FIRE's
 first bit. It prints where each reset started and fails a reset that comes before the
 FIRE or after its end, since the vectors assume that the FIRE is sent. The line of the
 FIRE must be processed and sent, the next tick fires nothing, and firing starts again
-at the next index tick. The case checks 25 lines.
+at the next index tick. The resets started 40, 60, 80, 40, 80, 80, 60 and 100 ns
+after the FIRE at ``1b019dd``. The plusarg ``+ctrl_reset_early_ns=N`` sends these resets
+*N* ns early. The case checks 28 lines.
 
 ``ci_ctrl_pairing`` pulses the reset 22 µs after the ticks of line 1, after the
 high-band FIRE has ended, eight times. Six of the resumes come 5 µs after the next
@@ -711,6 +713,11 @@ clock row at ``d174bf1``.
    * - Check
      - Bad input
      - Result
+   * - ctrl reset timed to a FIRE, never before the FIRE starts
+     - ``ci_ctrl_fire +ctrl_reset_early_ns=200`` at ``1b019dd``, which makes every timed reset
+       start before its FIRE
+     - ``no high-band FIRE of tick 6 before its ctrl reset`` and the same for the
+       other seven, 25 errors
    * - ``RGMII_TXC`` against the oscillator offset of the vectors
      - ``bash tb/run_top.sh smoke +osc_ppm=300``, the vectors assume -100 ppm
      - ``RGMII_TXC runs at 300.09 ppm, the vectors assume an oscillator at
