@@ -57,8 +57,10 @@ back-to-back:
 # Ctrl resets just after a high-band FIRE starts, and between short revolutions with
 # LAG_INIT beyond the lag limit
 ctrl-resets:
-	bash tb/run_top.sh ci_ctrl_fire
-	bash tb/run_top.sh ci_ctrl_pairing
+	status=0; \
+	bash tb/run_top.sh ci_ctrl_fire || status=1; \
+	bash tb/run_top.sh ci_ctrl_pairing || status=1; \
+	exit $$status
 
 # High-band code loads and commits in mid-traffic, then the same case with the commit
 # sent a line late, which must fail on the first line of the new bank
