@@ -60,6 +60,9 @@ module pim_model (
   int symbol_errors;
   int disparity_errors;
   int realigns;
+
+  // Count of command stream restarts, after each of which the receiver aligns again
+  int command_restarts;
   int windows_sent;
   int windows_dropped;
   int unmatched_fires;
@@ -355,6 +358,7 @@ module pim_model (
     real command_start;
     logic level;
     int run;
+    int restarts_seen;
     aligned = 0;
     data_count = -1;
     bits_seen = 0;
@@ -366,6 +370,13 @@ module pim_model (
     forever begin
       @(command);
       edge_time = $realtime;
+
+      // Drop the alignment when the image restarts its command stream
+      if (restarts_seen != command_restarts) begin
+        restarts_seen = command_restarts;
+        aligned = 0;
+        data_count = -1;
+      end
       if (command !== 1'b0 && command !== 1'b1) continue;
       run = $rtoi((edge_time - last_edge) / command_bit_ps + 0.5);
       if (run > 40) run = 40;

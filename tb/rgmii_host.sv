@@ -49,6 +49,12 @@ module rgmii_host (
   byte unsigned reply[$];
   int requests;
   int arp_replies;
+
+  // ARP requests by sender, and the replies that each got
+  bit [47:0] arp_sender_mac[$];
+  bit [31:0] arp_sender_ip[$];
+  int arp_answers[$];
+  real arp_answer_time[$];
   int reply_errors;
   real reply_timeout = RequestTimeout;
   real last_request_sent;
@@ -124,11 +130,11 @@ module rgmii_host (
 
   // Build an Ethernet frame with padding and FCS
   function automatic void build_frame(ref byte unsigned frame[$], input byte unsigned destination[$],
-                                      bit [15:0] ethertype, byte unsigned payload[$]);
+                                      bit [15:0] ethertype, byte unsigned payload[$], byte unsigned source[$]);
     bit [31:0] fcs;
     frame.delete();
     foreach (destination[i]) frame.push_back(destination[i]);
-    foreach (host_mac[i]) frame.push_back(host_mac[i]);
+    foreach (source[i]) frame.push_back(source[i]);
     frame.push_back(ethertype[15:8]);
     frame.push_back(ethertype[7:0]);
     foreach (payload[i]) frame.push_back(payload[i]);
@@ -177,7 +183,7 @@ module rgmii_host (
         payload.push_back(8'(words[i]));
       end
     build_udp(packet, HostRegisterPort, RegisterPort, payload);
-    build_frame(frame, image_mac, 16'h0800, packet);
+    build_frame(frame, image_mac, 16'h0800, packet, host_mac);
   endfunction
 
   // Send a register request and wait for its reply
@@ -277,34 +283,73 @@ module rgmii_host (
 
   // Ask for the image's MAC address
   function automatic void send_arp_request();
+    arp_replies = 0;
+    void'(send_arp_from(host_mac, host_ip));
+  endfunction
+
+  // Ask for the image's MAC address as another host, and return the request's index
+  function automatic int send_arp_from(byte unsigned sender_mac[$], byte unsigned sender_ip[$]);
     byte unsigned frame[$];
     byte unsigned payload[$];
     byte unsigned broadcast[$] = '{8'hff, 8'hff, 8'hff, 8'hff, 8'hff, 8'hff};
     payload = '{8'h00, 8'h01, 8'h08, 8'h00, 8'h06, 8'h04, 8'h00, 8'h01};
-    foreach (host_mac[i]) payload.push_back(host_mac[i]);
-    foreach (host_ip[i]) payload.push_back(host_ip[i]);
+    foreach (sender_mac[i]) payload.push_back(sender_mac[i]);
+    foreach (sender_ip[i]) payload.push_back(sender_ip[i]);
     for (int i = 0; i < 6; i++) payload.push_back(8'h00);
     foreach (image_ip[i]) payload.push_back(image_ip[i]);
 
     // Ask for another address on request, to see the check fail
     if (cfg.exists("arp_target_last")) payload[27] = 8'(cfg_int("arp_target_last", 2));
-    arp_replies = 0;
-    build_frame(frame, broadcast, 16'h0806, payload);
+    build_frame(frame, broadcast, 16'h0806, payload, sender_mac);
     u_tx.send(frame);
+    arp_sender_mac.push_back(pack_bytes(sender_mac, 0, 6));
+    arp_sender_ip.push_back(pack_bytes(sender_ip, 0, 4));
+    arp_answers.push_back(0);
+    arp_answer_time.push_back(-1.0);
+    return arp_answers.size() - 1;
   endfunction
 
-  // Check an ARP reply from the image
+  function automatic bit [47:0] pack_bytes(byte unsigned bytes[$], int first, int count);
+    bit [47:0] value;
+    value = 0;
+    for (int i = 0; i < count; i++) value = {value[39:0], bytes[first + i]};
+    return value;
+  endfunction
+
+  function automatic string mac_text(bit [47:0] mac);
+    return $sformatf("%02h:%02h:%02h:%02h:%02h:%02h", mac[47:40], mac[39:32], mac[31:24], mac[23:16], mac[15:8],
+                     mac[7:0]);
+  endfunction
+
+  // Check an ARP reply from the image and give it to the oldest unanswered request of its target
   function automatic void check_arp(byte unsigned frame[$]);
     byte unsigned fixed[$] = '{8'h00, 8'h01, 8'h08, 8'h00, 8'h06, 8'h04, 8'h00, 8'h02};
-    if (!same_bytes(frame, 0, host_mac, 6) || !same_bytes(frame, 6, image_mac, 6) ||
+    bit [47:0] target_mac;
+    bit [31:0] target_ip;
+    int asked;
+    target_mac = pack_bytes(frame, 32, 6);
+    target_ip = pack_bytes(frame, 38, 4);
+    if (pack_bytes(frame, 0, 6) != target_mac || !same_bytes(frame, 6, image_mac, 6) ||
         !same_bytes(frame, 14, fixed, 8) || !same_bytes(frame, 22, image_mac, 6) ||
-        !same_bytes(frame, 28, image_ip, 4) || !same_bytes(frame, 32, host_mac, 6) ||
-        !same_bytes(frame, 38, host_ip, 4)) begin
-      fail("ARP reply fields are wrong");
+        !same_bytes(frame, 28, image_ip, 4)) begin
+      fail($sformatf("ARP reply fields are wrong: to %s, from %s, sender %s %0d.%0d.%0d.%0d, target %s", mac_text(pack_bytes(frame, 0, 6)),
+                     mac_text(pack_bytes(frame, 6, 6)), mac_text(pack_bytes(frame, 22, 6)), frame[28], frame[29],
+                     frame[30], frame[31], mac_text(target_mac)));
       return;
     end
+    asked = -1;
+    foreach (arp_answers[i])
+      if (asked < 0 && arp_sender_mac[i] == target_mac && arp_sender_ip[i] == target_ip && arp_answers[i] == 0)
+        asked = i;
+    if (asked < 0) begin
+      fail($sformatf("ARP reply to %s %0d.%0d.%0d.%0d, which has no unanswered request", mac_text(target_mac),
+                     target_ip[31:24], target_ip[23:16], target_ip[15:8], target_ip[7:0]));
+      return;
+    end
+    arp_answers[asked]++;
+    arp_answer_time[asked] = $realtime;
     arp_replies++;
-    note("ARP reply from the image is correct");
+    note($sformatf("ARP reply from the image to %s is correct", mac_text(target_mac)));
   endfunction
 
   // Send training frames back to back, broadcast with a local EtherType, which the
@@ -316,7 +361,7 @@ module rgmii_host (
     for (int i = 0; i < count; i++) begin
       payload = '{8'(i >> 8), 8'(i)};
       for (int j = 0; j < 44; j++) payload.push_back(8'($urandom));
-      build_frame(frame, broadcast, 16'h88b5, payload);
+      build_frame(frame, broadcast, 16'h88b5, payload, host_mac);
       u_tx.send(frame);
     end
     training_frames += count;
@@ -327,7 +372,7 @@ module rgmii_host (
     byte unsigned frame[$];
     byte unsigned payload[$];
     payload = '{8'h00, 8'h01, 8'(quanta >> 8), 8'(quanta)};
-    build_frame(frame, pause_address, 16'h8808, payload);
+    build_frame(frame, pause_address, 16'h8808, payload, host_mac);
     u_tx.send(frame);
   endfunction
 
