@@ -38,6 +38,14 @@ CODE_STEP_KINDS = ("load", "commit")
 CODE_LOAD_SPAN = 2500
 SHORT_CODE_TAPS = 100
 
+# A power-on reset before firing follows loads of bank 1 of every memory with other
+# values and their commits. The power-on reset brings back the default codes, weights
+# and settings, so the lines that follow read none of the loaded values.
+BANK_MEMORIES = ("hcode", "lcode", "weights")
+POWER_ON_HOLD_US = 25.0
+LOADED_SETTINGS = {0x90: 0x0140, 0x91: 2100, 0x92: 450}
+DEFAULT_SETTINGS = {0x90: constants.LAG_INIT_DEFAULT, 0x91: constants.KP_DEFAULT, 0x92: constants.KI_DEFAULT}
+
 # A held window starts this many frames before the next one is due, which it then delays
 BACK_TO_BACK_FRAMES = 30
 FRAME_NS = 320
@@ -75,6 +83,9 @@ DEFAULTS = {
     "scene_options": {},
     "counters": False,
     "code_steps": [],
+    "power_on_reset": False,
+    "arp_bursts": [],
+    "sweep_check": False,
 }
 
 
@@ -109,6 +120,13 @@ def load_case(path):
     run in order, and the model gives each its status and the BANK_STATUS read after it.
     A stop of the heartbeat scenario makes the host send its last HEARTBEAT so that the
     100 ms limit ends offset_us (25 us by default) after line L's tick.
+    "power_on_reset": true makes the host load bank 1 of the high-band and low-band codes
+    and of the weights with other values, commit them and pulse RESET_N before the
+    encoder starts, and then commit bank 1 of all three again. "arp_bursts" lists pairs
+    of ARP requests from two other hosts, {"line": L} while a datagram of that line is on
+    the wire, or {"line": L, "during": "pause", "offset_us": T} T us into the PAUSE sent
+    after line L. "sweep_check": true makes the testbench poll the lane status through
+    the start-up sweep.
 
     A fault's line counts ticks from the first index tick, so it can lie in a later
     revolution. The PIM and the matching know windows by line number only, so a packet
@@ -167,6 +185,7 @@ def check_case(case):
         raise ValueError("the host model sends one PAUSE only")
 
     _check_code_steps(case)
+    _check_arp_bursts(case)
 
     # Predict the counters only where no reset clears them and no window is aborted or flagged
     if case["counters"] and any(fault["kind"] not in ("drop_window", "back_to_back") for fault in case["faults"]):
@@ -189,6 +208,61 @@ def _check_code_steps(case):
         raise ValueError("code steps must be in line order")
     if any(fault["kind"] == "pause" for fault in case["faults"]) and case["code_steps"]:
         raise ValueError("code steps and a PAUSE are not run together")
+
+
+def _check_arp_bursts(case):
+    """Refuse ARP bursts that the testbench cannot place."""
+    pauses = {fault["line"]: fault["us"] for fault in _faults(case, "pause")}
+    for burst in case["arp_bursts"]:
+        if not case["first_line"] <= burst.get("line", -1) <= case["lines"] - 2:
+            raise ValueError(f"ARP burst {burst} needs a line from first_line to lines - 2")
+        if burst.get("during", "line") not in ("line", "pause"):
+            raise ValueError(f"ARP burst {burst} comes during a line or a pause")
+        if burst.get("during") == "pause" and not 0 < burst.get("offset_us", 0) < pauses.get(burst["line"], 0) - 5:
+            raise ValueError(f"ARP burst {burst} needs the PAUSE of its line, at least 5 us before its end")
+    order = [(burst["line"], burst.get("offset_us", 0)) for burst in case["arp_bursts"]]
+    if order != sorted(order) or len(set(order)) != len(order):
+        raise ValueError("ARP bursts must be in line order, one burst a line outside a PAUSE")
+
+
+def bank_status(sequencer):
+    """Return BANK_STATUS [19:0] of the bank model."""
+    return (sequencer.hcode.active | sequencer.lcode.active << 1 | sequencer.weights.active << 2
+            | sequencer.hcode.written_mask() << 3 | sequencer.lcode.written_mask() << 11
+            | sequencer.weights.written_mask() << 19)
+
+
+def loaded_bank_words():
+    """Return the words that the power-on case loads into bank 1 of each memory.
+
+    The high-band codes are those of the code steps, the low-band codes are rotated by
+    three, and the weights of the two bands change places.
+    """
+    low = np.roll(defaults.low_codes(), 3, axis=0)
+    weights = defaults.weights()[:, ::-1]
+    return {"hcode": loaded_codes().reshape(-1, 2), "lcode": low.reshape(-1, 2),
+            "weights": weights.reshape(-1, 2)}
+
+
+def power_on_states():
+    """Return BANK_STATUS after the loads and commits, after the power-on reset and after the commits that follow."""
+    sequencer = records.Sequencer()
+    for memory, bank in zip(BANK_MEMORIES, (sequencer.hcode, sequencer.lcode, sequencer.weights)):
+        for item in range(bank.items):
+            for tap in range(bank.taps):
+                if sequencer.write(0, f"{memory}_load", bank=1, item=item, tap=tap) != records.OK:
+                    raise ValueError(f"load of {memory} {item} tap {tap} into bank 1 refused")
+        if sequencer.write(0, f"{memory}_commit", 1) != records.OK:
+            raise ValueError(f"commit of {memory} bank 1 refused")
+    loaded = bank_status(sequencer)
+
+    # Start again from power-on, where both banks hold the defaults
+    sequencer = records.Sequencer()
+    power_on = bank_status(sequencer)
+    for memory in BANK_MEMORIES:
+        if sequencer.write(0, f"{memory}_commit", 1) != records.OK:
+            raise ValueError(f"commit of {memory} bank 1 after power-on refused")
+    return loaded, power_on, bank_status(sequencer)
 
 
 def _step_codes(step):
@@ -377,6 +451,10 @@ def _actions(case, ticks):
         actions.append((ticks[step["line"]][0] + action_after_tick + index, "code_step",
                         dict(step, first=first)))
 
+    # Commit bank 1 of every memory after a power-on reset, before the encoder starts
+    if case["power_on_reset"]:
+        actions += [(1 + index, "bank_commit", memory) for index, memory in enumerate(BANK_MEMORIES)]
+
     # Keep register writes out of a PAUSE, since their replies wait for its end
     for pause in _faults(case, "pause"):
         held_from, held_to = _pause_times(case, ticks, pause)
@@ -412,6 +490,9 @@ def _apply(sequencer, time, name, cause):
         sequencer.ctrl_reset(time)
     elif name == "code_step":
         _code_step(sequencer, time, cause)
+    elif name == "bank_commit":
+        if sequencer.write(time, f"{cause}_commit", 1) != records.OK:
+            raise ValueError(f"commit of {cause} bank 1 refused at cycle {time}")
 
 
 def _sequence(case, ticks, actions, lost=(), aborted=(), held=None):
@@ -772,6 +853,21 @@ def write(case, outdir):
         with open(outdir / "hcode_load.hex", "w") as words:
             for real, imag in loaded_codes().reshape(-1, 2):
                 words.write(f"{(int(real) & 0xFFFF) << 16 | (int(imag) & 0xFFFF):08x}\n")
+    # Give the power-on reset with the model's bank states, and the words that its loads write
+    if case["power_on_reset"]:
+        loaded, power_on, committed = power_on_states()
+        settings += [("power_on_hold_us", POWER_ON_HOLD_US), ("bank_status_loaded", loaded),
+                     ("bank_status_power_on", power_on), ("bank_status_committed", committed)]
+        settings += [("power_on_setting", f"{address}:{LOADED_SETTINGS[address]}:{DEFAULT_SETTINGS[address]}")
+                     for address in sorted(LOADED_SETTINGS)]
+        for memory, words in loaded_bank_words().items():
+            with open(outdir / f"{memory}_bank1.hex", "w") as out:
+                out.writelines(f"{(int(first) & 0xFFFF) << 16 | (int(second) & 0xFFFF):08x}\n" for first, second in words)
+    if case["sweep_check"]:
+        settings += [("sweep_check", 1)]
+    for burst in case["arp_bursts"]:
+        during = burst.get("during", "line")
+        settings += [("arp_burst", f"{burst['line']}:{int(during == 'pause')}:{round(burst.get('offset_us', 0) * 1000)}")]
     with open(outdir / "tb_config.txt", "w") as config:
         config.writelines(f"{key} {value}\n" for key, value in settings)
     return windows, datagrams

@@ -5,7 +5,7 @@ from pathlib import Path
 import numpy as np
 import pytest
 
-from model import link, net, records, vectors
+from model import defaults, link, net, records, vectors
 
 CASES = Path(__file__).resolve().parents[1] / "cases"
 
@@ -253,3 +253,36 @@ def test_back_to_back_counters_come_from_the_matcher(tmp_path):
     assert matcher.busy_drops == 1 and matcher.stale == 3 and matcher.no_record == 0
     assert settings["counter_busy"] == "1" and settings["counter_stale"] == "3"
     assert sorted(lines_out(datagrams)) == [2, 5, 6, 8, 9]
+
+
+# Power-on reset in mid-run
+
+def test_power_on_reset_brings_back_the_defaults(tmp_path):
+    case = vectors.load_case(CASES / "ci_power_on.json")
+    loaded, power_on, committed = vectors.power_on_states()
+    print(f"power-on: BANK_STATUS {loaded:05x} after the loads, {power_on:05x} after the reset, {committed:05x} after the commits")
+    assert (loaded, power_on, committed) == (0x00007, 0xffff8, 0x00007)
+    planned = vectors.plan(case)
+    assert all(record["code_bank"] == 1 and record["weight_bank"] == 1 for record in planned["windows"])
+
+    # Check that every loaded word differs from its default, so a line on the loaded values fails
+    default = defaults.config()
+    words = vectors.loaded_bank_words()
+    for memory, key in (("hcode", "hcodes"), ("lcode", "lcodes"), ("weights", "weights")):
+        differs = (words[memory] != default[key][1].reshape(-1, 2)).any(axis=1)
+        print(f"power-on: {memory}, {differs.sum()} of {differs.size} loaded words differ from the defaults")
+        assert differs.mean() > 0.5
+    vectors.write(case, tmp_path)
+    settings = (tmp_path / "tb_config.txt").read_text().split("\n")
+    assert "bank_status_power_on 1048568" in settings and "power_on_setting 144:320:0" in settings
+
+
+@pytest.mark.parametrize("bursts, message", [
+    ([{"line": 4, "during": "pause", "offset_us": 20}], "needs the PAUSE"),
+    ([{"line": 5}, {"line": 4}], "line order"),
+    ([{"line": 40}], "needs a line"),
+])
+def test_bad_arp_bursts_are_refused(bursts, message):
+    with pytest.raises(ValueError, match=message):
+        vectors.plan(small_case([], arp_bursts=bursts))
+    print(f"refused: {message}")
