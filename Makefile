@@ -17,10 +17,10 @@ RTL_SIM   = $(shell $(PYTHON) flow/files.py --sim)
 LPF       = constraints/ivus.lpf
 GEN_HEX   = $(wildcard rtl/gen/*.hex)
 
-.PHONY: align-variants handoff pnr-both ooc-both rates heartbeat netlist hold-plant cdc mutants test lint gen-check model-test model unit smoke faults recovery back-to-back code-commit rgmii-check rgmii-window coverage selftest long synth pack pnr pins tracker-target full clean fourstate
+.PHONY: align-variants handoff pnr-both ooc-both rates heartbeat netlist hold-plant cdc mutants test lint gen-check model-test model unit smoke faults recovery back-to-back code-commit power-on start-arp rgmii-check rgmii-window coverage selftest long synth pack pnr pins tracker-target full clean fourstate
 
 # CI entry point; run with -j so that synthesis overlaps the simulations
-test: gen-check model-test lint pins cdc unit smoke faults recovery back-to-back code-commit rgmii-check hold-plant pack mutants
+test: gen-check model-test lint pins cdc unit smoke faults recovery back-to-back code-commit power-on start-arp rgmii-check hold-plant pack mutants
 	@echo "make test: all stages passed"
 
 gen-check:
@@ -62,6 +62,14 @@ code-commit:
 	  +code_step_late_us=40 > $(BUILD)/code_commit_late.log 2>&1; then \
 	  echo "code-commit: the late commit was not caught"; exit 1; fi
 	grep "ERROR datagram line 19 rev 1 part 0 differs" $${TOP_BUILD:-build/tb-top}/ci_code_commit_late/run.log
+
+# Power-on reset in mid-run after loads of bank 1, every line on the default codes and weights
+power-on:
+	bash tb/run_top.sh ci_power_on
+
+# Lane status through the start-up sweep, and ARP requests from two hosts during lines and a PAUSE
+start-arp:
+	bash tb/run_top.sh ci_start_arp
 
 # Trained RGMII receive path at five clock delays on both grades, and with the PHY delay on
 rgmii-check:

@@ -26,8 +26,9 @@ with the fault case and ``make recovery`` with lane holds and Ethernet resets, b
 described below. ``make rgmii-check`` adds eleven runs of the smoke case at clock delays
 across the RGMII receive budget, described under *Normal operation*. ``make code-commit``
 runs ``ci_code_commit``, which loads and commits high-band codes in mid-traffic, and then
-the same case with its last commit sent a line late, which must fail. ``make rates`` and ``make
-heartbeat`` run the full-length cases outside CI.
+the same case with its last commit sent a line late, which must fail. ``make power-on`` runs
+``ci_power_on`` and ``make start-arp`` runs ``ci_start_arp``, both described below. ``make rates``
+and ``make heartbeat`` run the full-length cases outside CI.
 
 .. list-table::
    :header-rows: 1
@@ -55,6 +56,16 @@ heartbeat`` run the full-length cases outside CI.
        clock +40 ppm, see below
      - 1.33 ms
      - 25 s
+   * - ``ci_power_on``
+     - bank 1 of the codes and weights loaded and committed, ``RESET_N`` held low for
+       25 µs, lines on the defaults, see below
+     - 1.72 ms
+     - 43 s
+   * - ``ci_start_arp``
+     - lane status polled through the start-up sweep, ARP requests from two hosts
+       during line datagrams and a PAUSE, see below
+     - 1.15 ms
+     - 28 s
    * - ``faults``
      - a dropped window, a band flip and a parity error
      - 0.85 ms
@@ -226,6 +237,12 @@ in ``model/vectors.py``.
    * - ``code_steps``
      - high-band code loads and commits through the register port, see *CI code
        commit case*
+   * - ``power_on_reset``
+     - ``true`` for a power-on reset before the encoder starts, see *CI power-on case*
+   * - ``sweep_check``
+     - ``true`` to poll the lane status through the start-up sweep
+   * - ``arp_bursts``
+     - pairs of ARP requests from two other hosts, see *CI start-up and ARP case*
 
 Each fault names its kind and the line it acts on.
 
@@ -356,6 +373,17 @@ name overrides a setting. Repeated keys form a list.
    * - ``rgmii_rx_insertion_ps``
      - insertion delay *I* of the global clock network (1,500); the clock reaches the
        IDDRX1F cells 200 ps + *I* after the data
+   * - ``power_on_hold_us``, ``power_on_setting``
+     - time for which ``RESET_N`` is held low, and ``address:loaded:default`` of each
+       setting written before it
+   * - ``bank_status_loaded``, ``bank_status_power_on``, ``bank_status_committed``
+     - ``BANK_STATUS`` that the model gives after the loads and commits of bank 1, after
+       the power-on reset and after the commits that follow it
+   * - ``sweep_check``
+     - 1 to poll the lane status through every start-up sweep
+   * - ``arp_burst``
+     - ``line:pause:offset_ns`` of a pair of ARP requests, during a line datagram after
+       that tick or ``offset_ns`` into the PAUSE
 
 Stops and resets
 ----------------
@@ -636,6 +664,66 @@ than 2 µs late. Replies to the loads wait behind the line datagrams, so a load 
 plusargs ``+code_step_late_tick=T +code_step_late_us=U`` send the steps of tick *T* *U*
 µs late.
 
+CI power-on case
+----------------
+
+``ci_power_on`` pulses ``RESET_N`` after the receive path is trained and the link is
+locked, and before the encoder starts. The host first loads bank 1 of the high-band
+codes (all eight, taps 0 to 109), of the low-band codes and of the weights with other
+values than the defaults, commits bank 1 of all three and writes ``LAG_INIT``,
+``LOOP_KP`` and ``LOOP_KI``. The high-band codes are those of the code steps, the
+low-band codes are the defaults rotated by three and the weights of the two bands change
+places. ``BANK_STATUS`` [19:0] must then read what the bank model gives (0x00007). The
+host writes ``HOST_STOP``, holds ``RESET_N`` low for 25 µs and checks that
+``PHY_RESET_N`` is low at the end of the hold.
+
+After the release the host brings the image up as after the first power-on: it waits for
+``PHY_RESET_N``, sends the training frames, reads ``ID`` and asks for the MAC address. The
+PIM model drops its command alignment at the reset and aligns again on the next K28.5.
+``BANK_STATUS`` must read 0x000ffff8, the three settings and the six address registers
+their power-on values, and the firing table what was written before the reset, because
+only power-on loads the defaults and the firing table keeps its values. The host then
+commits bank 1 of all three, which must be accepted, waits for lock and fires lines 2
+to 8. The vector writer knows that the power-on reset brings back the default codes and
+weights, so it computes every line with the defaults on bank 1, and a line that reads a
+loaded word fails the comparison.
+
+CI start-up and ARP case
+------------------------
+
+``ci_start_arp`` sets ``sweep_check``. From the first register reply after power-on the host
+reads ``LANE_STATUS`` of each lane in turn, each followed by ``STATUS`` and ``CAUSE_ACTIVE``,
+and ``STOP_NUMBER`` once a round, about one read every 3.4 µs, until a round finds no lane
+training. It also samples ``LED[1]`` every 100 ns. A lane counts as training from the reply
+of its first read with bit 9 set to the request of its last one. The case fails when
+a lane reads bit 8 and bit 9 together, when a ``STATUS`` read or ``LED[1]`` shows a lane
+locked while it trains, when ``CAUSE_ACTIVE`` [0] reads 0 while any lane trains, and
+when ``STOP_NUMBER`` is not 0 during or after the sweep. The power-on stop is stop 0
+and the lane lock cause is present from power-on, so no other stop may be counted.
+
+The case then fires lines 2 to 13 with a PAUSE of 120 µs after tick 7. Each entry of
+``arp_bursts`` sends two ARP requests for the image's IP address back to back
+(0.67 µs apart), from 02:49:56:55:53:10 (192.168.10.10) and 02:49:56:55:53:11
+(192.168.10.11).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Burst
+     - Sent
+     - Reply limit
+   * - 1, 2
+     - after ticks 3 and 5, once a frame has been on the wire for 2 µs, which only a
+       line datagram lasts
+     - 60 µs after the requests
+   * - 3, 4
+     - 25 µs and 70 µs into the PAUSE
+     - 60 µs after the PAUSE ends
+
+Every request must get exactly one reply by its limit, addressed to the requesting
+host, with the image's MAC and IP address as sender and the requesting host's as
+target.
+
 Checks seen to fail
 -------------------
 
@@ -696,6 +784,23 @@ clock row at ``d174bf1``.
      - the commit of tick 7 ``gives status 0, the model gives 3``, ``BANK_STATUS`` 7f9
        against 6f9 after the 100-tap load, the last load refused, and lines 16 to 21
        read bank 0 with the default taps 100 to 109 of code 5 and fail, 17 errors
+
+   * - power-on reset, default codes and weights on every later line
+     - ``ci_power_on`` on the RTL of ``3f9fb49``, whose power-on reset leaves the code and
+       weight memories as they were
+     - ``datagram line 2 rev 1 part 0 differs in 986 bytes`` and every other datagram, 14
+       errors
+   * - start-up sweep, lock, lane lock cause and stop number
+     - ``ci_start_arp`` on the RTL of ``3f9fb49``, whose lanes report the receiver's
+       lock during training
+     - ``LANE_STATUS 0 reads 0000032c after power-on, locked while training``, ``STATUS
+       000003bf at 159.04 us after power-on shows lane 0 locked while it trains``,
+       ``CAUSE_ACTIVE 00 at 179.04 us``, ``LED[1] shows every lane locked at 166.24 us``
+       and ``STOP_NUMBER reads 21 after the start-up sweep``
+   * - ARP requests from two hosts 0.67 µs apart
+     - ``ci_start_arp`` on the RTL of ``3f9fb49``, which keeps one waiting request
+     - ``ARP request from 02:49:56:55:53:10 after tick 3, 2 us into a line datagram got
+       no reply`` and four more, ``3 of 8 requests of 4 bursts answered``
 
 Coverage
 --------

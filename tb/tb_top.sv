@@ -128,6 +128,8 @@ module tb_top;
   // Expected frames cut by eth_tx resets
   int eth_tx_resets;
 
+`include "tb/tb_top_power.svh"
+
   task automatic wait_until(real when);
     real delay;
     delay = when - $realtime;
@@ -162,7 +164,7 @@ module tb_top;
                        "eth_rx_reset_bits", "heartbeat_late_write_us", "back_to_back", "counter_no_record",
                        "counter_stale", "counter_busy", "counter_aborted", "counter_parity", "counter_unpaired",
                        "rgmii_rx_lead_ps", "rgmii_rx_skew_ps", "rgmii_rx_insertion_ps", "rgmii_rx_spread_ps",
-                       "rgmii_rx_duty", "speed_grade", "training_frames", "code_step_late_us"};
+                       "rgmii_rx_duty", "speed_grade", "training_frames", "code_step_late_us", "sweep_check"};
     bit ok;
     if (!$value$plusargs("vectors=%s", vector_dir)) vector_dir = "vectors";
     verbose = $test$plusargs("verbose");
@@ -526,7 +528,7 @@ module tb_top;
       note($sformatf("receive path aligned at setting %0d, map %08h, after %0d IDDRX1F violations",
                      dut.u_eth.u_core.u_rx_align.setting, dut.u_eth.u_core.u_rx_align.good_map,
                      iddr_check::iddr_violations));
-    end else if (aligned_rises > 0) begin
+    end else if (aligned_rises > 0 && !power_on_restart) begin
       fail("receive alignment lost, a new scan starts");
     end
   end
@@ -1123,6 +1125,7 @@ module tb_top;
                      hold_quiet_to[i] / UsToPs));
     end
     if (no_fire_from >= 0.0) check_no_fire("ctrl reset", no_fire_from, $realtime);
+    check_arp_bursts();
     if (code_steps_done != code_steps_asked)
       fail($sformatf("%0d of %0d code steps carried out", code_steps_done, code_steps_asked));
     lines_expected = datagrams_expected / 2;
@@ -1239,9 +1242,17 @@ module tb_top;
     fork
       run_heartbeat(cfg_real("heartbeat_us", 20000.0) * UsToPs);
     join_none
+    if (cfg_int("sweep_check", 0)) watch_sweep("after power-on");
     write_fire_table();
     wait_for_lock(cfg_real("lock_timeout_us", 3000.0) * UsToPs, locked_at);
     if (locked_at < 0.0) finish_run();
+
+    // Pulse RESET_N in mid-run and bring the image up again
+    if (cfg.exists("power_on_hold_us")) begin
+      power_on_in_mid_run();
+      wait_for_lock(cfg_real("lock_timeout_us", 3000.0) * UsToPs, locked_at);
+      if (locked_at < 0.0) finish_run();
+    end
     note("link locked, encoder starts");
     mark_progress();
 
@@ -1303,6 +1314,13 @@ module tb_top;
     fork
       run_code_steps();
     join_none
+    begin
+      int bursts[$];
+      parse_list(cfg_string("arp_burst", "none"), 3, bursts);
+      fork
+        run_arp_bursts(bursts);
+      join_none
+    end
     for (int transmit = 0; transmit < 2; transmit++) begin
       int resets[$];
       parse_list(cfg_string(transmit ? "eth_tx_reset" : "eth_rx_reset", "none"), 2, resets);
