@@ -715,14 +715,16 @@ The case then fires lines 2 to 13 with a PAUSE of 120 µs after tick 7. Each ent
    * - 1, 2
      - after ticks 3 and 5, once a frame has been on the wire for 2 µs, which only a
        line datagram lasts
-     - 60 µs after the requests
+     - 200 µs after the requests
    * - 3, 4
      - 25 µs and 70 µs into the PAUSE
-     - 60 µs after the PAUSE ends
+     - 200 µs after the PAUSE ends
 
 Every request must get exactly one reply by its limit, addressed to the requesting
 host, with the image's MAC and IP address as sender and the requesting host's as
-target.
+target. The specification gives no time for a reply. A reply that waits leaves after
+the line that is being sent, so after a PAUSE the four replies leave one after each of
+the held lines, and the limit is that of a line.
 
 Checks seen to fail
 -------------------

@@ -284,6 +284,19 @@ rows were run once, at ``a184347`` unless they name another commit.
      - a copy of the tree at ``4517137`` whose ``ctrl_regs.sv`` counts 100 taps
      - the commit gives status 0 against 3, and lines 16 to 21 fail on the default taps
        100 to 109 of code 5 (see the testbench guide)
+   * - ``make power-on``: every line after a ``RESET_N`` power-on reset on the default
+       codes and weights, ``BANK_STATUS`` 0x000ffff8
+     - the RTL of ``3f9fb49``, whose power-on reset leaves the code and weight memories
+       as they were
+     - all 14 datagrams differ, ``datagram line 2 rev 1 part 0 differs in 986 bytes``
+   * - ``make start-arp``: no lane locked while it trains, lane lock cause through the
+       start-up sweep, stop number 0 after it
+     - the RTL of ``3f9fb49``, whose lanes report the receiver's lock during training
+     - ``LANE_STATUS`` 0x32c, ``STATUS`` 0x3bf and ``LED[1]`` high in the sweep,
+       ``CAUSE_ACTIVE`` 00, ``STOP_NUMBER`` 21 after it
+   * - ``make start-arp``: a reply to each of two ARP requests 0.67 µs apart
+     - the RTL of ``3f9fb49``, which keeps one waiting request
+     - 3 of 8 requests answered (see the testbench guide)
 
 The array testbench also runs at 100 taps and 34 a pass on a 100-tap code from the model
 (``hcshort`` vectors), and the planted unequal tree and segment depths must fail at both

@@ -1366,6 +1366,7 @@ module tb_top;
     while (datagrams_seen < datagrams_expected && $realtime - tick_time[final_tick] < 250.0e6) #(10.0e6);
     wait_until($realtime + 20.0e6);
     if (holds_done != holds_asked) fail($sformatf("%0d of %0d windows were held", holds_done, holds_asked));
+    wait_for_arp_bursts();
     check_counters();
     check_alignment();
     finish_run();

@@ -4,7 +4,10 @@
   localparam int RegWeightCommit = 'h0082;
   localparam int BankRequestWords = 64;
   localparam real SweepLimit = 1000.0e6;
-  localparam real ArpReplyLimit = 60.0e6;
+
+  // The specification gives no time for an ARP reply. A reply waits behind the lines that
+  // are queued, and one leaves after each of them, so allow the 200 us of a line.
+  localparam real ArpReplyLimit = 200.0e6;
 
   // Let the receive alignment fall while RESET_N is pulsed
   bit power_on_restart;
@@ -300,6 +303,18 @@
       note($sformatf("two ARP requests from 02:49:56:55:53:10 and 02:49:56:55:53:11 %s",
                      arp_burst_place[arp_burst_place.size() - 1]));
     end
+  endtask
+
+  // Wait until every burst is answered or its limit has passed
+  task automatic wait_for_arp_bursts();
+    bit waiting;
+    do begin
+      waiting = arp_burst_first.size() < arp_bursts_asked;
+      foreach (arp_burst_first[burst])
+        for (int i = 0; i < 2; i++)
+          waiting |= u_host.arp_answers[arp_burst_first[burst] + i] == 0 && $realtime < arp_burst_deadline[burst];
+      if (waiting) #(1.0e6);
+    end while (waiting && !finished);
   endtask
 
   // Require exactly one correct reply to every request of a burst, by its limit
