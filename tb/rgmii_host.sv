@@ -303,7 +303,7 @@ module rgmii_host (
     build_frame(frame, broadcast, 16'h0806, payload, sender_mac);
     u_tx.send(frame);
     arp_sender_mac.push_back(pack_bytes(sender_mac, 0, 6));
-    arp_sender_ip.push_back(pack_bytes(sender_ip, 0, 4));
+    arp_sender_ip.push_back(32'(pack_bytes(sender_ip, 0, 4)));
     arp_answers.push_back(0);
     arp_answer_time.push_back(-1.0);
     return arp_answers.size() - 1;
@@ -328,7 +328,7 @@ module rgmii_host (
     bit [31:0] target_ip;
     int asked;
     target_mac = pack_bytes(frame, 32, 6);
-    target_ip = pack_bytes(frame, 38, 4);
+    target_ip = 32'(pack_bytes(frame, 38, 4));
     if (pack_bytes(frame, 0, 6) != target_mac || !same_bytes(frame, 6, image_mac, 6) ||
         !same_bytes(frame, 14, fixed, 8) || !same_bytes(frame, 22, image_mac, 6) ||
         !same_bytes(frame, 28, image_ip, 4)) begin
