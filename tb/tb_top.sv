@@ -128,6 +128,8 @@ module tb_top;
   // Expected frames cut by eth_tx resets
   int eth_tx_resets;
 
+`include "tb/tb_top_power.svh"
+
   task automatic wait_until(real when);
     real delay;
     delay = when - $realtime;
@@ -162,7 +164,7 @@ module tb_top;
                        "eth_rx_reset_bits", "heartbeat_late_write_us", "back_to_back", "counter_no_record",
                        "counter_stale", "counter_busy", "counter_aborted", "counter_parity", "counter_unpaired",
                        "rgmii_rx_lead_ps", "rgmii_rx_skew_ps", "rgmii_rx_insertion_ps", "rgmii_rx_spread_ps",
-                       "rgmii_rx_duty", "speed_grade", "training_frames", "code_step_late_us"};
+                       "rgmii_rx_duty", "speed_grade", "training_frames", "code_step_late_us", "sweep_check"};
     bit ok;
     if (!$value$plusargs("vectors=%s", vector_dir)) vector_dir = "vectors";
     verbose = $test$plusargs("verbose");
@@ -528,7 +530,7 @@ module tb_top;
       note($sformatf("receive path aligned at setting %0d, map %08h, after %0d IDDRX1F violations",
                      dut.u_eth.u_core.u_rx_align.setting, dut.u_eth.u_core.u_rx_align.good_map,
                      iddr_check::iddr_violations));
-    end else if (aligned_rises > 0) begin
+    end else if (aligned_rises > 0 && !power_on_restart) begin
       fail("receive alignment lost, a new scan starts");
     end
   end
@@ -1126,6 +1128,7 @@ module tb_top;
     end
     if (no_fire_from >= 0.0) check_no_fire("ctrl reset", no_fire_from, $realtime);
     check_ctrl_resets();
+    check_arp_bursts();
     if (code_steps_done != code_steps_asked)
       fail($sformatf("%0d of %0d code steps carried out", code_steps_done, code_steps_asked));
     lines_expected = datagrams_expected / 2;
@@ -1244,10 +1247,18 @@ module tb_top;
     fork
       run_heartbeat(cfg_real("heartbeat_us", 20000.0) * UsToPs);
     join_none
+    if (cfg_int("sweep_check", 0)) watch_sweep("after power-on");
     write_fire_table();
     if (cfg_int("lag_init", 0) != 0) write_lag_init(cfg_int("lag_init", 0));
     wait_for_lock(cfg_real("lock_timeout_us", 3000.0) * UsToPs, locked_at);
     if (locked_at < 0.0) finish_run();
+
+    // Pulse RESET_N in mid-run and bring the image up again
+    if (cfg.exists("power_on_hold_us")) begin
+      power_on_in_mid_run();
+      wait_for_lock(cfg_real("lock_timeout_us", 3000.0) * UsToPs, locked_at);
+      if (locked_at < 0.0) finish_run();
+    end
     note("link locked, encoder starts");
     mark_progress();
 
@@ -1310,6 +1321,13 @@ module tb_top;
       run_code_steps();
       run_ctrl_resets();
     join_none
+    begin
+      int bursts[$];
+      parse_list(cfg_string("arp_burst", "none"), 3, bursts);
+      fork
+        run_arp_bursts(bursts);
+      join_none
+    end
     for (int transmit = 0; transmit < 2; transmit++) begin
       int resets[$];
       parse_list(cfg_string(transmit ? "eth_tx_reset" : "eth_rx_reset", "none"), 2, resets);
@@ -1355,6 +1373,7 @@ module tb_top;
     while (datagrams_seen < datagrams_expected && $realtime - tick_time[final_tick] < 250.0e6) #(10.0e6);
     wait_until($realtime + 20.0e6);
     if (holds_done != holds_asked) fail($sformatf("%0d of %0d windows were held", holds_done, holds_asked));
+    wait_for_arp_bursts();
     check_counters();
     check_alignment();
     finish_run();
