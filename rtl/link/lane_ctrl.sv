@@ -35,7 +35,9 @@ module lane_ctrl
   assign lane_request.snapshot_lane  = snapshot_lane;
   assign lane_request.snapshot_tag   = snapshot_tag;
 
-  assign lane_locked   = lane_response.locked;
+  // Mask the lock with training here as well, because the two flags cross in separate
+  // synchronisers and either can arrive a cycle first
+  assign lane_locked   = lane_response.locked & ~lane_response.training;
   assign lane_training = lane_response.training;
 
   logic link_up;

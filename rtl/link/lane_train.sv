@@ -23,6 +23,7 @@ module lane_train
   output logic       delay_direction,
   output logic [6:0] tap,
   output logic       training,
+  output logic       lane_locked,
   output logic       relock_failed,
   output logic       result_valid,
   output logic [1:0] result_code,
@@ -207,6 +208,24 @@ module lane_train
   // Keep the framer searching while the delay moves or before the first load
   assign framer_hold = state == CLEAR || (state == MOVE && target != tap) || !loaded_once;
   assign training    = sweeping;
+
+  // Keep the lane out of lock from the start of a sweep until its result. The flag falls
+  // on the edge at which the sweep starts, so it is never high together with training,
+  // and the relocks of the dwells and the lock at the last setting, which holds until the
+  // move to the centre begins, never show.
+  logic sweep_start, lock_allowed;
+
+  assign sweep_start = command_valid && command_train && state != CLEAR;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      lock_allowed <= 1'b1;
+      lane_locked  <= 1'b0;
+    end else begin
+      if (sweep_start)                         lock_allowed <= 1'b0;
+      else if (state == REPORT && !command_valid) lock_allowed <= 1'b1;
+      lane_locked <= locked && lock_allowed && !sweep_start;
+    end
 
   // Ask for retraining after 1 ms of failed relock with a live lane
   logic [16:0] relock_count;

@@ -24,7 +24,7 @@ module link_rx
   output window_response_t window_response
 );
 
-  logic [7:0]       locked, active, header_miss, hold, training, relock_failed;
+  logic [7:0]       locked, lane_locked, active, header_miss, hold, training, relock_failed;
   logic [7:0][15:0] header_errors;
   logic [7:0]       frame_valid, frame_idle, frame_data;
   logic [7:0][3:0]  frame_parity_ok;
@@ -78,6 +78,7 @@ module link_rx
       .delay_direction(delay_direction[k]),
       .tap            (tap[k]),
       .training       (training[k]),
+      .lane_locked    (lane_locked[k]),
       .relock_failed  (relock_failed[k]),
       .result_valid   (result_valid[k]),
       .result_code    (result_code[k]),
@@ -95,7 +96,7 @@ module link_rx
     .result_valid (result_valid),
     .result_code  (result_code),
     .result_tap   (result_tap),
-    .locked       (locked),
+    .locked       (lane_locked),
     .active       (active),
     .relock_failed(relock_failed),
     .training     (training),
@@ -112,7 +113,7 @@ module link_rx
   link_window u_window (
     .link_clk        (link_clk),
     .link_rst        (link_rst),
-    .locked          (locked),
+    .locked          (lane_locked),
     .frame_valid     (frame_valid),
     .frame_idle      (frame_idle),
     .frame_data      (frame_data),

@@ -282,6 +282,50 @@ module tb_link;
   always @(posedge ctrl_clk) if (lane_training != 0) training_seen <= 1'b1;
   always @(posedge ctrl_clk) if (lane_locked == 8'hFF && all_locked_at == 0) all_locked_at = $time;
 
+  // Watch the lane lock against training in both domains, and the start-up sweep
+  int     link_locked_training = 0, ctrl_locked_training = 0, sweep_all_locked = 0;
+  logic   all_locked_last = 1'b0;
+  longint lock_lost_at [8], lock_loss_delay_max = 0;
+
+  always @(posedge link_clk)
+    if ((u_link.lane_locked & u_link.training) != 0) link_locked_training++;
+
+  always @(posedge ctrl_clk) begin
+    if ((lane_locked & lane_training) != 0) ctrl_locked_training++;
+    if (&lane_locked && !all_locked_last && u_lane_ctrl.trained != 8'hFF) sweep_all_locked++;
+    all_locked_last <= &lane_locked;
+  end
+
+  // Time each loss of a lock that ctrl_clk shows, from the receiver's own flag, and
+  // count locks that ctrl_clk shows for less than 1 us
+  int short_locks = 0;
+
+  for (genvar k = 0; k < 8; k++) begin : g_loss
+    logic   raw_last = 1'b0, ctrl_last = 1'b0;
+    longint locked_from = 0;
+
+    initial lock_lost_at[k] = -1;
+
+    always @(posedge link_clk) begin
+      if (raw_last && !u_link.locked[k] && lane_locked[k] && lock_lost_at[k] < 0) lock_lost_at[k] = $time;
+      raw_last <= u_link.locked[k];
+    end
+
+    always @(posedge ctrl_clk) begin
+      if (!ctrl_last && lane_locked[k]) locked_from = $time;
+      if (ctrl_last && !lane_locked[k]) begin
+        if (lock_lost_at[k] >= 0 && $time - lock_lost_at[k] > lock_loss_delay_max)
+          lock_loss_delay_max = $time - lock_lost_at[k];
+        lock_lost_at[k] = -1;
+        if ($time - locked_from < 1_000_000) begin
+          short_locks++;
+          $display("  lane %0d read locked for %0d ns only", k, ($time - locked_from) / 1000);
+        end
+      end
+      ctrl_last <= lane_locked[k];
+    end
+  end
+
   // Watch the ports while proc is in reset, and the window starts after each reset
   bit     valid_in_reset = 1'b0, ready_in_reset = 1'b0;
   longint link_reset_end = -1, proc_reset_end = -1, proc_start_at = -1;
@@ -353,6 +397,8 @@ module tb_link;
     longint      stop_time, return_time, relock_slot;
     int          aborted_before, beats_at_reset, busy_before;
     bit          arrived_at_reset, aborted_at_reset, full_seen;
+    int          training_snapshots, status_both;
+    longint      train_start, train_end, relock_time;
 
     $display("link: training, windows, abort, stale record and outage tests");
     #200_000;
@@ -361,8 +407,20 @@ module tb_link;
     proc_rst = 1'b0;
     link_arst = 1'b0;
 
-    // Train every lane at start-up
-    wait (u_lane_ctrl.trained == 8'hFF);
+    // Train every lane at start-up, reading each lane's status every 2 us
+    training_snapshots = 0;
+    status_both = 0;
+    for (int poll = 0; u_lane_ctrl.trained != 8'hFF; poll++) begin
+      snapshot(poll % 8, error, word, cycles);
+      if (!error && word[9]) training_snapshots++;
+      if (!error && word[9] && word[8]) status_both++;
+      #2_000_000;
+    end
+    check(training_snapshots > 100 && status_both == 0,
+          $sformatf("lane status shows no lane locked while it trains (%0d of %0d in training did)",
+                    status_both, training_snapshots));
+    check(sweep_all_locked == 0,
+          $sformatf("lanes never read all locked during the start-up sweep (%0d times)", sweep_all_locked));
     #20_000_000;
     check(lane_locked == 8'hFF, "all lanes trained and locked");
     margins_ok = 1'b1;
@@ -569,6 +627,31 @@ module tb_link;
     wait (!u_link.g_lane[5].u_train.training);
     #20_000_000;
     check(lane_locked == 8'hFF, "lane relocks after retraining");
+
+    // A training write on a locked lane takes the lane out of lock for the whole sweep
+    @(posedge ctrl_clk);
+    train_lanes <= 8'h02;
+    train_write <= 1'b1;
+    @(posedge ctrl_clk);
+    train_write <= 1'b0;
+    train_start = $time;
+    wait (lane_training[1]);
+    check(!lane_locked[1] && $time - train_start < 1_000_000,
+          $sformatf("a training write clears the lock %0d ns after the write", ($time - train_start) / 1000));
+    all_locked_at = 0;
+    wait (!lane_training[1]);
+    train_end = $time;
+    check(all_locked_at == 0, "the lanes never read all locked while lane 1 trains");
+    wait (lane_locked[1]);
+    relock_time = $time - train_end;
+    check(relock_time > 0 && relock_time < 50_000_000,
+          $sformatf("lane 1 reads locked %0d ns after its sweep", relock_time / 1000));
+    check(short_locks == 0, $sformatf("no lane reads locked for less than 1 us (%0d did)", short_locks));
+    check(link_locked_training == 0 && ctrl_locked_training == 0,
+          $sformatf("no lane reads locked while it trains (%0d link, %0d ctrl cycles did)",
+                    link_locked_training, ctrl_locked_training));
+    check(lock_loss_delay_max > 0 && lock_loss_delay_max < 200_000,
+          $sformatf("a lost lock reaches ctrl_clk within %0d ns", lock_loss_delay_max / 1000));
     check(stray_locks == 0, $sformatf("no trained lane locks away from its stored tap (%0d did)", stray_locks));
 
     $display("%0d passed, %0d failed", passed, failed);
