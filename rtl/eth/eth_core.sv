@@ -158,7 +158,9 @@ module eth_core
     .replies_dropped(local_counters.replies_dropped));
 
   // Keep the newest ARP request until the crossing takes it, because the
-  // crossing refuses it during an eth_tx reset and two cycles after
+  // crossing refuses it during an eth_tx reset and two cycles after. One is
+  // enough, since two requests end at least 64 cycles apart and the crossing
+  // refuses for about 44.
   always_ff @(posedge eth_rx_clk or posedge eth_rx_rst)
     if (eth_rx_rst) begin
       arp_waiting <= 1'b0;
@@ -175,16 +177,38 @@ module eth_core
     .src_data(arp_hold),
     .dst_clk(eth_tx_clk), .dst_rst(eth_tx_rst), .dst_valid(arp_event), .dst_data(arp_event_data));
 
-  // Keep the newest ARP request, since a repeated reply changes nothing
+  // Queue the ARP requests for the transmitter in arrival order. The head is read in
+  // the cycle that the MAC takes the reply command, which is the cycle of arp_taken.
+  // A request that finds the queue full is dropped.
+  localparam int ARP_QUEUE_LOG2 = 4;
+
+  logic [79:0]             arp_queue [1 << ARP_QUEUE_LOG2];
+  logic [ARP_QUEUE_LOG2:0] arp_write, arp_read, arp_read_plus;
+  logic                    arp_push, arp_last;
+
+  assign arp_push   = arp_event &&
+                      arp_write != {~arp_read[ARP_QUEUE_LOG2], arp_read[ARP_QUEUE_LOG2-1:0]};
+  assign arp_last   = arp_write == arp_read_plus;
+  assign arp_target = arp_queue[arp_read[ARP_QUEUE_LOG2-1:0]];
+
+  always_ff @(posedge eth_tx_clk)
+    if (arp_push) arp_queue[arp_write[ARP_QUEUE_LOG2-1:0]] <= arp_event_data;
+
+  // Keep the pointer after the head in a register, so that the pending flag is set
+  // from a compare of flops and not from the pointer sums
   always_ff @(posedge eth_tx_clk or posedge eth_tx_rst)
     if (eth_tx_rst) begin
-      arp_pending <= 1'b0;
-      arp_target  <= '0;
-    end else if (arp_event) begin
-      arp_pending <= 1'b1;
-      arp_target  <= arp_event_data;
-    end else if (arp_taken) begin
-      arp_pending <= 1'b0;
+      arp_write     <= '0;
+      arp_read      <= '0;
+      arp_read_plus <= {{ARP_QUEUE_LOG2{1'b0}}, 1'b1};
+      arp_pending   <= 1'b0;
+    end else begin
+      if (arp_push) arp_write <= arp_write + 1'b1;
+      if (arp_taken) begin
+        arp_read      <= arp_read_plus;
+        arp_read_plus <= arp_read_plus + 1'b1;
+      end
+      arp_pending <= arp_push || (arp_pending && !(arp_taken && arp_last));
     end
 
   // Keep the newest PAUSE until the crossing is free

@@ -314,6 +314,54 @@ def check_arp(out, check):
     check.counters(counters, {"frames_good": 2, "arp_requests": 1, "arp_replies_sent": 1})
 
 
+ARP_QUEUE = 16
+ARP_SPACING_NS = 672
+
+
+def queue_host(number):
+    return bytes([0x02, 0x49, 0x56, 0x55, 0x54, 0x10 + number]), bytes([192, 168, 10, 100 + number])
+
+
+def case_arp_queue(script):
+    script.line(2000, header(50), random_points(50))
+    script.frame(15000, arp_request(sender_mac=OTHER_MAC, sender_ip=OTHER_IP))
+    script.frame(15000 + ARP_SPACING_NS, arp_request())
+    script.frame(40000, pause(0xFFFF))
+    for number in range(ARP_QUEUE + 2):
+        mac, ip = queue_host(number)
+        script.frame(41000 + ARP_SPACING_NS * number, arp_request(sender_mac=mac, sender_ip=ip))
+    script.frame(60000, pause(0))
+    script.end(100000)
+
+
+def check_arp_queue(out, check):
+    frames, counters = read_frames(out), read_counters(out)
+    order = []
+    for number, frame in enumerate(frames):
+        body = check.valid_frame(frame, f"frame {number}")
+        if not body:
+            continue
+        if struct.unpack(">H", body[12:14])[0] == net.ETHERTYPE_ARP:
+            order.append(f"A{body[5]:02x}")
+        else:
+            fields = line_header_of(body)
+            order.append(f"L{fields['line']}.{fields['part']}")
+    print("arp_queue: order " + " ".join(order))
+    hosts = [queue_host(number) for number in range(ARP_QUEUE)]
+    expected = (["L50.0", "L50.1", f"A{OTHER_MAC[5]:02x}", f"A{net.HOST_MAC[5]:02x}"]
+                + [f"A{mac[5]:02x}" for mac, _ in hosts])
+    check.expect(order == expected, f"order {' '.join(order)}, not {' '.join(expected)}")
+    replies = [f for f in frames if f["bytes"][8 + 12:8 + 14] == struct.pack(">H", net.ETHERTYPE_ARP)]
+    requests = [arp_request(sender_mac=OTHER_MAC, sender_ip=OTHER_IP), arp_request()]
+    requests += [arp_request(sender_mac=mac, sender_ip=ip) for mac, ip in hosts]
+    for number, (got, request) in enumerate(zip(replies, requests)):
+        check.frame_equal(got, net.arp_reply(request), f"ARP reply {number}")
+    released = [f for f in replies[2:] if f["start_ns"] < 60000]
+    check.expect(not released, f"{len(released)} ARP replies left during the PAUSE")
+    check.counters(counters, {"arp_requests": ARP_QUEUE + 4, "arp_replies_sent": ARP_QUEUE + 2,
+                              "datagrams_sent": 2, "pause_frames": 2})
+
+
 def loopback_requests():
     write = net.register_request(0x01020304, net.OP_WRITE, 0x0014, [0xDEADBEEF, 0x00000001])
     read = net.register_request(0x0A0B0C0D, net.OP_READ, 0x1000, count=64)
@@ -516,6 +564,7 @@ CASES = {
     "pause_honoured": (case_pause_honoured, check_pause_honoured),
     "fcs_error": (case_fcs_error, check_fcs_error),
     "arp": (case_arp, check_arp),
+    "arp_queue": (case_arp_queue, check_arp_queue),
     "register": (case_register, check_register),
     "priority": (case_priority, check_priority),
     "tx_reset": (case_tx_reset, check_tx_reset),
