@@ -143,8 +143,9 @@ module lane_cdc
       reply_pending <= 1'b0;
     end
 
-  assign reply_word = {header_errors[reply_lane], 6'd0, training[reply_lane], locked[reply_lane],
-                       1'b0, tap[reply_lane]};
+  // Mask the lock with training, which rises a cycle before the lane lock falls
+  assign reply_word = {header_errors[reply_lane], 6'd0, training[reply_lane],
+                       locked[reply_lane] && !training[reply_lane], 1'b0, tap[reply_lane]};
 
   cdc_handshake #(.WIDTH(34)) u_reply (
     .src_clk  (link_clk),

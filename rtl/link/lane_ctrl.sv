@@ -35,8 +35,8 @@ module lane_ctrl
   assign lane_request.snapshot_lane  = snapshot_lane;
   assign lane_request.snapshot_tag   = snapshot_tag;
 
-  // Mask the lock with training here as well, because the two flags cross in separate
-  // synchronisers and either can arrive a cycle first
+  // Mask the lock with training here as well, because training rises a link cycle
+  // before the lane lock falls and the two flags cross in separate synchronisers
   assign lane_locked   = lane_response.locked & ~lane_response.training;
   assign lane_training = lane_response.training;
 

@@ -209,22 +209,19 @@ module lane_train
   assign framer_hold = state == CLEAR || (state == MOVE && target != tap) || !loaded_once;
   assign training    = sweeping;
 
-  // Keep the lane out of lock from the start of a sweep until its result. The flag falls
-  // on the edge at which the sweep starts, so it is never high together with training,
-  // and the relocks of the dwells and the lock at the last setting, which holds until the
-  // move to the centre begins, never show.
-  logic sweep_start, lock_allowed;
-
-  assign sweep_start = command_valid && command_train && state != CLEAR;
+  // Keep the lane out of lock from the start of a sweep until its result, so that the
+  // relocks of the dwells and the lock at the last setting, which holds until the move
+  // to the centre begins, never show
+  logic lock_allowed;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       lock_allowed <= 1'b1;
       lane_locked  <= 1'b0;
     end else begin
-      if (sweep_start)                         lock_allowed <= 1'b0;
-      else if (state == REPORT && !command_valid) lock_allowed <= 1'b1;
-      lane_locked <= locked && lock_allowed && !sweep_start;
+      if (sweeping)          lock_allowed <= 1'b0;
+      else if (result_valid) lock_allowed <= 1'b1;
+      lane_locked <= locked && lock_allowed && !sweeping;
     end
 
   // Ask for retraining after 1 ms of failed relock with a live lane

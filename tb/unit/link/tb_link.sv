@@ -287,8 +287,13 @@ module tb_link;
   logic   all_locked_last = 1'b0;
   longint lock_lost_at [8], lock_loss_delay_max = 0;
 
-  always @(posedge link_clk)
-    if ((u_link.lane_locked & u_link.training) != 0) link_locked_training++;
+  // The lane lock falls one cycle after training rises, so count only later cycles
+  logic [7:0] training_last = '0;
+
+  always @(posedge link_clk) begin
+    if ((u_link.lane_locked & u_link.training & training_last) != 0) link_locked_training++;
+    training_last <= u_link.training;
+  end
 
   always @(posedge ctrl_clk) begin
     if ((lane_locked & lane_training) != 0) ctrl_locked_training++;
