@@ -116,7 +116,13 @@ Checks seen to fail
    * - Link receiver
      - Lock after 22 headers, loss after 6 misses, a wrong descrambler tap and a wrong
        serialiser tap each fail their checks. The reset, record and descriptor
-       checks fail on the RTL before their fixes.
+       checks fail on the RTL before their fixes. The lane lock checks of
+       ``tb_link`` fail 7 of 34 on the RTL of ``3f9fb49``, where the lane lock is the
+       receiver's own (43 of 154 status reads in training show the lane locked, and
+       the lanes read all locked 8 times in the start-up sweep). A lane lock that
+       follows the receiver's lock as soon as training ends fails 2. Seven lanes at
+       the end of the start-up sweep and lane 5 after its retraining then read locked
+       for 40 ns before the move to the trained tap.
    * - Compression
      - ``run.sh`` flips one bit of one written tap and requires the testbench to
        fail. Removing the reset gate on ``in_ready`` fails the reset check.
@@ -130,7 +136,8 @@ Checks seen to fail
        priority rule, a removed reset and a request tail kept through a
        ``ctrl_clk`` reset each fail. The domain reset testbench fails on an ARP
        crossing that ignores its ready and on address copies cleared by their
-       domain's reset (below).
+       domain's reset (below). The case ``arp_queue`` gets 2 ARP replies of 18
+       from the single waiting request of ``3f9fb49``.
    * - Control
      - A flipped bit in the command stream gives four code or CRC errors. A late
        limit of 2,250 cycles fails the coast-down check. A sequence number cleared by

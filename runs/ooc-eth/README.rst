@@ -433,3 +433,36 @@ Open items
   latch. That assumption was not checked against the cell's description. The
   model check loads the reset shape's output register only after a read that
   follows the reset, as every Ethernet user does, so it does not test it.
+
+ARP request queue: ``1908a74``
+------------------------------
+
+The transmitter kept one waiting ARP request, which a later request overwrote. The
+requests that leave the crossing now wait in a 16-entry queue in distributed RAM in
+``eth_tx_clk``. The first form set the pending flag from the sums of the queue
+pointers, and on grade 7 ``eth_tx_clk`` reached 158.25 MHz against 166.7 MHz:
+
+.. code-block:: text
+
+   clk-to-q  0.46  0.46 Source arp_read_TRELLIS_FF_Q.Q
+   logic     0.21  3.24 Source arp_push_LUT4_Z.F
+   logic     0.38  4.83 Source arp_write_next_CCU2C_S1_1$CCU2_COMB0.F
+   setup     0.00  6.32 Source u_streamer.next_kind_..._TRELLIS_FF_Q.DI
+   2.29 ns logic, 4.03 ns routing
+
+The flag is now set from a compare of the write pointer with a register that holds
+the read pointer plus one. The worst ``eth_tx_clk`` path of grade 7 is then the
+streamer's issue decision into a counter enable, as before the change. Both runs are
+``bash runs/ooc-eth/run.sh DIR 1 GRADE`` on seed 1, with the block RAM output register
+on as in the image. Before is ``3f9fb49``.
+
+====== ================ ================ ================ ================
+Grade  ``eth_tx_clk``   ``eth_rx_clk``   ``proc_clk``     ``ctrl_clk``
+====== ================ ================ ================ ================
+8      230.84, 235.07   222.22, 233.81   189.07, 200.00   271.44, 255.10
+7      190.08, 186.39   193.80, 199.32   167.48, 169.41   232.67, 235.02
+====== ================ ================ ================ ================
+
+Each cell gives before, then after, in MHz. Every clock meets its target on both
+grades. ``eth_core`` takes 3,775 LUT4, 4,560 flip-flops and 48 distributed RAM write
+ports (``TRELLIS_RAMW``) against 3,631, 4,625 and 28 before. Only seed 1 was run.

@@ -497,3 +497,48 @@ Grade  ``link_clk`` ``proc_clk`` ``ctrl_clk``
 Both meet 133 MHz on every clock, on seed 1. The placer's own estimate before routing
 gave ``link_clk`` 112.02 MHz (grade 8) and 99.75 MHz (grade 7); the routed figures are
 those above. Only seed 1 was run with the analytic placer.
+
+Lane lock during training: ``989bcf4``
+--------------------------------------
+
+A lane in training read locked, because the lock that reached the status snapshot,
+the window writer and ``ctrl_clk`` was the receiver's own lock, which relocks at every
+setting of a sweep. ``lane_train`` now gives a lane lock that is low from the start of
+a sweep until its result. The first form (``98cce97``) decoded the start of the sweep
+from the command and the training state, so that the lane lock fell on the edge at
+which training rose. With it ``link_rx`` missed 133 MHz on grade 7, seeds 1 and 3. The
+worst path of seed 1 was the window start decision, spread across the device:
+
+.. code-block:: text
+
+   routing  2.51  4.95 Net u_window.start_window_LUT4_Z_B_LUT4_D_C[2] (62,20) -> (24,24)
+   routing  2.61  8.53 Net u_window.start_window (24,24) -> (64,23)
+   setup    0.00  9.08 Source u_window.g_buffer[0].u_released.binary_..._FF_Q_2.CE
+   1.50 ns logic, 7.58 ns routing
+
+The lane lock is now set and cleared from flops only (``989bcf4``) and falls a cycle
+after training rises. The status snapshot and ``lane_ctrl`` mask it with training for
+that cycle. No worst path of any run below passes the new flops. They lie in the
+restart logic of one lane receiver or in the window start decision, with 1.3 to 1.7 ns
+of logic and 5.3 to 7.6 ns of routing, so the spread between seeds is placement. Each
+figure is the routed ``link_clk`` of ``SEED=N TOPS=link_rx SPEED=G bash
+runs/ooc-link/run.sh`` against 133 MHz. Before is ``3f9fb49``, whose seed 1 gives the
+figures of release 3.0 above.
+
+===== ==== ========== ========== ==========
+Grade Seed Before     First form After
+===== ==== ========== ========== ==========
+8     1    157.65     136.02     149.12
+8     2    164.74     169.72     164.85
+8     3    151.65     146.52     157.63
+7     1    143.10     110.13     135.70
+7     2    141.02     136.31     141.46
+7     3    143.49     129.82     132.91
+7     4    139.57     not run    139.37
+===== ==== ========== ========== ==========
+
+After the change, seed 1 gives 251.51 and 216.26 MHz on ``proc_clk`` and 354.48 and
+291.89 MHz on ``ctrl_clk`` on grades 8 and 7. ``link_rx`` takes 7,617 LUT4 and 6,279
+flip-flops against 7,582 and 6,263 before. Grade 7 misses 133 MHz on seed 3 by
+0.09 MHz, and seed 1 lost 5.2% against the release. Seed 4 of grade 8 was not run.
+The whole design was not placed and routed with these sources.
