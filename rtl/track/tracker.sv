@@ -46,8 +46,9 @@ module tracker
   output logic [2:0]         done_low_code
 );
 
-  // Lag and position formats
-  localparam int LAG_BITS   = $clog2(LAG_LIMIT) + 2;
+  // Lag and position formats. A lag takes 16 bits, because blocks 0 and 1 of a
+  // restarted line use LAG_INIT as written, beyond the lag range too.
+  localparam int LAG_BITS   = 16;
   localparam int GRID_SHIFT = LAG_FRAC + 2;
   localparam int POS_BITS   = 10 + GRID_SHIFT + 1;
   localparam int INDEX_BITS = POS_BITS - GRID_SHIFT;
@@ -113,7 +114,6 @@ module tracker
   logic                        first_seen;
   logic                        carry_on;
 
-  logic signed [LAG_BITS-1:0]  lag_init_clamped;
   logic signed [LAG_BITS-1:0]  lag0, block_lag, lag_pick;
   logic signed [LAG_BITS-1:0]  state_lag;
   logic signed [INTEG_BITS-1:0] state_integ;
@@ -346,15 +346,6 @@ module tracker
   always_ff @(posedge clk)
     buffer_lock <= lock_next;
 
-  // Clamp the initial lag to the lag range
-  always_comb
-    if (lag_init > 16'(LAG_LIMIT))
-      lag_init_clamped = LAG_BITS'(LAG_LIMIT);
-    else if (lag_init < -16'(LAG_LIMIT))
-      lag_init_clamped = -LAG_BITS'(LAG_LIMIT);
-    else
-      lag_init_clamped = LAG_BITS'(lag_init);
-
   // Accept points, holding the first point of a block until its lag is known
   assign block_first = depth[1:0] == 2'd0;
   assign block_last  = depth[1:0] == 2'd3;
@@ -465,7 +456,7 @@ module tracker
     to_entry[1] = !pair_ready && lag_push && !to_entry[0];
     for (int e = 0; e < 2; e++) begin
       if (pair_ready)
-        entry_next[e] = {carry_on ? head_lag[e] : lag_init_clamped, carry_on && head_clip[e], 2'b00};
+        entry_next[e] = {carry_on ? head_lag[e] : lag_init, carry_on && head_clip[e], 2'b00};
       else if (to_entry[e])
         entry_next[e] = {push_lag, push_clip, push_high, push_low};
       else if (e == 0 && lag_pop)
@@ -738,7 +729,7 @@ module tracker
 
   always_ff @(posedge clk)
     if (pair_ready) begin
-      state_lag       <= lag_init_clamped;
+      state_lag       <= lag_init;
       state_integ     <= '0;
       restart_clipped <= 1'b0;
       line_saturated  <= 1'b0;

@@ -41,6 +41,9 @@ def case_plans():
     cases["dim"] = plan("layered", 13, range(120, 124), low_divide=40) + plan("layered", 13, [124, 125], low_divide=150)
     cases["settings"] = (plan("ramp", 9, [100], kp=30000, ki=12000) + plan("ramp", 9, [101], kp=2000, ki=65535)
                          + plan("ramp", 9, [105], lag_init=-3000, kp=65535, ki=0))
+    cases["beyond"] = (plan("layered", 14, [60, 61], lag_init=20000) + plan("layered", 14, [70], lag_init=-20000)
+                       + plan("layered", 14, [80], lag_init=32767) + plan("layered", 14, [90], lag_init=-32768)
+                       + plan("layered", 14, [100], lag_init=8193) + plan("layered", 14, [110], lag_init=-8193))
     return cases
 
 

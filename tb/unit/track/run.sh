@@ -78,7 +78,7 @@ for stall in 0 30; do
 done
 
 # Tracker and compounder at the array pace, every case
-for case in carry knots drift gap strut saturate edge dim missing late flags weights settings; do
+for case in carry knots drift gap strut saturate edge beyond dim missing late flags weights settings; do
   run_tb track_chain_tb "${case}_pace3" +vectors="$vectors/$case" +pace=3
   record $? "$case at one point per three cycles"
 done
@@ -93,7 +93,7 @@ done
 
 # Tracker alone with the array's queue, lines one line budget apart: the loop
 # and line timing limits, every point against the model
-for case in carry knots drift gap strut saturate edge dim missing late flags settings; do
+for case in carry knots drift gap strut saturate edge beyond dim missing late flags settings; do
   run_tb track_schedule_tb "${case}_array" +vectors="$vectors/$case" +mode=array
   record $? "$case at the array pace, loop and line timing"
 done
