@@ -208,6 +208,7 @@ module ctrl_unit
   fire_sequencer u_sequencer (
     .clk            (clk),
     .rst            (rst),
+    .por_rst        (por_rst),
     .tick           (tick),
     .index          (index_level),
     .enable         (firing),

@@ -9,6 +9,7 @@ module fire_sequencer
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        por_rst,
 
   // Encoder and safety
   input  logic        tick,
@@ -63,6 +64,7 @@ module fire_sequencer
   logic        high_bank, low_bank, fire_weight_bank;
   logic        send_stop, send_low;
   logic        sent_fire, sent_band;
+  logic [2:0]  line_tag;
 
   // Accept a tick unless it comes before the minimum period
   assign accept = tick && (!have_tick || since_tick >= 12'(MIN_PERIOD));
@@ -164,6 +166,12 @@ module fire_sequencer
       end
     end
 
+  // Number the lines armed since power-on, so that the two records of a line share
+  // a tag that differs from those of the lines just before and after a ctrl reset
+  always_ff @(posedge clk or posedge por_rst)
+    if (por_rst)          line_tag <= '0;
+    else if (table_rd_en) line_tag <= line_tag + 3'd1;
+
   // Push a record as each firing starts on the line
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -183,7 +191,7 @@ module fire_sequencer
         rec_data.code_bank    <= sent_band ? high_bank : low_bank;
         rec_data.weight_bank  <= fire_weight_bank;
         rec_data.fire_time    <= ctrl_time;
-        rec_data.spare        <= '0;
+        rec_data.tag          <= line_tag;
         last_line             <= fire_line;
         last_rev              <= fire_rev;
       end

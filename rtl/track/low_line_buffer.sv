@@ -26,6 +26,7 @@ module low_line_buffer
   output logic [1:0][5:0]               held_top,
   output logic [1:0]                    held_small,
   input  logic [1:0]                    lock,
+  input  logic [1:0]                    used,
 
   input  logic                          rd_enable,
   input  logic                          rd_select,
@@ -98,8 +99,9 @@ module low_line_buffer
   end
 
   // Mark a line full three cycles after its last point, once its reference is
-  // known. The next state of both marks is an output, so that the tracker can
-  // register its pairing test a cycle ahead.
+  // known, and clear the mark once a pairing has used the line. The next state of
+  // both marks is an output, so that the tracker can register its pairing test a
+  // cycle ahead.
   always_comb begin
     full_next    = held_full;
     writing_next = held_writing;
@@ -107,6 +109,7 @@ module low_line_buffer
       full_next    = '0;
       writing_next = '0;
     end else begin
+      full_next = held_full & ~used;
       if (take && lo_first) begin
         full_next[write_select]    = 1'b0;
         writing_next[write_select] = 1'b1;

@@ -108,7 +108,7 @@ module tracker
   logic [1:0][5:0]             held_top;
   logic [1:0]                  held_small;
   logic [1:0]                  full_next, writing_next;
-  logic [1:0]                  match_now, match, match_full, match_writing;
+  logic [1:0]                  match_now, match, match_full, match_writing, low_used;
   logic                        pair_ok;
   logic                        pair_ready;
   logic                        first_seen;
@@ -315,11 +315,13 @@ module tracker
 
   initial $readmemh(CUBIC_FILE, cubic);
 
-  // Pair the high line with the low line of the same number, comparing a cycle
-  // ahead. The test of the held lines is registered from their next state.
+  // Pair the high line with the low line of the same number and tag, comparing a
+  // cycle ahead. The test of the held lines is registered from their next state.
+  // The tag tells apart the lines that share a number and revolution across a ctrl reset.
   always_comb
     for (int b = 0; b < 2; b++)
-      match_now[b] = held_record[b].line == hi_record.line && held_record[b].rev == hi_record.rev;
+      match_now[b] = held_record[b].line == hi_record.line && held_record[b].rev == hi_record.rev
+                  && held_record[b].tag == hi_record.tag;
 
   always_ff @(posedge clk) begin
     first_seen <= phase == IDLE && hi_valid && hi_first;
@@ -337,6 +339,11 @@ module tracker
                       || (pair_ready && match_full[0]);
   assign pair_lock[1]  = ((phase == RUN || phase == DRAIN) && line_paired && line_select)
                       || (pair_ready && !match_full[0] && match_full[1]);
+
+  // Mark the low line that a pairing takes as used in the next cycle, so that it
+  // never pairs again. No other pairing can come before the line ends.
+  always_ff @(posedge clk)
+    low_used <= {2{pair_ready}} & {!match_full[0] && match_full[1], match_full[0]};
 
   // Lock from the next cycle on, so that the low input's ready depends on flops
   // only. A pairing needs a first high point seen in the cycle before, so lock
@@ -541,6 +548,7 @@ module tracker
     .held_top     (held_top),
     .held_small   (held_small),
     .lock         (buffer_lock),
+    .used         (low_used),
     .rd_enable    (line_paired),
     .rd_select    (line_select),
     .rd_index     (read_index),

@@ -507,10 +507,14 @@ module tb_ctrl;
     end
     check(n == 4 && tick_cycles.size() == 4, $sformatf("four lines fired (%0d of %0d ticks)", n, tick_cycles.size()));
     check(records.size() == 8, $sformatf("eight records (%0d)", records.size()));
-    for (int i = 0; i < 8 && i < records.size(); i++)
+    for (int i = 0; i < 8 && i < records.size(); i++) begin
       check(records[i].fire_time == 32'(record_cycles[i] - 1) && records[i].line == 9'(i / 2) &&
-            records[i].band == 1'(i % 2) && records[i].rev == 16'd1 && records[i].spare == 0,
+            records[i].band == 1'(i % 2) && records[i].rev == 16'd1,
             $sformatf("record %0d fields and fire time", i));
+      check(records[i].tag == records[i ^ 1].tag && (i < 2 || records[i].tag == records[i - 2].tag + 3'd1),
+            $sformatf("record %0d tag %0d shared by the line and one more than the line before", i,
+                      records[i].tag));
+    end
 
     // An early tick is skipped and counted
     start_test("early tick");

@@ -44,6 +44,15 @@ def case_plans():
     cases["beyond"] = (plan("layered", 14, [60, 61], lag_init=20000) + plan("layered", 14, [70], lag_init=-20000)
                        + plan("layered", 14, [80], lag_init=32767) + plan("layered", 14, [90], lag_init=-32768)
                        + plan("layered", 14, [100], lag_init=8193) + plan("layered", 14, [110], lag_init=-8193))
+
+    # Lines 0 and 1 of revolution 1 again after each ctrl reset, each firing with echoes
+    # of its own and the tag counting every line fired: a used low line, an unused one,
+    # and one in buffer 0 beside the new line's own in buffer 1, each of the same number
+    # and revolution as a later high line
+    steps = [(0, {}), (1, {}), (0, {}), (1, {"has_low": False}), (0, {}), (1, {"has_high": False}),
+             (0, {}), (1, {"has_low": False}), (1, {"has_high": False}), (1, {})]
+    cases["repeat"] = [dict(kind="layered", seed=20 + index, line=line, **dict({"rev": 1}, **extra))
+                       for index, (line, extra) in enumerate(steps)]
     return cases
 
 
@@ -96,6 +105,9 @@ def line_vectors(name, lines, folder):
         if previous is not None and item["line"] < previous:
             rev += 1
         previous = item["line"]
+        rev = item.get("rev", rev)
+        tag = (index + 1) % 8
+        has_high = item.get("has_high", True)
         made = scene.make_line(item["kind"], item["seed"], item["line"], item["line"] % 8, (item["line"] + 3) % 8,
                                scale=item.get("scale", 1.0))
         record = {"line": item["line"], "rev": rev, "code": item["line"] % 8,
@@ -113,8 +125,13 @@ def line_vectors(name, lines, folder):
         has_low = item.get("has_low", True)
         flags = (1 if item.get("hi_parity") else 0) | (2 if item.get("lo_parity") else 0)
         aborted = item.get("hi_aborted", False) or item.get("lo_aborted", False)
-        high_env = chain.high_envelope(made["high"], record)
-        result = chain.high(made["high"], record, low if has_low else None, flags, aborted)
+        if has_high:
+            high_env = chain.high_envelope(made["high"], record)
+            result = chain.high(made["high"], record, low if has_low else None, flags, aborted)
+        else:
+            high_env = np.zeros(c.POINTS, np.int64)
+            result = dsp.LineResult(np.zeros(c.POINTS, np.uint16), {"flags": 0, "lag0": 0, "codes": 0},
+                                    dropped=True)
 
         fire_time = int(rng.integers(0, 1 << 32))
         rows.append([item["line"], rev, record["code"], low_record["code"], record["code_bank"],
@@ -122,7 +139,7 @@ def line_vectors(name, lines, folder):
                      int(item.get("lo_aborted", False)), int(item.get("lo_parity", False)),
                      int(item.get("hi_aborted", False)), int(item.get("hi_parity", False)),
                      chain.config["kp"], chain.config["ki"], chain.config["lag_init"],
-                     int(item.get("low_late", False)), int(result.dropped),
+                     int(item.get("low_late", False)), tag, int(has_high), int(result.dropped),
                      result.header["flags"], result.header["lag0"], result.header["codes"]])
         low_out.extend(int(v) for v in low.envelope)
         high_out.extend(int(v) for v in high_env)
@@ -140,8 +157,9 @@ def line_vectors(name, lines, folder):
             prediction = [max(-c.KNOT_LIMIT, min(c.KNOT_LIMIT, dsp.saturate(k + r, c.KNOT_BITS)))
                           for k, r in zip(memory.lag, memory.rate)]
             knot_out.append([1] + prediction + [int(v) for v in memory.rate] + [memory.age])
+        state = "tracked" if not result.dropped else "dropped" if has_high else "low only"
         print("make_vectors: {} line {:3d} rev {} {} flags {:x} lag0 {:6d} high max {:5d} low max {:5d}".format(
-            name, item["line"], rev, "dropped" if result.dropped else "tracked", result.header["flags"],
+            name, item["line"], rev, state, result.header["flags"],
             result.header["lag0"], int(np.max(high_env)), int(np.max(low.envelope))))
 
     folder.mkdir(parents=True, exist_ok=True)

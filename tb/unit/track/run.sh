@@ -78,7 +78,7 @@ for stall in 0 30; do
 done
 
 # Tracker and compounder at the array pace, every case
-for case in carry knots drift gap strut saturate edge beyond dim missing late flags weights settings; do
+for case in carry knots drift gap strut saturate edge beyond dim missing late flags weights settings repeat; do
   run_tb track_chain_tb "${case}_pace3" +vectors="$vectors/$case" +pace=3
   record $? "$case at one point per three cycles"
 done

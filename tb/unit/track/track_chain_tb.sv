@@ -17,8 +17,9 @@ module track_chain_tb;
   localparam int COL_LINE = 0, COL_REV = 1, COL_HCODE = 2, COL_LCODE = 3, COL_CBANK = 4, COL_WBANK = 5;
   localparam int COL_TIME = 6, COL_HAS_LOW = 7, COL_LO_ABORT = 8, COL_LO_PARITY = 9;
   localparam int COL_HI_ABORT = 10, COL_HI_PARITY = 11, COL_KP = 12, COL_KI = 13, COL_LAG_INIT = 14;
-  localparam int COL_LATE = 15, COL_DROPPED = 16, COL_FLAGS = 17, COL_LAG0 = 18, COL_CODES = 19;
-  localparam int COLUMNS = 20;
+  localparam int COL_LATE = 15, COL_TAG = 16, COL_HAS_HIGH = 17, COL_DROPPED = 18, COL_FLAGS = 19;
+  localparam int COL_LAG0 = 20, COL_CODES = 21;
+  localparam int COLUMNS = 22;
 
   logic clk = 1'b0;
   logic ctrl_clk = 1'b0;
@@ -40,6 +41,17 @@ module track_chain_tb;
   longint      knot_row  [MAX_LINES][2 * KNOTS + 2];
   int          errors = 0;
   int          expect_wait = 0;
+
+  // Rows that have a high line, in order, since the monitors see only those
+  int          high_rows [MAX_LINES];
+  int          highs = 0;
+
+  function automatic int highs_before(int row);
+    int count = 0;
+    for (int j = 0; j < row; j++)
+      count += int'(table_row[j][COL_HAS_HIGH] != 0);
+    return count;
+  endfunction
 
   // Device ports
   logic               hi_valid = 1'b0, hi_ready, hi_first = 1'b0, hi_last = 1'b0;
@@ -104,6 +116,11 @@ module track_chain_tb;
     for (int i = 0; i < lines * BLOCKS; i++)
       code = $fscanf(fd, "%d", lag_use[i]);
     $fclose(fd);
+    for (int i = 0; i < lines; i++)
+      if (table_row[i][COL_HAS_HIGH]) begin
+        high_rows[highs] = i;
+        highs++;
+      end
     fd = $fopen({folder, "/knots.txt"}, "r");
     if (fd == 0) $fatal(1, "cannot open %s/knots.txt", folder);
     for (int i = 0; i < lines; i++)
@@ -122,6 +139,7 @@ module track_chain_tb;
     r.code_bank   = 1'(table_row[i][COL_CBANK]);
     r.weight_bank = 1'(table_row[i][COL_WBANK]);
     r.fire_time   = 32'(table_row[i][COL_TIME]);
+    r.tag         = 3'(table_row[i][COL_TAG]);
     return r;
   endfunction
 
@@ -219,11 +237,11 @@ module track_chain_tb;
 
   always @(posedge clk)
     if (!rst && dut_tracker.accept && dut_tracker.block_first) begin
-      if (!table_row[lag_line][COL_DROPPED]
-          && 32'(dut_tracker.lag_pick) != lag_use[lag_line * BLOCKS + lag_block]) begin
+      if (!table_row[high_rows[lag_line]][COL_DROPPED]
+          && 32'(dut_tracker.lag_pick) != lag_use[high_rows[lag_line] * BLOCKS + lag_block]) begin
         if (errors < 20)
-          $display("ERROR line %0d block %0d: lag %0d, model %0d", lag_line, lag_block,
-                   dut_tracker.lag_pick, lag_use[lag_line * BLOCKS + lag_block]);
+          $display("ERROR line %0d block %0d: lag %0d, model %0d", high_rows[lag_line], lag_block,
+                   dut_tracker.lag_pick, lag_use[high_rows[lag_line] * BLOCKS + lag_block]);
         errors++;
       end
       lag_block++;
@@ -236,18 +254,18 @@ module track_chain_tb;
   always @(posedge clk)
     if (!rst && out_valid) begin
       if (out_depth != 10'(out_point) || out_first != (out_point == 0) || out_last != (out_point == POINTS - 1)) begin
-        $display("ERROR line %0d point %0d: depth %0d first %b last %b", out_line, out_point, out_depth,
+        $display("ERROR line %0d point %0d: depth %0d first %b last %b", high_rows[out_line], out_point, out_depth,
                  out_first, out_last);
         errors++;
       end
-      if (out_high != high_env[out_line * POINTS + out_point]) begin
-        if (errors < 20) $display("ERROR line %0d point %0d: high %0d, sent %0d", out_line, out_point, out_high,
-                                  high_env[out_line * POINTS + out_point]);
+      if (out_high != high_env[high_rows[out_line] * POINTS + out_point]) begin
+        if (errors < 20) $display("ERROR line %0d point %0d: high %0d, sent %0d", high_rows[out_line], out_point,
+                                  out_high, high_env[high_rows[out_line] * POINTS + out_point]);
         errors++;
       end
-      if (!table_row[out_line][COL_DROPPED] && out_low != aligned[out_line * POINTS + out_point]) begin
-        if (errors < 20) $display("ERROR line %0d point %0d: aligned low %0d, model %0d", out_line, out_point,
-                                  out_low, aligned[out_line * POINTS + out_point]);
+      if (!table_row[high_rows[out_line]][COL_DROPPED] && out_low != aligned[high_rows[out_line] * POINTS + out_point]) begin
+        if (errors < 20) $display("ERROR line %0d point %0d: aligned low %0d, model %0d", high_rows[out_line], out_point,
+                                  out_low, aligned[high_rows[out_line] * POINTS + out_point]);
         errors++;
       end
       out_point++;
@@ -266,12 +284,12 @@ module track_chain_tb;
   always @(posedge clk)
     if (!rst && lm_valid) begin
       if (lm_addr != 10'(lm_point)) begin
-        $display("ERROR line %0d: address %0d, expected %0d", lm_line, lm_addr, lm_point);
+        $display("ERROR line %0d: address %0d, expected %0d", high_rows[lm_line], lm_addr, lm_point);
         errors++;
       end
-      if (!table_row[lm_line][COL_DROPPED] && lm_data != points[lm_line * POINTS + lm_point]) begin
-        if (lm_mismatch < 10) $display("ERROR line %0d point %0d: out %0d, model %0d", lm_line, lm_point, lm_data,
-                                       points[lm_line * POINTS + lm_point]);
+      if (!table_row[high_rows[lm_line]][COL_DROPPED] && lm_data != points[high_rows[lm_line] * POINTS + lm_point]) begin
+        if (lm_mismatch < 10) $display("ERROR line %0d point %0d: out %0d, model %0d", high_rows[lm_line], lm_point,
+                                       lm_data, points[high_rows[lm_line] * POINTS + lm_point]);
         lm_mismatch++;
         errors++;
       end
@@ -280,7 +298,7 @@ module track_chain_tb;
 
   always @(posedge clk)
     if (!rst && (lm_commit || lm_discard)) begin
-      automatic int i = lm_line;
+      automatic int i = high_rows[lm_line];
       automatic logic [15:0] codes;
       codes = {6'd0, lm_header.weight_bank, lm_header.code_bank, 1'b0, lm_header.low_code, 1'b0, lm_header.high_code};
       if (lm_point != POINTS) begin
@@ -319,19 +337,19 @@ module track_chain_tb;
     end else begin
       last_phase <= dut_tracker.phase;
       if (last_phase != 2'd0 && dut_tracker.phase == 2'd0) begin
-        if (knot_row[knot_line][0] != 0) begin
+        if (knot_row[high_rows[knot_line]][0] != 0) begin
           automatic bit bad = 0;
           for (int j = 0; j < KNOTS; j++)
-            if (longint'(dut_tracker.knot_pred[j]) != knot_row[knot_line][1 + j]
-                || longint'(dut_tracker.knot_rate[j]) != knot_row[knot_line][1 + KNOTS + j])
+            if (longint'(dut_tracker.knot_pred[j]) != knot_row[high_rows[knot_line]][1 + j]
+                || longint'(dut_tracker.knot_rate[j]) != knot_row[high_rows[knot_line]][1 + KNOTS + j])
               bad = 1;
-          if (longint'(dut_tracker.knot_age) != knot_row[knot_line][1 + 2 * KNOTS]) bad = 1;
+          if (longint'(dut_tracker.knot_age) != knot_row[high_rows[knot_line]][1 + 2 * KNOTS]) bad = 1;
           if (bad) begin
-            $display("ERROR line %0d: knot memory differs from the model", knot_line);
+            $display("ERROR line %0d: knot memory differs from the model", high_rows[knot_line]);
             for (int j = 0; j < KNOTS; j++)
               $display("      knot %0d: next lag %0d rate %0d, model %0d %0d", j, dut_tracker.knot_pred[j],
-                       dut_tracker.knot_rate[j], knot_row[knot_line][1 + j], knot_row[knot_line][1 + KNOTS + j]);
-            $display("      age %0d, model %0d", dut_tracker.knot_age, knot_row[knot_line][1 + 2 * KNOTS]);
+                       dut_tracker.knot_rate[j], knot_row[high_rows[knot_line]][1 + j], knot_row[high_rows[knot_line]][1 + KNOTS + j]);
+            $display("      age %0d, model %0d", dut_tracker.knot_age, knot_row[high_rows[knot_line]][1 + 2 * KNOTS]);
             errors++;
           end
           knot_checked++;
@@ -378,7 +396,7 @@ module track_chain_tb;
     load();
     for (int i = 0; i < lines; i++)
       if (table_row[i][COL_LATE]) expect_wait = 1;
-    $display("track_chain_tb: %s, %0d lines, pace %0d", folder, lines, pace);
+    $display("track_chain_tb: %s, %0d lines, %0d with a high line, pace %0d", folder, lines, highs, pace);
     repeat (5) @(posedge clk);
     write_weights();
     @(posedge clk);
@@ -389,13 +407,23 @@ module track_chain_tb;
       begin : low_driver
         for (int i = 0; i < lines; i++) begin
           if (i > 0) wait (high_started[i-1]);
+
+          // Hold a low line that follows a line without a low or without a high line
+          // until every high line before it has left the tracker, because it takes the
+          // buffer that the last of them may read
+          if (i > 0 && !table_row[i-1][COL_HAS_LOW]) wait (knot_line >= highs_before(i));
           if (table_row[i][COL_HAS_LOW]) send_low(i);
           low_done[i] = 1;
           low_half[i] = 1;
+          if (!table_row[i][COL_HAS_HIGH]) begin
+            wait (knot_line >= highs_before(i));
+            high_started[i] = 1;
+          end
         end
       end
       begin : high_driver
         for (int i = 0; i < lines; i++) begin
+          if (!table_row[i][COL_HAS_HIGH]) continue;
           if (table_row[i][COL_LATE]) wait (low_half[i]);
           else wait (low_done[i]);
           repeat (20) @(posedge clk);
@@ -405,7 +433,7 @@ module track_chain_tb;
     join
 
     fork
-      wait (lm_line == lines && knot_line == lines);
+      wait (lm_line == highs && knot_line == highs);
       repeat (20000) @(posedge clk);
     join_any
     repeat (10) @(posedge clk);
@@ -421,12 +449,12 @@ module track_chain_tb;
       $display("ERROR no line waited for its low line");
       errors++;
     end
-    if (knot_line != lines) begin
-      $display("ERROR %0d of %0d lines finished in the tracker", knot_line, lines);
+    if (knot_line != highs) begin
+      $display("ERROR %0d of %0d lines finished in the tracker", knot_line, highs);
       errors++;
     end
-    if (lm_line != lines) begin
-      $display("ERROR %0d of %0d lines reached the line memory port", lm_line, lines);
+    if (lm_line != highs) begin
+      $display("ERROR %0d of %0d lines reached the line memory port", lm_line, highs);
       errors++;
     end
     if (errors == 0) $display("PASS track_chain_tb %s pace %0d", folder, pace);

@@ -26,8 +26,8 @@ module track_schedule_tb;
   localparam int COL_LINE = 0, COL_REV = 1, COL_HCODE = 2, COL_LCODE = 3, COL_CBANK = 4, COL_WBANK = 5;
   localparam int COL_TIME = 6, COL_HAS_LOW = 7, COL_LO_ABORT = 8, COL_LO_PARITY = 9;
   localparam int COL_HI_ABORT = 10, COL_HI_PARITY = 11, COL_KP = 12, COL_KI = 13, COL_LAG_INIT = 14;
-  localparam int COL_DROPPED = 16, COL_FLAGS = 17, COL_LAG0 = 18, COL_CODES = 19;
-  localparam int COLUMNS = 20;
+  localparam int COL_TAG = 16, COL_DROPPED = 18, COL_FLAGS = 19, COL_LAG0 = 20, COL_CODES = 21;
+  localparam int COLUMNS = 22;
 
   // Low points still to come when a held high line starts to arrive, one per line in turn
   localparam int HOLDS = 8;
@@ -110,6 +110,7 @@ module track_schedule_tb;
     r.code_bank   = 1'(table_row[i][COL_CBANK]);
     r.weight_bank = 1'(table_row[i][COL_WBANK]);
     r.fire_time   = 32'(table_row[i][COL_TIME]);
+    r.tag         = 3'(table_row[i][COL_TAG]);
     return r;
   endfunction
 
