@@ -10,7 +10,6 @@ module cmd_link (
   input  logic [7:0] cmd_opcode,
   input  logic [7:0] cmd_line,
   input  logic [7:0] cmd_rev,
-  output logic       cmd_start,
 
   output logic       serial
 );
@@ -66,9 +65,7 @@ module cmd_link (
       shift        <= 10'b0011111010;
       disparity    <= 1'b1;
       bytes        <= '0;
-      cmd_start    <= 1'b0;
     end else begin
-      cmd_start <= 1'b0;
       if (!boundary) begin
         bit_count <= bit_count + 4'd1;
         shift     <= {shift[8:0], 1'b0};
@@ -86,7 +83,6 @@ module cmd_link (
           in_command   <= 1'b1;
           symbol_count <= 3'd0;
           bytes        <= {cmd_opcode, cmd_line, cmd_rev, crc8({cmd_opcode, cmd_line, cmd_rev})};
-          cmd_start    <= 1'b1;
         end
       end
     end

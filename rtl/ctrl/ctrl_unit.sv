@@ -185,7 +185,7 @@ module ctrl_unit
   logic        table_wr_en, table_rd_en, table_rd_valid;
   logic [8:0]  table_addr;
   logic [5:0]  table_wr_data, table_rd_data;
-  logic        cmd_valid, cmd_ready, cmd_start;
+  logic        cmd_valid, cmd_ready;
   logic [7:0]  cmd_opcode, cmd_line, cmd_rev;
   logic [31:0] ticks_skipped, records_dropped;
   logic [8:0]  last_line;
@@ -226,7 +226,6 @@ module ctrl_unit
     .cmd_opcode     (cmd_opcode),
     .cmd_line       (cmd_line),
     .cmd_rev        (cmd_rev),
-    .cmd_start      (cmd_start),
     .rec_valid      (rec_valid),
     .rec_ready      (rec_ready),
     .rec_data       (rec_data),
@@ -246,7 +245,6 @@ module ctrl_unit
     .cmd_opcode(cmd_opcode),
     .cmd_line  (cmd_line),
     .cmd_rev   (cmd_rev),
-    .cmd_start (cmd_start),
     .serial    (cmd_serial)
   );
 

@@ -35,7 +35,6 @@ module fire_sequencer
   output logic [7:0]  cmd_opcode,
   output logic [7:0]  cmd_line,
   output logic [7:0]  cmd_rev,
-  input  logic        cmd_start,
 
   // Firing records
   output logic        rec_valid,
@@ -63,8 +62,9 @@ module fire_sequencer
   logic [2:0]  high_code, low_code;
   logic        high_bank, low_bank, fire_weight_bank;
   logic        send_stop, send_low;
-  logic        sent_fire, sent_band;
+  logic        fire_start;
   logic [2:0]  line_tag;
+  record_t     rec_hold;
 
   // Accept a tick unless it comes before the minimum period
   assign accept = tick && (!have_tick || since_tick >= 12'(MIN_PERIOD));
@@ -125,8 +125,6 @@ module fire_sequencer
       high_bank        <= 1'b0;
       low_bank         <= 1'b0;
       fire_weight_bank <= 1'b0;
-      sent_fire        <= 1'b0;
-      sent_band        <= 1'b0;
     end else begin
       table_wait <= table_rd_en;
       if (table_rd_en) begin
@@ -158,8 +156,6 @@ module fire_sequencer
       end
 
       if (cmd_valid && cmd_ready) begin
-        sent_fire <= !send_stop;
-        sent_band <= !send_low;
         if (send_stop)     pending_stop <= 1'b0;
         else if (send_low) pending_low  <= 1'b0;
         else               pending_high <= 1'b0;
@@ -172,28 +168,44 @@ module fire_sequencer
     if (por_rst)          line_tag <= '0;
     else if (table_rd_en) line_tag <= line_tag + 3'd1;
 
-  // Push a record as each firing starts on the line
+  // Take the record in the cycle in which its command starts on the line, and push it
+  // from registers that only power-on clears. The command link finishes a command
+  // through a ctrl reset, so its record is pushed too when that reset starts with it.
+  assign fire_start = cmd_valid && cmd_ready && !send_stop;
+
+  always_ff @(posedge clk or posedge por_rst)
+    if (por_rst) begin
+      rec_valid <= 1'b0;
+      rec_hold  <= '0;
+    end else begin
+      rec_valid <= fire_start;
+      if (fire_start) begin
+        rec_hold.line        <= fire_line;
+        rec_hold.rev         <= fire_rev;
+        rec_hold.band        <= !send_low;
+        rec_hold.code        <= send_low ? low_code : high_code;
+        rec_hold.code_bank   <= send_low ? low_bank : high_bank;
+        rec_hold.weight_bank <= fire_weight_bank;
+        rec_hold.tag         <= line_tag;
+      end
+    end
+
+  // Stamp the record with the time of the first cycle of its command
+  always_comb begin
+    rec_data           = rec_hold;
+    rec_data.fire_time = ctrl_time;
+  end
+
+  // Count records that find the crossing full, and keep the last line fired
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      rec_valid       <= 1'b0;
-      rec_data        <= '0;
       records_dropped <= '0;
       last_line       <= '0;
       last_rev        <= '0;
     end else begin
-      rec_valid <= 1'b0;
-      if (cmd_start && sent_fire) begin
-        rec_valid             <= 1'b1;
-        rec_data.line         <= fire_line;
-        rec_data.rev          <= fire_rev;
-        rec_data.band         <= sent_band;
-        rec_data.code         <= sent_band ? high_code : low_code;
-        rec_data.code_bank    <= sent_band ? high_bank : low_bank;
-        rec_data.weight_bank  <= fire_weight_bank;
-        rec_data.fire_time    <= ctrl_time;
-        rec_data.tag          <= line_tag;
-        last_line             <= fire_line;
-        last_rev              <= fire_rev;
+      if (fire_start) begin
+        last_line <= fire_line;
+        last_rev  <= fire_rev;
       end
       if (rec_valid && !rec_ready) records_dropped <= records_dropped + 32'd1;
     end

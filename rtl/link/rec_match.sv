@@ -5,7 +5,7 @@ module rec_match
   import link_pkg::*;
 (
   input  logic                  ctrl_clk,
-  input  logic                  ctrl_rst,
+  input  logic                  ctrl_por_rst,
   input  logic                  record_valid,
   output logic                  record_ready,
   input  record_t               record,
@@ -39,7 +39,7 @@ module rec_match
 
   gray_sync #(.WIDTH(16)) u_time_low (
     .src_clk  (ctrl_clk),
-    .src_rst  (ctrl_rst),
+    .src_rst  (ctrl_por_rst),
     .src_count(ctrl_time[15:0]),
     .dst_clk  (proc_clk),
     .dst_rst  (proc_rst),
@@ -48,7 +48,7 @@ module rec_match
 
   gray_sync #(.WIDTH(17)) u_time_high (
     .src_clk  (ctrl_clk),
-    .src_rst  (ctrl_rst),
+    .src_rst  (ctrl_por_rst),
     .src_count(ctrl_time[31:15]),
     .dst_clk  (proc_clk),
     .dst_rst  (proc_rst),
@@ -59,13 +59,15 @@ module rec_match
     if (proc_rst)                        proc_time <= '0;
     else if (time_low[15] == time_high[0]) proc_time <= {time_high[16:1], time_low};
 
-  // Firing records from the sequencer
+  // Firing records from the sequencer. Only power-on resets the write side, like the
+  // sequencer's record register, so that a ctrl reset flushes no record of a line
+  // that was fired before it.
   logic    record_head_valid, record_pop;
   record_t record_head;
 
   async_fifo #(.WIDTH(RECORD_BITS), .DEPTH_LOG2(3)) u_records (
     .wr_clk  (ctrl_clk),
-    .wr_rst  (ctrl_rst),
+    .wr_rst  (ctrl_por_rst),
     .wr_valid(record_valid),
     .wr_ready(record_ready),
     .wr_data (record),

@@ -239,7 +239,7 @@ module ivus_top
 
   rec_match u_rec_match (
     .ctrl_clk       (ctrl_clk),
-    .ctrl_rst       (ctrl_rst),
+    .ctrl_por_rst   (ctrl_por_rst),
     .record_valid   (record_valid),
     .record_ready   (record_ready),
     .record         (record),

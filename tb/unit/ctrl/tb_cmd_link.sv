@@ -26,7 +26,6 @@ module tb_cmd_link;
     .cmd_opcode(cmd_opcode),
     .cmd_line  (cmd_line),
     .cmd_rev   (cmd_rev),
-    .cmd_start (cmd_start),
     .serial    (serial)
   );
 
@@ -40,6 +39,9 @@ module tb_cmd_link;
   // Check that each command starts with a comma on the line
   logic [9:0] window;
   int         window_fill = -1;
+
+  always @(posedge clk)
+    cmd_start <= cmd_valid && cmd_ready;
 
   always @(posedge clk)
     if (!rst) begin

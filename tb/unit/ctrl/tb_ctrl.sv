@@ -508,7 +508,7 @@ module tb_ctrl;
     check(n == 4 && tick_cycles.size() == 4, $sformatf("four lines fired (%0d of %0d ticks)", n, tick_cycles.size()));
     check(records.size() == 8, $sformatf("eight records (%0d)", records.size()));
     for (int i = 0; i < 8 && i < records.size(); i++) begin
-      check(records[i].fire_time == 32'(record_cycles[i] - 1) && records[i].line == 9'(i / 2) &&
+      check(records[i].fire_time == 32'(record_cycles[i]) && records[i].line == 9'(i / 2) &&
             records[i].band == 1'(i % 2) && records[i].rev == 16'd1,
             $sformatf("record %0d fields and fire time", i));
       check(records[i].tag == records[i ^ 1].tag && (i < 2 || records[i].tag == records[i - 2].tag + 3'd1),
@@ -634,6 +634,49 @@ module tb_ctrl;
     t0 = longint'(ctrl_time);
     wait_us(25);
     check(fires_between(t0, longint'(ctrl_time)) == 2, "firing from the index tick on");
+
+    // A ctrl reset that starts in the first cycles of a high-band FIRE: the command
+    // finishes and its record is pushed with the fields of its line
+    start_test("ctrl reset in a FIRE");
+    for (int delay = 0; delay <= 6; delay++) begin
+      longint  fire_cycle;
+      int      line_fired, rev_fired, found;
+      read1(16'h0011);
+      stop_number_now = read_value();
+      heartbeat();
+      write1(16'h0012, stop_number_now);
+      check(last_status == 0, $sformatf("resume before trial %0d", delay));
+      ticker_line = 0;
+      @(posedge clk iff (u_dut.cmd_valid && u_dut.cmd_ready && !u_dut.cmd_opcode[7] && u_dut.cmd_opcode[5]));
+      fire_cycle = longint'(ctrl_time) + 1;
+      line_fired = {u_dut.cmd_opcode[0], u_dut.cmd_line};
+      rev_fired  = u_dut.cmd_rev;
+      records.delete();
+      record_cycles.delete();
+      commands.delete();
+      repeat (delay) @(posedge clk);
+      #1;
+      force u_dut.soft_rst = 1'b1;
+      force u_dut.rst = 1'b1;
+      repeat (16) @(posedge clk);
+      #1;
+      release u_dut.soft_rst;
+      release u_dut.rst;
+      wait_us(2);
+      found = 0;
+      foreach (records[i])
+        if (records[i].band && records[i].line == 9'(line_fired) && records[i].rev[7:0] == 8'(rev_fired) &&
+            records[i].fire_time == 32'(fire_cycle))
+          found++;
+      check(found == 1 && records.size() == 1,
+            $sformatf("reset %0d cycles into the FIRE of line %0d: %0d records, %0d of that FIRE", delay,
+                      line_fired, records.size(), found));
+      check(stops_between(fire_cycle, longint'(ctrl_time)) == 1 &&
+            fires_between(fire_cycle + 1, longint'(ctrl_time)) == 0,
+            $sformatf("reset %0d cycles into the FIRE: one STOP after it and no other FIRE", delay));
+      read1(16'h0010);
+      check(read_value()[4], "stop cause ctrl reset");
+    end
 
     // Bank rules for the high-band codes
     start_test("bank rules");

@@ -10,7 +10,7 @@ wflags_t [1:0] window_flags;
 logic [15:0] count_no_record, count_stale, count_busy, count_aborted, count_parity;
 
 rec_match u_match (
-  .ctrl_clk, .ctrl_rst, .record_valid, .record_ready, .record(record_data), .ctrl_time,
+  .ctrl_clk, .ctrl_por_rst(por_rst), .record_valid, .record_ready, .record(record_data), .ctrl_time,
   .proc_clk, .proc_rst, .proc_time, .window_request, .window_response,
   .window_valid, .window_ready, .window_first, .window_last, .window_samples,
   .window_record, .window_flags, .count_no_record, .count_stale, .count_busy,

@@ -9,7 +9,7 @@ module tb_match;
 
   // Clocks and resets
   logic proc_clk = 1'b0, ctrl_clk = 1'b0;
-  logic ctrl_rst = 1'b1, proc_rst = 1'b1;
+  logic por_rst = 1'b1, proc_rst = 1'b1;
 
   always #4999 proc_clk = !proc_clk;
   always #10000 ctrl_clk = !ctrl_clk;
@@ -82,7 +82,7 @@ module tb_match;
       buffer[1][i] = {1'b1, 28'(i)};
     end
     #200_000;
-    ctrl_rst = 1'b0;
+    por_rst  = 1'b0;
     proc_rst = 1'b0;
     #200_000;
 
