@@ -399,11 +399,13 @@ module ctrl_unit
     .reply_valid(peek_valid[3]), .reply_data(peek_data[3]),
     .src_clk(eth_rx_clk), .src_rst(eth_rx_rst), .counters({64'd0, eth_rx_align, eth_rx_counters}));
 
-  // Settings into their domains
+  // Settings into their domains. The settings keep their values through a ctrl reset,
+  // so only power-on resets the sending side, and a ctrl reset neither flushes the
+  // crossing nor clears the proc copy's source in mid-transfer.
   config_crossing #(.WIDTH(48),
                     .DEFAULT({ivus_const_pkg::LAG_INIT_DEFAULT, ivus_const_pkg::KP_DEFAULT,
                               ivus_const_pkg::KI_DEFAULT})) u_proc_settings (
-    .src_clk(clk), .src_rst(rst), .src_value({lag_init, loop_kp, loop_ki}),
+    .src_clk(clk), .src_rst(por_rst), .src_value({lag_init, loop_kp, loop_ki}),
     .dst_clk(proc_clk), .dst_rst(proc_rst), .dst_value({proc_lag_init, proc_loop_kp, proc_loop_ki}));
 
   // Outputs that nothing reads
