@@ -229,11 +229,15 @@ all instances of its kind where the instance name has an index. Each crossing mo
 also holds both of its sides in reset while either side is, through a ``reset_sync``
 per side. Those reset crossings are not repeated in the table.
 
-Three crossings take ``ctrl_por_rst`` on their ``ctrl_clk`` side instead of
+Five crossings take ``ctrl_por_rst`` on their ``ctrl_clk`` side instead of
 ``ctrl_rst``, so a ctrl reset does not hold them. The register reply FIFO must still
 pass the reply to the ``RESET`` write, which enters it three ``ctrl_clk`` cycles
-before the ctrl reset that it asks for starts. The two address-settings handshakes
-keep copying the address registers, which keep their values through a ctrl reset.
+before the ctrl reset that it asks for starts. The firing record FIFO must take the
+record of a FIRE that starts in the first cycle of a ctrl reset, which the
+sequencer pushes a cycle later from a register that only power-on clears, and keep
+the records of the lines fired before the reset. The two address-settings handshakes
+and the loop-settings handshake keep copying their registers, which keep their
+values through a ctrl reset.
 
 .. list-table::
    :header-rows: 1
@@ -272,7 +276,7 @@ keep copying the address registers, which keep their values through a ctrl reset
    * - Firing records (66 bits)
      - ctrl
      - proc
-     - ``async_fifo`` ``u_rec_match.u_records``
+     - ``async_fifo`` ``u_rec_match.u_records``, write side on ``ctrl_por_rst``
      - pointer skew under 20 ns, data under 10 ns
      - check, routed pair
    * - Time counter, two halves (16 and 17 bits)
@@ -284,7 +288,8 @@ keep copying the address registers, which keep their values through a ctrl reset
    * - ``LAG_INIT``, ``LOOP_KP``, ``LOOP_KI`` (48 bits)
      - ctrl
      - proc
-     - ``cdc_handshake`` ``u_ctrl.u_proc_settings.u_copy``
+     - ``cdc_handshake`` ``u_ctrl.u_proc_settings.u_copy``, source side on
+       ``ctrl_por_rst``
      - data under 10 ns, held for two ``proc_clk`` periods
      - check, ctrl unit tests
    * - High-band codes, low-band codes, compounding weights

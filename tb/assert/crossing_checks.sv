@@ -101,8 +101,14 @@ module crossing_checks (
     .write_valid(u_link.u_window.u_descriptors.wr_valid), .write_ready(u_link.u_window.u_descriptors.wr_ready),
     .read_clk(proc_clk), .read_domain_rst(proc_rst), .read_valid(u_link.u_window.u_descriptors.rd_valid));
 
+  // A record enters from a register that only power-on resets, and during a ctrl reset
+  // only in its first cycle, for the FIRE that started with that reset
+  logic ctrl_rst_held;
+
+  always @(posedge ctrl_clk) ctrl_rst_held <= ctrl_rst;
+
   crossing_domain_check #(.NAME("firing records")) u_records (
-    .write_clk(ctrl_clk), .write_domain_rst(ctrl_rst),
+    .write_clk(ctrl_clk), .write_domain_rst(ctrl_por_rst || (ctrl_rst && ctrl_rst_held)),
     .write_valid(u_rec_match.u_records.wr_valid), .write_ready(u_rec_match.u_records.wr_ready),
     .read_clk(proc_clk), .read_domain_rst(proc_rst), .read_valid(u_rec_match.u_records.rd_valid));
 
@@ -116,9 +122,10 @@ module crossing_checks (
     .write_valid(u_eth.u_core.u_request_fifo.wr_valid), .write_ready(u_eth.u_core.u_request_fifo.wr_ready),
     .read_clk(ctrl_clk), .read_domain_rst(ctrl_rst), .read_valid(u_eth.u_core.u_request_fifo.rd_valid));
 
-  // Handshakes between ctrl and proc
+  // Handshakes between ctrl and proc. The loop settings are kept through a ctrl reset,
+  // so their side resets at power-on only.
   crossing_domain_check #(.NAME("loop settings")) u_proc_settings (
-    .write_clk(ctrl_clk), .write_domain_rst(ctrl_rst),
+    .write_clk(ctrl_clk), .write_domain_rst(ctrl_por_rst),
     .write_valid(u_ctrl.u_proc_settings.u_copy.src_valid), .write_ready(u_ctrl.u_proc_settings.u_copy.src_ready),
     .read_clk(proc_clk), .read_domain_rst(proc_rst), .read_valid(u_ctrl.u_proc_settings.u_copy.dst_valid));
 
