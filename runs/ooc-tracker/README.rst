@@ -415,3 +415,58 @@ to output (5.05 ns on grade 7) and the route to the first register set a
 ceiling of about 140 MHz on grade 7. The knot memory write enable (7.25 ns on
 grade 7, seed 3 at ``bc67b8d``) is the slowest path off the loop that was not
 reworked.
+
+Pairing tag and LAG_INIT as written
+-----------------------------------
+
+``d2d9fd0`` starts a restarted line from ``LAG_INIT`` as written, so every lag of
+the tracker takes 16 bits instead of 15 and the clamp of ``LAG_INIT`` is gone.
+``f9005b7`` adds the record tag to the pairing compare (28 bits instead of 25)
+and a register that marks a used low line, which the line buffer takes into its
+next full state. The tracker sources are the same from ``f9005b7`` on. Both
+grades ran on seeds 1 to 3 before (``3f9fb49``) and after (``f9005b7``),
+``TOPS=tracker``, four runs side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade, seed
+     - ``3f9fb49`` placed / routed
+     - ``f9005b7`` placed / routed
+     - Worst path at ``f9005b7``
+   * - 8, 1
+     - 128.16 / 162.71 MHz
+     - 128.16 / 157.93 MHz
+     - line-buffer word into the early tap select and its multiplier (6.33 ns)
+   * - 8, 2
+     - 139.18 / 166.20 MHz
+     - 120.67 / 156.08 MHz
+     - coefficient row into the early coefficient select and its multiplier
+       (6.41 ns)
+   * - 8, 3
+     - 139.51 / 160.33 MHz
+     - 131.54 / 156.25 MHz
+     - next knot into the knot memory (6.40 ns)
+   * - 7, 1
+     - 107.39 / 134.57 MHz
+     - 110.77 / 138.73 MHz
+     - restart integrator clamp, lag sum and queue select (7.21 ns)
+   * - 7, 2
+     - 101.17 / 137.19 MHz
+     - 111.64 / 138.27 MHz
+     - restart block index into the knot memory write enable (7.23 ns)
+   * - 7, 3
+     - 119.13 / 140.77 MHz
+     - 127.78 / 137.55 MHz
+     - next knot into the knot memory (7.27 ns)
+
+Every run passes 133 MHz. On grade 7 the slowest seed rises from 134.57 to
+137.55 MHz, a margin of 3.4% instead of 1.2%. On grade 8 every seed lost 3% to 6%
+and the slowest is now 156.08 MHz, 17% above the target. The worst paths at
+``f9005b7`` hold 4.5 to 5.4 ns of routing, from the line buffer and the coefficient
+rows to the multiplier region and into the knot memory, and none of them changed,
+so the grade 8 loss is taken as placement and no stage was added. The cells went
+from 5,454 to 5,436 LUT4, 1,115 to 1,116 CCU2C and 4,257 to 4,281 FF, with the
+same 16 MULT18X18D, 4 DP16KD and 56 TRELLIS_DPR16X4.
+
+The processing chain and the whole design were not placed with these changes.
