@@ -123,7 +123,10 @@ Checks seen to fail
    * - Tracking
      - Six corrupted expected files (an envelope value, an aligned point, an output
        point, a block lag, a header flag and the knot memory) must each fail. A
-       changed smoothing shift and a changed overflow test each fail.
+       changed smoothing shift and a changed overflow test each fail. On the tracker
+       of ``3f9fb49`` the case ``beyond`` fails at block 0 (lag 8192 against 20000),
+       and ``repeat`` commits two lines that the model drops and compounds a third
+       with the wrong low line.
    * - Ethernet
      - A flipped expected point fails. An inter-packet gap of 11 bytes, an urgent age
        of 9,000 cycles, a wrong CRC polynomial, a ring that never fills, a missing
@@ -134,7 +137,9 @@ Checks seen to fail
    * - Control
      - A flipped bit in the command stream gives four code or CRC errors. A late
        limit of 2,250 cycles fails the coast-down check. A sequence number cleared by
-       a ``ctrl_clk`` reset and a disabled drop rule each fail.
+       a ``ctrl_clk`` reset and a disabled drop rule each fail. On the sequencer of
+       ``3f9fb49`` the test ``ctrl reset in a FIRE`` finds no record when the reset
+       starts 0 or 1 cycles into the FIRE.
    * - Top-level testbench
      - ``+corrupt_byte=12000`` gives exactly one failing datagram. An extra link
        dropout, a wrong ARP target, a missing vector folder, the time limit and the
@@ -444,7 +449,7 @@ testbench at 98b077f with a faulty copy of ``line_ring`` or of the bench.
 
 The top-level checks in ``tb/assert/crossing_checks.sv`` stop a run at the first
 failure. Each row below ran ``tb/run_top.sh ci_faults`` with the checks compiled in,
-at 98b077f on a copy of the tree with the fault, unless the row names e141238.
+at 98b077f on a copy of the tree with the fault, unless the row names another commit.
 
 .. list-table::
    :header-rows: 1
@@ -475,8 +480,8 @@ at 98b077f on a copy of the tree with the fault, unless the row names e141238.
      - count not cleared, with an eth_tx reset added to the case
      - 939.17 µs (eth_tx reset)
    * - Write accepted while either domain is in reset
-     - loop settings crossing with its source reset tied low
-     - 1918.608 µs (ctrl reset), at e141238
+     - sequencer that takes a record for the STOP it sends in a ctrl reset
+     - firing records, 1919.128 µs (ctrl reset), at be5ace7
    * - Read side valid while its domain is in reset
      - loop settings crossing with its destination reset tied low
      - 1326.71 µs (proc reset)
