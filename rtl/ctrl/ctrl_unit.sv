@@ -185,7 +185,7 @@ module ctrl_unit
   logic        table_wr_en, table_rd_en, table_rd_valid;
   logic [8:0]  table_addr;
   logic [5:0]  table_wr_data, table_rd_data;
-  logic        cmd_valid, cmd_ready, cmd_start;
+  logic        cmd_valid, cmd_ready;
   logic [7:0]  cmd_opcode, cmd_line, cmd_rev;
   logic [31:0] ticks_skipped, records_dropped;
   logic [8:0]  last_line;
@@ -208,6 +208,7 @@ module ctrl_unit
   fire_sequencer u_sequencer (
     .clk            (clk),
     .rst            (rst),
+    .por_rst        (por_rst),
     .tick           (tick),
     .index          (index_level),
     .enable         (firing),
@@ -225,7 +226,6 @@ module ctrl_unit
     .cmd_opcode     (cmd_opcode),
     .cmd_line       (cmd_line),
     .cmd_rev        (cmd_rev),
-    .cmd_start      (cmd_start),
     .rec_valid      (rec_valid),
     .rec_ready      (rec_ready),
     .rec_data       (rec_data),
@@ -245,7 +245,6 @@ module ctrl_unit
     .cmd_opcode(cmd_opcode),
     .cmd_line  (cmd_line),
     .cmd_rev   (cmd_rev),
-    .cmd_start (cmd_start),
     .serial    (cmd_serial)
   );
 
@@ -400,11 +399,13 @@ module ctrl_unit
     .reply_valid(peek_valid[3]), .reply_data(peek_data[3]),
     .src_clk(eth_rx_clk), .src_rst(eth_rx_rst), .counters({64'd0, eth_rx_align, eth_rx_counters}));
 
-  // Settings into their domains
+  // Settings into their domains. The settings keep their values through a ctrl reset,
+  // so only power-on resets the sending side, and a ctrl reset neither flushes the
+  // crossing nor clears the proc copy's source in mid-transfer.
   config_crossing #(.WIDTH(48),
                     .DEFAULT({ivus_const_pkg::LAG_INIT_DEFAULT, ivus_const_pkg::KP_DEFAULT,
                               ivus_const_pkg::KI_DEFAULT})) u_proc_settings (
-    .src_clk(clk), .src_rst(rst), .src_value({lag_init, loop_kp, loop_ki}),
+    .src_clk(clk), .src_rst(por_rst), .src_value({lag_init, loop_kp, loop_ki}),
     .dst_clk(proc_clk), .dst_rst(proc_rst), .dst_value({proc_lag_init, proc_loop_kp, proc_loop_ki}));
 
   // Outputs that nothing reads

@@ -46,8 +46,9 @@ module tracker
   output logic [2:0]         done_low_code
 );
 
-  // Lag and position formats
-  localparam int LAG_BITS   = $clog2(LAG_LIMIT) + 2;
+  // Lag and position formats. A lag takes 16 bits, because blocks 0 and 1 of a
+  // restarted line use LAG_INIT as written, beyond the lag range too.
+  localparam int LAG_BITS   = 16;
   localparam int GRID_SHIFT = LAG_FRAC + 2;
   localparam int POS_BITS   = 10 + GRID_SHIFT + 1;
   localparam int INDEX_BITS = POS_BITS - GRID_SHIFT;
@@ -107,13 +108,12 @@ module tracker
   logic [1:0][5:0]             held_top;
   logic [1:0]                  held_small;
   logic [1:0]                  full_next, writing_next;
-  logic [1:0]                  match_now, match, match_full, match_writing;
+  logic [1:0]                  match_now, match, match_full, match_writing, low_used;
   logic                        pair_ok;
   logic                        pair_ready;
   logic                        first_seen;
   logic                        carry_on;
 
-  logic signed [LAG_BITS-1:0]  lag_init_clamped;
   logic signed [LAG_BITS-1:0]  lag0, block_lag, lag_pick;
   logic signed [LAG_BITS-1:0]  state_lag;
   logic signed [INTEG_BITS-1:0] state_integ;
@@ -315,11 +315,13 @@ module tracker
 
   initial $readmemh(CUBIC_FILE, cubic);
 
-  // Pair the high line with the low line of the same number, comparing a cycle
-  // ahead. The test of the held lines is registered from their next state.
+  // Pair the high line with the low line of the same number and tag, comparing a
+  // cycle ahead. The test of the held lines is registered from their next state.
+  // The tag tells apart the lines that share a number and revolution across a ctrl reset.
   always_comb
     for (int b = 0; b < 2; b++)
-      match_now[b] = held_record[b].line == hi_record.line && held_record[b].rev == hi_record.rev;
+      match_now[b] = held_record[b].line == hi_record.line && held_record[b].rev == hi_record.rev
+                  && held_record[b].tag == hi_record.tag;
 
   always_ff @(posedge clk) begin
     first_seen <= phase == IDLE && hi_valid && hi_first;
@@ -338,6 +340,11 @@ module tracker
   assign pair_lock[1]  = ((phase == RUN || phase == DRAIN) && line_paired && line_select)
                       || (pair_ready && !match_full[0] && match_full[1]);
 
+  // Mark the low line that a pairing takes as used in the next cycle, so that it
+  // never pairs again. No other pairing can come before the line ends.
+  always_ff @(posedge clk)
+    low_used <= {2{pair_ready}} & {!match_full[0] && match_full[1], match_full[0]};
+
   // Lock from the next cycle on, so that the low input's ready depends on flops
   // only. A pairing needs a first high point seen in the cycle before, so lock
   // both buffers from then on until the pairing has chosen one.
@@ -345,15 +352,6 @@ module tracker
 
   always_ff @(posedge clk)
     buffer_lock <= lock_next;
-
-  // Clamp the initial lag to the lag range
-  always_comb
-    if (lag_init > 16'(LAG_LIMIT))
-      lag_init_clamped = LAG_BITS'(LAG_LIMIT);
-    else if (lag_init < -16'(LAG_LIMIT))
-      lag_init_clamped = -LAG_BITS'(LAG_LIMIT);
-    else
-      lag_init_clamped = LAG_BITS'(lag_init);
 
   // Accept points, holding the first point of a block until its lag is known
   assign block_first = depth[1:0] == 2'd0;
@@ -465,7 +463,7 @@ module tracker
     to_entry[1] = !pair_ready && lag_push && !to_entry[0];
     for (int e = 0; e < 2; e++) begin
       if (pair_ready)
-        entry_next[e] = {carry_on ? head_lag[e] : lag_init_clamped, carry_on && head_clip[e], 2'b00};
+        entry_next[e] = {carry_on ? head_lag[e] : lag_init, carry_on && head_clip[e], 2'b00};
       else if (to_entry[e])
         entry_next[e] = {push_lag, push_clip, push_high, push_low};
       else if (e == 0 && lag_pop)
@@ -550,6 +548,7 @@ module tracker
     .held_top     (held_top),
     .held_small   (held_small),
     .lock         (buffer_lock),
+    .used         (low_used),
     .rd_enable    (line_paired),
     .rd_select    (line_select),
     .rd_index     (read_index),
@@ -738,7 +737,7 @@ module tracker
 
   always_ff @(posedge clk)
     if (pair_ready) begin
-      state_lag       <= lag_init_clamped;
+      state_lag       <= lag_init;
       state_integ     <= '0;
       restart_clipped <= 1'b0;
       line_saturated  <= 1'b0;

@@ -9,7 +9,7 @@ module tb_match;
 
   // Clocks and resets
   logic proc_clk = 1'b0, ctrl_clk = 1'b0;
-  logic ctrl_rst = 1'b1, proc_rst = 1'b1;
+  logic por_rst = 1'b1, proc_rst = 1'b1;
 
   always #4999 proc_clk = !proc_clk;
   always #10000 ctrl_clk = !ctrl_clk;
@@ -82,7 +82,7 @@ module tb_match;
       buffer[1][i] = {1'b1, 28'(i)};
     end
     #200_000;
-    ctrl_rst = 1'b0;
+    por_rst  = 1'b0;
     proc_rst = 1'b0;
     #200_000;
 
@@ -90,7 +90,7 @@ module tb_match;
     window_response.write_pointer[0] = 11'd1024;
     @(negedge ctrl_clk);
     record_data  = '{line: 9'd7, rev: 16'd1, band: 1'b0, code: 3'd7, code_bank: 1'b0,
-                     weight_bank: 1'b0, fire_time: ctrl_time, spare: 3'd0};
+                     weight_bank: 1'b0, fire_time: ctrl_time, tag: 3'd0};
     record_valid = 1'b1;
     @(negedge ctrl_clk);
     record_valid = 1'b0;
