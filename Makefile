@@ -101,7 +101,8 @@ heartbeat:
 
 # Line coverage of the RTL over the top-level cases of make test
 coverage:
-	bash tb/coverage.sh $(BUILD)/coverage smoke ci_faults ci_recovery ci_back_to_back ci_code_commit
+	bash tb/coverage.sh $(BUILD)/coverage smoke ci_faults ci_recovery ci_back_to_back ci_code_commit \
+	  ci_ctrl_fire ci_ctrl_pairing ci_power_on ci_start_arp
 
 selftest:
 	bash tb/selftest/run_selftest.sh
@@ -202,8 +203,8 @@ ooc-both:
 handoff:
 	bash flow/handoff.sh $(BUILD) $(SEED_8) $(SEED_7) $$(git rev-parse --short HEAD)
 
-# Every result from committed files
-full: test long rates heartbeat fourstate netlist coverage model tracker-target rgmii-window ooc-both pnr-both
+# Every result from committed files. Place and route goes first, since it takes longest
+full: pnr-both test long rates heartbeat fourstate netlist coverage model tracker-target rgmii-window ooc-both
 	$(MAKE) handoff
 	@echo "make full: done"
 
