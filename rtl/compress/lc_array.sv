@@ -14,6 +14,7 @@ module lc_array #(
   // Code memory write port
   input  logic              ctrl_clk,
   input  logic              code_wr_en,
+  input  logic              code_wr_both,
   input  logic [8:0]        code_wr_addr,
   input  logic [31:0]       code_wr_data,
 
@@ -185,7 +186,7 @@ module lc_array #(
   // Hold one RAM per bank so that the one-bank image initialises both
   for (genvar b = 0; b < 2; b++) begin : bank
     dp_ram #(.WIDTH(32), .DEPTH(256), .INIT_FILE(CODE_INIT)) u_code (
-      .wr_clk(ctrl_clk), .wr_en(code_wr_en && code_wr_addr[8] == 1'(b)),
+      .wr_clk(ctrl_clk), .wr_en(code_wr_en && (code_wr_both || code_wr_addr[8] == 1'(b))),
       .wr_addr(code_wr_addr[7:0]), .wr_data(code_wr_data),
       .rd_clk(clk), .rd_en(load_read),
       .rd_addr({record_q.code, 5'(load_count)}),

@@ -109,13 +109,19 @@ module ivus_top
   logic       por_arst;
   logic [3:0] domain_arst;
 
+  // Hold the power-on reset until the default codes and weights have been
+  // copied into both banks of their memories
+  logic defaults_busy, por_hold;
+
+  assign por_hold = !reset_n_level || defaults_busy;
+
   always_ff @(posedge ctrl_clk or posedge pll_rst)
     if (pll_rst) begin
       por_request    <= 1'b1;
       domain_request <= '1;
     end else begin
-      por_request    <= !reset_n_level;
-      domain_request <= {4{!reset_n_level}} | reset_request;
+      por_request    <= por_hold;
+      domain_request <= {4{por_hold}} | reset_request;
     end
 
   assign por_arst    = pll_rst || por_request;
@@ -263,11 +269,44 @@ module ivus_top
     .count_parity   (count_parity)
   );
 
-  // Code and weight memory writes from the registers
-  logic        code_wr_en, lcode_wr_en, wt_wr_en;
+  // Code and weight memory writes from the registers, and from the default copy
+  // that the power-on reset runs
+  logic        host_code_wr_en, host_lcode_wr_en, host_wt_wr_en;
+  logic [10:0] host_code_wr_addr, host_wt_wr_addr;
+  logic [8:0]  host_lcode_wr_addr;
+  logic [31:0] host_code_wr_data, host_lcode_wr_data, host_wt_wr_data;
+  logic        code_wr_en, lcode_wr_en, wt_wr_en, code_wr_both, lcode_wr_both, wt_wr_both;
   logic [10:0] code_wr_addr, wt_wr_addr;
   logic [8:0]  lcode_wr_addr;
   logic [31:0] code_wr_data, lcode_wr_data, wt_wr_data;
+
+  default_loader u_defaults (
+    .clk               (ctrl_clk),
+    .rst               (pll_rst),
+    .reset_low         (!reset_n_level),
+    .busy              (defaults_busy),
+    .host_code_wr_en   (host_code_wr_en),
+    .host_code_wr_addr (host_code_wr_addr),
+    .host_code_wr_data (host_code_wr_data),
+    .host_lcode_wr_en  (host_lcode_wr_en),
+    .host_lcode_wr_addr(host_lcode_wr_addr),
+    .host_lcode_wr_data(host_lcode_wr_data),
+    .host_wt_wr_en     (host_wt_wr_en),
+    .host_wt_wr_addr   (host_wt_wr_addr),
+    .host_wt_wr_data   (host_wt_wr_data),
+    .code_wr_en        (code_wr_en),
+    .code_wr_both      (code_wr_both),
+    .code_wr_addr      (code_wr_addr),
+    .code_wr_data      (code_wr_data),
+    .lcode_wr_en       (lcode_wr_en),
+    .lcode_wr_both     (lcode_wr_both),
+    .lcode_wr_addr     (lcode_wr_addr),
+    .lcode_wr_data     (lcode_wr_data),
+    .wt_wr_en          (wt_wr_en),
+    .wt_wr_both        (wt_wr_both),
+    .wt_wr_addr        (wt_wr_addr),
+    .wt_wr_data        (wt_wr_data)
+  );
 
   // Front ends, arrays, envelopes, tracker and compounder
   logic [15:0]  lag_init, loop_kp, loop_ki;
@@ -288,12 +327,15 @@ module ivus_top
     .window_record (window_record),
     .window_flags  (window_flags),
     .code_wr_en    (code_wr_en),
+    .code_wr_both  (code_wr_both),
     .code_wr_addr  (code_wr_addr),
     .code_wr_data  (code_wr_data),
     .lcode_wr_en   (lcode_wr_en),
+    .lcode_wr_both (lcode_wr_both),
     .lcode_wr_addr (lcode_wr_addr),
     .lcode_wr_data (lcode_wr_data),
     .wt_wr_en      (wt_wr_en),
+    .wt_wr_both    (wt_wr_both),
     .wt_wr_addr    (wt_wr_addr),
     .wt_wr_data    (wt_wr_data),
     .lag_init      (lag_init),
@@ -435,15 +477,15 @@ module ivus_top
     .eth_rx_counters    (eth_rx_counters),
     .eth_rx_align       (eth_rx_align),
     .mac_settings       (mac_settings),
-    .code_wr_en         (code_wr_en),
-    .code_wr_addr       (code_wr_addr),
-    .code_wr_data       (code_wr_data),
-    .lcode_wr_en        (lcode_wr_en),
-    .lcode_wr_addr      (lcode_wr_addr),
-    .lcode_wr_data      (lcode_wr_data),
-    .wt_wr_en           (wt_wr_en),
-    .wt_wr_addr         (wt_wr_addr),
-    .wt_wr_data         (wt_wr_data),
+    .code_wr_en         (host_code_wr_en),
+    .code_wr_addr       (host_code_wr_addr),
+    .code_wr_data       (host_code_wr_data),
+    .lcode_wr_en        (host_lcode_wr_en),
+    .lcode_wr_addr      (host_lcode_wr_addr),
+    .lcode_wr_data      (host_lcode_wr_data),
+    .wt_wr_en           (host_wt_wr_en),
+    .wt_wr_addr         (host_wt_wr_addr),
+    .wt_wr_data         (host_wt_wr_data),
     .ctrl_time          (ctrl_time),
     .firing             (firing),
     .cause_present      (cause_present)

@@ -13,6 +13,7 @@ module compounder
 
   input  logic               ctrl_clk,
   input  logic               wt_wr_en,
+  input  logic               wt_wr_both,
   input  logic [10:0]        wt_wr_addr,
   input  logic [31:0]        wt_wr_data,
 
@@ -67,7 +68,7 @@ module compounder
   for (genvar b = 0; b < 2; b++) begin : g_bank
     dp_ram #(.WIDTH(32), .DEPTH(1024), .INIT_FILE(WEIGHT_FILE)) weights (
       .wr_clk  (ctrl_clk),
-      .wr_en   (wt_wr_en && wt_wr_addr[10] == 1'(b)),
+      .wr_en   (wt_wr_en && (wt_wr_both || wt_wr_addr[10] == 1'(b))),
       .wr_addr (wt_wr_addr[9:0]),
       .wr_data (wt_wr_data),
       .rd_clk  (clk),

@@ -35,7 +35,7 @@ module tb_high_chain;
 
   hc_array dut (
     .clk(clk), .rst(rst),
-    .ctrl_clk(ctrl_clk), .code_wr_en(code_wr_en), .code_wr_addr(code_wr_addr), .code_wr_data(code_wr_data),
+    .ctrl_clk(ctrl_clk), .code_wr_en(code_wr_en), .code_wr_both(1'b0), .code_wr_addr(code_wr_addr), .code_wr_data(code_wr_data),
     .in_valid(mid_valid), .in_ready(mid_ready), .in_first(mid_first), .in_last(mid_last),
     .in_record(mid_record), .in_flags(mid_flags), .in_samples(mid_samples),
     .out_valid(out_valid), .out_ready(out_ready), .out_first(out_first), .out_last(out_last),

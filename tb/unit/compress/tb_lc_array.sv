@@ -12,6 +12,7 @@ module tb_lc_array;
   // Unit under test
   logic                  clk, ctrl_clk, rst;
   logic                  code_wr_en;
+  logic                  code_wr_both = 1'b0;
   logic [8:0]            code_wr_addr;
   logic [31:0]           code_wr_data;
   logic                  in_valid, in_ready, in_first, in_last;

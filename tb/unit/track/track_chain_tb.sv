@@ -78,7 +78,7 @@ module track_chain_tb;
   );
 
   compounder #(.WEIGHT_FILE("rtl/gen/weight_default.hex")) dut_compounder (
-    .clk, .rst, .ctrl_clk, .wt_wr_en, .wt_wr_addr, .wt_wr_data,
+    .clk, .rst, .ctrl_clk, .wt_wr_en, .wt_wr_both(1'b0), .wt_wr_addr, .wt_wr_data,
     .in_valid(out_valid), .in_first(out_first), .in_last(out_last), .in_depth(out_depth),
     .in_high(out_high), .in_low(out_low), .in_record(out_record),
     .done_valid, .done_discard, .done_flags, .done_lag0, .done_low_code,
