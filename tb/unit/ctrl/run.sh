@@ -115,6 +115,37 @@ short_code_rules() {
   grep -q "FAIL 100-tap load refused: commit of bank 1 refused" "$out/ctrl_100.log"
 }
 
+# Default copy into both banks of the three memories, and a copy into bank 0 only that
+# must fail
+defaults_files="rtl/gen/ivus_const_pkg.sv rtl/pkg/ivus_pkg.sv rtl/eth/eth_pkg.sv rtl/common/dp_ram.sv
+                rtl/compress/adder_tree.sv rtl/compress/stream_fifo.sv rtl/compress/credit_queue.sv
+                rtl/compress/mult_dsp.sv sim/prims/MULT18X18D.sv rtl/compress/hc_array.sv
+                rtl/compress/lc_array.sv rtl/track/compounder.sv"
+
+default_copy() {
+  echo "ctrl: building the default copy testbench"
+  verilator $verilator_flags --top-module tb_defaults -Mdir "$out/obj_defaults" $defaults_files \
+    rtl/ctrl/default_loader.sv tb/unit/ctrl/tb_defaults.sv > "$out/defaults_build.log" 2>&1 ||
+    { tail -20 "$out/defaults_build.log"; return 1; }
+  "$out/obj_defaults/Vtb_defaults" | tee "$out/defaults.log" && clean_log "$out/defaults.log"
+}
+
+default_copy_one_bank() {
+  local copy="$out/default_loader_one_bank.sv"
+  sed 's/assign code_wr_both  = copy;/assign code_wr_both  = 1'"'"'b0;/' rtl/ctrl/default_loader.sv > "$copy"
+  if [ "$(diff rtl/ctrl/default_loader.sv "$copy" | grep -c '^>')" -ne 1 ]; then
+    echo "ctrl: the both-bank enable of rtl/ctrl/default_loader.sv was not found"
+    return 1
+  fi
+  verilator $verilator_flags --top-module tb_defaults -Mdir "$out/obj_defaults_one_bank" $defaults_files \
+    "$copy" tb/unit/ctrl/tb_defaults.sv > "$out/defaults_one_bank_build.log" 2>&1 ||
+    { tail -20 "$out/defaults_one_bank_build.log"; return 1; }
+  "$out/obj_defaults_one_bank/Vtb_defaults" > "$out/defaults_one_bank.log" 2>&1
+  grep -m 2 "FAIL defaults in both banks" "$out/defaults_one_bank.log"
+  grep -E "^[0-9]+ passed, [0-9]+ failed$" "$out/defaults_one_bank.log"
+  grep -q "FAIL defaults in both banks after a 25 us power-on reset" "$out/defaults_one_bank.log"
+}
+
 mdio() {
   echo "ctrl: building the PHY management testbench"
   verilator $verilator_flags --top-module tb_mdio -Mdir "$out/obj_mdio" $rtl \
@@ -139,6 +170,8 @@ step "IDDRX1F violations counted in Verilator, fatal on request, grade 6 refused
 step "command link against the model decoder" command_link
 step "control unit" control_unit
 step "control unit fails with 100 taps counted as a whole code" short_code_rules
+step "default copy after PLL lock and RESET_N" default_copy
+step "default copy fails when it writes bank 0 only" default_copy_one_bank
 step "PHY management" mdio
 step "PHY management fails on a PHY that inverts data bit 5" mdio_fault
 
