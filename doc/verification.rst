@@ -276,6 +276,13 @@ rows were run once, at ``a184347`` unless they name another commit.
      - a copy of ``ctrl_regs.sv`` whose code map ends at tap 99
      - 49 checks fail, among them ``load of tap 105 within 100 us of the commit
        refused`` (status 2)
+   * - ``tb/unit/ctrl/tb_defaults.sv``: every word of both banks of the three memories
+       loaded with other values, then a 25 µs and a 100 µs ``RESET_N``, a PLL lock lost
+       in mid-copy and a second ``RESET_N`` in mid-copy, each leaving the defaults in
+       every word
+     - step ``default copy fails when it writes bank 0 only``: a copy of
+       ``default_loader.sv`` without the both-bank enable of the high-band codes
+     - four checks fail, each with 1,024 high-band words of bank 1 left
    * - ``make code-commit``: every line of ``ci_code_commit`` bit for bit against the
        model that switches bank at the tick
      - the run with the commit of tick 18 sent 40 µs late, a step of the target
