@@ -119,8 +119,8 @@ reset assertion within the crossing bounds below (R57 of the review table).
      - PLL not locked
    * - ``ctrl_por_rst``
      - ``ctrl_clk``
-     - power-on reset ``por_arst``: ``pll_rst``, or ``RESET_N`` low (after its
-       glitch filter)
+     - power-on reset ``por_arst``: ``pll_rst``, ``RESET_N`` low (after its
+       glitch filter), or the copy of the default codes and weights running
    * - ``ctrl_rst``
      - ``ctrl_clk``
      - ``ctrl_por_rst``, or a ctrl reset written to ``RESET``, for 16 cycles once
@@ -170,8 +170,13 @@ because ``ctrl_clk`` watches each of them through its own ``reset_sync``.
 After power-up the resets are released in this order:
 
 #. The PLL locks, and ``pll_rst`` is released two ``ctrl_clk`` cycles later.
-#. ``RESET_N`` has been high for 1,000 ``ctrl_clk`` cycles (20 µs), so ``por_arst``
-   falls one ``ctrl_clk`` cycle later.
+#. ``RESET_N`` has been high for 1,000 ``ctrl_clk`` cycles (20 µs) and the copy of
+   the default codes and weights has ended, so ``por_arst`` falls one ``ctrl_clk``
+   cycle later. The copy starts when ``pll_rst`` is released and whenever ``RESET_N``
+   is seen low, and it holds the power-on reset for 1,026 ``ctrl_clk`` cycles
+   (20.52 µs). After power-up it ends about 24 cycles after the filter, and a
+   ``RESET_N`` pulse shorter than about 20.5 µs is stretched to that length. A longer
+   pulse ends as the filter alone would end it.
 #. ``ctrl_por_rst``, ``proc_rst``, ``proc_sync_rst``, ``eth_tx_rst`` and
    ``eth_tx_por_rst`` are released two cycles of their own clocks later, and
    ``ctrl_rst`` one ``ctrl_clk`` cycle after ``ctrl_por_rst``. ``PHY_RESET_N`` rises

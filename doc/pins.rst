@@ -425,7 +425,8 @@ PHY reset
    ``PHY_RESET_N`` is driven low during the power-on reset and released with it.
    Before the FPGA is configured the pin is not driven, so fit a pull-down that
    holds the PHY in reset until then. After configuration the reset lasts only until
-   the PLL has locked and ``RESET_N`` has been high for 20 µs. If your PHY needs a
+   the PLL has locked, ``RESET_N`` has been high for 20 µs and the default codes and
+   weights have been copied, which takes 20.5 µs from PLL lock. If your PHY needs a
    longer reset pulse, give it a reset supervisor of its own.
 
 Oscillator
@@ -443,8 +444,10 @@ Encoder
 
 Board reset and lamps
    ``RESET_N`` is active low at 3.3 V with an internal pull-up. It is filtered for
-   20 µs, so a reset pulse must be longer than that. The lamps are active high
-   3.3 V outputs at the default drive strength. ``LED[0]`` blinks while
+   20 µs, so a reset pulse must be longer than that. Every pulse that is seen reloads
+   the default codes and weights, and the image stays in reset for at least 20.5 µs
+   while it does. The lamps are active high 3.3 V outputs at the default drive
+   strength. ``LED[0]`` blinks while
    ``ctrl_clk`` runs, ``LED[1]`` is on while all lanes are locked, ``LED[2]`` while
    the image fires and ``LED[3]`` while a stop cause is present.
 
