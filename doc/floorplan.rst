@@ -13,7 +13,7 @@ per DSP block:
    right half   62 63, 69 70, 73 74, 78 79, 82 83, 87 88, 91 92, 96 97, 100 101, 105 106, 109 110, 114 115, 118 119
 
 These columns are the ``MULT18X18D`` bels that nextpnr-ecp5 lists for the device, and
-the multiplier rows hold no logic. The image uses 126 multipliers and 38 block RAMs
+the multiplier rows hold no logic. The image uses 126 multipliers and 43 block RAMs
 with the 110-tap high-band code, so every multiplier row carries processing logic
 across most of its width. The PIM link enters on the left (banks 6 and 7) and the
 RGMII PHY on the right (bank 2), and the processing chain sits between them.
