@@ -124,7 +124,7 @@ pair is one port. The pin of every port is given in ``constraints/ivus.lpf``.
      - LVCMOS33
      - 0 or 1
      - status lamps: [0] blinks at 1.49 Hz while ``ctrl_clk`` runs, [1] every lane
-       locked, [2] firing, [3] a stop cause active (as in ``CAUSE_ACTIVE``)
+       locked and none training, [2] firing, [3] a stop cause active (as in ``CAUSE_ACTIVE``)
 
 PIM link and command link
 -------------------------
@@ -193,8 +193,10 @@ Ethernet behaviour
 The MAC runs RGMII at 1 Gb/s. It drops received frames with a bad FCS, frames not
 addressed to the image's MAC address, the broadcast address or the PAUSE address,
 IPv4 packets with options or fragments, with a bad header checksum, addressed to
-another IP address or of a protocol other than UDP. It answers an ARP request for
-the image's IP address with an ARP reply, and ignores other ARP packets. Register
+another IP address or of a protocol other than UDP. It answers every ARP request for
+the image's IP address with an ARP reply, and ignores other ARP packets. Up to 16
+ARP requests wait for their replies and are answered in arrival order. A request that
+finds 16 waiting is dropped without a count, so that host gets no reply and asks again. Register
 requests are taken from UDP port 5000 of the image. Other UDP ports and other
 EtherTypes are dropped.
 
@@ -344,7 +346,7 @@ to a read-only address fail with status 2, as do all addresses not listed.
      - ``STATUS``
      - R
      - ctrl
-     - [7:0] lanes locked, [8] link clock running, [9] PLL locked, [10] firing,
+     - [7:0] lanes locked (0 while a lane trains), [8] link clock running, [9] PLL locked, [10] firing,
        [11] link in reset, [12] proc in reset, [13] eth_tx in reset, [14] eth_rx in
        reset
    * - 0x0003
@@ -415,7 +417,8 @@ to a read-only address fail with status 2, as do all addresses not listed.
      - ``LANE_STATUS``
      - R
      - link
-     - lane *k* = 0 to 7: [6:0] tap, [8] locked, [9] training, [31:16] header error
+     - lane *k* = 0 to 7: [6:0] tap, [8] locked (0 from the start of a sweep until
+       the lane relocks at its trained tap), [9] training, [31:16] header error
        count
    * - 0x0080
      - ``HCODE_COMMIT``

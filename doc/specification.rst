@@ -181,9 +181,10 @@ values through a ctrl reset.
      - Firing stops and is latched with the ``ctrl`` cause. Status clears. Settings
        (network addresses, loop gains and ``LAG_INIT``), code and
        weight memories, the firing table, the stop number, ``LAST_SEQUENCE``, the
-       trained lane taps and the time counter keep their values. Lines are numbered again from the next
-       index tick, so nothing fires before it even after a resume. Lines fired before
-       the reset are processed and sent. Register requests in flight get no reply.
+       trained lane taps and the time counter keep their values. Lines are numbered
+       again from the next index tick, so nothing fires before it even after a
+       resume. Lines fired before the reset, the one whose FIRE is on the line
+       included, are processed and sent. Register requests in flight get no reply.
        The register engine sends the reply to the ``RESET`` write and then takes no
        other request. The reset starts three ``ctrl_clk`` cycles after that reply has
        entered the reply crossing, and it empties the request crossing and the
@@ -195,7 +196,8 @@ values through a ctrl reset.
        sent between the write and its reply when it gets no answer.
    * - eth_tx
      - The frame being sent is cut short and fails its FCS at the host. The line
-       memory ring is flushed. Replies in flight are lost. A PAUSE hold in force ends
+       memory ring is flushed. Replies in flight and the ARP requests waiting for
+       their replies are lost. A PAUSE hold in force ends
        with the reset, so line datagrams can leave as soon as the transmitter is out
        of reset while the host's pause time is still running. A PAUSE received during
        the reset waits in its crossing and starts its full hold when the reset ends.
@@ -210,7 +212,10 @@ values through a ctrl reset.
        cycles after the reset is compared with the set addresses.
 
 Only the power-on reset loads the default codes and weights and clears the stop
-number.
+number. It copies the defaults into both banks of the high-band codes, the low-band
+codes and the weights, and every domain stays in reset until the copy has ended
+(1,026 ``ctrl_clk`` cycles, 20.52 µs), so a ``RESET_N`` pulse shorter than that is
+stretched to its length.
 
 .. include:: spec/link.rst
 

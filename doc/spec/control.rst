@@ -103,7 +103,11 @@ Records and matching
 ~~~~~~~~~~~~~~~~~~~~
 
 With every FIRE that starts on the line, the sequencer pushes a firing record to
-``proc_clk`` through an asynchronous FIFO.
+``proc_clk`` through an asynchronous FIFO. It takes the record in the cycle in which
+the command link accepts the FIRE and pushes it in the next cycle. The record
+register and the write side of the FIFO are reset only at power-on, so the record of
+a FIRE that starts as a ctrl reset begins is still pushed, and a ctrl reset flushes
+no record.
 
 .. list-table::
    :header-rows: 1
@@ -133,9 +137,10 @@ With every FIRE that starts on the line, the sequencer pushes a firing record to
    * - ``fire_time``
      - 32
      - ``ctrl_time`` at the start of the command
-   * - ``spare``
+   * - ``tag``
      - 3
-     - zero
+     - low three bits of the number of lines armed since power-on, the same in
+       both records of a line
 
 The processing side sorts records into one queue per band, eight records deep. A
 record that finds its queue full pushes out the oldest, which is counted as stale.
@@ -156,9 +161,11 @@ and 925 cycles leaves the same margin on both sides. At most one record of a ban
 is ever younger than the limit, so the oldest remaining record is always the right
 one.
 
-The tracker pairs each high-band line with the low-band result of the same line and
-revolution. A high-band window without that low-band result, or with an aborted
-window in either band, is dropped before the line memory and counted, and the next
+The tracker pairs each high-band line with the low-band result of the same line,
+revolution and tag, and each low-band result pairs at most once. The tag tells apart
+the lines that share a number and revolution on either side of a ctrl reset. A
+high-band window without that low-band result, or with an aborted window in either
+band, is dropped before the line memory and counted, and the next
 line restarts its tracker from ``LAG_INIT`` with the ``restarted`` flag. While the
 PIM starts every window within its assumed delay, a lost or dropped window therefore
 costs exactly one line, and it never shifts the number, code or bank of a later line.
@@ -208,7 +215,7 @@ Firing stops, and one STOP command is sent, when any of these causes appears.
      - Cause to last firing
    * - 0
      - lane lock lost
-     - any lane is out of lock
+     - any lane is out of lock, training, or not yet relocked after its sweep
      - 5 frames (1.6 µs), 2 cycles of synchroniser, plus 1.0 µs for a FIRE on the
        line, 2.7 µs in all
    * - 1

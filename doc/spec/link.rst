@@ -215,8 +215,8 @@ Delay training and the retraining rule
 
 Each lane has a DELAYF in front of its IDDRX2F to absorb the pair skew. Training
 sweeps the tap from 0 to 124 in steps of 4 (32 settings). At each setting it
-dwells for 32 frame times (10.24 µs) and counts a setting as good when the lane is
-locked at the end of the dwell and saw no header miss and no parity error during
+dwells for 32 frame times (10.24 µs) and counts a setting as good when the lane's receiver
+is locked at the end of the dwell and saw no header miss and no parity error during
 it. The trained tap is the centre of the widest run of good settings. A sweep
 takes about 330 µs. A sweep that finds no good setting returns to the stored tap.
 ``LANE_STATUS`` has no flag for it. The lane then shows its stored tap and is not
@@ -237,8 +237,12 @@ from zero on lock, on a load and on a sweep. If the lane's data stops during a
 sweep, the sweep is aborted and the stored tap is restored. If the link clock stops,
 the link reset that follows its return ends the sweep and reloads the stored tap.
 
-A lane in training is out of lock, so training while firing stops firing with the
-``lane lock lost`` cause. You therefore retrain lanes while firing is stopped.
+A lane reads out of lock from the start of its sweep until it has locked again at
+its trained tap. ``LANE_STATUS`` [8], ``STATUS`` [7:0], ``LED[1]`` and the ``lane lock
+lost`` cause follow this lock, so training while firing stops firing with that cause,
+and a resume is refused until the lane has relocked. The start-up sweep keeps the
+cause active from power-on, so it is part of the power-on stop and ``STOP_NUMBER``
+reads 0 after it. You therefore retrain lanes while firing is stopped.
 
 Link clock monitor
 ~~~~~~~~~~~~~~~~~~

@@ -350,7 +350,8 @@ second-order loop on the error normalised by the line reference::
    integ' = sat_s(integ + ((KI * n[m]) >>> KI_SHIFT), INTEG_BITS)
    lag'   = sat(lag + ((KP * n[m]) >>> KP_SHIFT) + (integ' >>> INTEG_FRAC), +-8192)
 
-Blocks 0 and 1 use ``LAG_INIT``, and block ``m >= 2`` uses the lag after the update
+Blocks 0 and 1 use ``LAG_INIT`` as written, also beyond ±8,192, so the first update
+clamps the lag and sets the lag-saturated flag. Block ``m >= 2`` uses the lag after the update
 of block ``m - 2``. ``KP`` and ``KI`` are the unsigned 16-bit registers ``LOOP_KP``
 and ``LOOP_KI``, and they act on restarted lines only. At the end of the line the
 knots are loaded from the lag after the update of block ``min(64 j, 255)``, shifted
