@@ -271,3 +271,64 @@ Top             Target             Grade 8            Grade 7
 The two figures of ``link_rx`` are ``link_clk`` and ``proc_clk``; its ``ctrl_clk``
 reaches 305.53 and 267.24 MHz. Every unit meets its target on both grades. The thin
 grade 7 margins of the tracker (1.2%) and the chain (1.5%) are unchanged.
+
+Default copy at power-on
+------------------------
+
+The copy of the default codes and weights (``default_loader``) gives the two arrays and
+the compounder a both-bank enable beside their ``ctrl_clk`` write port, so their netlists
+change by the write decode only, and their ``proc_clk`` paths do not change. Each top
+was run alone with the scripts of ``make ooc`` on seed 1 of both grades, on the sources
+of the default copy, with other work sharing the machine. The earlier figures are those
+of ``44339c7`` above.
+
+=============== ========== ==================== ====================
+Top             Target     Grade 8              Grade 7
+=============== ========== ==================== ====================
+``hc_array``    133 MHz    178.92 to 174.95     152.98 to 147.95
+``lc_array``    133 MHz    177.56 to 180.12     151.70 to 152.49
+``compounder``  133 MHz    181.49 to 177.62     154.97 to 154.39
+``proc_chain``  133 MHz    163.64 to note 1     134.93 to 134.73
+=============== ========== ==================== ====================
+
+Every top that routed meets its target on both grades. The worst path of ``hc_array``
+on grade 7 is still the code RAM output into the load register, 5.05 ns of
+clock-to-output and 1.50 ns of routing:
+
+.. code-block:: text
+
+   Info:   clk-to-q  5.05  5.05 Source bank[1].u_code.mem.0.0.DOB13
+   Info:    routing  1.38  6.43 Net code_read[45] (69,46) -> (65,51)
+
+Its loss of 5 MHz is placement spread and not the change. On seed 2 the same top gave
+143.39 MHz, and the sources before the change gave 144.63 MHz on seed 2. The chain on
+grade 7 keeps its thin margin (1.3%).
+
+1. The chain on grade 8 seed 1 was stopped by its script after 1,800 s in the router,
+   with 146 arcs still overused after 139,000 iterations and the last 1,000
+   iterations taking 782 s. Run again with ``OOC_LIMIT=3600``, it was at the same
+   point after the same iterations and had 90 arcs overused at 140,000 iterations
+   when this record was written. On seed 2 the chain routed at 155.09 MHz, its worst
+   path inside the tracker (1.48 ns logic, 4.97 ns routing). The sources before the
+   change on seed 2 stalled in the same way, with 256 arcs overused after 147,000
+   iterations, so the stall follows the placement and not the write decode.
+
+``bash flow/synth.sh`` on the whole image gave these counts, before the change on a
+copy of ``3f9fb49``:
+
+============== ========== ==========
+Cell           Before     After
+============== ========== ==========
+LUT4           22,501     22,608
+CCU2C          6,026      6,019
+TRELLIS_FF     36,582     36,711
+DP16KD         38         43
+MULT18X18D     126        126
+============== ========== ==========
+
+The loader alone synthesises to 147 LUT4, 5 CCU2C, 129 flip-flops and 5 DP16KD. The
+other 12 fewer carry cells and 40 fewer LUT4 come from changes elsewhere in the
+synthesis of the flattened image that were not traced. The image packs for the device
+(``make pack``, 43 of 208 DP16KD). No place and route of the whole image was run, so
+the routed ``ctrl_clk`` paths from the loader's block RAMs to the code and weight
+memories are not checked.
