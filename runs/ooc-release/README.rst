@@ -306,12 +306,13 @@ grade 7 keeps its thin margin (1.3%).
 
 1. The chain on grade 8 seed 1 was stopped by its script after 1,800 s in the router,
    with 146 arcs still overused after 139,000 iterations and the last 1,000
-   iterations taking 782 s. Run again with ``OOC_LIMIT=3600``, it was at the same
-   point after the same iterations and had 90 arcs overused at 140,000 iterations
-   when this record was written. On seed 2 the chain routed at 155.09 MHz, its worst
-   path inside the tracker (1.48 ns logic, 4.97 ns routing). The sources before the
-   change on seed 2 stalled in the same way, with 256 arcs overused after 147,000
-   iterations, so the stall follows the placement and not the write decode.
+   iterations taking 782 s. Run again with ``OOC_LIMIT=3600``, it reached the same
+   point after the same iterations and was stopped at 3,600 s with 90 arcs overused
+   at 140,000 iterations. On seed 2 the chain routed at 155.09 MHz, its worst path
+   inside the tracker (1.48 ns logic, 4.97 ns routing). The sources before the
+   change stalled in the same way on seed 2 and were stopped at 1,800 s with 117
+   arcs overused at 148,000 iterations, so the stall follows the placement and not
+   the write decode.
 
 ``bash flow/synth.sh`` on the whole image gave these counts, before the change on a
 copy of ``3f9fb49``:
