@@ -628,8 +628,9 @@ to a read-only address fail with status 2, as do all addresses not listed.
 The settings at 0x0090 to 0x0092 and 0x00C0 to 0x00C5, the codes,
 the weights, the stop number, ``LAST_SEQUENCE``, the time counter, the trained
 lane taps and the RGMII receive alignment keep their values through every reset
-except power-on. Power-on loads
-the default codes and weights into both banks and the default settings. The firing
+except power-on. Every power-on reset, also one from ``RESET_N``, loads the default
+codes and weights into both banks and the default settings before the image answers
+a request. The firing
 table keeps its entries through every reset, power-on included, and every entry is
 0 after configuration.
 

@@ -296,8 +296,9 @@ for the three memories.
   active, starts the busy time of the bank it replaced and clears that bank's
   written marks.
 
-Power-on loads the default codes and weights into both banks, makes bank 0 active
-and marks both banks written.
+Every power-on reset, also one from ``RESET_N``, writes the default codes and
+weights into every word of both banks before it ends, makes bank 0 active and marks
+both banks written.
 
 The busy time must outlast the last read of a bank by a line that was ticked before
 the commit. The worst line is ticked in the same cycle as the commit, because the

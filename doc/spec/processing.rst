@@ -150,7 +150,7 @@ Codes and default codes
 
 A code word packs ``{hr[15:0], hi[15:0]}``. The code memories hold eight codes of
 128 high-band words and eight codes of 32 low-band words. Word ``code * 128 + tap``
-(``code * 32 + tap``) holds a tap, and taps 110 to 127 (25 to 31) are zero. At power-on
+(``code * 32 + tap``) holds a tap, and taps 110 to 127 (25 to 31) are zero. After every power-on reset
 both banks hold the default codes from ``rtl/gen/hcode_default.hex`` and
 ``rtl/gen/lcode_default.hex``.
 
