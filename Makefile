@@ -35,7 +35,8 @@ lint:
 pins:
 	$(PYTHON) flow/check_pins.py $(LPF) rtl/top/ivus_top.sv
 
-# Clock crossings of the whole design, and a planted raw crossing that must fail
+# Clock crossings and reset loads of the whole design, and a planted raw crossing and a
+# planted reset load that must each fail
 cdc:
 	$(PYTHON) flow/cdc_check.py --out $(BUILD)/cdc --plant
 

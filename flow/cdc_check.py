@@ -203,6 +203,8 @@ class Design:
                 element.groups["reset"] = conns.get("ARST", []) + conns.get("ALOAD", [])
                 element.groups["async_data"] = conns.get("AD", [])
                 element.lib = self.library_of(element.name, src)
+                element.q_bits = conns["Q"]
+                element.d_bits = conns["D"]
                 for bit in conns["Q"]:
                     self.driver[bit] = ("elem", element.id)
             elif ctype in ("$dlatch", "$adlatch", "$sr", "$dffsr", "$dffsre", "$ff", "$mem",
@@ -510,6 +512,318 @@ class Design:
         return count
 
 
+# Reset cones may hold only these cells, so that each of their sources asserts the reset
+RESET_CONE_CELLS = {"$or", "$logic_or", "$reduce_or", "$reduce_bool", "$not", "$logic_not", "$pos"}
+
+# Open reset findings that are listed rather than failed
+HELD_REASON = ("the hold asserts asynchronously in this clock, so a register of this side that "
+               "loads from the crossing can take a mixed value; open, because a mend changes the "
+               "hold rule of the crossing library")
+
+# First stages of the synchronisers, which sample a changing source by design
+SAMPLING_STAGES = {("sync_bit", "stage"), ("gray_sync", "gray_meta"),
+                   ("async_fifo", "rd_gray_meta"), ("async_fifo", "wr_gray_meta")}
+
+
+def is_reset_stage(element):
+    return bool(element.lib) and element.lib[0] == "reset_sync" and element.lib[2] == "stage"
+
+
+class ResetCheck:
+    """Registers that keep their value through a reset but load from logic it clears."""
+
+    def __init__(self, design):
+        self.design = design
+        self.output_of = {}
+        for name, cell in design.cells.items():
+            for pin, direction in design.directions(cell).items():
+                if direction == "output":
+                    for index, bit in enumerate(cell["connections"].get(pin, [])):
+                        if isinstance(bit, int):
+                            self.output_of[bit] = (name, index)
+        self.q_index = {}
+        for element in design.elements:
+            for index, bit in enumerate(getattr(element, "q_bits", [])):
+                if isinstance(bit, int):
+                    self.q_index[bit] = index
+        self.bit_memo = {}
+        self.value_memo = defaultdict(dict)
+        self.root_clock = {}
+        self.root_flop = {}
+
+    @staticmethod
+    def operand(cell, port, index):
+        bits = cell["connections"][port]
+        if index < len(bits):
+            return bits[index]
+        signed = int(cell["parameters"].get(f"{port}_SIGNED", "0"), 2)
+        return bits[-1] if signed and bits else "0"
+
+    # Reset requests
+    def roots(self, bits, direct=False):
+        """Requests that assert the bits, and the reset synchronisers on the way.
+        A direct walk stops at the holds of crossings."""
+        requests, chain = set(), set()
+        for bit in bits:
+            bit_requests, bit_chain = self.bit_roots(bit, direct)
+            requests |= bit_requests
+            chain |= bit_chain
+        return frozenset(requests), frozenset(chain)
+
+    def bit_roots(self, bit, direct):
+        key = (bit, direct)
+        if not isinstance(bit, int):
+            return frozenset(), frozenset()
+        if key in self.bit_memo:
+            return self.bit_memo[key]
+        self.bit_memo[key] = (frozenset(), frozenset())
+        design = self.design
+        driver = design.driver.get(bit)
+        result = (frozenset(), frozenset())
+        if driver is None:
+            design.errors.append(f"undriven bit {bit} in a reset cone")
+        elif driver[0] == "port":
+            label = f"pin {driver[1]}"
+            self.root_clock[label] = design.port_element(driver[1]).clock
+            result = (frozenset({label}), frozenset())
+        elif driver[0] == "elem":
+            element = design.elements[driver[1]]
+            if is_reset_stage(element) and direct and self.is_hold(element):
+                pass
+            elif is_reset_stage(element):
+                requests, chain = self.roots(element.groups["reset"], direct)
+                result = (requests, chain | {element.lib[1]})
+            elif element.kind == "async":
+                self.root_clock[element.name] = ASYNC
+                result = (frozenset({element.name}), frozenset())
+            elif element.kind == "ff":
+                index = self.q_index[bit]
+                label = element.name if element.width == 1 else f"{element.name}[{index}]"
+                self.root_clock[label] = element.clock
+                self.root_flop[label] = (element, index)
+                requests, chain = self.roots(element.groups["reset"], direct)
+                result = (requests | {label}, chain)
+            else:
+                design.errors.append(f"cannot classify {element.name} in a reset cone")
+        elif driver[0] == "comb":
+            name, index = self.output_of[bit]
+            cell = design.cells[name]
+            ctype = cell["type"]
+            if ctype not in RESET_CONE_CELLS:
+                design.errors.append(f"cannot classify the {ctype} cell {name} in a reset cone "
+                                     f"({cell['attributes'].get('src', '')})")
+            elif ctype in ("$or", "$not", "$pos"):
+                ports = [p for p in ("A", "B") if p in cell["connections"]]
+                result = self.roots([self.operand(cell, p, index) for p in ports], direct)
+            else:
+                result = self.roots([b for p in ("A", "B") for b in cell["connections"].get(p, [])],
+                                    direct)
+        else:
+            design.errors.append(f"cannot classify the {driver[0]} {driver[1]} in a reset cone")
+        self.bit_memo[key] = result
+        return result
+
+    def cleared_by(self, element):
+        if element.kind in ("ff", "prim"):
+            return self.roots(element.groups["reset"])
+        return frozenset(), frozenset()
+
+    # Three-valued evaluation of a cone, None for unknown
+    def value(self, bit, forced, memo):
+        if bit in ("0", "1"):
+            return int(bit)
+        if not isinstance(bit, int):
+            return None
+        if bit in forced:
+            return forced[bit]
+        if bit in memo:
+            return memo[bit]
+        memo[bit] = None
+        result = None
+        driver = self.design.driver.get(bit)
+        if driver is not None and driver[0] == "comb":
+            name, index = self.output_of[bit]
+            result = self.cell_value(self.design.cells[name], index, forced, memo)
+        memo[bit] = result
+        return result
+
+    def cell_value(self, cell, index, forced, memo):
+        ctype = cell["type"]
+        conns = cell["connections"]
+
+        def value(bit):
+            return self.value(bit, forced, memo)
+
+        def reduced(port):
+            values = [value(b) for b in conns[port]]
+            return 1 if 1 in values else (0 if all(v == 0 for v in values) else None)
+
+        if ctype == "$mux":
+            select = value(conns["S"][0])
+            if select is not None:
+                return value(conns["B" if select else "A"][index])
+            low, high = value(conns["A"][index]), value(conns["B"][index])
+            return low if low == high else None
+        if ctype == "$pmux":
+            width = len(conns["A"])
+            selects = [value(b) for b in conns["S"]]
+            if all(s == 0 for s in selects):
+                return value(conns["A"][index])
+            if selects.count(1) == 1 and None not in selects:
+                return value(conns["B"][selects.index(1) * width + index])
+            return None
+        if ctype in ("$pos", "$buf"):
+            return value(self.operand(cell, "A", index))
+        if ctype == "$not":
+            a = value(self.operand(cell, "A", index))
+            return None if a is None else 1 - a
+        if ctype in ("$and", "$or", "$xor", "$xnor"):
+            a, b = value(self.operand(cell, "A", index)), value(self.operand(cell, "B", index))
+            if ctype == "$and":
+                return 0 if 0 in (a, b) else (1 if a == b == 1 else None)
+            if ctype == "$or":
+                return 1 if 1 in (a, b) else (0 if a == b == 0 else None)
+            if None in (a, b):
+                return None
+            return a ^ b if ctype == "$xor" else 1 - (a ^ b)
+        if ctype in ("$reduce_or", "$reduce_bool", "$logic_not", "$logic_and", "$logic_or",
+                     "$reduce_and", "$eq", "$ne"):
+            if index > 0:
+                return 0
+            if ctype in ("$reduce_or", "$reduce_bool"):
+                return reduced("A")
+            if ctype == "$logic_not":
+                a = reduced("A")
+                return None if a is None else 1 - a
+            if ctype == "$reduce_and":
+                values = [value(b) for b in conns["A"]]
+                return 0 if 0 in values else (1 if all(v == 1 for v in values) else None)
+            if ctype in ("$logic_and", "$logic_or"):
+                a, b = reduced("A"), reduced("B")
+                if ctype == "$logic_and":
+                    return 0 if 0 in (a, b) else (1 if a == b == 1 else None)
+                return 1 if 1 in (a, b) else (0 if a == b == 0 else None)
+            width = max(len(conns["A"]), len(conns["B"]))
+            pairs = [(value(self.operand(cell, "A", i)), value(self.operand(cell, "B", i)))
+                     for i in range(width)]
+            if any(a is not None and b is not None and a != b for a, b in pairs):
+                equal = 0
+            elif all(a is not None and b is not None for a, b in pairs):
+                equal = 1
+            else:
+                return None
+            return equal if ctype == "$eq" else 1 - equal
+        return None
+
+    def source_bits(self, bit):
+        """Register and pin bits behind one bit."""
+        seen, stack, found = set(), [bit], set()
+        while stack:
+            current = stack.pop()
+            if not isinstance(current, int) or current in seen:
+                continue
+            seen.add(current)
+            driver = self.design.driver.get(current)
+            if driver is not None and driver[0] == "comb":
+                cell = self.design.cells[self.output_of[current][0]]
+                stack.extend(b for pin, d in self.design.directions(cell).items() if d == "input"
+                             for b in cell["connections"][pin])
+            else:
+                found.add(current)
+        return sorted(found)
+
+    def implies(self, request, other):
+        """True if every input that sets the request flop sets the other at the same edge."""
+        if request not in self.root_flop or other not in self.root_flop:
+            return False
+        (flop, index), (other_flop, other_index) = self.root_flop[request], self.root_flop[other]
+        if flop.clock != other_flop.clock:
+            return False
+        inputs = self.source_bits(flop.d_bits[index])
+        if len(inputs) > 8:
+            return False
+        for pattern in range(1 << len(inputs)):
+            forced = {bit: (pattern >> k) & 1 for k, bit in enumerate(inputs)}
+            memo = {}
+            if self.value(flop.d_bits[index], forced, memo) == 1 and \
+                    self.value(other_flop.d_bits[other_index], forced, memo) != 1:
+                return False
+        return True
+
+    def held_by(self, element, stage):
+        """True if the stage's reset forces every load input of the element."""
+        if element.kind == "mem":
+            bits = self.design.cells[element.name]["connections"]["WR_EN"]
+            wanted = {0}
+        else:
+            bits = element.groups["data"]
+            wanted = {0, 1}
+        forced = {b: 1 for b in stage.q_bits if isinstance(b, int)}
+        memo = self.value_memo[stage.id]
+        return all(self.value(b, forced, memo) in wanted for b in bits)
+
+    def is_hold(self, stage):
+        """A synchroniser that joins a reset of its own clock to one of another clock, as the
+        hold of a crossing does."""
+        clocks = set()
+        for reset_bit in stage.groups["reset"]:
+            for bit in self.source_bits(reset_bit):
+                driver = self.design.driver.get(bit)
+                if driver is not None and driver[0] == "elem":
+                    clocks.add(self.design.elements[driver[1]].clock)
+                else:
+                    clocks.add(ASYNC)
+        return stage.clock in clocks and len(clocks) > 1
+
+    def domains(self):
+        """Clocks in which each request clears a register other than through a hold."""
+        reached = defaultdict(set)
+        for element in self.design.elements:
+            if element.kind != "ff" or element.clock is None or is_reset_stage(element):
+                continue
+            for request in self.roots(element.groups["reset"], direct=True)[0]:
+                reached[request].add(element.clock)
+        return reached
+
+    def run(self, memo):
+        """Return the findings, each with its class, and the unreset registers passed over."""
+        design = self.design
+        findings, unreset = [], set()
+        for element in design.elements:
+            if element.kind not in ("ff", "prim", "mem") or element.clock in (None, "const"):
+                continue
+            if is_reset_stage(element):
+                continue
+            bits = list(element.groups["data"]) + list(element.groups.get("edge_data", []))
+            sources = [design.elements[i] for i in sorted(design.sources(bits, memo))]
+            sampling = bool(element.lib) and (element.lib[0], element.lib[2]) in SAMPLING_STAGES or \
+                any(fnmatch.fnmatchcase(element.name, e["dst"]) for e in EXCEPTIONS)
+
+            # Own reset, asynchronous or forced through the load inputs
+            own, own_chain = self.cleared_by(element)
+            own, own_chain = set(own), set(own_chain)
+            for source in sources:
+                if is_reset_stage(source) and self.held_by(element, source):
+                    requests, chain = self.roots(source.groups["reset"])
+                    own |= requests
+                    own_chain |= chain | {source.lib[1]}
+
+            # Sources that a request from another clock clears while the element keeps its value
+            for source in sources:
+                if source.id == element.id or (sampling and source.clock != element.clock):
+                    continue
+                requests, chain = self.cleared_by(source)
+                missing = sorted(r for r in requests - own
+                                 if self.root_clock.get(r) != element.clock and
+                                 not any(self.implies(r, o) for o in own))
+                if not missing:
+                    continue
+                if not own:
+                    unreset.add(element.name)
+                    continue
+                findings.append((element, source, missing, sorted(own_chain), sorted(chain)))
+        return findings, unreset
+
 def classify(design, element, group, source, exceptions_used):
     """Return (legal, method, instance) for one crossing."""
     lib = element.lib
@@ -627,6 +941,43 @@ def check(root, out):
             design.errors.append(f"exception {exception['dst']} matches no crossing")
     print()
 
+    # Registers kept through a reset that clears their sources
+    resets = ResetCheck(design)
+    findings, unreset = resets.run(memo)
+    domains = resets.domains()
+    held = defaultdict(list)
+    lines = []
+    for element, source, requests, own_chain, chain in findings:
+        chain = ([source.lib[1]] if is_reset_stage(source) else []) + \
+            [c for c in chain if set(requests) &
+             resets.roots(design.by_name[f"{c}.stage"].groups["reset"])[0]]
+        own = ", ".join(own_chain) or "its load logic"
+        text = (f"{element.name} ({element.clock}, reset by {own}) loads from {source.name}, "
+                f"which {', '.join(requests)} clears through {', '.join(chain)}")
+        if any(element.clock in domains.get(r, ()) for r in requests):
+            faults.append((" ".join(requests), element.clock, element.name, source.name,
+                           "kept through a reset of its own clock that clears its source "
+                           f"through {', '.join(chain)}"))
+            lines.append(f"FAULT {text}\n")
+        else:
+            holds = tuple(c for c in chain if resets.is_hold(design.by_name[f"{c}.stage"]))
+            held[(element.clock, tuple(requests), holds)].append(element.name)
+            lines.append(f"HELD {text}\n")
+    log(f"reset check: {len(findings)} loads of a register with a reset of its own from logic "
+        f"that another reset clears, {len(lines) - sum(map(len, held.values()))} of them in a reset "
+        "of the register's own clock")
+    print(f"{'held in':<12} {'by':<34} {'count':>5}  through")
+    print("-" * 100)
+    for (clock, requests, holds), names in sorted(held.items()):
+        print(f"{clock:<12} {', '.join(requests):<34} {len(set(names)):>5}  {', '.join(holds)}")
+    print(f"Registers above are cleared by their own domain reset but not by the hold of a crossing "
+          f"that another domain's reset asserts ({HELD_REASON})")
+    print(f"{len(unreset)} registers and memories without a reset load from logic that a reset of "
+          "another clock clears; their content is taken as lost at that reset")
+    print()
+    (out / "resets.txt").write_text("".join(sorted(lines)) +
+                                    "".join(f"UNRESET {name}\n" for name in sorted(unreset)))
+
     for source_clock, clock, name, source_name, reason in faults:
         print(f"FAULT {source_clock} -> {clock}: {name} from {source_name}: {reason}")
     for error in design.errors:
@@ -685,6 +1036,39 @@ def plant(out):
     return caught and not passed
 
 
+def plant_reset(out):
+    """Copy the tree, load a power-on flop from a flop of the eth_tx reset, expect a fault."""
+    tree = out / "planted-reset"
+    if tree.exists():
+        shutil.rmtree(tree)
+    (tree / "flow").mkdir(parents=True)
+    shutil.copytree(ROOT / "rtl", tree / "rtl")
+    shutil.copy(ROOT / "flow/files.py", tree / "flow/files.py")
+    top = tree / "rtl/top/ivus_top.sv"
+    text = top.read_text()
+    line = "  assign LED = {cause_present, firing, &lane_locked, ctrl_time[24]};"
+    if line not in text:
+        sys.exit("cdc: FAIL the planted reset load no longer applies to ivus_top.sv")
+    planted = """  logic planted_toggle, planted_copy;
+
+  always_ff @(posedge eth_tx_clk or posedge eth_tx_rst)
+    if (eth_tx_rst) planted_toggle <= 1'b0;
+    else            planted_toggle <= !planted_toggle;
+
+  always_ff @(posedge eth_tx_clk or posedge eth_tx_por_rst)
+    if (eth_tx_por_rst) planted_copy <= 1'b0;
+    else                planted_copy <= planted_toggle;
+
+  assign LED = {cause_present, firing, &lane_locked, ctrl_time[24] ^ planted_copy};"""
+    top.write_text(text.replace(line, planted))
+    log("planted an eth_tx_por_rst flop loaded from an eth_tx_rst flop in a copy of the tree")
+    passed, faults = check(tree, out / "planted-reset-run")
+    caught = any(f[2] == "planted_copy" and f[3] == "planted_toggle" and f[1] == "eth_tx_clk"
+                 for f in faults)
+    log("planted reset load " + ("caught" if caught and not passed else "MISSED"))
+    return caught and not passed
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--out", default="build/cdc", help="build folder")
@@ -692,7 +1076,8 @@ def main():
     parser.add_argument("--routed", metavar="NEXTPNR_LOG",
                         help="only hold the clock-pair delays of a routed run to their bounds")
     parser.add_argument("--plant", action="store_true",
-                        help="also check a copy with a planted raw crossing, which must fail")
+                        help="also check a copy with a planted raw crossing and one with a "
+                             "planted reset load, each of which must fail")
     args = parser.parse_args()
     if args.routed:
         passed = routed(args.routed)
@@ -704,6 +1089,9 @@ def main():
     if args.plant:
         if not plant(out):
             print("cdc: FAIL the planted crossing was not caught")
+            sys.exit(1)
+        if not plant_reset(out):
+            print("cdc: FAIL the planted reset load was not caught")
             sys.exit(1)
     sys.exit(0 if passed else 1)
 
