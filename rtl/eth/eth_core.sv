@@ -131,12 +131,12 @@ module eth_core
   // that hold them keep their values
   eth_settings_sync u_tx_settings (
     .ctrl_clk(ctrl_clk), .ctrl_rst(ctrl_por_rst), .ctrl_settings(ctrl_settings),
-    .eth_clk(eth_tx_clk), .eth_rst(eth_tx_rst), .eth_por_rst(eth_tx_por_rst),
+    .eth_clk(eth_tx_clk), .eth_por_rst(eth_tx_por_rst),
     .eth_settings(tx_settings));
 
   eth_settings_sync u_rx_settings (
     .ctrl_clk(ctrl_clk), .ctrl_rst(ctrl_por_rst), .ctrl_settings(ctrl_settings),
-    .eth_clk(eth_rx_clk), .eth_rst(eth_rx_rst), .eth_por_rst(eth_rx_por_rst),
+    .eth_clk(eth_rx_clk), .eth_por_rst(eth_rx_por_rst),
     .eth_settings(rx_settings));
 
   // Register replies. The write side sees the power-on reset only, because a

@@ -70,8 +70,11 @@ module eth_top
     .clk(eth_tx_clk), .rst(eth_tx_rst), .tx_en(tx_en), .tx_er(tx_er), .txd(txd),
     .rgmii_txd(rgmii_txd), .rgmii_tx_ctl(rgmii_tx_ctl));
 
+  // Reset the receive cells at power-on only. The alignment behind them keeps
+  // its training through an eth_rx reset, and that reset asserts at any point
+  // of the cycle, so it must not clear the bytes that alignment samples.
   rgmii_rx_io u_rx_io (
-    .clk(eth_rx_clk), .rst(eth_rx_rst), .rgmii_rxd(rgmii_rxd), .rgmii_rx_ctl(rgmii_rx_ctl),
+    .clk(eth_rx_clk), .rst(eth_rx_por_rst), .rgmii_rxd(rgmii_rxd), .rgmii_rx_ctl(rgmii_rx_ctl),
     .delay_loadn(delay_loadn), .delay_move(delay_move), .delay_direction(delay_direction),
     .cross_cycle(cross_cycle), .rx_dv(rx_dv), .rx_er(rx_er), .rxd(rxd));
 

@@ -104,9 +104,9 @@ mkdir -p "$out/variants"
 arp_direct=$out/variants/eth_core.sv
 sed -e "s/\.src_valid(arp_waiting), \.src_ready(arp_ready),/.src_valid(arp_valid), .src_ready(arp_ready),/" \
     -e "s/\.src_data(arp_hold),/.src_data({arp_mac, arp_ip}),/" rtl/eth/eth_core.sv > "$arp_direct"
-copy_reset=$out/variants/eth_settings_sync.sv
-sed -e "s/posedge eth_clk or posedge eth_por_rst/posedge eth_clk or posedge eth_rst/" \
-    -e "s/if (eth_por_rst) eth_settings/if (eth_rst)     eth_settings/" rtl/eth/eth_settings_sync.sv > "$copy_reset"
+mkdir -p "$out/variants/copy_reset"
+copy_reset=$out/variants/copy_reset/eth_core.sv
+sed -e "s/\.eth_por_rst(eth_\(tx\|rx\)_por_rst),/.eth_por_rst(eth_\1_rst),/" rtl/eth/eth_core.sv > "$copy_reset"
 
 # Run a variant and look for its failure
 variant() {
@@ -130,7 +130,7 @@ variant() {
 
 variant domain_reset_arp_direct 2 rtl/eth/eth_core.sv "$arp_direct" \
   "FAIL ARP probe [0-9]*, handed over .* with the crossing still held, is answered once \(0 replies\)"
-variant domain_reset_copy_reset 2 rtl/eth/eth_settings_sync.sv "$copy_reset" \
+variant domain_reset_copy_reset 2 rtl/eth/eth_core.sv "$copy_reset" \
   "FAIL request probe [0-9]*, delimiter taken in receive cycle 5 .*\(0\)"
 
 # Train the receive alignment across the clock delay on both grades
