@@ -45,8 +45,10 @@ Levels
      - ``make cdc``
      - Every flop whose cone holds a flop of another clock ends in a receiving
        register of the crossing library or in a listed exception, and every clock
-       and memory is traced. With ``--routed``, the worst routed delay between two
-       clocks stays within the shorter period.
+       and memory is traced. No register that a domain reset leaves alone loads
+       from a register that this reset clears asynchronously in the same clock.
+       With ``--routed``, the worst routed delay between two clocks stays within the
+       shorter period.
    * - Constraints
      - ``make pins``
      - A site and an I/O standard for every port, no shared site, one VCCIO per
@@ -162,7 +164,14 @@ Checks seen to fail
        flop loaded straight from ``ctrl_time[24]``, and requires a fault. A flop
        reset by another domain's reset and a flop clocked from a register each fail.
        The routed mode fails on a log edited to 10.94 ns from ``link_clk`` to
-       ``proc_clk`` and on a log without the figures.
+       ``proc_clk`` and on a log without the figures. The reset loads failed on
+       ``3f9fb49`` with 21 loads: the four fields of each address copy
+       (``u_tx_settings``, ``u_rx_settings``) from ``dst_valid`` and ``dst_data`` of
+       its handshake, and the five input registers of ``u_rx_align`` from
+       ``u_rx_io`` (see the run record *Register loads across a domain reset*).
+       ``make cdc`` also runs a copy in which an ``eth_tx_por_rst`` flop in
+       ``ivus_top`` loads from an ``eth_tx_rst`` flop, and requires a fault. An AND
+       term in the assertion of ``eth_tx_rst`` stops the reset check with an error.
    * - Vector writer
      - 17 faults planted one at a time in a copy of the writer (lost lines ignored,
        no late-tick shift, a ctrl reset taken as a host stop, no relock wait, each

@@ -980,12 +980,12 @@ def check(root, out):
 
     for source_clock, clock, name, source_name, reason in faults:
         print(f"FAULT {source_clock} -> {clock}: {name} from {source_name}: {reason}")
-    for error in design.errors:
+    for error in dict.fromkeys(design.errors):
         print(f"ERROR {error}")
     (out / "crossings.txt").write_text(
         "".join(f"{k[0]} {k[1]} {k[4]} {k[2]} {k[3]}\n" for k in sorted(rows)) +
         "".join(f"FAULT {f[0]} {f[1]} {f[2]} {f[3]} {f[4]}\n" for f in faults) +
-        "".join(f"ERROR {e}\n" for e in design.errors))
+        "".join(f"ERROR {e}\n" for e in dict.fromkeys(design.errors)))
     log(f"finished in {time.time() - started:.0f} s")
     return not faults and not design.errors, faults
 

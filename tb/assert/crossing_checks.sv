@@ -92,7 +92,9 @@ module crossing_checks (
   input logic ctrl_rst,
   input logic ctrl_por_rst,
   input logic eth_tx_rst,
-  input logic eth_rx_rst
+  input logic eth_rx_rst,
+  input logic eth_tx_por_rst,
+  input logic eth_rx_por_rst
 );
 
   // FIFOs
@@ -153,18 +155,21 @@ module crossing_checks (
     .write_valid(u_ctrl.u_eth_rx_peek.u_reply.src_valid), .write_ready(u_ctrl.u_eth_rx_peek.u_reply.src_ready),
     .read_clk(ctrl_clk), .read_domain_rst(ctrl_rst), .read_valid(u_ctrl.u_eth_rx_peek.u_reply.dst_valid));
 
-  // The address settings are kept through a ctrl reset, so their side resets at power-on only
+  // The address settings are kept through a ctrl reset and an Ethernet reset, so both
+  // sides reset at power-on only
   crossing_domain_check #(.NAME("eth_tx address settings")) u_tx_settings (
     .write_clk(ctrl_clk), .write_domain_rst(ctrl_por_rst),
     .write_valid(u_eth.u_core.u_tx_settings.u_handshake.src_valid),
     .write_ready(u_eth.u_core.u_tx_settings.u_handshake.src_ready),
-    .read_clk(eth_tx_clk), .read_domain_rst(eth_tx_rst), .read_valid(u_eth.u_core.u_tx_settings.u_handshake.dst_valid));
+    .read_clk(eth_tx_clk), .read_domain_rst(eth_tx_por_rst),
+    .read_valid(u_eth.u_core.u_tx_settings.u_handshake.dst_valid));
 
   crossing_domain_check #(.NAME("eth_rx address settings")) u_rx_settings (
     .write_clk(ctrl_clk), .write_domain_rst(ctrl_por_rst),
     .write_valid(u_eth.u_core.u_rx_settings.u_handshake.src_valid),
     .write_ready(u_eth.u_core.u_rx_settings.u_handshake.src_ready),
-    .read_clk(eth_rx_clk), .read_domain_rst(eth_rx_rst), .read_valid(u_eth.u_core.u_rx_settings.u_handshake.dst_valid));
+    .read_clk(eth_rx_clk), .read_domain_rst(eth_rx_por_rst),
+    .read_valid(u_eth.u_core.u_rx_settings.u_handshake.dst_valid));
 
   // Handshakes between ctrl and link
   crossing_domain_check #(.NAME("lane command")) u_lane_command (
