@@ -560,18 +560,17 @@ class ResetCheck:
         return bits[-1] if signed and bits else "0"
 
     # Reset requests
-    def roots(self, bits, direct=False):
-        """Requests that assert the bits, and the reset synchronisers on the way.
-        A direct walk stops at the holds of crossings."""
+    def roots(self, bits, stop_at_holds=False):
+        """Requests that assert the bits, and the reset synchronisers on the way."""
         requests, chain = set(), set()
         for bit in bits:
-            bit_requests, bit_chain = self.bit_roots(bit, direct)
+            bit_requests, bit_chain = self.bit_roots(bit, stop_at_holds)
             requests |= bit_requests
             chain |= bit_chain
         return frozenset(requests), frozenset(chain)
 
-    def bit_roots(self, bit, direct):
-        key = (bit, direct)
+    def bit_roots(self, bit, stop_at_holds):
+        key = (bit, stop_at_holds)
         if not isinstance(bit, int):
             return frozenset(), frozenset()
         if key in self.bit_memo:
@@ -588,10 +587,10 @@ class ResetCheck:
             result = (frozenset({label}), frozenset())
         elif driver[0] == "elem":
             element = design.elements[driver[1]]
-            if is_reset_stage(element) and direct and self.is_hold(element):
+            if is_reset_stage(element) and stop_at_holds and self.is_hold(element):
                 pass
             elif is_reset_stage(element):
-                requests, chain = self.roots(element.groups["reset"], direct)
+                requests, chain = self.roots(element.groups["reset"], stop_at_holds)
                 result = (requests, chain | {element.lib[1]})
             elif element.kind == "async":
                 self.root_clock[element.name] = ASYNC
@@ -601,7 +600,7 @@ class ResetCheck:
                 label = element.name if element.width == 1 else f"{element.name}[{index}]"
                 self.root_clock[label] = element.clock
                 self.root_flop[label] = (element, index)
-                requests, chain = self.roots(element.groups["reset"], direct)
+                requests, chain = self.roots(element.groups["reset"], stop_at_holds)
                 result = (requests | {label}, chain)
             else:
                 design.errors.append(f"cannot classify {element.name} in a reset cone")
@@ -614,10 +613,10 @@ class ResetCheck:
                                      f"({cell['attributes'].get('src', '')})")
             elif ctype in ("$or", "$not", "$pos"):
                 ports = [p for p in ("A", "B") if p in cell["connections"]]
-                result = self.roots([self.operand(cell, p, index) for p in ports], direct)
+                result = self.roots([self.operand(cell, p, index) for p in ports], stop_at_holds)
             else:
                 result = self.roots([b for p in ("A", "B") for b in cell["connections"].get(p, [])],
-                                    direct)
+                                    stop_at_holds)
         else:
             design.errors.append(f"cannot classify the {driver[0]} {driver[1]} in a reset cone")
         self.bit_memo[key] = result
@@ -781,12 +780,13 @@ class ResetCheck:
         for element in self.design.elements:
             if element.kind != "ff" or element.clock is None or is_reset_stage(element):
                 continue
-            for request in self.roots(element.groups["reset"], direct=True)[0]:
+            for request in self.roots(element.groups["reset"], stop_at_holds=True)[0]:
                 reached[request].add(element.clock)
         return reached
 
     def run(self, memo):
-        """Return the findings, each with its class, and the unreset registers passed over."""
+        """Return the loads of registers with a reset that miss a request of their sources,
+        and the registers without a reset that were passed over."""
         design = self.design
         findings, unreset = [], set()
         for element in design.elements:

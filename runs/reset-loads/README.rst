@@ -123,7 +123,9 @@ here.
 The check passes over registers and memories without a reset. It takes their
 content as lost at every reset, which holds for pipeline registers but cannot be
 told apart in the netlist from a register that is meant to keep its value. It also
-assumes that a clear from a register of the same clock is timed as a path by
-nextpnr, which was not checked for the asynchronous reset inputs. A request with
+takes a clear from a register of the same clock as a timed path. nextpnr times such
+a request up to the reset input that it clears, which its ECP5 timing model treats as
+a register input, but not on from the cleared flop into the register that loads from
+it, so that part of the path is not checked. A request with
 more than eight inputs to its register is never taken as implying another. The
 placed top level and ``make test`` as a whole were not run for this record.
