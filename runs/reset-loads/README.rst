@@ -102,7 +102,8 @@ cycles after an eth_rx reset. Its copy of ``eth_core`` with both copies on their
 resets still fails, 53 of 195. ``make recovery`` passed with 20 of 20 datagrams
 and 10 of 10 lines, through two eth_rx and two eth_tx resets, and reported
 ``address settings copied in RGMII_RXC cycle 4 and the delimiter of read 0000104f
-taken in cycle 12 after the eth_rx reset``. ``make smoke`` and ``make lint`` passed.
+taken in cycle 12 after the eth_rx reset``. ``make -j2 test`` passed at ``183233f``
+in 15 minutes, and ``make fourstate`` gave 20 of 20.
 Out of context, ``eth_core`` on seed 1 reached
 223.21 MHz on ``eth_tx_clk`` and 215.89 MHz on ``eth_rx_clk`` on grade 8, and
 194.51 MHz and 192.86 MHz on grade 7, against 166.7 MHz.
@@ -128,4 +129,6 @@ a request up to the reset input that it clears, which its ECP5 timing model trea
 a register input, but not on from the cleared flop into the register that loads from
 it, so that part of the path is not checked. A request with
 more than eight inputs to its register is never taken as implying another. The
-placed top level and ``make test`` as a whole were not run for this record.
+placed top level was not run for this record, so the reset of the receive cells
+(``eth_rx_por_rst``) was not timed, since ``rgmii_rx_io`` is not part of
+``eth_core``.
