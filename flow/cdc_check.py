@@ -515,18 +515,14 @@ class Design:
 # Reset cones may hold only these cells, so that each of their sources asserts the reset
 RESET_CONE_CELLS = {"$or", "$logic_or", "$reduce_or", "$reduce_bool", "$not", "$logic_not", "$pos"}
 
-# Open reset findings that are listed rather than failed
-HELD_REASON = ("the hold asserts asynchronously in this clock, so a register of this side that "
-               "loads from the crossing can take a mixed value; open, because a mend changes the "
-               "hold rule of the crossing library")
-
 # First stages of the synchronisers, which sample a changing source by design
 SAMPLING_STAGES = {("sync_bit", "stage"), ("gray_sync", "gray_meta"),
                    ("async_fifo", "rd_gray_meta"), ("async_fifo", "wr_gray_meta")}
 
 
 def is_reset_stage(element):
-    return bool(element.lib) and element.lib[0] == "reset_sync" and element.lib[2] == "stage"
+    return bool(element.lib) and element.lib[0] in ("reset_sync", "reset_hold") and \
+        element.lib[2] == "stage"
 
 
 class ResetCheck:
@@ -560,17 +556,17 @@ class ResetCheck:
         return bits[-1] if signed and bits else "0"
 
     # Reset requests
-    def roots(self, bits, stop_at_holds=False):
+    def roots(self, bits):
         """Requests that assert the bits, and the reset synchronisers on the way."""
         requests, chain = set(), set()
         for bit in bits:
-            bit_requests, bit_chain = self.bit_roots(bit, stop_at_holds)
+            bit_requests, bit_chain = self.bit_roots(bit)
             requests |= bit_requests
             chain |= bit_chain
         return frozenset(requests), frozenset(chain)
 
-    def bit_roots(self, bit, stop_at_holds):
-        key = (bit, stop_at_holds)
+    def bit_roots(self, bit):
+        key = bit
         if not isinstance(bit, int):
             return frozenset(), frozenset()
         if key in self.bit_memo:
@@ -587,10 +583,8 @@ class ResetCheck:
             result = (frozenset({label}), frozenset())
         elif driver[0] == "elem":
             element = design.elements[driver[1]]
-            if is_reset_stage(element) and stop_at_holds and self.is_hold(element):
-                pass
-            elif is_reset_stage(element):
-                requests, chain = self.roots(element.groups["reset"], stop_at_holds)
+            if is_reset_stage(element):
+                requests, chain = self.roots(element.groups["reset"])
                 result = (requests, chain | {element.lib[1]})
             elif element.kind == "async":
                 self.root_clock[element.name] = ASYNC
@@ -600,7 +594,7 @@ class ResetCheck:
                 label = element.name if element.width == 1 else f"{element.name}[{index}]"
                 self.root_clock[label] = element.clock
                 self.root_flop[label] = (element, index)
-                requests, chain = self.roots(element.groups["reset"], stop_at_holds)
+                requests, chain = self.roots(element.groups["reset"])
                 result = (requests | {label}, chain)
             else:
                 design.errors.append(f"cannot classify {element.name} in a reset cone")
@@ -613,10 +607,9 @@ class ResetCheck:
                                      f"({cell['attributes'].get('src', '')})")
             elif ctype in ("$or", "$not", "$pos"):
                 ports = [p for p in ("A", "B") if p in cell["connections"]]
-                result = self.roots([self.operand(cell, p, index) for p in ports], stop_at_holds)
+                result = self.roots([self.operand(cell, p, index) for p in ports])
             else:
-                result = self.roots([b for p in ("A", "B") for b in cell["connections"].get(p, [])],
-                                    stop_at_holds)
+                result = self.roots([b for p in ("A", "B") for b in cell["connections"].get(p, [])])
         else:
             design.errors.append(f"cannot classify the {driver[0]} {driver[1]} in a reset cone")
         self.bit_memo[key] = result
@@ -760,29 +753,6 @@ class ResetCheck:
         forced = {b: 1 for b in stage.q_bits if isinstance(b, int)}
         memo = self.value_memo[stage.id]
         return all(self.value(b, forced, memo) in wanted for b in bits)
-
-    def is_hold(self, stage):
-        """A synchroniser that joins a reset of its own clock to one of another clock, as the
-        hold of a crossing does."""
-        clocks = set()
-        for reset_bit in stage.groups["reset"]:
-            for bit in self.source_bits(reset_bit):
-                driver = self.design.driver.get(bit)
-                if driver is not None and driver[0] == "elem":
-                    clocks.add(self.design.elements[driver[1]].clock)
-                else:
-                    clocks.add(ASYNC)
-        return stage.clock in clocks and len(clocks) > 1
-
-    def domains(self):
-        """Clocks in which each request clears a register other than through a hold."""
-        reached = defaultdict(set)
-        for element in self.design.elements:
-            if element.kind != "ff" or element.clock is None or is_reset_stage(element):
-                continue
-            for request in self.roots(element.groups["reset"], stop_at_holds=True)[0]:
-                reached[request].add(element.clock)
-        return reached
 
     def run(self, memo):
         """Return the loads of registers with a reset that miss a request of their sources,
@@ -944,34 +914,25 @@ def check(root, out):
     # Registers kept through a reset that clears their sources
     resets = ResetCheck(design)
     findings, unreset = resets.run(memo)
-    domains = resets.domains()
-    held = defaultdict(list)
+    table = defaultdict(set)
     lines = []
     for element, source, requests, own_chain, chain in findings:
         chain = ([source.lib[1]] if is_reset_stage(source) else []) + \
             [c for c in chain if set(requests) &
              resets.roots(design.by_name[f"{c}.stage"].groups["reset"])[0]]
         own = ", ".join(own_chain) or "its load logic"
-        text = (f"{element.name} ({element.clock}, reset by {own}) loads from {source.name}, "
-                f"which {', '.join(requests)} clears through {', '.join(chain)}")
-        if any(element.clock in domains.get(r, ()) for r in requests):
-            faults.append((" ".join(requests), element.clock, element.name, source.name,
-                           "kept through a reset of its own clock that clears its source "
-                           f"through {', '.join(chain)}"))
-            lines.append(f"FAULT {text}\n")
-        else:
-            holds = tuple(c for c in chain if resets.is_hold(design.by_name[f"{c}.stage"]))
-            held[(element.clock, tuple(requests), holds)].append(element.name)
-            lines.append(f"HELD {text}\n")
+        faults.append((" ".join(requests), element.clock, element.name, source.name,
+                       f"kept through a reset that clears its source through {', '.join(chain)}"))
+        table[(element.clock, ", ".join(requests), ", ".join(chain))].add(element.name)
+        lines.append(f"FAULT {element.name} ({element.clock}, reset by {own}) loads from "
+                     f"{source.name}, which {', '.join(requests)} clears through {', '.join(chain)}\n")
     log(f"reset check: {len(findings)} loads of a register with a reset of its own from logic "
-        f"that another reset clears, {len(lines) - sum(map(len, held.values()))} of them in a reset "
-        "of the register's own clock")
-    print(f"{'held in':<12} {'by':<34} {'count':>5}  through")
-    print("-" * 100)
-    for (clock, requests, holds), names in sorted(held.items()):
-        print(f"{clock:<12} {', '.join(requests):<34} {len(set(names)):>5}  {', '.join(holds)}")
-    print(f"Registers above are cleared by their own domain reset but not by the hold of a crossing "
-          f"that another domain's reset asserts ({HELD_REASON})")
+        f"that another reset clears, into {len(set(f[0].name for f in findings))} registers")
+    if table:
+        print(f"{'kept in':<12} {'cleared by':<34} {'count':>5}  through")
+        print("-" * 100)
+        for (clock, requests, chain), names in sorted(table.items()):
+            print(f"{clock:<12} {requests:<34} {len(names):>5}  {chain}")
     print(f"{len(unreset)} registers and memories without a reset load from logic that a reset of "
           "another clock clears; their content is taken as lost at that reset")
     print()
