@@ -851,7 +851,7 @@ def check(root, out):
     rows = defaultdict(lambda: [0, set()])
     faults = []
     exceptions_used = set()
-    synchronised = defaultdict(set)
+    synchronised = defaultdict(dict)
     checked = 0
     for element in list(design.elements):
         if element.kind not in ("ff", "prim", "mem", "delay") or element.clock in (None, "const"):
@@ -878,7 +878,9 @@ def check(root, out):
                     rows[key][0] += 1
                     rows[key][1].add(element.name)
                     if method == "sync_bit":
-                        synchronised[source.id].add(instance)
+                        sampled = tuple(b for b in element.groups["data"]
+                                        if design.driver.get(b) == ("elem", source.id))
+                        synchronised[source.id][instance] = sampled
                         stage_input = [b for b in element.groups["data"]][0:1]
                         count = design.source_bit_count(stage_input[0]) if stage_input else 1
                         if count > 1:
@@ -892,7 +894,8 @@ def check(root, out):
     # Bits of one register must not cross through separate synchronisers
     for source_id, instances in sorted(synchronised.items()):
         source = design.elements[source_id]
-        if len(instances) > 1 and source.width > 1:
+        bits = {b for sampled in instances.values() for b in sampled}
+        if len(instances) > 1 and source.width > 1 and len(bits) != 1:
             faults.append((source.clock, "", ", ".join(sorted(instances)), source.name,
                            f"{len(instances)} bits of one register synchronised separately"))
 

@@ -9,24 +9,25 @@ module pulse_sync (
   output logic dst_pulse
 );
 
-  logic src_hold, dst_hold;
+  logic src_hold, src_halt, dst_hold, dst_halt;
   logic toggle, toggle_sync, toggle_last;
 
-  reset_sync u_src_hold (.clk(src_clk), .arst(src_rst | dst_rst), .rst(src_hold));
-  reset_sync u_dst_hold (.clk(dst_clk), .arst(src_rst | dst_rst), .rst(dst_hold));
+  reset_hold u_src_hold (.clk(src_clk), .rst(src_rst), .far_rst(dst_rst), .hold(src_hold), .halt(src_halt));
+  reset_hold u_dst_hold (.clk(dst_clk), .rst(dst_rst), .far_rst(src_rst), .hold(dst_hold), .halt(dst_halt));
 
   // Toggle on each source pulse
   always_ff @(posedge src_clk or posedge src_hold)
-    if (src_hold)       toggle <= 1'b0;
-    else if (src_pulse) toggle <= ~toggle;
+    if (src_hold) toggle <= 1'b0;
+    else if (src_pulse && !src_halt) toggle <= ~toggle;
 
-  sync_bit u_sync (.clk(dst_clk), .d(toggle), .q(toggle_sync));
+  // Take a third stage, so that a jump at a source reset is never seen before the halt
+  sync_bit #(.STAGES(3)) u_sync (.clk(dst_clk), .d(toggle), .q(toggle_sync));
 
   // Detect each change at the destination
   always_ff @(posedge dst_clk or posedge dst_hold)
     if (dst_hold) toggle_last <= 1'b0;
     else          toggle_last <= toggle_sync;
 
-  assign dst_pulse = !dst_hold && (toggle_sync != toggle_last);
+  assign dst_pulse = !dst_halt && (toggle_sync != toggle_last);
 
 endmodule

@@ -8,6 +8,8 @@ module ctrl_unit
 ) (
   input  logic               clk,
   input  logic               por_rst,
+  // The crossings also sample the resets of their other side as data
+  /* verilator lint_off SYNCASYNCNET */
   output logic               rst,
 
   // Pins
@@ -61,6 +63,7 @@ module ctrl_unit
   input  logic [3:0][31:0]   eth_tx_counters,
   input  logic               eth_rx_clk,
   input  logic               eth_rx_rst,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic [3:0][31:0]   eth_rx_counters,
   input  logic [1:0][31:0]   eth_rx_align,
   output mac_settings_t      mac_settings,

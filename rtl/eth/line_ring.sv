@@ -34,7 +34,7 @@ module line_ring
 
   localparam int BANKS = 16;
 
-  logic             write_hold, write_ready_last, read_hold;
+  logic             write_hold, write_halt, write_ready_last, read_hold, read_halt;
   logic [2:0]       write_settle, read_settle;
   logic             write_ready, read_ready;
   logic [4:0]       write_pointer, read_pointer_at_write;
@@ -51,8 +51,10 @@ module line_ring
   logic [4:0]       queued_before;
 
   // Hold both sides while either domain is in reset
-  reset_sync u_write_hold (.clk(proc_clk), .arst(proc_rst | tx_rst), .rst(write_hold));
-  reset_sync u_read_hold  (.clk(tx_clk),   .arst(proc_rst | tx_rst), .rst(read_hold));
+  reset_hold u_write_hold (.clk(proc_clk), .rst(proc_rst), .far_rst(tx_rst), .hold(write_hold),
+                           .halt(write_halt));
+  reset_hold u_read_hold  (.clk(tx_clk), .rst(tx_rst), .far_rst(proc_rst), .hold(read_hold),
+                           .halt(read_halt));
 
   // Let the pointer crossings settle after a hold ends, because the Gray
   // source registers carry no reset and may jump at the reset.
@@ -64,8 +66,8 @@ module line_ring
     if (read_hold) read_settle <= '0;
     else if (!read_settle[2]) read_settle <= read_settle + 1'b1;
 
-  assign write_ready = write_settle[2];
-  assign read_ready  = read_settle[2];
+  assign write_ready = write_settle[2] && !write_halt;
+  assign read_ready  = read_settle[2] && !read_halt;
   assign lm_ready    = write_ready;
   assign rd_flush    = !read_ready;
 

@@ -22,10 +22,12 @@ module link_window
   localparam int SETTLE_CYCLES = 8;
 
   // Hold the window bookkeeping of both sides in reset while either side is
-  logic link_hold;
+  logic link_hold, link_halt, proc_hold;
 
-  reset_sync u_link_hold (.clk(link_clk), .arst(link_rst | proc_rst), .rst(link_hold));
-  reset_sync u_proc_hold (.clk(proc_clk), .arst(link_rst | proc_rst), .rst(window_response.link_hold));
+  reset_hold u_link_hold (.clk(link_clk), .rst(link_rst), .far_rst(proc_rst), .hold(link_hold),
+                          .halt(link_halt));
+  reset_hold u_proc_hold (.clk(proc_clk), .rst(proc_rst), .far_rst(link_rst), .hold(proc_hold),
+                          .halt(window_response.link_hold));
 
   // Queue each lane's packets until the whole group has arrived
   logic [7:0][3:0]  queue_write, queue_read;
@@ -166,7 +168,7 @@ module link_window
 
   // Start only on a data frame of lane 0 whose first packet has line_start and good parity
   assign head_start      = queue_head[0][29] && queue_head[0][30] && queue_head[0][31];
-  assign descriptor_room = descriptor_ready && !descriptor_late_valid;
+  assign descriptor_room = descriptor_ready && !descriptor_late_valid && !link_halt;
   assign head_band       = queue_head[0][28];
 
   always_comb
@@ -285,13 +287,13 @@ module link_window
       .src_rst  (link_hold),
       .src_count(write_pointer_late[b]),
       .dst_clk  (proc_clk),
-      .dst_rst  (window_response.link_hold),
+      .dst_rst  (proc_hold),
       .dst_count(pointers_seen[b])
     );
 
     gray_sync #(.WIDTH(2)) u_released (
       .src_clk  (proc_clk),
-      .src_rst  (window_response.link_hold),
+      .src_rst  (proc_hold),
       .src_count(window_request.released[b]),
       .dst_clk  (link_clk),
       .dst_rst  (link_hold),

@@ -121,8 +121,11 @@ module ivus_top
   assign por_arst    = pll_rst || por_request;
   assign domain_arst = {4{pll_rst}} | domain_request;
 
+  // Each crossing also samples the reset of its other side as data, in its own clock
+  /* verilator lint_off SYNCASYNCNET */
   logic       ctrl_por_rst, ctrl_rst, link_por_rst, link_rst, proc_rst, eth_tx_rst, eth_rx_rst;
   logic       eth_tx_por_rst, eth_rx_por_rst;
+  /* verilator lint_on SYNCASYNCNET */
 
   reset_sync u_ctrl_reset     (.clk(ctrl_clk),   .arst(por_arst), .rst(ctrl_por_rst));
   reset_sync u_link_por_reset (.clk(link_clk),   .arst(por_arst), .rst(link_por_rst));
@@ -228,7 +231,7 @@ module ivus_top
   );
 
   // Records and windows meet in the proc domain
-  logic                  record_valid, record_ready;
+  logic                  record_valid, record_ready, record_offer, record_taken;
   record_t               record;
   logic [31:0]           ctrl_time, proc_time;
   logic [1:0]            window_valid, window_ready, window_first, window_last;
@@ -237,11 +240,18 @@ module ivus_top
   wflags_t [1:0]         window_flags;
   logic [15:0]           count_no_record, count_stale, count_busy, count_aborted, count_parity;
 
+  // Close the ctrl side of the record, request and reply crossings from the cycle
+  // that requests the reset of the domain on their other side. The crossings see
+  // that reset only two or three ctrl_clk cycles after it asserts, and flush what
+  // they take in between.
+  assign record_offer = record_valid && !reset_request[1];
+  assign record_ready = record_taken && !reset_request[1];
+
   rec_match u_rec_match (
     .ctrl_clk       (ctrl_clk),
     .ctrl_rst       (ctrl_rst),
-    .record_valid   (record_valid),
-    .record_ready   (record_ready),
+    .record_valid   (record_offer),
+    .record_ready   (record_taken),
     .record         (record),
     .ctrl_time      (ctrl_time),
     .proc_clk       (proc_clk),
@@ -317,10 +327,16 @@ module ivus_top
 
   // Ethernet
   logic          request_valid, request_ready, reply_valid, reply_ready;
+  logic          request_offer, request_taken, reply_offer, reply_taken;
   stream_word_t  request_data, reply_data;
   eth_counters_t eth_counters;
   mac_settings_t mac_settings;
   logic [1:0][31:0] eth_rx_align;
+
+  assign request_valid = request_offer && !reset_request[3];
+  assign request_taken = request_ready && !reset_request[3];
+  assign reply_offer   = reply_valid && !reset_request[2];
+  assign reply_ready   = reply_taken && !reset_request[2];
 
   // The register replies and address settings see the power-on reset only,
   // so a reply queued just before a ctrl reset still leaves
@@ -339,11 +355,11 @@ module ivus_top
     .ctrl_por_rst (ctrl_por_rst),
     .ctrl_time    (ctrl_time),
     .ctrl_settings(mac_settings),
-    .request_valid(request_valid),
-    .request_ready(request_ready),
+    .request_valid(request_offer),
+    .request_ready(request_taken),
     .request_data (request_data),
-    .reply_valid  (reply_valid),
-    .reply_ready  (reply_ready),
+    .reply_valid  (reply_offer),
+    .reply_ready  (reply_taken),
     .reply_data   (reply_data),
     .counters     (eth_counters),
     .eth_tx_clk   (eth_tx_clk),

@@ -16,26 +16,51 @@ module crossing_side_check #(
 
 endmodule
 
+// Follow a reset of the other side as a crossing sees it, from the given edge of this clock
+module reset_late #(
+  parameter int EDGES = 2
+) (
+  input  logic clk,
+  input  logic reset,
+  output logic late
+);
+
+  logic [EDGES-1:0] seen;
+
+  always @(posedge clk)
+    seen <= {seen, reset};
+
+  assign late = reset && seen[EDGES-1];
+
+endmodule
+
 // Stop the run when a side is ready or valid in reset or in the two cycles of the hold after it
 module crossing_hold_check #(
   parameter NAME = "crossing"
 ) (
   input logic clk,
   input logic reset,
+  input logic far_reset,
   input logic active
 );
 
+  logic       far_late, held;
   logic [1:0] after;
 
+  // Allow two edges for the other side's reset to reach the halt
+  reset_late u_far (.clk(clk), .reset(far_reset), .late(far_late));
+
+  assign held = reset || far_late;
+
   // Count edges since the reset ended
-  always @(posedge clk or posedge reset)
-    if (reset)              after <= 2'd0;
+  always @(posedge clk or posedge held)
+    if (held)               after <= 2'd0;
     else if (after != 2'd3) after <= after + 2'd1;
 
   always @(posedge clk)
-    if (active && (reset || after < 2'd2))
+    if (active && (held || after < 2'd2))
       $fatal(1, "crossing check: %s %s, at %0.3f us", NAME,
-             reset ? "while a side is in reset" : $sformatf("in cycle %0d after a reset ended", after + 1),
+             held ? "while a side is in reset" : $sformatf("in cycle %0d after a reset ended", after + 1),
              $realtime / 1.0e3);
 
 endmodule
@@ -53,8 +78,12 @@ module crossing_domain_check #(
   input logic read_valid
 );
 
+  logic read_late;
+
+  reset_late u_read_late (.clk(write_clk), .reset(read_domain_rst), .late(read_late));
+
   crossing_side_check #(.NAME({NAME, " write accepted"})) u_write (
-    .clk(write_clk), .reset(write_domain_rst || read_domain_rst), .transfer(write_valid && write_ready));
+    .clk(write_clk), .reset(write_domain_rst || read_late), .transfer(write_valid && write_ready));
 
   crossing_side_check #(.NAME({NAME, " read side valid"})) u_read (
     .clk(read_clk), .reset(read_domain_rst), .transfer(read_valid));
@@ -63,16 +92,16 @@ endmodule
 
 // Every instance of the library, against its own reset inputs
 bind async_fifo crossing_hold_check #(.NAME("async_fifo write side ready")) u_write_hold_check (
-  .clk(wr_clk), .reset(wr_rst || rd_rst), .active(wr_ready));
+  .clk(wr_clk), .reset(wr_rst), .far_reset(rd_rst), .active(wr_ready));
 
 bind async_fifo crossing_hold_check #(.NAME("async_fifo read side valid")) u_read_hold_check (
-  .clk(rd_clk), .reset(wr_rst || rd_rst), .active(rd_valid));
+  .clk(rd_clk), .reset(rd_rst), .far_reset(wr_rst), .active(rd_valid));
 
 bind cdc_handshake crossing_hold_check #(.NAME("cdc_handshake source ready")) u_source_hold_check (
-  .clk(src_clk), .reset(src_rst || dst_rst), .active(src_ready));
+  .clk(src_clk), .reset(src_rst), .far_reset(dst_rst), .active(src_ready));
 
 bind cdc_handshake crossing_hold_check #(.NAME("cdc_handshake destination valid")) u_destination_hold_check (
-  .clk(dst_clk), .reset(src_rst || dst_rst), .active(dst_valid));
+  .clk(dst_clk), .reset(dst_rst), .far_reset(src_rst), .active(dst_valid));
 
 bind gray_sync crossing_side_check #(.NAME("gray_sync count shown")) u_count_check (
   .clk(dst_clk), .reset(dst_rst), .transfer(dst_count != '0));
@@ -203,35 +232,48 @@ module crossing_checks (
     .write_valid(u_eth.u_core.u_pause_cross.src_valid), .write_ready(u_eth.u_core.u_pause_cross.src_ready),
     .read_clk(eth_tx_clk), .read_domain_rst(eth_tx_rst), .read_valid(u_eth.u_core.u_pause_cross.dst_valid));
 
+  // Resets of the other side as the window buffers and the line ring see them. A port
+  // stops two edges after the other side's reset asserts, and a cleared pointer shows
+  // one edge later.
+  logic proc_cleared_at_link, link_cleared_at_proc;
+  logic tx_late_at_proc, tx_cleared_at_proc, proc_late_at_tx, proc_cleared_at_tx;
+
+  reset_late #(.EDGES(3)) u_proc_cleared_at_link (.clk(link_clk), .reset(proc_rst), .late(proc_cleared_at_link));
+  reset_late #(.EDGES(3)) u_link_cleared_at_proc (.clk(proc_clk), .reset(link_rst), .late(link_cleared_at_proc));
+  reset_late #(.EDGES(2)) u_tx_late_at_proc (.clk(proc_clk), .reset(eth_tx_rst), .late(tx_late_at_proc));
+  reset_late #(.EDGES(3)) u_tx_cleared_at_proc (.clk(proc_clk), .reset(eth_tx_rst), .late(tx_cleared_at_proc));
+  reset_late #(.EDGES(2)) u_proc_late_at_tx (.clk(eth_tx_clk), .reset(proc_rst), .late(proc_late_at_tx));
+  reset_late #(.EDGES(3)) u_proc_cleared_at_tx (.clk(eth_tx_clk), .reset(proc_rst), .late(proc_cleared_at_tx));
+
   // Window buffers: no sample written and no pointer shown while either side is in reset
   crossing_side_check #(.NAME("window buffer write")) u_window_write (
-    .clk(link_clk), .reset(link_rst || proc_rst), .transfer(u_link.u_window.ram_write));
+    .clk(link_clk), .reset(link_rst || proc_cleared_at_link), .transfer(u_link.u_window.ram_write));
 
   crossing_side_check #(.NAME("window 0 write pointer shown")) u_window_pointer_0 (
-    .clk(proc_clk), .reset(link_rst || proc_rst), .transfer(u_link.u_window.g_buffer[0].u_write_pointer.dst_count != '0));
+    .clk(proc_clk), .reset(proc_rst || link_cleared_at_proc), .transfer(u_link.u_window.g_buffer[0].u_write_pointer.dst_count != '0));
 
   crossing_side_check #(.NAME("window 1 write pointer shown")) u_window_pointer_1 (
-    .clk(proc_clk), .reset(link_rst || proc_rst), .transfer(u_link.u_window.g_buffer[1].u_write_pointer.dst_count != '0));
+    .clk(proc_clk), .reset(proc_rst || link_cleared_at_proc), .transfer(u_link.u_window.g_buffer[1].u_write_pointer.dst_count != '0));
 
   crossing_side_check #(.NAME("window 0 release count shown")) u_window_released_0 (
-    .clk(link_clk), .reset(link_rst || proc_rst), .transfer(u_link.u_window.g_buffer[0].u_released.dst_count != '0));
+    .clk(link_clk), .reset(link_rst || proc_cleared_at_link), .transfer(u_link.u_window.g_buffer[0].u_released.dst_count != '0));
 
   crossing_side_check #(.NAME("window 1 release count shown")) u_window_released_1 (
-    .clk(link_clk), .reset(link_rst || proc_rst), .transfer(u_link.u_window.g_buffer[1].u_released.dst_count != '0));
+    .clk(link_clk), .reset(link_rst || proc_cleared_at_link), .transfer(u_link.u_window.g_buffer[1].u_released.dst_count != '0));
 
   // Line memory ring: no line written and none offered while either side is in reset
   crossing_side_check #(.NAME("line ring write")) u_ring_write (
-    .clk(proc_clk), .reset(proc_rst || eth_tx_rst),
+    .clk(proc_clk), .reset(proc_rst || tx_late_at_proc),
     .transfer((|u_eth.u_core.u_ring.bank_write) || (u_eth.u_core.u_ring.lm_commit && u_eth.u_core.u_ring.accept)));
 
   crossing_side_check #(.NAME("line ring line offered")) u_ring_read (
-    .clk(eth_tx_clk), .reset(proc_rst || eth_tx_rst), .transfer(u_eth.u_core.u_ring.rd_available));
+    .clk(eth_tx_clk), .reset(eth_tx_rst || proc_late_at_tx), .transfer(u_eth.u_core.u_ring.rd_available));
 
   crossing_side_check #(.NAME("line ring write pointer shown")) u_ring_write_pointer (
-    .clk(eth_tx_clk), .reset(proc_rst || eth_tx_rst), .transfer(u_eth.u_core.u_ring.write_pointer_at_read != '0));
+    .clk(eth_tx_clk), .reset(eth_tx_rst || proc_cleared_at_tx), .transfer(u_eth.u_core.u_ring.write_pointer_at_read != '0));
 
   crossing_side_check #(.NAME("line ring read pointer shown")) u_ring_read_pointer (
-    .clk(proc_clk), .reset(proc_rst || eth_tx_rst), .transfer(u_eth.u_core.u_ring.read_pointer_at_write != '0));
+    .clk(proc_clk), .reset(proc_rst || tx_cleared_at_proc), .transfer(u_eth.u_core.u_ring.read_pointer_at_write != '0));
 
   // Time counters: nothing shown while the reading side is in reset
   crossing_side_check #(.NAME("proc time low half shown")) u_time_low (
