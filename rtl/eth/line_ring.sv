@@ -46,7 +46,7 @@ module line_ring
   logic [15:0]      bank_last [BANKS];
   logic [BANKS-1:0] bank_selected, bank_chosen;
   logic [15:0]      selected_data;
-  logic             available_raw, available_settled;
+  logic             available_raw, available_settled, available_offered;
   logic             open_at_read, open_before, ready_last;
   logic [4:0]       queued_before;
 
@@ -193,11 +193,13 @@ module line_ring
     if (read_hold) begin
       read_pointer      <= '0;
       available_settled <= 1'b0;
-      rd_available      <= 1'b0;
+      available_offered <= 1'b0;
     end else begin
       available_settled <= available_raw && !rd_release;
-      rd_available      <= available_settled && available_raw && !rd_release;
+      available_offered <= available_settled && available_raw && !rd_release;
       if (rd_release && rd_available) read_pointer <= read_pointer + 1'b1;
     end
+
+  assign rd_available = available_offered && !read_halt;
 
 endmodule
