@@ -26,6 +26,19 @@
 
   assign any_rst = src_rst | dst_rst;
 
+  // Each side's view of the resets, its own at once and the other's through two flops
+  // of its own clock, as the crossing takes them. A crossing flushes once both sides
+  // see a reset.
+  logic [1:0] dst_rst_at_src = '1, src_rst_at_dst = '1;
+  logic       src_view, dst_view, both_view;
+
+  always @(posedge src_clk) dst_rst_at_src <= {dst_rst_at_src[0], dst_rst};
+  always @(posedge dst_clk) src_rst_at_dst <= {src_rst_at_dst[0], src_rst};
+
+  assign src_view  = src_rst | dst_rst_at_src[1];
+  assign dst_view  = dst_rst | src_rst_at_dst[1];
+  assign both_view = src_view & dst_view;
+
   function automatic int random_range(input int low, input int high);
     return low + int'($unsigned($random(seed)) % (high - low + 1));
   endfunction
@@ -51,11 +64,13 @@
   // Reset one domain alone for a random time, then wait until neither is in reset
   task automatic reset_side(input bit source_side);
     real length;
-    length = random_range(1, 400) * 1.0;
+    // Keep each reset at least three cycles of the slower clock long, as the design's
+    // resets are, so that the other side's synchroniser is sure to see it
+    length = random_range(1, 400) * 1.0 + 3.0 * SLOW_PERIOD;
     if (source_side) src_request = 1;
     else             dst_request = 1;
     #(length);
     if (source_side) src_request = 0;
     else             dst_request = 0;
-    wait (!any_rst);
+    wait (!src_view && !dst_view);
   endtask

@@ -53,7 +53,7 @@
 
   // Check the source side in reset and in the two cycles after it
   always @(posedge src_clk) begin
-    if (any_rst) begin
+    if (src_view) begin
       checks++;
       if (src_ready) error($sformatf("%s ready while a side is in reset", SOURCE_SIDE));
     end else if (src_after < 2) begin
@@ -68,19 +68,19 @@
       checks++;
       if (!src_ready) error($sformatf("%s still not ready in cycle 3 after a reset ended", SOURCE_SIDE));
     end
-    if (!any_rst && src_after < 99) src_after++;
+    if (!src_view && src_after < 99) src_after++;
   end
 
   // Check the destination side in reset and in the two cycles after it
   always @(posedge dst_clk) begin
-    if (any_rst) begin
+    if (dst_view) begin
       checks++;
       if (dst_valid) error($sformatf("%s valid while a side is in reset", DESTINATION_SIDE));
     end else if (dst_after < 2) begin
       checks++;
       if (dst_valid) error($sformatf("%s valid in cycle %0d after a reset ended", DESTINATION_SIDE, dst_after + 1));
     end
-    if (!any_rst && dst_after < 99) dst_after++;
+    if (!dst_view && dst_after < 99) dst_after++;
   end
 
   // Check that every accepted word arrived once the source has stopped

@@ -33,10 +33,8 @@
     void'(expected.pop_front());
   endtask
 
-  // Count each side's clock edges since the last reset of either side ended
+  // Count each side's clock edges since it last saw a reset end
   int src_after = 99, dst_after = 99;
 
-  always @(negedge any_rst) begin
-    src_after = 0;
-    dst_after = 0;
-  end
+  always @(negedge src_view) src_after = 0;
+  always @(negedge dst_view) dst_after = 0;

@@ -39,9 +39,9 @@ module fifo_bench #(
 
   `include "bench_scoreboard.svh"
 
-  // Flush the scoreboard as either side enters reset. A first-cycle word
+  // Flush the scoreboard once both sides see a reset. A first-cycle word
   // still queued behind a stalled reader is flushed with the rest.
-  always @(posedge any_rst) flush_expected(1);
+  always @(posedge both_view) flush_expected(1);
 
   `include "bench_offers.svh"
 

@@ -38,8 +38,8 @@ module handshake_bench #(
 
   `include "bench_scoreboard.svh"
 
-  // Flush the scoreboard as either side enters reset
-  always @(posedge any_rst) flush_expected(0);
+  // Flush the scoreboard once both sides see a reset
+  always @(posedge both_view) flush_expected(0);
 
   `include "bench_offers.svh"
 

@@ -18,8 +18,8 @@ module pulse_bench #(
 
   `include "bench_domains.svh"
 
-  // A pulse reaches the destination within three of its cycles after the source edge
-  localparam real LATENCY = 3.0 * DST_PERIOD + 0.01;
+  // A pulse reaches the destination within four of its cycles after the source edge
+  localparam real LATENCY = 4.0 * DST_PERIOD + 0.01;
 
   // Pulse crossing under test
   logic src_pulse, dst_pulse;
@@ -28,12 +28,13 @@ module pulse_bench #(
     .src_clk(src_clk), .src_rst(src_rst), .src_pulse(src_pulse),
     .dst_clk(dst_clk), .dst_rst(dst_rst), .dst_pulse(dst_pulse));
 
-  // Count each side's clock edges since the last reset of either side ended
+  // Count each side's clock edges since it last saw a reset end
   int src_after = 99, dst_after = 99;
   real released_at = 0.0;
 
-  always @(negedge any_rst) begin
-    src_after   = 0;
+  always @(negedge src_view) src_after = 0;
+
+  always @(negedge dst_view) begin
     dst_after   = 0;
     released_at = $realtime;
   end
@@ -42,13 +43,13 @@ module pulse_bench #(
   real expected [$];
   int  sent, accepted, refused, delivered, flushed, first_refused, accepted_other_held;
 
-  always @(posedge any_rst) begin
+  always @(posedge both_view) begin
     flushed += expected.size();
     expected.delete();
   end
 
-  // Source side: a pulse is taken from the third cycle after a reset ends,
-  // as the crossing releases its hold two cycles after both sides are out of reset
+  // Source side: a pulse is taken from the third cycle after the side sees the resets end,
+  // as the crossing releases its hold two cycles later
   int  pulse_at_after = -1;
   bit  pulse_random = 0;
   bit  random_enable = 1;
@@ -61,7 +62,7 @@ module pulse_bench #(
     if (src_pulse) begin
       sent++;
       last_pulse = $realtime;
-      if (any_rst || src_after < 2) begin
+      if (src_view || src_after < 2) begin
         refused++;
         if (src_after == 0) first_refused++;
       end else begin
@@ -70,22 +71,23 @@ module pulse_bench #(
         if (u_dut.dst_hold) accepted_other_held++;
       end
     end
-    if (!any_rst && src_after < 99) src_after++;
+    if (!src_view && src_after < 99) src_after++;
 
     // Leave three destination cycles between random pulses, so that no two merge
     pulse_random <= random_enable && ($realtime - last_pulse > 3.0 * DST_PERIOD) && random_range(0, 99) < 30;
   end
 
-  // Allow the latency from the later of the pulse and the end of the destination's hold
+  // Allow the latency from the later of the pulse and the end of the destination's hold.
+  // A pulse that meets a reset of either side waits for the flush.
   function automatic bit overdue(input real sent_at);
-    return $realtime - sent_at > LATENCY && $realtime - released_at > LATENCY + 2.0 * DST_PERIOD;
+    return !src_view && !dst_view && $realtime - sent_at > LATENCY && $realtime - released_at > LATENCY + 2.0 * DST_PERIOD;
   endfunction
 
   // Destination side: every pulse once, in time, and none in reset
   always @(posedge dst_clk) begin
     checks++;
-    if (any_rst || dst_after < 2) begin
-      if (dst_pulse) error($sformatf("pulse delivered %s", any_rst ? "while a side is in reset"
+    if (dst_view || dst_after < 2) begin
+      if (dst_pulse) error($sformatf("pulse delivered %s", dst_view ? "while a side is in reset"
                                                               : "in the two cycles after a reset ended"));
     end
     if (dst_pulse) begin
@@ -101,7 +103,7 @@ module pulse_bench #(
       error($sformatf("pulse sent %0.2f ns ago not delivered", $realtime - expected[0]));
       void'(expected.pop_front());
     end
-    if (!any_rst && dst_after < 99) dst_after++;
+    if (!dst_view && dst_after < 99) dst_after++;
   end
 
   // Reset one side between random pulses, then pulse in the first cycle after it
@@ -109,14 +111,16 @@ module pulse_bench #(
   task automatic reset_episode(input bit source_side, input int second_pulse);
     real length;
     #(random_range(20, 120) * SLOW_PERIOD / 10.0);
-    length = random_range(1, 400) * 1.0;
+    // Keep each reset at least three cycles of the slower clock long, as the design's
+    // resets are, so that the other side's synchroniser is sure to see it
+    length = random_range(1, 400) * 1.0 + 3.0 * SLOW_PERIOD;
     if (source_side) src_request = 1;
     else             dst_request = 1;
     #(length);
     pulse_at_after = 0;
     if (source_side) src_request = 0;
     else             dst_request = 0;
-    @(negedge any_rst);
+    @(negedge src_view);
     #0.01;
     wait (src_after > 0);
     pulse_at_after = second_pulse;

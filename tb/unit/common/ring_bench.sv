@@ -48,7 +48,7 @@ module ring_bench
   // Scoreboard of committed lines by serial
   `include "bench_scoreboard.svh"
 
-  always @(posedge any_rst) flush_expected(1);
+  always @(posedge both_view) flush_expected(1);
 
   // Write side: lines of POINTS points and a commit
   int          point_index = -1;
@@ -74,13 +74,13 @@ module ring_bench
 
   // Discard the line in progress when a reset starts, then start a fresh
   // line whose first point lands in the first cycle after the reset ends
-  always @(posedge any_rst) begin
+  always @(posedge src_view) begin
     discard_pending = !src_rst && point_index >= 0;
     point_index     = -1;
     reset_seen      = 1;
   end
 
-  always @(negedge any_rst) begin
+  always @(negedge src_view) begin
     point_index = 0;
     line_serial = next_serial;
     next_serial = next_serial + 1;
@@ -106,7 +106,7 @@ module ring_bench
     discard_pending <= 1'b0;
 
     // Step through the line, or start one at random
-    if (!any_rst) begin
+    if (!src_view) begin
       if (point_index == POINTS) begin
         commit_pending   = 1;
         commit_serial    = line_serial;
@@ -181,10 +181,10 @@ module ring_bench
   int ready_cycle;
   bit ready_seen;
 
-  always @(negedge any_rst) ready_seen = 0;
+  always @(negedge src_view) ready_seen = 0;
 
   always @(posedge src_clk) begin
-    if (any_rst) begin
+    if (src_view) begin
       checks++;
       if (lm_ready) error("write side ready while a side is in reset");
     end else if (src_after < 2) begin
@@ -195,16 +195,16 @@ module ring_bench
       end
       if (lm_ready) error($sformatf("write side ready in cycle %0d after a reset ended", src_after + 1));
     end
-    if (!any_rst && lm_ready && !ready_seen) begin
+    if (!src_view && lm_ready && !ready_seen) begin
       ready_seen = 1;
       if (src_after + 1 > ready_cycle) ready_cycle = src_after + 1;
     end
-    if (!any_rst && src_after < 99) src_after++;
+    if (!src_view && src_after < 99) src_after++;
   end
 
   // Check the read side in reset and in the two cycles after it
   always @(posedge dst_clk) begin
-    if (any_rst) begin
+    if (dst_view) begin
       checks++;
       if (rd_available) error("line offered while a side is in reset");
       if (!rd_flush) error("read side not flushing while a side is in reset");
@@ -212,7 +212,7 @@ module ring_bench
       checks++;
       if (rd_available) error($sformatf("line offered in cycle %0d after a reset ended", dst_after + 1));
     end
-    if (!any_rst && dst_after < 99) dst_after++;
+    if (!dst_view && dst_after < 99) dst_after++;
   end
 
   // Reset one side in mid-traffic

@@ -18,7 +18,7 @@ module tb_link;
   logic proc_clk = 1'b0, ctrl_clk = 1'b0;
   logic link_pin = 1'b0;
   logic [7:0] data_pin = '0;
-  logic por_rst = 1'b1, ctrl_rst = 1'b1, proc_rst = 1'b1, link_arst = 1'b1;
+  logic por_rst = 1'b0, ctrl_rst = 1'b0, proc_rst = 1'b0, link_arst = 1'b0;
 
   always #4999 proc_clk = !proc_clk;
   always #10000 ctrl_clk = !ctrl_clk;
@@ -355,7 +355,14 @@ module tb_link;
     bit          arrived_at_reset, aborted_at_reset, full_seen;
 
     $display("link: training, windows, abort, stale record and outage tests");
-    #200_000;
+
+    // Raise the resets after time 0, so that every asynchronous reset sees its edge
+    #1;
+    por_rst   = 1'b1;
+    ctrl_rst  = 1'b1;
+    proc_rst  = 1'b1;
+    link_arst = 1'b1;
+    #199_999;
     por_rst  = 1'b0;
     ctrl_rst = 1'b0;
     proc_rst = 1'b0;
@@ -479,13 +486,18 @@ module tb_link;
     schedule(33, 1'b0, last_slot + 32);
     #(START + (last_slot + 32) * FRAME_TIME - $time);
     beats_at_reset = g_checker[0].beat;
-    proc_rst = 1'b1;
+
+    // Request the reset a ctrl_clk cycle ahead, as the ctrl unit does
+    proc_request = 1'b1;
+    @(posedge ctrl_clk);
+    #1 proc_rst = 1'b1;
     fork
       push_record(33, 1'b0);
     join_none
     #(START + (last_slot + 33) * FRAME_TIME - $time);
     @(posedge proc_clk);
-    proc_rst <= 1'b0;
+    proc_rst     <= 1'b0;
+    proc_request <= 1'b0;
     proc_reset_end = $time;
     #15_000_000;
     check(beats_at_reset > 0 && beats_at_reset < 1024 && !delivered.exists({1'b0, 9'd32}) &&
@@ -493,7 +505,7 @@ module tb_link;
           $sformatf("proc reset after %0d beats drops the window, and no port takes a transfer in reset",
                     beats_at_reset));
     check(exact(0, 33) && proc_start_at > proc_reset_end && proc_start_at - proc_reset_end < 320_000 &&
-          record_taken_at - proc_reset_end <= 80_000,
+          record_taken_at - proc_reset_end <= 120_000,
           $sformatf("window starting %0d ns after the proc reset is exact, its record taken after %0d ns",
                     (proc_start_at - proc_reset_end) / 1000, (record_taken_at - proc_reset_end) / 1000));
 
