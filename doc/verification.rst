@@ -45,8 +45,9 @@ Levels
      - ``make cdc``
      - Every flop whose cone holds a flop of another clock ends in a receiving
        register of the crossing library or in a listed exception, and every clock
-       and memory is traced. No register that a domain reset leaves alone loads
-       from a register that this reset clears asynchronously in the same clock.
+       and memory is traced. No register that a reset leaves alone loads from a
+       register that this reset clears asynchronously, also through the hold of a
+       crossing.
        With ``--routed``, the worst routed delay between two clocks stays within the
        shorter period.
    * - Constraints
@@ -168,7 +169,10 @@ Checks seen to fail
        ``3f9fb49`` with 21 loads: the four fields of each address copy
        (``u_tx_settings``, ``u_rx_settings``) from ``dst_valid`` and ``dst_data`` of
        its handshake, and the five input registers of ``u_rx_align`` from
-       ``u_rx_io`` (see the run record *Register loads across a domain reset*).
+       ``u_rx_io`` (see the run record *Register loads across a domain reset*),
+       and on ``d1c4106`` with 137 loads into 89 registers through the holds of the
+       crossings, among them ``arp_target`` from ``u_arp_cross`` and the transmit MAC
+       from the line ring.
        ``make cdc`` also runs a copy in which an ``eth_tx_por_rst`` flop in
        ``ivus_top`` loads from an ``eth_tx_rst`` flop, and requires a fault. An AND
        term in the assertion of ``eth_tx_rst`` stops the reset check with an error.

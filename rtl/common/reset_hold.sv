@@ -23,10 +23,8 @@ module reset_hold (
 
   assign hold = stage[1];
 
-  // Stop the ports from the edge that sees the other side's reset. The other side
-  // clears its own registers at once, and that jump can pass this side's data
-  // synchronisers a cycle before far_seen does, so every port that a data
-  // synchroniser feeds is gated here and sits at least one stage behind it.
+  // Stop the ports one edge ahead of the hold. The other side clears its pointers
+  // at once, and a port fed by a data synchroniser must stop before that jump shows.
   assign halt = hold || far_seen;
 
 endmodule
