@@ -6,7 +6,9 @@ oscillator, two from the forwarded PIM clock (its edge clock and its division by
 and one from the PHY's receive clock. Every pair of clocks is treated as asynchronous, including the
 PLL outputs, so each signal that passes from one clock to another goes through a
 register of the crossing library in ``rtl/common`` or is listed below as an exception
-with its reason. ``make cdc`` checks this on the synthesised netlist, and the routed
+with its reason. ``make cdc`` checks this on the synthesised netlist, together with the
+rule that no register kept through a reset loads from a register that this reset
+clears asynchronously, and the routed
 delay of every clock pair must meet the bound given in this document.
 
 The grade 7 image and the grade 8 image have the same clocks, frequencies, PLL
@@ -144,12 +146,14 @@ reset assertion within the crossing bounds below (R57 of the review table).
      - ``por_arst`` or an eth_rx reset request
    * - ``eth_tx_por_rst``
      - ``eth_tx_clk``
-     - ``por_arst`` only. It resets only the address copy of ``u_tx_settings``.
+     - ``por_arst`` only. It resets the receiving side of the address handshake and
+       the address copy of ``u_tx_settings``.
    * - ``eth_rx_por_rst``
      - ``eth_rx_clk``
-     - ``por_arst`` only. It resets only the address copy of ``u_rx_settings`` and
-       the receive alignment ``u_rx_align``, which keeps its setting and scan through
-       an eth_rx reset.
+     - ``por_arst`` only. It resets the receiving side of the address handshake and
+       the address copy of ``u_rx_settings``, the receive cells ``u_rx_io`` and the
+       receive alignment ``u_rx_align``, which keeps its setting and scan through an
+       eth_rx reset.
 
 Each Ethernet domain keeps its own copy of the MAC and IP addresses, written by the
 address handshake of ``eth_settings_sync``. The copy is cleared to the power-on
@@ -157,10 +161,10 @@ defaults by the power-on reset of its domain and by nothing else, so a reset of
 ``eth_tx`` or ``eth_rx`` alone leaves it holding the configured addresses. A frame
 that starts in the first ``RGMII_RXC`` cycle after an eth_rx reset is therefore
 compared with the configured addresses, which the next transfer of the handshake
-would bring too late. The handshake itself is held by ``eth_tx_rst`` or
-``eth_rx_rst`` on its receiving side and by ``ctrl_por_rst`` on its sending side,
-and it resends the registers without pause, so the copy is refreshed a few cycles
-after the reset ends (commit ``7871036``).
+would bring too late. The handshake sees only power-on resets, ``ctrl_por_rst`` on its sending side and
+the power-on reset of its Ethernet clock on its receiving side, and it resends the
+registers without pause. A domain reset asserts at any point of the Ethernet clock
+cycle, so it must not clear ``dst_valid`` and ``dst_data`` while they load the copy.
 
 A reset request from the ``RESET`` register is stretched to 16 ``ctrl_clk`` cycles
 (320 ns), which is more than four cycles of the slower clock of every crossing that
@@ -187,8 +191,8 @@ After power-up the resets are released in this order:
    ``ctrl_clk``, and ``link_rst`` is released two ``link_clk`` cycles after that.
 #. ``eth_rx_rst`` and ``eth_rx_por_rst`` are released two ``RXC`` cycles after
    ``por_arst`` falls, once the PHY drives ``RXC``.
-#. Each crossing releases its own hold two cycles of each side's clock after both of
-   its sides are out of reset. Until then both sides show not ready.
+#. Each side of a crossing leaves its hold two cycles of its own clock after it sees
+   both resets ended. Until then that side shows not ready.
 
 You can therefore expect ``ctrl_clk``, ``proc_clk`` and ``eth_tx_clk`` to be running
 logic within a few cycles of each other, and the link and receive domains to follow
@@ -230,9 +234,18 @@ Crossings
 ---------
 
 The table lists every crossing of the design as the check finds it. A row stands for
-all instances of its kind where the instance name has an index. Each crossing module
-also holds both of its sides in reset while either side is, through a ``reset_sync``
-per side. Those reset crossings are not repeated in the table.
+all instances of its kind where the instance name has an index. Each crossing module holds a side (``reset_hold``) at once on that side's own reset,
+and on the other side's reset from the second or third edge of its own clock, which
+samples that reset through a ``sync_bit`` (``u_far_sync``). The ports of the side
+stop one edge before its hold (``halt``), so a register that keeps running through
+the other domain's reset never loads from logic that this reset clears in
+mid-cycle. The write pointer into the read side of a FIFO and the toggle of a
+``pulse_sync`` pass three stages, and the data word of a ``cdc_handshake`` is never
+cleared. Every reset must last at least two cycles of the other side's clock. These
+reset crossings are not repeated in the table. The ``ctrl_clk`` side of the record,
+register request and register reply crossings also closes from the cycle that
+requests the reset of the other domain (``reset_request``), one cycle before that
+reset asserts.
 
 Five crossings take ``ctrl_por_rst`` on their ``ctrl_clk`` side instead of
 ``ctrl_rst``, so a ctrl reset does not hold them. The register reply FIFO must still
@@ -242,7 +255,8 @@ record of a FIRE that starts in the first cycle of a ctrl reset, which the
 sequencer pushes a cycle later from a register that only power-on clears, and keep
 the records of the lines fired before the reset. The two address-settings handshakes
 and the loop-settings handshake keep copying their registers, which keep their
-values through a ctrl reset.
+values through a ctrl reset. Both sides of the address-settings handshakes take
+power-on resets only.
 
 .. list-table::
    :header-rows: 1

@@ -141,20 +141,30 @@ link domain is also reset when its clock returns after a loss, and each domain c
 reset alone through the ``RESET`` register, which stretches the request to 16
 ``ctrl_clk`` cycles.
 
-A crossing holds both of its sides in reset while either side is in reset, so a
-crossing flushes and neither side accepts a transfer until both are out of reset. No
-port accepts a transfer while the logic behind it is in reset. A register access that
+A crossing holds each of its sides at once on that side's own reset, and from the
+second or third edge of that side's clock after the other side's reset asserts. A
+transfer that the side keeping its clock takes in those cycles is flushed with the
+crossing and lost like data in flight. The ctrl side of the record, register
+request and register reply crossings closes a cycle before the other domain's reset
+asserts, so none of these loses a transfer that way. Neither side accepts a transfer
+until it has left its hold, two of its own cycles after it sees both resets ended.
+No port at the pins or in the register map accepts a transfer while the logic
+behind it is in reset. A register access that
 needs a domain in reset, or the link domain while its clock is lost, completes with
 status 4 within 2 µs. A reset of one domain clears the counters of that domain in the
 register map and no others, so a ctrl reset clears ``TICKS_SKIPPED``, 0x00A8, 0x00A9,
 0x00AA and 0x00AF and keeps the link, proc and Ethernet counters.
 
-Three crossings out of the ctrl domain see only the power-on reset on their
+Five crossings out of the ctrl domain see only the power-on reset on their
 ``ctrl_clk`` side, so a ctrl reset alone does not hold them. The register reply
 crossing must still carry the reply to the ``RESET`` write, which has entered it three
-``ctrl_clk`` cycles before the ctrl reset starts. The two address-settings crossings
-keep copying the network addresses, because the registers that hold them keep their
-values through a ctrl reset.
+``ctrl_clk`` cycles before the ctrl reset starts. The firing record crossing takes
+the record of a FIRE that starts as the ctrl reset begins and keeps the records of
+the lines fired before it. The two address-settings crossings and the loop-settings
+crossing keep copying their settings, because the registers that hold them keep
+their values through a ctrl reset. The address-settings crossings see only
+power-on resets on their Ethernet side as well, so an eth_tx or eth_rx reset neither
+holds them nor clears what they hand to the copy.
 
 .. list-table::
    :header-rows: 1
@@ -199,10 +209,11 @@ values through a ctrl reset.
        memory ring is flushed. Replies in flight and the ARP requests waiting for
        their replies are lost. A PAUSE hold in force ends
        with the reset, so line datagrams can leave as soon as the transmitter is out
-       of reset while the host's pause time is still running. A PAUSE received during
-       the reset waits in its crossing and starts its full hold when the reset ends.
-       An ARP request received during the reset, or in the two receive cycles after
-       it, waits in the same way and is answered when the reset ends. The copy of the
+       of reset while the host's pause time is still running. A PAUSE or ARP request that reaches
+       its crossing in the first two receive cycles of the reset is lost like a frame
+       in flight. One that arrives later in the reset, or in the five receive cycles
+       after it, waits in its crossing. Such a PAUSE starts its full hold when the
+       reset ends, and such an ARP request is then answered. The copy of the
        network addresses is kept, so the first frame after the reset already carries
        the set addresses.
    * - eth_rx
