@@ -860,3 +860,89 @@ before it was built. Its findings are numbered L1 to L4.
        gives 0 of 126 multipliers outside their regions on all eight seeds, the three
        seeds stopped in routing taken from placement-only runs (``make handoff``), and
        earlier on every routed seed of ``706178d`` and ``e323c06``
+
+Faults found in the built image
+-------------------------------
+
+Seven faults were found later by working cases through the built image at its pins,
+and the reset-load case through its netlist. Each was mended at its cause, and the
+case that shows it fails on the image before the mend (``doc/verification.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 28 20 10
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - F1
+     - high
+     - Bank 1 of all three memories loaded and committed, then ``RESET_N`` held low for
+       25 µs: ``BANK_STATUS`` showed both banks written with the defaults, but every
+       later line used the loaded codes and weights, because the defaults were only
+       the memories' initial contents.
+     - ``default_loader`` holds the default images in five block RAMs and writes them
+       into both banks of each memory after every power-on reset, which lasts until
+       the copy ends (1,026 ``ctrl_clk`` cycles).
+     - ``make power-on`` (``ci_power_on``), ``tb_defaults`` in the ctrl unit suite
+     - passes
+   * - F2
+     - medium
+     - During the start-up sweep ``LANE_STATUS`` read locked and training together,
+       ``STATUS`` and ``LED[1]`` showed training lanes locked, the lane-lock cause
+       cleared, and each relock opened a new stop (``STOP_NUMBER`` 21 after the sweep in
+       ``ci_start_arp``).
+     - The lane lock comes from ``lane_train`` and is 0 from the start of a sweep until
+       the lane relocks at its trained tap. Every consumer takes this lock.
+     - ``make start-arp`` (``ci_start_arp``, sweep check), ``tb_link``
+     - passes
+   * - F3
+     - medium
+     - Two ARP requests 0.67 µs apart while a line datagram was on the wire, or during
+       a PAUSE hold: only the second host got a reply.
+     - A 16-entry queue of waiting requests in ``eth_tx_clk``, answered in arrival
+       order.
+     - ``make start-arp`` (ARP bursts), ``arp_queue`` in the Ethernet unit suite
+     - passes
+   * - F4
+     - high
+     - A ctrl reset 40 ns to 60 ns after the first bit of a high-band FIRE flushed the
+       line's record from the record crossing, so its window was dropped and the line
+       never reached the host.
+     - The record is taken at the edge where the command link accepts the FIRE, into
+       a register that only power-on clears, and the write side of the record
+       crossing is reset only at power-on.
+     - ``make ctrl-resets`` (``ci_ctrl_fire``), ctrl unit test *ctrl reset in a FIRE*
+     - passes
+   * - F5
+     - high
+     - Revolutions of two lines with ctrl resets between them: line 1 of revolution 1
+       was compounded with a low-band result of an earlier firing of the same line
+       and revolution.
+     - Records carry a 3-bit tag counted over lines since power-on. The tracker pairs
+       on line, revolution and tag, and a low-band line that has paired is no longer
+       offered.
+     - ``make ctrl-resets`` (``ci_ctrl_pairing``), track unit case *repeat*
+     - passes
+   * - F6
+     - medium
+     - ``LAG_INIT`` of 20,000 gave a block-0 lag of 8,192 and no lag-saturated flag,
+       against the reference model.
+     - Lags are 16 bits wide and blocks 0 and 1 take ``LAG_INIT`` as written. The
+       first update clamps and sets the flag.
+     - ``make ctrl-resets`` (``ci_ctrl_pairing``), track unit case *beyond*
+     - passes
+   * - F7
+     - medium
+     - An Ethernet reset cleared the address handshake asynchronously while it loaded
+       the kept address copy, so some of the 80 copy flops could load 0. The same
+       pattern stood in 21 loads under a domain reset and 137 loads through the holds
+       of crossings.
+     - The address handshakes and the receive cells take the power-on resets of
+       their Ethernet clocks. Each crossing side takes the other side's reset through
+       a synchroniser of its own clock (``reset_hold``).
+     - ``make cdc`` reset check, with a planted reset load that must fail
+     - passes
