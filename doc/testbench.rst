@@ -21,14 +21,16 @@ name go to the simulation, for example ``bash tb/run_top.sh smoke +verbose``. Se
 ``TOP_BUILD`` to build and run in another folder than ``build/tb-top``, and ``TOP_RUN``
 to keep a run in a folder of its own name instead of the case name.
 
-``make test`` runs three cases: ``make smoke`` with four clean lines, ``make faults``
-with the fault case and ``make recovery`` with lane holds and Ethernet resets, both
-described below. ``make ctrl-resets`` runs the two ctrl reset cases. ``make rgmii-check`` adds eleven runs of the smoke case at clock delays
-across the RGMII receive budget, described under *Normal operation*. ``make code-commit``
-runs ``ci_code_commit``, which loads and commits high-band codes in mid-traffic, and then
-the same case with its last commit sent a line late, which must fail. ``make power-on`` runs
-``ci_power_on`` and ``make start-arp`` runs ``ci_start_arp``, both described below. ``make rates``
-and ``make heartbeat`` run the full-length cases outside CI.
+``make test`` runs nine cases: ``make smoke`` with four clean lines, ``make faults``
+with the fault case, ``make recovery`` with lane holds and Ethernet resets,
+``make back-to-back``, ``make code-commit``, ``make power-on`` (``ci_power_on``),
+``make start-arp`` (``ci_start_arp``) and ``make ctrl-resets`` with the two ctrl
+reset cases, all described below. ``make code-commit`` runs ``ci_code_commit``,
+which loads and commits high-band codes in mid-traffic, and then the same case with
+its last commit sent a line late, which must fail. ``make rgmii-check`` adds eleven
+runs of the smoke case at clock delays across the RGMII receive budget, described
+under *Normal operation*. ``make rates`` and ``make heartbeat`` run the full-length
+cases outside CI.
 
 .. list-table::
    :header-rows: 1
