@@ -204,10 +204,18 @@ ooc-both:
 handoff:
 	bash flow/handoff.sh $(BUILD) $(SEED_8) $(SEED_7) $$(git rev-parse --short HEAD)
 
-# Every result from committed files. Place and route goes first, since it takes longest
-full: pnr-both test long rates heartbeat fourstate netlist coverage model tracker-target rgmii-window ooc-both
-	$(MAKE) handoff
-	@echo "make full: done"
+# Every result from committed files. Place and route starts first and outside the job
+# slots, since it takes longest and would otherwise wait for a free slot
+FULL_STAGES = test long rates heartbeat fourstate netlist coverage model tracker-target rgmii-window ooc-both
+full: synth
+	status=0; \
+	MAKEFLAGS= $(MAKE) pnr-both > $(BUILD)/pnr-both.log 2>&1 & pnr=$$!; \
+	$(MAKE) -k $(FULL_STAGES) || status=1; \
+	wait $$pnr || status=1; \
+	tail -n 40 $(BUILD)/pnr-both.log; \
+	$(MAKE) handoff || status=1; \
+	echo "make full: done, status $$status"; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pack $(BUILD)/pnr-*

@@ -7,9 +7,9 @@ module ctrl_unit
   parameter int HEARTBEAT_CYCLES = 5_000_000
 ) (
   input  logic               clk,
-  input  logic               por_rst,
   // The crossings also sample the resets of their other side as data
   /* verilator lint_off SYNCASYNCNET */
+  input  logic               por_rst,
   output logic               rst,
 
   // Pins
