@@ -977,15 +977,20 @@ def routed(log_path):
     return passed
 
 
-def plant(out):
-    """Copy the tree, feed one flop straight from another clock, expect a fault."""
-    tree = out / "planted"
+def copy_tree(tree):
+    """Copy the RTL and the file list into a fresh tree, and return its top file."""
     if tree.exists():
         shutil.rmtree(tree)
     (tree / "flow").mkdir(parents=True)
     shutil.copytree(ROOT / "rtl", tree / "rtl")
     shutil.copy(ROOT / "flow/files.py", tree / "flow/files.py")
-    top = tree / "rtl/top/ivus_top.sv"
+    return tree / "rtl/top/ivus_top.sv"
+
+
+def plant(out):
+    """Copy the tree, feed one flop straight from another clock, expect a fault."""
+    tree = out / "planted"
+    top = copy_tree(tree)
     text = top.read_text()
     line = "  assign LED = {cause_present, firing, &lane_locked, ctrl_time[24]};"
     if line not in text:
@@ -1003,12 +1008,7 @@ def plant(out):
 def plant_reset(out):
     """Copy the tree, load a power-on flop from a flop of the eth_tx reset, expect a fault."""
     tree = out / "planted-reset"
-    if tree.exists():
-        shutil.rmtree(tree)
-    (tree / "flow").mkdir(parents=True)
-    shutil.copytree(ROOT / "rtl", tree / "rtl")
-    shutil.copy(ROOT / "flow/files.py", tree / "flow/files.py")
-    top = tree / "rtl/top/ivus_top.sv"
+    top = copy_tree(tree)
     text = top.read_text()
     line = "  assign LED = {cause_present, firing, &lane_locked, ctrl_time[24]};"
     if line not in text:
