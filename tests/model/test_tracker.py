@@ -32,8 +32,7 @@ def frame_envelopes_line(kind, seed, line, scale):
 
 
 @pytest.mark.xfail(strict=True, reason="known issue: the restart loop's integrator keeps a residue of the opposite "
-                                        "errors of an isolated point, so the lag ramps to 4.961 points at 300 points "
-                                        "and 4.133 points at 517.4 points by block 255")
+                                        "errors of an isolated point, so the lag ramps away from 0 up to block 255")
 @pytest.mark.parametrize("depth", [300.0, 517.4])
 def test_tracker_holds_zero_lag_on_a_point(depth):
     print("restarted line from lag 0 on a point scatterer at {} points".format(depth))
@@ -48,7 +47,7 @@ def test_tracker_holds_zero_lag_on_a_point(depth):
 @pytest.mark.parametrize("depth", [
     300.0,
     pytest.param(517.4, marks=pytest.mark.xfail(
-        strict=True, reason="known issue: with the 110-tap code the largest lag is 0.109 points (0.082 at 100 taps)")),
+        strict=True, reason="known issue: the 110-tap code raises the high-band peak, which moves the lag past the bound")),
 ])
 def test_tracking_line_holds_zero_lag_on_a_point(depth, monkeypatch):
     print("tracking line from a zero knot memory on a point scatterer at {} points".format(depth))
@@ -102,7 +101,7 @@ def test_loop_gain_does_not_follow_amplitude():
 
 
 @pytest.mark.xfail(strict=True, reason="known issue: at four times the amplitude the samples and the envelopes "
-                                        "saturate, so the trajectories differ by 0.659 points RMS")
+                                        "saturate, so the trajectories differ")
 def test_loop_gain_at_strut_level():
     assert trajectory_difference(4.0, "line") < 0.25
 
@@ -118,8 +117,7 @@ def test_unnormalised_loop_follows_amplitude():
     assert difference > 1.0
 
 
-@pytest.mark.xfail(strict=True, reason="known issue: RMS lag error of 0.680 to 1.013 points over eight lines "
-                                        "against a 0.25 point target")
+@pytest.mark.xfail(strict=True, reason="known issue: the early-late discriminator alone misses the target")
 @pytest.mark.parametrize("kind", scene.KINDS)
 def test_short_run_meets_target(kind):
     print("{} lines of the {} scene".format(SHORT_LINES, kind))
