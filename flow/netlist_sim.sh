@@ -102,7 +102,7 @@ python3 -m model.vectors "tests/cases/$CASE.json" "$RUN" || fail "vector writer 
 # the initial values of the flops and memories take about half of the code.
 SIM=$OUT/sim
 TB="rtl/gen/ivus_const_pkg.sv tb/tb_pkg.sv tb/align_pkg.sv tb/pim_model.sv tb/encoder_model.sv tb/rgmii_phy.sv tb/rgmii_host.sv tb/tb_top.sv"
-stamp=$(cat $MODELS "$NETLIST" $TB | sha1sum | cut -d' ' -f1)
+stamp=$(cat $MODELS "$NETLIST" $TB tb/*.svh | sha1sum | cut -d' ' -f1)
 mkdir -p "$SIM"
 if [ ! -x "$SIM/tb_top" ] || [ "$(cat "$SIM/stamp" 2>/dev/null)" != "$stamp" ]; then
   echo "netlist_sim: building with Verilator"

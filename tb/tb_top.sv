@@ -1158,7 +1158,7 @@ module tb_top;
     end
   endfunction
 
-  `include "tb_top_ctrl.svh"
+  `include "tb/tb_top_ctrl.svh"
 
   // Main sequence
   initial begin
@@ -1219,7 +1219,8 @@ module tb_top;
     wait_until($realtime + 1.0e6);
     u_host.send_training(cfg_int("training_frames", TrainingFrames));
     note($sformatf("%0d training frames queued", cfg_int("training_frames", TrainingFrames)));
-    wait (u_host.u_tx.idle());
+    // Poll, because a wait on a function call breaks the coverage build of Verilator 5.046
+    while (!u_host.u_tx.idle()) #(8000.0);
     note("training frames sent");
     wait_for_image();
     fork
