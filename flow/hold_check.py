@@ -233,7 +233,7 @@ def read_cell(node, cells, nets, fail, words, delays, split_pin, edge_port):
 
 
 class Design:
-    def __init__(self, cells, nets):
+    def __init__(self, cells, nets, open_pins=frozenset()):
         self.cells = cells
         self.driver = {}
         self.fanout = {}
@@ -266,7 +266,35 @@ class Design:
                 else:
                     self.comb_into.setdefault((cell.name, sink), []).append(((cell.name, source), low))
                     self.comb_from.setdefault((cell.name, source), []).append(((cell.name, sink), low))
+
+        # Leave out the arcs and checks of clock pins that the placed design leaves
+        # unconnected, such as the unused port clock of a block RAM read as a ROM.
+        # Such a pin never sees an edge. An undriven clock pin that is connected
+        # still fails in clock().
+        clock_pins = {launch[0] for launch in self.launches}
+        clock_pins |= {(cell.name, check[1]) for cell in cells.values() for check in cell.checks}
+        self.open_clocks = sorted(pin for pin in clock_pins & open_pins if pin not in self.driver)
+        dropped = set(self.open_clocks)
+        for clock_pin, output, _, _ in self.launches:
+            if clock_pin in dropped and self.fanout.get(output):
+                raise SdfError(f"output {pin_name(output)} is used, but its clock pin {pin_name(clock_pin)} "
+                               "is unconnected")
+        self.open_arcs = sum(1 for launch in self.launches if launch[0] in dropped)
+        self.launches = [launch for launch in self.launches if launch[0] not in dropped]
+        self.open_checks = 0
+        for cell in cells.values():
+            kept = [check for check in cell.checks if (cell.name, check[1]) not in dropped]
+            self.open_checks += len(cell.checks) - len(kept)
+            cell.checks = kept
         self.launch_outputs = {output for _, output, _, _ in self.launches}
+
+    def open_note(self):
+        """Describe the clock pins left out because the placed design leaves them unconnected."""
+        names = ", ".join(pin_name(pin) for pin in self.open_clocks[:4])
+        more = f" and {len(self.open_clocks) - 4} more" if len(self.open_clocks) > 4 else ""
+        return (f"{len(self.open_clocks)} clock pins unconnected in the placed design, "
+                f"{self.open_arcs} clock-to-output arcs and {self.open_checks} checks left out"
+                + (f": {names}{more}" if names else ""))
 
     def clock(self, pin):
         """Return the clock source pin and the minimum clock arrival at an input pin."""
@@ -430,6 +458,17 @@ def read_tiles(path):
     return tiles
 
 
+def read_open_pins(path):
+    """Return the (cell, port) pins that a nextpnr design file leaves unconnected."""
+    try:
+        top = next(module for module in json.load(open(path))["modules"].values()
+                   if module.get("attributes", {}).get("top"))
+    except (OSError, ValueError, KeyError, StopIteration) as error:
+        raise SdfError(f"{path}: no placed top module ({error})")
+    return frozenset((name, port) for name, cell in top["cells"].items()
+                     for port, bits in cell.get("connections", {}).items() if not bits)
+
+
 def read_taps(path):
     """Return a function that gives the tap tree of a tile and the tile's distance along it."""
     try:
@@ -495,11 +534,12 @@ def launches_within(design, data_pin, starts, limit):
     return found
 
 
-def check(path, margin, skew, insertion, shown, tiles=None, tree=None):
+def check(path, margin, skew, insertion, shown, tiles=None, tree=None, open_pins=frozenset()):
     print(f"hold: reading {path}")
     cells, nets = read_sdf(path)
-    design = Design(cells, nets)
+    design = Design(cells, nets, open_pins)
     checks = sum(len(cell.checks) for cell in cells.values())
+    print(f"hold: {design.open_note()}")
     print(f"hold: {len(cells)} cells, {len(nets)} net arcs, {len(design.launches)} clock-to-output arcs, "
           f"{checks} setup/hold checks")
     print(f"hold: global clock skew margin {skew:.3f} ns between two registers on the global network, "
@@ -727,9 +767,11 @@ def main():
 
     passed = True
     tiles = tree = None
+    open_pins = frozenset()
     if args.placement:
         try:
             tiles = read_tiles(args.placement)
+            open_pins = read_open_pins(args.placement)
             if args.no_taps:
                 print(f"hold: {len(tiles)} placed cells from {args.placement}, full skew between any two tiles, "
                       "none within one tile")
@@ -743,7 +785,8 @@ def main():
             return 1
     for path in args.sdf:
         try:
-            passed = check(path, args.margin, args.skew, args.insertion, args.paths, tiles, tree) and passed
+            passed = check(path, args.margin, args.skew, args.insertion, args.paths, tiles, tree,
+                           open_pins) and passed
         except SdfError as error:
             print(f"hold: ERROR {error}")
             passed = False

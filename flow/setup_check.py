@@ -7,7 +7,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from hold_check import Design, SdfError, count_crossings, pin_name, propagate, read_sdf  # noqa: E402
+from hold_check import Design, SdfError, count_crossings, pin_name, propagate, read_open_pins, read_sdf  # noqa: E402
 
 PLACEMENT_STATEMENTS = ("LOCATE", "IOBUF", "SYSCONFIG", "BANK")
 UNITS = {"HZ": 1e-6, "KHZ": 1e-3, "MHZ": 1.0}
@@ -192,8 +192,9 @@ def check(path, placed_path, lpf_clocks, margin, shown, slacks=None):
     if wrong:
         raise SdfError(f"{path}: {len(wrong)} cells differ in type from {placed_path}, e.g. {wrong[0]}")
 
-    design = Design(cells, nets)
+    design = Design(cells, nets, read_open_pins(placed_path))
     checks = sum(len(cell.checks) for cell in cells.values())
+    print(f"setup: {design.open_note()}")
     print(f"setup: {len(cells)} cells, {len(nets)} net arcs, {len(design.launches)} clock-to-output arcs, "
           f"{checks} setup/hold checks, maximum delays")
     if not design.launches or not checks:

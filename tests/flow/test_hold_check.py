@@ -415,3 +415,40 @@ def test_passing_check_takes_its_tile_skew_for_the_worst_slack(tmp_path):
     assert code == 0, out
     assert "worst slack 0.530 ns" in out
     assert "worst slack without the 0.050 ns margin 0.580 ns" in out
+
+
+def open_clock_case(tmp_path, used):
+    """Return an SDF with a flop whose clock pin has no net, and a placement that leaves it open."""
+    connections = [("clk\\$tr_io/O", "launch/CLK", "500:550:600"),
+                   ("clk\\$tr_io/O", "capture/CLK", "500:550:600"),
+                   ("launch/Q", "capture/DI", "150:170:190")]
+    if used:
+        connections.append(("rom/Q", "launch/DI", "150:170:190"))
+    text = design(connections, [pad(), flop("launch"), flop("capture"), flop("rom")])
+    cells = {name: {"attributes": {"NEXTPNR_BEL": f"X{10 + index}/Y20/SLICEA"},
+                    "connections": {"CLK": [] if name == "rom" else [2]}}
+             for index, name in enumerate(("launch", "capture", "rom"))}
+    path = tmp_path / "placed.json"
+    path.write_text(json.dumps({"modules": {"top": {"attributes": {"top": "1"}, "cells": cells}}}))
+    return text, str(path)
+
+
+def test_undriven_clock_pin_fails_without_placement(tmp_path):
+    text, _ = open_clock_case(tmp_path, used=False)
+    code, out = run(tmp_path, text)
+    assert code == 1, out
+    assert "clock pin rom/CLK is not driven" in out
+
+
+def test_unconnected_clock_pin_is_left_out(tmp_path):
+    text, placed = open_clock_case(tmp_path, used=False)
+    code, out = run(tmp_path, text, "--placement", placed)
+    assert code == 0, out
+    assert "1 clock pins unconnected in the placed design, 1 clock-to-output arcs and 2 checks left out" in out
+
+
+def test_unconnected_clock_pin_with_a_used_output_fails(tmp_path):
+    text, placed = open_clock_case(tmp_path, used=True)
+    code, out = run(tmp_path, text, "--placement", placed)
+    assert code == 1, out
+    assert "output rom/Q is used, but its clock pin rom/CLK is unconnected" in out
