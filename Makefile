@@ -3,11 +3,11 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 BUILD  ?= build
-# Committed seed of each grade, then three others for the release check. With the ctrl_clk
-# resets on the global network, grade 8 seeds 1 and 4 and grade 7 seeds 2, 3 and 4 met
-# every check and the others stalled in routing (runs/pnr-g8, runs/pnr-g7)
+# Committed seed of each grade, then three others for the release check. At 61e0545
+# grade 8 seeds 3 and 4 and grade 7 seeds 1, 3 and 4 met every check, grade 8 seeds 1
+# and 2 stalled in routing and grade 7 seed 2 missed hold on one arc (runs/pnr-g8, runs/pnr-g7)
 SPEED  ?= 8
-SEED_8 ?= 1
+SEED_8 ?= 3
 SEED_7 ?= 3
 SEED   ?= $(SEED_$(SPEED))
 SEEDS  ?= $(SEED) $(filter-out $(SEED),1 2 3 4)
