@@ -333,3 +333,35 @@ synthesis of the flattened image that were not traced. The image packs for the d
 (``make pack``, 43 of 208 DP16KD). No place and route of the whole image was run, so
 the routed ``ctrl_clk`` paths from the loader's block RAMs to the code and weight
 memories are not checked.
+
+Reset and pairing mends: ``61e0545``
+------------------------------------
+
+``make ooc-both`` in ``make full`` on a clean clone of ``61e0545``, seed 1, with the
+place and route of both grades running beside it:
+
+=============== ================== ================== ==================
+Top             Target             Grade 8            Grade 7
+=============== ================== ================== ==================
+``hc_array``    133 MHz            174.95             147.95
+``lc_array``    133 MHz            180.12             152.49
+``hfe``         133 MHz            193.80             156.59
+``lfe``         133 MHz            161.13             141.44
+``tracker``     133 MHz            157.93             138.73
+``env_cordic``  133 MHz            216.12             188.75
+``compounder``  133 MHz            177.62             154.39
+``lane_rx``     133 MHz            209.03             179.63
+``link_window`` 133 MHz            185.74, 267.59     162.36, 230.20
+``link_rx``     133 MHz            160.75, 266.95     140.31, 240.38
+``rec_match``   133 MHz            165.45, 275.63     154.61, 235.13
+``eth_core``    167 MHz            226.91, 227.22     181.72, 203.83
+``proc_chain``  133 MHz            145.67             133.96
+=============== ================== ================== ==================
+
+Two figures give ``link_clk`` and ``proc_clk`` (``link_window``, ``link_rx``),
+``proc_clk`` and ``ctrl_clk`` (``rec_match``), and ``eth_tx_clk`` and ``eth_rx_clk``
+(``eth_core``). Every unit meets its target on both grades on seed 1. The tagged
+pairing and the 16-bit lags of the tracker cost 3% on grade 8 and gave 3% on grade 7.
+The chain as one top routes on grade 8 seed 1 again, and on grade 7 it meets 133 MHz by
+only 0.7%. ``link_rx`` on grade 7 seed 3 gave 132.91 MHz in a run of its own on the
+lane lock change (``runs/ooc-link``), which misses 133 MHz by 0.07%.

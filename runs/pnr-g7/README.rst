@@ -614,3 +614,32 @@ Seed 1 was stopped at 5,400 s with 67,037 arcs left. Seed 2 took 2,913 s here ag
 ``ctrl_clk``). ``make handoff`` placed seed 1 again (473 s), and the placer ended at
 timing cost 9,064 and wire length 294,296, as in the stopped run, with every
 multiplier in its region.
+
+Reset and pairing mends: ``make full`` at ``61e0545``
+-----------------------------------------------------
+
+The same ``make full`` as in ``runs/pnr-g8`` placed and routed grade 7 on all four
+seeds, and every seed routed. The hold and setup checks were repeated with the
+version of ``57cf8b3`` on the routed outputs, because the first version stopped on the
+unconnected port B clocks of the default ROMs.
+
+==== ============ ========== ======== ========== ======= ======= ============ =============
+Seed Routed in    ``proc``   ``link`` ``eth_tx`` RXC     ctrl    Hold, margin Setup slack
+==== ============ ========== ======== ========== ======= ======= ============ =============
+3    2,832 s      112.51     115.15   144.65     162.71  78.46   0.076 ns     1.087 ns
+1    1,967 s      114.80     120.57   157.68     143.20  76.62   0.076 ns     1.017 ns
+4    2,242 s      106.99     113.66   146.37     154.30  79.35   0.076 ns     0.653 ns
+2    1,736 s      110.95     124.53   141.86     164.83  80.35   -0.055 ns    0.951 ns
+==== ============ ========== ======== ========== ======= ======= ============ =============
+
+Seed 2 misses hold on one arc into the tracker's line buffer, -0.055 ns with the
+0.05 ns margin and -0.005 ns without it::
+
+  hold: below margin: u_proc_chain.u_tracker.line_buffer.odd_bank.mem.0.0_DIB15_TRELLIS_FF_Q/M slack -0.055 ns, -0.005 ns without the margin, from u_proc_chain.u_tracker.line_buffer.write_hold_TRELLIS_FF_Q_30/Q, global clock skew 0.450 ns
+
+It is the arc of the known issue: the repair could neither detour it nor move its
+capture register, whose output feeds logic. ``flow/report.py --require-pass`` with
+seed 3 first passes (3 of 4 runs meet every check). The routed crossings of seed 3
+are within every bound (largest 6.18 ns, ``ctrl_clk`` into ``link_clk`` against
+10 ns, and 6.17 ns into ``eth_tx_clk`` against 8 ns), and 6.38 ns against 8 ns on
+seed 4. The placement of seed 3 is in ``61e0545-seed3-placement.png``.
