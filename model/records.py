@@ -17,6 +17,7 @@ COMMAND_CYCLES = commands.COMMAND_SYMBOLS * commands.SYMBOL_BITS
 SYMBOL_CYCLES = commands.SYMBOL_BITS
 LINES_PER_REVOLUTION = 512
 TIME_MASK = (1 << 32) - 1
+TAG_MASK = (1 << 16) - 1
 
 # PIM timing assumed by the model
 PIM_DELAY = 50
@@ -134,6 +135,7 @@ class Sequencer:
 
         self.commands = []
         self.records = []
+        self.armed = 0
         self.skipped = 0
         self.stops = []
         self.last_heartbeat = 0
@@ -255,7 +257,8 @@ class Sequencer:
 
         if self.firing and self.line_valid:
             entry = self.fire_table[self.line]
-            common = {"line": self.line, "rev": self.revolution,
+            self.armed = (self.armed + 1) & TAG_MASK
+            common = {"line": self.line, "rev": self.revolution, "tag": self.armed,
                       "weight_bank": self.weights.active, "spare": 0}
             low = dict(common, band=LOW, code=(entry >> 4) & 7, code_bank=self.lcode.active)
             high = dict(common, band=HIGH, code=entry & 7, code_bank=self.hcode.active)
@@ -341,6 +344,10 @@ class RecordMatcher:
         return queue.popleft()
 
 
+def identity(record):
+    return record["line"], record["rev"], record["tag"]
+
+
 class LineAssembler:
     """Pairs the low and high results of a line; an unpaired or aborted line is dropped."""
 
@@ -354,7 +361,7 @@ class LineAssembler:
     def high_done(self, record, abort=False):
         low = self.low
         self.low = None
-        if low is None or abort or low[1] or (low[0]["line"], low[0]["rev"]) != (record["line"], record["rev"]):
+        if low is None or abort or low[1] or identity(low[0]) != identity(record):
             self.dropped += 1
             return None
         return low[0]

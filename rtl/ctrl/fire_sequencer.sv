@@ -63,7 +63,7 @@ module fire_sequencer
   logic        high_bank, low_bank, fire_weight_bank;
   logic        send_stop, send_low;
   logic        fire_start;
-  logic [2:0]  line_tag;
+  logic [15:0] line_tag;
   record_t     rec_hold;
 
   // Accept a tick unless it comes before the minimum period
@@ -162,11 +162,12 @@ module fire_sequencer
       end
     end
 
-  // Number the lines armed since power-on, so that the two records of a line share
-  // a tag that differs from those of the lines just before and after a ctrl reset
+  // Number the lines armed since power-on, so that the two records of a line share a
+  // tag. At most one line is armed a cycle, so a tag recurs only after 65,536 cycles,
+  // and the tracker releases a low-band result well before that.
   always_ff @(posedge clk or posedge por_rst)
     if (por_rst)          line_tag <= '0;
-    else if (table_rd_en) line_tag <= line_tag + 3'd1;
+    else if (table_rd_en) line_tag <= line_tag + 16'd1;
 
   // Take the record in the cycle in which its command starts on the line, and push it
   // from registers that only power-on clears. The command link finishes a command

@@ -12,7 +12,7 @@ package ivus_pkg;
     logic        code_bank;
     logic        weight_bank;
     logic [31:0] fire_time;
-    logic [2:0]  tag;
+    logic [15:0] tag;
   } record_t;
 
   // Window status on the last beat

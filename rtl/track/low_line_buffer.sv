@@ -40,8 +40,11 @@ module low_line_buffer
   localparam int ENTRIES    = 256;
   localparam int WORD_BITS  = 64;
   localparam int BANK_DEPTH = 2 * ENTRIES / 8;
+  localparam int AGE_BITS   = 15;
 
   logic                          writing;
+  logic [1:0][AGE_BITS:0]        held_age;
+  logic [1:0]                    expired;
   logic                          write_select;
   logic [7:0]                    write_index;
   logic [47:0]                   write_hold;
@@ -98,10 +101,21 @@ module low_line_buffer
     beat_flags   <= lo_flags;
   end
 
+  // Age each full line
+  always_ff @(posedge clk)
+    for (int b = 0; b < 2; b++)
+      if (rst || !held_full[b])         held_age[b] <= '0;
+      else if (!held_age[b][AGE_BITS]) held_age[b] <= held_age[b] + 1'b1;
+
+  for (genvar b = 0; b < 2; b++) begin : g_expired
+    assign expired[b] = held_age[b][AGE_BITS];
+  end
+
   // Mark a line full three cycles after its last point, once its reference is
-  // known, and clear the mark once a pairing has used the line. The next state of
-  // both marks is an output, so that the tracker can register its pairing test a
-  // cycle ahead.
+  // known. Clear the mark once a pairing has used the line, or once the line has
+  // waited 32,768 cycles, long after its own high line would have paired. The next
+  // state of both marks is an output, so that the tracker can register its pairing
+  // test a cycle ahead.
   always_comb begin
     full_next    = held_full;
     writing_next = held_writing;
@@ -109,7 +123,7 @@ module low_line_buffer
       full_next    = '0;
       writing_next = '0;
     end else begin
-      full_next = held_full & ~used;
+      full_next = held_full & ~used & ~expired;
       if (take && lo_first) begin
         full_next[write_select]    = 1'b0;
         writing_next[write_select] = 1'b1;

@@ -317,7 +317,8 @@ module tracker
 
   // Pair the high line with the low line of the same number and tag, comparing a
   // cycle ahead. The test of the held lines is registered from their next state.
-  // The tag tells apart the lines that share a number and revolution across a ctrl reset.
+  // The tag tells apart the lines that share a number and revolution across ctrl
+  // resets, because it recurs only long after the buffer has let a low line go.
   always_comb
     for (int b = 0; b < 2; b++)
       match_now[b] = held_record[b].line == hi_record.line && held_record[b].rev == hi_record.rev

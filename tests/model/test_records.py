@@ -166,6 +166,32 @@ def test_ctrl_reset_is_a_stop_and_keeps_the_stop_number():
     print("ctrl reset: counts as a stop, pre-reset resume refused, firing waits for the index")
 
 
+def test_tag_tells_apart_lines_across_ctrl_resets():
+    sequencer = running()
+    sequencer.tick(START + 1953)
+    sequencer.advance(START + 1953 + 1500)
+    before = [command["record"] for command in fires(sequencer)]
+    sequencer.ctrl_reset(START + 4000)
+    assert sequencer.write(START + 4100, "resume", sequencer.stop_number) == records.OK
+    sequencer.tick(START + 6000, index=True)
+    sequencer.tick(START + 8000)
+    sequencer.advance(START + 9500)
+    after = [command["record"] for command in fires(sequencer)][len(before):]
+
+    # Both records of a line share a tag, and the tag counts on through the reset
+    tags = [record["tag"] for record in before + after]
+    assert tags == [1, 1, 2, 2, 3, 3]
+    assert (before[-1]["line"], before[-1]["rev"]) == (after[-1]["line"], after[-1]["rev"]) == (1, 1)
+
+    # A held low result of line 1 before the reset does not pair with line 1 after it
+    assembler = records.LineAssembler()
+    assembler.low_done(before[-2])
+    assert assembler.high_done(after[-1]) is None and assembler.dropped == 1
+    assembler.low_done(after[-2])
+    assert assembler.high_done(after[-1]) is after[-2]
+    print(f"tags: {tags}, line 1 rev 1 pairs only within its own firing")
+
+
 # Banks
 
 def load_code(bank, time, target, code, taps):

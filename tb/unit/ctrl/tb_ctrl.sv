@@ -511,7 +511,7 @@ module tb_ctrl;
       check(records[i].fire_time == 32'(record_cycles[i]) && records[i].line == 9'(i / 2) &&
             records[i].band == 1'(i % 2) && records[i].rev == 16'd1,
             $sformatf("record %0d fields and fire time", i));
-      check(records[i].tag == records[i ^ 1].tag && (i < 2 || records[i].tag == records[i - 2].tag + 3'd1),
+      check(records[i].tag == records[i ^ 1].tag && (i < 2 || records[i].tag == records[i - 2].tag + 16'd1),
             $sformatf("record %0d tag %0d shared by the line and one more than the line before", i,
                       records[i].tag));
     end

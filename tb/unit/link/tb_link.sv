@@ -173,7 +173,7 @@ module tb_link;
     bit ready_now;
     @(negedge ctrl_clk);
     record_data  = '{line: 9'(line), rev: 16'd1, band: band, code: 3'(line % 8), code_bank: 1'b0,
-                     weight_bank: 1'b0, fire_time: ctrl_time, tag: 3'd0};
+                     weight_bank: 1'b0, fire_time: ctrl_time, tag: 16'd0};
     record_valid = 1'b1;
     do begin
       ready_now = record_ready;

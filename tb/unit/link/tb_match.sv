@@ -90,7 +90,7 @@ module tb_match;
     window_response.write_pointer[0] = 11'd1024;
     @(negedge ctrl_clk);
     record_data  = '{line: 9'd7, rev: 16'd1, band: 1'b0, code: 3'd7, code_bank: 1'b0,
-                     weight_bank: 1'b0, fire_time: ctrl_time, tag: 3'd0};
+                     weight_bank: 1'b0, fire_time: ctrl_time, tag: 16'd0};
     record_valid = 1'b1;
     @(negedge ctrl_clk);
     record_valid = 1'b0;

@@ -139,7 +139,7 @@ module track_chain_tb;
     r.code_bank   = 1'(table_row[i][COL_CBANK]);
     r.weight_bank = 1'(table_row[i][COL_WBANK]);
     r.fire_time   = 32'(table_row[i][COL_TIME]);
-    r.tag         = 3'(table_row[i][COL_TAG]);
+    r.tag         = 16'(table_row[i][COL_TAG]);
     return r;
   endfunction
 
