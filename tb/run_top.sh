@@ -44,7 +44,7 @@ python3 -m model.vectors "tests/cases/$CASE.json" "$OUT" || {
 # Put every package first, since a package must be read before its users
 LIST=$(python3 flow/files.py --sim) || exit 1
 RTL="$(printf '%s\n' $LIST | grep '_pkg\.sv$') $(printf '%s\n' $LIST | grep -v '_pkg\.sv$')"
-TB="tb/tb_pkg.sv tb/align_pkg.sv tb/pim_model.sv tb/encoder_model.sv tb/rgmii_phy.sv tb/rgmii_host.sv tb/tb_top.sv tb/assert/crossing_checks.sv"
+TB="tb/tb_pkg.sv tb/align_pkg.sv tb/pim_model.sv tb/encoder_model.sv tb/rgmii_phy.sv tb/rgmii_host.sv tb/tb_top.sv tb/assert/crossing_checks.sv tb/assert/pairing_checks.sv"
 STAMP=$(cat $RTL $TB tb/*.svh rtl/gen/*.hex 2>/dev/null | sha1sum | cut -d' ' -f1)
 
 # Let one run build at a time

@@ -138,9 +138,9 @@ no record.
      - 32
      - ``ctrl_time`` at the start of the command
    * - ``tag``
-     - 3
-     - low three bits of the number of lines armed since power-on, the same in
-       both records of a line
+     - 16
+     - low 16 bits of the number of lines armed since power-on, the same in both
+       records of a line
 
 The processing side sorts records into one queue per band, eight records deep. A
 record that finds its queue full pushes out the oldest, which is counted as stale.
@@ -162,11 +162,19 @@ is ever younger than the limit, so the oldest remaining record is always the rig
 one.
 
 The tracker pairs each high-band line with the low-band result of the same line,
-revolution and tag, and each low-band result pairs at most once. The tag tells apart
-the lines that share a number and revolution on either side of a ctrl reset. A
-high-band window without that low-band result, or with an aborted window in either
-band, is dropped before the line memory and counted, and the next
-line restarts its tracker from ``LAG_INIT`` with the ``restarted`` flag. While the
+revolution and tag, and each low-band result pairs at most once. A low-band result
+that no high-band line has taken is released 32,768 ``proc_clk`` cycles (327.68 µs)
+after its last point. Its own high-band line reaches the tracker less than 100 µs
+after that point, because the high-band FIRE follows the low-band FIRE by 19.54 µs
+and a window that starts more than 925 cycles after its FIRE finds no record. At
+most one line is armed per ``ctrl_clk`` cycle, so two lines with the same tag are
+armed at least 65,536 cycles (1.31 ms) apart, and a held result is released before
+a later line with its tag can reach the tracker. The tag thus tells apart the lines
+that share a number and revolution on either side of ctrl resets, however many
+windows are lost between them. A high-band window without its low-band result, or
+with an aborted window in either band, is dropped before the line memory and
+counted, and the next line restarts its tracker from ``LAG_INIT`` with the
+``restarted`` flag. While the
 PIM starts every window within its assumed delay, a lost or dropped window therefore
 costs exactly one line, and it never shifts the number, code or bank of a later line.
 A window that the PIM holds longer can also cost the next line, as described under
