@@ -866,7 +866,7 @@ before it was built. Its findings are numbered L1 to L4.
 Faults found in the built image
 -------------------------------
 
-Seven faults were found later by working cases through the built image at its pins,
+Eight faults were found later by working cases through the built image at its pins,
 and the reset-load case through its netlist. Each was mended at its cause, and the
 case that shows it fails on the image before the mend (``doc/verification.rst``).
 
@@ -924,8 +924,8 @@ case that shows it fails on the image before the mend (``doc/verification.rst``)
      - Revolutions of two lines with ctrl resets between them: line 1 of revolution 1
        was compounded with a low-band result of an earlier firing of the same line
        and revolution.
-     - Records carry a 3-bit tag counted over lines since power-on. The tracker pairs
-       on line, revolution and tag, and a low-band line that has paired is no longer
+     - Records carry a tag counted over lines since power-on. The tracker pairs on
+       line, revolution and tag, and a low-band line that has paired is no longer
        offered.
      - ``make ctrl-resets`` (``ci_ctrl_pairing``), track unit case *repeat*
      - passes
@@ -947,4 +947,19 @@ case that shows it fails on the image before the mend (``doc/verification.rst``)
        their Ethernet clocks. Each crossing side takes the other side's reset through
        a synchroniser of its own clock (``reset_hold``).
      - ``make cdc`` reset check, with a planted reset load that must fail
+     - passes
+   * - F8
+     - high
+     - A ctrl reset after the high-band FIRE of a line 1, only the low-band window of
+       the next line 1, six lines with only their high-band windows, a second ctrl
+       reset and two more such lines: the last line 1, the eighth line armed after
+       the first, was compounded with the low-band result of the first. The 3-bit tag
+       had wrapped, and the result stayed held until a new low line was written into
+       its buffer.
+     - The tag holds 16 bits, and the low line buffer releases a result 32,768
+       ``proc_clk`` cycles after its last point. At most one line is armed per
+       ``ctrl_clk`` cycle, so a tag recurs only 1.31 ms later.
+     - ``make ctrl-resets`` (``ci_held_low``), the pairing check of every top-level
+       run, track unit cases *tag* and *release*, model test of tags across a ctrl
+       reset
      - passes

@@ -546,6 +546,13 @@ ring write and read pointer, time high half, transmit time, and the write and re
 checks of the other 18 FIFO and handshake crossings) share their check module with a
 row above and were not failed one by one.
 
+The pairing check in ``tb/assert/pairing_checks.sv`` stops a run when a pairing takes
+a low-band result 10,000 ``proc_clk`` cycles or more after its last point, since the
+release of a held result after 32,768 cycles relies on a much shorter wait, and prints
+the largest age at the end. With the limit lowered to 100 cycles
+(``+held_age_limit=100``), ``smoke`` failed at ``210b855`` at its first pairing,
+499.94 µs into the run, at an age of 198 cycles.
+
 Ethernet domain reset checks seen to fail
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
