@@ -10,9 +10,10 @@ ROOT = pathlib.Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT))
 
 from model import constants as c  # noqa: E402
-from model import dsp, scene  # noqa: E402
+from model import dsp, records, scene  # noqa: E402
 
 LINES_PER_REVOLUTION = 512
+RELEASE_CYCLES = 32768
 
 
 # Line plans, one dict per high-band line in firing order
@@ -53,6 +54,21 @@ def case_plans():
              (0, {}), (1, {"has_low": False}), (1, {"has_high": False}), (1, {})]
     cases["repeat"] = [dict(kind="layered", seed=20 + index, line=line, **dict({"rev": 1}, **extra))
                        for index, (line, extra) in enumerate(steps)]
+
+    # A held low line and high lines of its number and revolution whose tags differ
+    # from its own above bit 2, then its own tag twice, then a line of its own
+    tag = 0x1235
+    cases["tag"] = (plan("layered", 30, [140], rev=3, tag=tag, has_high=False)
+                    + [dict(kind="layered", seed=31 + index, line=140, rev=3, tag=other, has_low=False)
+                       for index, other in enumerate([tag + 8, tag + 256, tag ^ 0x8000, tag, tag])]
+                    + plan("layered", 36, [141], rev=3, tag=tag + 1))
+
+    # High lines held back from their own low lines just inside and just past the
+    # release. The buffer marks a line full three cycles after its last point and
+    # counts from there, so the tracker pairs up to 32,771 cycles, and 32,700 and
+    # 32,900 stay clear of that on either side.
+    cases["release"] = (plan("layered", 40, [150], high_wait=32700) + plan("layered", 40, [151], high_wait=32900)
+                        + plan("layered", 40, [152]))
     return cases
 
 
@@ -99,6 +115,7 @@ def line_vectors(name, lines, folder):
         chain.config["weights"] = np.stack([chain.config["weights"][0], bank1])
 
     rows, low_out, high_out, aligned_out, points_out, lag_out, knot_out = [], [], [], [], [], [], []
+    held = []
     rev = 1
     previous = None
     for index, item in enumerate(lines):
@@ -106,11 +123,11 @@ def line_vectors(name, lines, folder):
             rev += 1
         previous = item["line"]
         rev = item.get("rev", rev)
-        tag = (index + 1) % 8
+        tag = item.get("tag", index + 1) & records.TAG_MASK
         has_high = item.get("has_high", True)
         made = scene.make_line(item["kind"], item["seed"], item["line"], item["line"] % 8, (item["line"] + 3) % 8,
                                scale=item.get("scale", 1.0))
-        record = {"line": item["line"], "rev": rev, "code": item["line"] % 8,
+        record = {"line": item["line"], "rev": rev, "code": item["line"] % 8, "tag": tag,
                   "code_bank": item.get("code_bank", 0), "weight_bank": item.get("weight_bank", 0)}
         low_record = dict(record, code=(item["line"] + 3) % 8)
         chain.config["kp"] = item.get("kp", c.KP_DEFAULT)
@@ -123,11 +140,28 @@ def line_vectors(name, lines, folder):
         if item.get("low_divide"):
             low.envelope = low.envelope // item["low_divide"]
         has_low = item.get("has_low", True)
+        if has_low:
+            held.append(low)
+
+        # Let every held low line go before a high line held back past the release,
+        # since none is younger than the latest low line. The other plans take far
+        # less time than the release.
+        high_wait = item.get("high_wait", 0)
+        if high_wait >= RELEASE_CYCLES:
+            held = []
+
+        # Pair with a held low line of the same number, revolution and tag, once
+        paired = None
+        if has_high:
+            paired = next((held_low for held_low in held
+                           if records.identity(held_low.record) == records.identity(record)), None)
+            if paired is not None:
+                held.remove(paired)
         flags = (1 if item.get("hi_parity") else 0) | (2 if item.get("lo_parity") else 0)
         aborted = item.get("hi_aborted", False) or item.get("lo_aborted", False)
         if has_high:
             high_env = chain.high_envelope(made["high"], record)
-            result = chain.high(made["high"], record, low if has_low else None, flags, aborted)
+            result = chain.high(made["high"], record, paired, flags, aborted)
         else:
             high_env = np.zeros(c.POINTS, np.int64)
             result = dsp.LineResult(np.zeros(c.POINTS, np.uint16), {"flags": 0, "lag0": 0, "codes": 0},
@@ -140,7 +174,8 @@ def line_vectors(name, lines, folder):
                      int(item.get("hi_aborted", False)), int(item.get("hi_parity", False)),
                      chain.config["kp"], chain.config["ki"], chain.config["lag_init"],
                      int(item.get("low_late", False)), tag, int(has_high), int(result.dropped),
-                     result.header["flags"], result.header["lag0"], result.header["codes"]])
+                     result.header["flags"], result.header["lag0"], result.header["codes"],
+                     int(has_high and paired is None), high_wait])
         low_out.extend(int(v) for v in low.envelope)
         high_out.extend(int(v) for v in high_env)
         if result.dropped:
@@ -157,10 +192,11 @@ def line_vectors(name, lines, folder):
             prediction = [max(-c.KNOT_LIMIT, min(c.KNOT_LIMIT, dsp.saturate(k + r, c.KNOT_BITS)))
                           for k, r in zip(memory.lag, memory.rate)]
             knot_out.append([1] + prediction + [int(v) for v in memory.rate] + [memory.age])
-        state = "tracked" if not result.dropped else "dropped" if has_high else "low only"
-        print("make_vectors: {} line {:3d} rev {} {} flags {:x} lag0 {:6d} high max {:5d} low max {:5d}".format(
-            name, item["line"], rev, state, result.header["flags"],
-            result.header["lag0"], int(np.max(high_env)), int(np.max(low.envelope))))
+        state = ("low only" if not has_high else "unpaired" if paired is None
+                 else "dropped" if result.dropped else "tracked")
+        print("make_vectors: {} line {:3d} rev {} tag {:04x} {} flags {:x} lag0 {:6d} high max {:5d} low max {:5d}"
+              .format(name, item["line"], rev, tag, state, result.header["flags"],
+                      result.header["lag0"], int(np.max(high_env)), int(np.max(low.envelope))))
 
     folder.mkdir(parents=True, exist_ok=True)
     with open(folder / "lines.txt", "w") as out:

@@ -67,7 +67,7 @@ run_tb() {
     return 2
   fi
   timeout 600 "$out/$name/$tb" "$@" > "$log" 2>&1
-  grep -E "^(ERROR|PASS|FAIL)|waiting|shortest|for their lag|for its lag|points queued" "$log" | head -8
+  grep -E "^(ERROR|PASS|FAIL)|waiting|shortest|for their lag|for its lag|points queued|last low point" "$log" | head -8
   grep -q "^PASS $tb" "$log"
 }
 
@@ -78,7 +78,7 @@ for stall in 0 30; do
 done
 
 # Tracker and compounder at the array pace, every case
-for case in carry knots drift gap strut saturate edge beyond dim missing late flags weights settings repeat; do
+for case in carry knots drift gap strut saturate edge beyond dim missing late flags weights settings repeat tag release; do
   run_tb track_chain_tb "${case}_pace3" +vectors="$vectors/$case" +pace=3
   record $? "$case at one point per three cycles"
 done
@@ -118,7 +118,7 @@ fields = rows[line].split()
 if path.endswith(".hex"):
     fields[0] = "{:04x}".format(int(fields[0], 16) ^ 1)
 elif path.endswith("lines.txt"):
-    fields[-3] = str(int(fields[-3]) ^ 1)
+    fields[19] = str(int(fields[19]) ^ 1)
 elif path.endswith("knots.txt"):
     fields[1] = str(int(fields[1]) + 1)
 else:

@@ -18,15 +18,19 @@ module track_chain_tb;
   localparam int COL_TIME = 6, COL_HAS_LOW = 7, COL_LO_ABORT = 8, COL_LO_PARITY = 9;
   localparam int COL_HI_ABORT = 10, COL_HI_PARITY = 11, COL_KP = 12, COL_KI = 13, COL_LAG_INIT = 14;
   localparam int COL_LATE = 15, COL_TAG = 16, COL_HAS_HIGH = 17, COL_DROPPED = 18, COL_FLAGS = 19;
-  localparam int COL_LAG0 = 20, COL_CODES = 21;
-  localparam int COLUMNS = 22;
+  localparam int COL_LAG0 = 20, COL_CODES = 21, COL_UNPAIRED = 22, COL_HIGH_WAIT = 23;
+  localparam int COLUMNS = 24;
 
-  logic clk = 1'b0;
-  logic ctrl_clk = 1'b0;
-  logic rst = 1'b1;
+  logic   clk = 1'b0;
+  logic   ctrl_clk = 1'b0;
+  logic   rst = 1'b1;
+  longint cycle = 0;
 
   always #5  clk = !clk;
   always #10 ctrl_clk = !ctrl_clk;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
 
   // Stimulus and expected values
   string       folder;
@@ -168,6 +172,9 @@ module track_chain_tb;
   bit high_started [MAX_LINES];
   bit high_done [MAX_LINES];
 
+  // Clock edge that took the last point of the latest low line
+  longint low_end = 0;
+
   // Drive after the falling edge and check ready once the inputs have settled
   task automatic send_low(int i);
     for (int e = 0; e < LOWS; e++) begin
@@ -186,6 +193,7 @@ module track_chain_tb;
       end
       @(posedge clk);
       if (e == LOWS / 2) low_half[i] = 1;
+      if (e == LOWS - 1) low_end = cycle;
       @(negedge clk);
       lo_valid = 1'b0;
       repeat (LOW_PACE - 2) @(negedge clk);
@@ -194,12 +202,29 @@ module track_chain_tb;
 
   task automatic send_high(int i);
     int gap;
+    longint hold = table_row[i][COL_HIGH_WAIT];
+    longint start = low_end + hold;
+
+    // Hold the line back so that its first point is offered at the given clock
+    // edge after the last low point. A value driven after a falling edge is
+    // sampled at the edge that the cycle count then gives.
+    if (hold != 0) wait (cycle >= start);
+
     lag_init = 16'(table_row[i][COL_LAG_INIT]);
     loop_kp  = 16'(table_row[i][COL_KP]);
     loop_ki  = 16'(table_row[i][COL_KI]);
     high_started[i] = 1;
     for (int d = 0; d < POINTS; d++) begin
       @(negedge clk);
+      if (d == 0 && hold != 0) begin
+        if (cycle != start) begin
+          $display("ERROR line %0d: first point offered %0d cycles after the last low point, planned %0d", i,
+                   cycle - low_end, hold);
+          errors++;
+        end
+        $display("track_chain_tb: line %0d first point offered %0d cycles after the last low point", i,
+                 cycle - low_end);
+      end
       hi_valid  = 1'b1;
       hi_first  = d == 0;
       hi_last   = d == POINTS - 1;
@@ -276,6 +301,26 @@ module track_chain_tb;
     end
 
 
+  // Check the tracker's unpaired mark on every line result
+  int done_line = 0;
+  bit unpaired_seen [MAX_LINES];
+
+  always @(posedge clk)
+    if (!rst && done_valid) begin
+      if (done_line >= highs) begin
+        $display("ERROR line result after the last line");
+        errors++;
+      end else begin
+        automatic int i = high_rows[done_line];
+        unpaired_seen[i] = done_unpaired;
+        if (done_unpaired != table_row[i][COL_UNPAIRED][0]) begin
+          $display("ERROR line %0d: unpaired %b, model %0d", i, done_unpaired, table_row[i][COL_UNPAIRED]);
+          errors++;
+        end
+      end
+      done_line++;
+    end
+
   // Monitor the line memory port
   int lm_line = 0;
   int lm_point = 0;
@@ -300,6 +345,7 @@ module track_chain_tb;
     if (!rst && (lm_commit || lm_discard)) begin
       automatic int i = high_rows[lm_line];
       automatic logic [15:0] codes;
+      automatic string state;
       codes = {6'd0, lm_header.weight_bank, lm_header.code_bank, 1'b0, lm_header.low_code, 1'b0, lm_header.high_code};
       if (lm_point != POINTS) begin
         $display("ERROR line %0d: %0d points before the end of line", i, lm_point);
@@ -319,8 +365,9 @@ module track_chain_tb;
                  table_row[i][COL_TIME]);
         errors++;
       end
-      $display("track_chain_tb: line %0d (%0d) %s, %0d point mismatches", table_row[i][COL_LINE], i,
-               lm_commit ? "committed" : "discarded", lm_mismatch);
+      state = lm_commit ? "committed" : unpaired_seen[i] ? "discarded as unpaired" : "discarded";
+      $display("track_chain_tb: line %0d (%0d) %s, %0d point mismatches", table_row[i][COL_LINE], i, state,
+               lm_mismatch);
       lm_line++;
       lm_point = 0;
       lm_mismatch = 0;
@@ -451,6 +498,10 @@ module track_chain_tb;
     end
     if (knot_line != highs) begin
       $display("ERROR %0d of %0d lines finished in the tracker", knot_line, highs);
+      errors++;
+    end
+    if (done_line != highs) begin
+      $display("ERROR %0d of %0d line results from the tracker", done_line, highs);
       errors++;
     end
     if (lm_line != highs) begin

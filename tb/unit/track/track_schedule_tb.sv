@@ -27,7 +27,7 @@ module track_schedule_tb;
   localparam int COL_TIME = 6, COL_HAS_LOW = 7, COL_LO_ABORT = 8, COL_LO_PARITY = 9;
   localparam int COL_HI_ABORT = 10, COL_HI_PARITY = 11, COL_KP = 12, COL_KI = 13, COL_LAG_INIT = 14;
   localparam int COL_TAG = 16, COL_DROPPED = 18, COL_FLAGS = 19, COL_LAG0 = 20, COL_CODES = 21;
-  localparam int COLUMNS = 22;
+  localparam int COLUMNS = 24;
 
   // Low points still to come when a held high line starts to arrive, one per line in turn
   localparam int HOLDS = 8;
