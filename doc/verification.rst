@@ -135,7 +135,10 @@ Checks seen to fail
        changed smoothing shift and a changed overflow test each fail. On the tracker
        of ``3f9fb49`` the case ``beyond`` fails at block 0 (lag 8192 against 20000),
        and ``repeat`` commits two lines that the model drops and compounds a third
-       with the wrong low line.
+       with the wrong low line. A line buffer that keeps a low line for 2^24 cycles
+       fails ``release``, whose high line 32,900 cycles after its low line then
+       pairs. A tag compare of three bits fails ``tag``, whose high line with a tag
+       8 higher than the held low line's then pairs.
    * - Ethernet
      - A flipped expected point fails. An inter-packet gap of 11 bytes, an urgent age
        of 9,000 cycles, a wrong CRC polynomial, a ring that never fills, a missing

@@ -38,13 +38,15 @@ rm -rf "$vectors"
 python3 tb/unit/track/make_vectors.py "$vectors"
 record $? "vectors"
 
-# Build the testbenches, a variant on its own copy of the tracker
+# Build the testbenches, a variant on its own copy of the tracker or line buffer
 build() {
-  local tb=$1 name=${2:-$1} tracker=${3:-rtl/track/tracker.sv}
+  local tb=$1 name=${2:-$1} tracker=${3:-rtl/track/tracker.sv} buffer=${4:-rtl/track/low_line_buffer.sv}
+  local sources=${track/rtl\/track\/tracker.sv/$tracker}
+  sources=${sources/rtl\/track\/low_line_buffer.sv/$buffer}
   echo "track: building $name"
   rm -rf "${out:?}/$name"
   verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module "$tb" \
-    -Mdir "$out/$name" -o "$tb" $packages ${track/rtl\/track\/tracker.sv/$tracker} "tb/unit/track/$tb.sv" \
+    -Mdir "$out/$name" -o "$tb" $packages $sources "tb/unit/track/$tb.sv" \
     > "$out/$name.build.log" 2>&1
   local status=$?
   [ $status -eq 0 ] || tail -20 "$out/$name.build.log"
@@ -196,6 +198,37 @@ if [ "$(diff rtl/track/tracker.sv "$restart" | grep -c '^>')" -eq 9 ]; then
 else
   echo "track: the restart loop reads of rtl/track/tracker.sv were not found"
   record 1 "held line starts fail on a stale restart lag"
+fi
+
+# Plant a line buffer that holds a low line for 2^24 cycles and a tag compare of
+# three bits, the width the record had before. The high line of release must
+# then pair after 32,900 cycles, and one of tag with the tag 8 higher.
+keep=$out/variants/low_line_buffer_no_release.sv
+sed -e "s/^  localparam int AGE_BITS   = 15;$/  localparam int AGE_BITS   = 24;/" rtl/track/low_line_buffer.sv > "$keep"
+short=$out/variants/tracker_short_tag.sv
+sed -e "s/ && held_record\[b\]\.tag == hi_record\.tag;$/ \&\& held_record[b].tag[2:0] == hi_record.tag[2:0];/" \
+    rtl/track/tracker.sv > "$short"
+
+if [ "$(diff rtl/track/low_line_buffer.sv "$keep" | grep -c '^>')" -eq 1 ]; then
+  build track_chain_tb track_chain_tb-keep rtl/track/tracker.sv "$keep"
+  run_tb track_chain_tb-keep bad_no_release +vectors="$vectors/release" +pace=3
+  [ $? -eq 1 ] && grep -q "^FAIL track_chain_tb" "$out/bad_no_release.log" \
+    && grep -q "^ERROR line 1: unpaired 0, model 1" "$out/bad_no_release.log"
+  record $? "release fails on a line buffer that keeps its low line"
+else
+  echo "track: the age width of rtl/track/low_line_buffer.sv was not found"
+  record 1 "release fails on a line buffer that keeps its low line"
+fi
+
+if [ "$(diff rtl/track/tracker.sv "$short" | grep -c '^>')" -eq 1 ]; then
+  build track_chain_tb track_chain_tb-short "$short"
+  run_tb track_chain_tb-short bad_short_tag +vectors="$vectors/tag" +pace=3
+  [ $? -eq 1 ] && grep -q "^FAIL track_chain_tb" "$out/bad_short_tag.log" \
+    && grep -q "^ERROR line 1: unpaired 0, model 1" "$out/bad_short_tag.log"
+  record $? "tag fails on a tag compare of three bits"
+else
+  echo "track: the tag compare of rtl/track/tracker.sv was not found"
+  record 1 "tag fails on a tag compare of three bits"
 fi
 
 echo "track: $passed passed, $failed failed"
