@@ -255,6 +255,9 @@ in ``model/vectors.py``.
      - ``true`` to poll the lane status through the start-up sweep
    * - ``arp_bursts``
      - pairs of ARP requests from two other hosts, see *CI start-up and ARP case*
+   * - ``counters``
+     - ``true`` to compare the drop counters 0x00A0 to 0x00A5 with the model at the
+       end, accepted only with dropped and back-to-back windows and ctrl resets
 
 Each fault names its kind and the line it acts on.
 
@@ -265,8 +268,9 @@ Each fault names its kind and the line it acts on.
      - Fields
      - Effect
    * - ``drop_window``
-     - ``line``, ``band``
-     - the PIM does not send that window
+     - ``line``, ``band``, ``by_tick``
+     - the PIM does not send that window, of every firing of that line number, or with
+       ``by_tick`` only of the firing of tick ``line``
    * - ``flip_band``
      - ``line``, ``band``, ``group``, ``lane``, ``packet``
      - the PIM inverts a band bit before it forms the parity, never in the start packet
@@ -337,8 +341,13 @@ name overrides a setting. Repeated keys form a list.
      - link clock offset and ramp, jitter and lane delays
    * - ``windows``, ``datagrams``
      - counts of ``windows.txt`` and ``expected.txt``, checked at the start
-   * - ``drop_window``
-     - ``line:band`` of a window that the PIM does not send
+   * - ``drop_window``, ``drop_window_tick``
+     - ``line:band`` of a window that the PIM does not send, and ``tick:band`` of a
+       window that it does not send in that tick's firing only
+   * - ``unpaired_line``
+     - ``tick:line:rev:unsent`` of a line that the writer drops for lack of its
+       low-band result, ``unsent`` 1 where the PIM never sent that window. The
+       testbench names that firing when such a line arrives
    * - ``flip_band``, ``parity_error``
      - ``line:band:group:lane:packet`` of a band bit inverted before the parity is formed,
        or of a sent parity bit inverted

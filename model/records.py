@@ -1,5 +1,6 @@
 # Firing sequencer, safety and record matching
 
+from bisect import bisect_right
 from collections import deque
 
 from model import commands
@@ -341,6 +342,17 @@ class RecordMatcher:
         return queue.popleft()
 
 
+def same_firing(low, high):
+    """Tell whether a low-band and a high-band record come from the firing of one tick.
+
+    Lines that share a number and revolution on either side of a ctrl reset are told apart
+    by their FIRE times, since a line's high-band FIRE follows its low-band FIRE by less
+    than the minimum line period.
+    """
+    return ((low["line"], low["rev"]) == (high["line"], high["rev"])
+            and ((high["fire_time"] - low["fire_time"]) & TIME_MASK) < MIN_PERIOD)
+
+
 class LineAssembler:
     """Pairs the low and high results of a line; an unpaired or aborted line is dropped."""
 
@@ -354,16 +366,18 @@ class LineAssembler:
     def high_done(self, record, abort=False):
         low = self.low
         self.low = None
-        if low is None or abort or low[1] or (low[0]["line"], low[0]["rev"]) != (record["line"], record["rev"]):
+        if low is None or abort or low[1] or not same_firing(low[0], record):
             self.dropped += 1
             return None
         return low[0]
 
 
-def run_lines(sequencer, ticks, lost_windows=(), aborted_windows=(), extra=None, held_windows=None):
+def run_lines(sequencer, ticks, lost_windows=(), aborted_windows=(), extra=None, held_windows=None,
+              lost_firings=()):
     """Run ticks through the sequencer, the PIM windows and the matching.
 
-    ticks is a list of (time, index). lost_windows and aborted_windows hold (line, band).
+    ticks is a list of (time, index). lost_windows and aborted_windows hold (line, band),
+    and lost_firings holds (tick, band) of windows lost in the firing of one tick only.
     held_windows maps (line, band) to the cycles by which the PIM holds that window.
     extra(sequencer, time) is called before each tick for register writes or causes.
     Returns the paired lines as (low record, high record), the matcher, the assembler and
@@ -378,10 +392,12 @@ def run_lines(sequencer, ticks, lost_windows=(), aborted_windows=(), extra=None,
     matcher = RecordMatcher()
     assembler = LineAssembler()
     events = []
+    tick_times = [time for time, _ in ticks]
     for record in sequencer.records:
         events.append((record["fire_time"], 0, "record", record))
         key = (record["line"], record["band"])
-        if key not in lost_windows:
+        tick = bisect_right(tick_times, record["fire_time"]) - 1
+        if key not in lost_windows and (tick, record["band"]) not in lost_firings:
             start = record["fire_time"] + COMMAND_CYCLES + PIM_DELAY + LINK_LATENCY
             start += (held_windows or {}).get(key, 0)
             events.append((start, 1, "window", record))

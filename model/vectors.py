@@ -146,7 +146,10 @@ def load_case(path):
 
     A fault's line counts ticks from the first index tick, so it can lie in a later
     revolution. The PIM and the matching know windows by line number only, so a packet
-    fault or a lost line must not have its number fired in two revolutions.
+    fault or a lost line must not have its number fired in two revolutions. A drop_window
+    with "by_tick": true is the exception: the PIM ignores only the FIRE of that band on
+    tick L, so its line number may fire again, also in the same revolution after a ctrl
+    reset.
     """
     case = dict(DEFAULTS)
     case.update(json.loads(Path(path).read_text()))
@@ -168,6 +171,8 @@ def check_case(case):
             raise ValueError(f"{fault['kind']} on line {fault['line']} is outside lines {case['first_line']} to {last}")
         if fault["kind"] == "back_to_back" and fault.get("band") not in (records.LOW, records.HIGH):
             raise ValueError("back_to_back needs a band")
+        if "by_tick" in fault and (fault["kind"] != "drop_window" or not isinstance(fault["by_tick"], bool)):
+            raise ValueError(f"by_tick is true or false, and only on drop_window, not on {fault['kind']}")
         if fault["kind"] == "flip_band" and _place(fault) == (0, 0, 0):
             raise ValueError("a band flip in the start packet would refile the window; not supported")
         if fault["kind"] == "lane_hold":
@@ -205,9 +210,11 @@ def check_case(case):
     _check_code_steps(case)
     _check_arp_bursts(case)
 
-    # Predict the counters only where no reset clears them and no window is aborted or flagged
-    if case["counters"] and any(fault["kind"] not in ("drop_window", "back_to_back") for fault in case["faults"]):
-        raise ValueError("counters are checked only with dropped and back-to-back windows")
+    # Predict the counters only where no reset clears them and no window is aborted or flagged.
+    # A ctrl reset keeps the proc counters and loses no window.
+    if case["counters"] and any(fault["kind"] not in ("drop_window", "back_to_back", "ctrl_reset")
+                                for fault in case["faults"]):
+        raise ValueError("counters are checked only with dropped and back-to-back windows and ctrl resets")
 
 
 def _check_ctrl_resets(case):
@@ -562,7 +569,7 @@ def _apply(sequencer, time, name, cause):
             raise ValueError(f"commit of {cause} bank 1 refused at cycle {time}")
 
 
-def _sequence(case, ticks, actions, lost=(), aborted=(), held=None):
+def _sequence(case, ticks, actions, lost=(), aborted=(), held=None, lost_firings=()):
     sequencer = records.Sequencer(fire_table(case))
     pending = list(actions)
 
@@ -571,7 +578,7 @@ def _sequence(case, ticks, actions, lost=(), aborted=(), held=None):
             _apply(sequencer, *pending.pop(0))
 
     lines, matcher, assembler, matched = records.run_lines(sequencer, ticks, lost, aborted, extra=act,
-                                                           held_windows=held)
+                                                           held_windows=held, lost_firings=lost_firings)
     return sequencer, lines, matcher, assembler, matched
 
 
@@ -697,7 +704,7 @@ def _hit_lines(case, ticks, windows, hits):
     return lost, unsent
 
 
-def _back_to_back(case, windows):
+def _back_to_back(case, windows, ticks):
     """Return the PIM delay in ns of each held window, the same delays in cycles by window
     and the windows that follow the held ones.
 
@@ -709,7 +716,7 @@ def _back_to_back(case, windows):
     cycles = {}
     followers = set()
     order = sorted(windows, key=lambda record: record["fire_time"])
-    dropped = {(fault["line"], fault["band"]) for fault in _faults(case, "drop_window")}
+    dropped = {(record["line"], record["band"]) for record in windows if _dropped_firing(case, ticks, record)}
     for fault in _faults(case, "back_to_back"):
         held = [index for index, record in enumerate(order)
                 if (record["line"], record["band"]) == (fault["line"], fault["band"])]
@@ -750,23 +757,30 @@ def plan(case):
     for record in sequencer.records:
         revolutions.setdefault(record["line"], set()).add(record["rev"])
     numbers = [(f"{fault['kind']} on tick {fault['line']}", fault["line"] % records.LINES_PER_REVOLUTION)
-               for fault in case["faults"] if fault["kind"] in PACKET_FAULTS]
+               for fault in case["faults"] if fault["kind"] in PACKET_FAULTS and not fault.get("by_tick")]
     numbers += [(f"lost line {line}", line) for line in sorted(hit | unsent)]
     for name, line in numbers:
         if len(revolutions.get(line, ())) > 1:
             raise ValueError(f"{name}: line {line} fires in more than one revolution")
 
+    # Refuse a dropped window that is never fired, since the drop would then test nothing
+    for fault in _faults(case, "drop_window"):
+        if not any(_dropped_firing(case, ticks, record, [fault]) for record in sequencer.records):
+            raise ValueError(f"drop_window on tick {fault['line']} band {fault['band']} finds no FIRE to ignore")
+
     # Lose the window that follows a held one without an idle group
-    held, cycles, lost = _back_to_back(case, sequencer.records)
+    held, cycles, lost = _back_to_back(case, sequencer.records, ticks)
+    lost_firings = {(fault["line"], fault["band"]) for fault in _faults(case, "drop_window") if fault.get("by_tick")}
     for fault in case["faults"]:
         key = (fault["line"] % records.LINES_PER_REVOLUTION, fault.get("band"))
-        if fault["kind"] == "drop_window":
+        if fault["kind"] == "drop_window" and not fault.get("by_tick"):
             lost.add(key)
         elif fault["kind"] == "parity_error" and _place(fault) == (0, 0, 0):
             lost.add(key)
     aborted = {(line, band) for line in hit for band in (records.LOW, records.HIGH)}
 
-    sequencer, lines, matcher, assembler, matched = _sequence(case, ticks, actions, lost, aborted, cycles)
+    sequencer, lines, matcher, assembler, matched = _sequence(case, ticks, actions, lost, aborted, cycles,
+                                                              lost_firings)
 
     # Refuse a window that may or may not find its buffer busy, since the read time decides it
     if matcher.unsure:
@@ -775,6 +789,9 @@ def plan(case):
     return {"sequencer": sequencer, "windows": list(sequencer.records), "lines": lines,
             "matched": matched, "matcher": matcher, "assembler": assembler, "ticks": ticks,
             "lost_lines": sorted(hit | unsent), "unsent_lines": sorted(unsent), "held": held,
+            "dropped_windows": {(fault["line"] % records.LINES_PER_REVOLUTION, fault["band"])
+                                for fault in _faults(case, "drop_window") if not fault.get("by_tick")},
+            "dropped_firings": lost_firings,
             "code_steps": [cause for _, name, cause in actions if name == "code_step"]}
 
 
@@ -811,6 +828,7 @@ def build(case):
     # Process the matched windows in order; the chain drops unpaired and aborted lines
     chain = Chain({"lag_init": case["lag_init"]})
     planned["datagram_ticks"] = []
+    planned["unpaired"] = []
     steps = sorted((step["line"], step["value"]) for step in case["lag_init_steps"])
     low = None
     datagrams = []
@@ -823,7 +841,7 @@ def build(case):
         if band == records.LOW:
             low = (chain.low(window, record), abort)
             continue
-        paired = low is not None and (low[0].record["line"], low[0].record["rev"]) == (record["line"], record["rev"])
+        paired = low is not None and records.same_firing(low[0].record, record)
 
         # Start a restarted line from the LAG_INIT written before its tick, as written
         tick = _record_tick(planned["ticks"], record)
@@ -833,6 +851,12 @@ def build(case):
         result = chain.high(window, record, low[0] if paired else None,
                             parity_flags.get(record["line"], 0), abort or (paired and low[1]))
         low = None
+
+        # Keep the lines dropped for lack of their low-band result, and whether the PIM sent that window
+        if result.dropped and not paired:
+            unsent = ((tick, records.LOW) in planned["dropped_firings"]
+                      or (record["line"], records.LOW) in planned["dropped_windows"])
+            planned["unpaired"].append((tick, record["line"], record["rev"], int(unsent)))
         if result.dropped:
             continue
         if record["line"] in planned["unsent_lines"]:
@@ -855,11 +879,24 @@ def _record_tick(ticks, record):
     return max(index for index, (time, _) in enumerate(ticks) if time <= record["fire_time"])
 
 
+def _dropped_firing(case, ticks, record, faults=None):
+    """Tell whether a drop_window fault makes the PIM ignore the FIRE of a record."""
+    for fault in _faults(case, "drop_window") if faults is None else faults:
+        if fault["band"] != record["band"]:
+            continue
+        if fault.get("by_tick") and _record_tick(ticks, record) == fault["line"]:
+            return True
+        if not fault.get("by_tick") and record["line"] == fault["line"] % records.LINES_PER_REVOLUTION:
+            return True
+    return False
+
+
 def _fault_values(case, kind):
     values = []
     for fault in (_stops(case) if kind == "stop" else _faults(case, kind)):
         if kind == "drop_window":
-            values.append(f"{fault['line'] % records.LINES_PER_REVOLUTION}:{fault['band']}")
+            if not fault.get("by_tick"):
+                values.append(f"{fault['line'] % records.LINES_PER_REVOLUTION}:{fault['band']}")
         elif kind == "stop":
             values.append(f"{fault['line']}:{fault.get('resume', 0)}")
         elif kind == "proc_reset":
@@ -930,6 +967,9 @@ def write(case, outdir):
 
     # Give the held windows and the counters only to the cases that use them
     settings += [("back_to_back", f"{line}:{band}:{delay}") for line, band, delay in planned["held"]]
+    settings += [("drop_window_tick", f"{fault['line']}:{fault['band']}")
+                 for fault in _faults(case, "drop_window") if fault.get("by_tick")]
+    settings += [("unpaired_line", ":".join(str(value) for value in entry)) for entry in planned["unpaired"]]
     if case["counters"]:
         matcher = planned["matcher"]
         settings += [("counter_no_record", matcher.no_record), ("counter_stale", matcher.stale),

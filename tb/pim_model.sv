@@ -36,8 +36,10 @@ module pim_model (
   real hold_from = -1.0;
   real hold_to = -1.0;
 
-  // Faults: line:band for dropped windows, line:band:group:lane:packet for the others
+  // Faults: line:band for dropped windows, tick:band for a window dropped in one firing only,
+  // line:band:group:lane:packet for the others
   int drop_list[$];
+  int drop_tick_list[$];
   int flip_list[$];
   int parity_list[$];
 
@@ -88,10 +90,12 @@ module pim_model (
       skew_ps[lane] = cfg_real($sformatf("skew_ps_%0d", lane), 0.0);
     command_bit_ps = CommandBit / (1.0 + cfg_real("osc_ppm", 0.0) * 1.0e-6);
     parse_list(cfg_string("drop_window", "none"), 2, drop_list);
+    parse_list(cfg_string("drop_window_tick", "none"), 2, drop_tick_list);
     parse_list(cfg_string("flip_band", "none"), 5, flip_list);
     parse_list(cfg_string("parity_error", "none"), 5, parity_list);
-    if (drop_list.size() + flip_list.size() + parity_list.size() > 0)
-      note($sformatf("PIM faults: drop_window %s, flip_band %s, parity_error %s", cfg_string("drop_window", "none"),
+    if (drop_list.size() + drop_tick_list.size() + flip_list.size() + parity_list.size() > 0)
+      note($sformatf("PIM faults: drop_window %s, drop_window_tick %s, flip_band %s, parity_error %s",
+                     cfg_string("drop_window", "none"), cfg_string("drop_window_tick", "none"),
                      cfg_string("flip_band", "none"), cfg_string("parity_error", "none")));
     note($sformatf("PIM link %0.1f ppm, ramp %0.1f ppm/ms, jitter %0.0f ps p-p, skew %0.0f %0.0f %0.0f %0.0f %0.0f %0.0f %0.0f %0.0f ps",
                    link_ppm, ppm_ramp_per_ms, jitter_ps, skew_ps[0], skew_ps[1], skew_ps[2], skew_ps[3],
@@ -123,9 +127,11 @@ module pim_model (
     if (delay > 0.0) #(delay);
   endtask
 
-  function automatic bit window_dropped(int line, int band);
+  function automatic bit window_dropped(int line, int band, int tick);
     for (int i = 0; i + 1 < drop_list.size(); i += 2)
       if (drop_list[i] == line && drop_list[i + 1] == band) return 1;
+    for (int i = 0; i + 1 < drop_tick_list.size(); i += 2)
+      if (drop_tick_list[i] == tick && drop_tick_list[i + 1] == band) return 1;
     return 0;
   endfunction
 
@@ -272,9 +278,10 @@ module pim_model (
     for (int i = 0; i < window_line.size(); i++)
       if (window_line[i] == line && window_band[i] == band && (window_rev[i] & 255) == rev8 &&
           window_tick[i] == last_tick) found = i;
-    if (window_dropped(line, band)) begin
+    if (window_dropped(line, band, last_tick)) begin
       windows_dropped++;
-      note($sformatf("PIM drops the window of line %0d band %0d as the scenario asks", line, band));
+      note($sformatf("PIM drops the window of line %0d band %0d of tick %0d as the scenario asks", line, band,
+                     last_tick));
       return;
     end
     if (found < 0) begin

@@ -557,7 +557,7 @@ module rgmii_host (
       end
     if (found < 0) begin
       datagrams_failed++;
-      fail($sformatf("unexpected datagram line %0d rev %0d part %0d", line, rev, part));
+      fail($sformatf("unexpected datagram line %0d rev %0d part %0d%s", line, rev, part, unpaired_cause(line, rev)));
       return;
     end
     for (int i = expected_next; i < found; i++) miss(i, "is missing");

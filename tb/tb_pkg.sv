@@ -249,6 +249,24 @@ package tb_pkg;
     return 1;
   endfunction
 
+  // Name the firing of an unexpected line that the vectors drop for lack of its low-band result.
+  // Of several firings of that line and revolution, the latest with a high-band FIRE is taken.
+  function automatic string unpaired_cause(int line, int rev);
+    int values[$];
+    int tick;
+    int unsent;
+    tick = -1;
+    parse_list(cfg_string("unpaired_line", "none"), 4, values);
+    for (int i = 0; i + 3 < values.size(); i += 4)
+      if (values[i + 1] == line && values[i + 2] == rev && fire_start.exists(values[i]) && values[i] > tick) begin
+        tick = values[i];
+        unsent = values[i + 3];
+      end
+    if (tick < 0) return "";
+    return $sformatf(", line %0d rev %0d of tick %0d sent although %s", line, rev, tick,
+                     unsent != 0 ? "its low-band window was never sent" : "the vectors drop it as unpaired");
+  endfunction
+
   // Absolute encoder tick of a line in a revolution, the first revolution is 1
   function automatic int tick_of(int line, int rev);
     return (rev - 1) * LinesPerRev + line;

@@ -157,7 +157,7 @@ module tb_top;
   function automatic bit load_case();
     string keys[$] = '{"lines", "first_line", "line_period_ns", "link_ppm", "link_ppm_ramp", "jitter_ps",
                        "skew_ps_0", "skew_ps_1", "skew_ps_2", "skew_ps_3", "skew_ps_4", "skew_ps_5",
-                       "skew_ps_6", "skew_ps_7", "drop_window", "flip_band", "osc_ppm", "eth_ppm",
+                       "skew_ps_6", "skew_ps_7", "drop_window", "drop_window_tick", "flip_band", "osc_ppm", "eth_ppm",
                        "dropout_us", "dropout_offset_us", "late_factor", "pause_line", "pause_us",
                        "time_limit_us", "stall_us", "heartbeat_us", "lock_timeout_us", "parity_error", "progress_us", "extra_dropout_us", "arp_target_last", "proc_reset_offset_us",
                        "stop_limit_us", "relock_limit_us", "no_fire_extra_us", "lane_hold", "eth_tx_reset_bits",

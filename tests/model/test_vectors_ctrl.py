@@ -93,3 +93,56 @@ def test_lag_init_step_on_a_restarted_line_is_refused():
     case = short_case([{"kind": "ctrl_reset", "line": 4}], lag_init_steps=[{"line": 4, "value": 100}])
     with pytest.raises(ValueError, match="meets a restarted line"):
         vectors.build(case)
+
+
+# Windows dropped in one firing, where line numbers repeat across ctrl resets
+
+def drops(ticks, band):
+    return [{"kind": "drop_window", "line": tick, "band": band, "by_tick": True} for tick in ticks]
+
+
+def test_window_dropped_by_tick_leaves_the_same_line_of_another_firing():
+    # Ticks 5 and 7 both fire line 1 of revolution 1 after a late resume
+    case = short_case([{"kind": "ctrl_reset", "line": 3, "resume_late": True},
+                       {"kind": "ctrl_reset", "line": 5, "resume_late": True}] + drops([5], records.HIGH))
+    windows, datagrams, planned = vectors.build(case)
+    sent = [(sent["line"], sent["rev"], band) for band, sent, _, _ in planned["matched"]]
+    print(f"drop by tick: fired ticks {sorted(set(planned['window_ticks']))}, "
+          f"lines sent of ticks {sorted(set(planned['datagram_ticks']))}")
+    assert [entry[:3] for entry in fired(planned)[::2]][2:4] == [(5, 1, 1), (7, 1, 1)]
+    assert sent.count((1, 1, records.HIGH)) == 1 and sent.count((1, 1, records.LOW)) == 2
+    assert 5 not in planned["datagram_ticks"] and 7 in planned["datagram_ticks"]
+    assert planned["unpaired"] == []
+
+
+def test_low_result_never_pairs_with_another_firing():
+    # Lose the high-band window of tick 5 and the low-band window of tick 7, both line 1 of revolution 1
+    case = short_case([{"kind": "ctrl_reset", "line": 3, "resume_late": True},
+                       {"kind": "ctrl_reset", "line": 5, "resume_late": True}]
+                      + drops([5], records.HIGH) + drops([7], records.LOW), counters=True)
+    _, _, planned = vectors.build(case)
+    print(f"held low: lines sent of ticks {sorted(set(planned['datagram_ticks']))}, unpaired {planned['unpaired']}")
+    assert 7 not in planned["datagram_ticks"] and planned["unpaired"] == [(7, 1, 1, 1)]
+    assert planned["assembler"].dropped == 1
+
+
+@pytest.mark.parametrize("fault, message", [
+    ({"kind": "flip_band", "line": 4, "band": 0, "group": 1, "by_tick": True}, "only on drop_window"),
+    ({"kind": "drop_window", "line": 4, "band": 0, "by_tick": 1}, "true or false"),
+])
+def test_bad_by_tick_is_refused(fault, message):
+    with pytest.raises(ValueError, match=message):
+        short_case([fault])
+    print(f"refused: {fault}")
+
+
+@pytest.mark.parametrize("fault", [
+    {"kind": "drop_window", "line": 6, "band": 0, "by_tick": True},
+    {"kind": "drop_window", "line": 4, "band": 1},
+])
+def test_drop_of_a_window_never_fired_is_refused(fault):
+    # A late resume after tick 5 leaves tick 6 unfired, and revolutions of two lines never fire line 4
+    case = short_case([{"kind": "ctrl_reset", "line": 5, "resume_late": True}, fault])
+    with pytest.raises(ValueError, match="finds no FIRE to ignore"):
+        vectors.plan(case)
+    print(f"refused: {fault}")
