@@ -55,12 +55,13 @@ recovery:
 back-to-back:
 	bash tb/run_top.sh ci_back_to_back
 
-# Ctrl resets just after a high-band FIRE starts, and between short revolutions with
-# LAG_INIT beyond the lag limit
+# Ctrl resets just after a high-band FIRE starts, between short revolutions with
+# LAG_INIT beyond the lag limit, and with a low-band result held across eight lines
 ctrl-resets:
 	status=0; \
 	bash tb/run_top.sh ci_ctrl_fire || status=1; \
 	bash tb/run_top.sh ci_ctrl_pairing || status=1; \
+	bash tb/run_top.sh ci_held_low || status=1; \
 	exit $$status
 
 # High-band code loads and commits in mid-traffic, then the same case with the commit
@@ -103,7 +104,7 @@ heartbeat:
 # Line coverage of the RTL over the top-level cases of make test
 coverage:
 	bash tb/coverage.sh $(BUILD)/coverage smoke ci_faults ci_recovery ci_back_to_back ci_code_commit \
-	  ci_ctrl_fire ci_ctrl_pairing ci_power_on ci_start_arp
+	  ci_ctrl_fire ci_ctrl_pairing ci_held_low ci_power_on ci_start_arp
 
 selftest:
 	bash tb/selftest/run_selftest.sh

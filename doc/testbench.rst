@@ -24,7 +24,7 @@ to keep a run in a folder of its own name instead of the case name.
 ``make test`` runs nine cases: ``make smoke`` with four clean lines, ``make faults``
 with the fault case, ``make recovery`` with lane holds and Ethernet resets,
 ``make back-to-back``, ``make code-commit``, ``make power-on`` (``ci_power_on``),
-``make start-arp`` (``ci_start_arp``) and ``make ctrl-resets`` with the two ctrl
+``make start-arp`` (``ci_start_arp``) and ``make ctrl-resets`` with the three ctrl
 reset cases, all described below. ``make code-commit`` runs ``ci_code_commit``,
 which loads and commits high-band codes in mid-traffic, and then the same case with
 its last commit sent a line late, which must fail. ``make rgmii-check`` adds eleven
@@ -68,6 +68,11 @@ cases outside CI.
        then -20,000, see below
      - 1.28 ms
      - 32 s
+   * - ``ci_held_low``
+     - two ctrl resets between revolutions of two lines, a low-band result held while
+       eight low-band windows are lost, drop counters checked, see below
+     - 1.31 ms
+     - 34 s
    * - ``ci_power_on``
      - bank 1 of the codes and weights loaded and committed, ``RESET_N`` held low for
        25 µs, lines on the defaults, see below
@@ -706,7 +711,7 @@ plusargs ``+code_step_late_tick=T +code_step_late_us=U`` send the steps of tick 
 CI ctrl reset cases
 -------------------
 
-Both cases run at the nominal 39.0625 µs line period with an index tick every other
+The three cases run at the nominal 39.0625 µs line period with an index tick every other
 tick, so a revolution has two lines and every line 0 is a restarted line. After a ctrl
 reset lines are numbered again from the next index tick, and the revolution number
 starts again at 1, so the same line and revolution numbers are fired many times.
@@ -714,7 +719,7 @@ starts again at 1, so the same line and revolution numbers are fired many times.
 For each ctrl reset the host reads ``STOP_NUMBER`` at the tick, sends the ``RESET``
 write and then ``RESUME`` with the next stop number, without waiting for the reply to
 the reset, which can wait behind a line's datagrams. The start of the reset is taken
-from the design (``ctrl_rst`` of ``ivus_top``), since no pin shows it, so both cases
+from the design (``ctrl_rst`` of ``ivus_top``), since no pin shows it, so the cases
 need the design probes. The ``RESET`` reply and the resume must both give status 0.
 
 ``ci_ctrl_fire`` first pulses the reset 22 µs after tick 3 to measure the delay from
@@ -737,6 +742,41 @@ is 20,000 before firing and -20,000 from the ctrl reset of tick 9 on, beyond the
 ±8,192 of the lag, so every restarted line must carry that value as its lag at block
 0, use it for blocks 0 and 1 and carry the lag-saturated flag from its first update.
 The case checks 14 lines.
+
+``ci_held_low`` keeps a low-band result waiting while eight lines are armed after it,
+the last of them with the same line and revolution number. The reset 22 µs after tick 5
+(line 1 of revolution 3) resumes late, so tick 7 is line 1 of revolution 1. The PIM
+sends the low-band window of tick 7 but not its high-band window, and then only the
+high-band windows of ticks 8 to 15. A second reset after tick 13 resumes at once, so
+ticks 14 and 15 are lines 0 and 1 of revolution 1 again, and tick 15 is the eighth line
+armed after tick 7. The drops name their tick with ``by_tick``, because line 1 of
+revolution 1 fires at both ticks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ticks
+     - Windows sent
+     - Expected lines
+   * - 2 to 5
+     - both
+     - sent, ctrl reset after tick 5, tick 6 not fired
+   * - 7
+     - low band only
+     - not sent, the low-band result pairs with no later line
+   * - 8 to 15
+     - high band only
+     - dropped as unpaired, ctrl reset after tick 13
+   * - 16 to 21
+     - both
+     - sent, each line 0 restarted
+
+A datagram of a dropped line fails as unexpected, and the testbench names the firing
+that the vectors drop, for example ``line 1 rev 1 of tick 15 sent although its
+low-band window was never sent``. The case sets ``counters``, because a ctrl reset
+keeps the proc counters. At the end 0x00A5 must read 8 and 0x00A1 9 (the high-band
+record of tick 7 and the eight low-band records without a window), and the other
+drop counters 0. The case checks 10 lines.
 CI power-on case
 ----------------
 

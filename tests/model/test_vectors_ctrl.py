@@ -1,8 +1,12 @@
 # Vector writer tests of ctrl resets, short revolutions and LAG_INIT
 
+from pathlib import Path
+
 import pytest
 
 from model import constants, net, records, vectors
+
+CASES = Path(__file__).resolve().parents[1] / "cases"
 
 
 def short_case(faults, **settings):
@@ -124,6 +128,19 @@ def test_low_result_never_pairs_with_another_firing():
     print(f"held low: lines sent of ticks {sorted(set(planned['datagram_ticks']))}, unpaired {planned['unpaired']}")
     assert 7 not in planned["datagram_ticks"] and planned["unpaired"] == [(7, 1, 1, 1)]
     assert planned["assembler"].dropped == 1
+
+
+def test_held_low_case_drops_the_eighth_line_after_it():
+    case = vectors.load_case(CASES / "ci_held_low.json")
+    _, datagrams, planned = vectors.build(case)
+    ticks = sorted(set(planned["datagram_ticks"]))
+    print(f"ci_held_low: lines sent of ticks {ticks}, unpaired {planned['unpaired']}, "
+          f"stale {planned['matcher'].stale}")
+    assert [entry[:3] for entry in fired(planned)[::2] if entry[0] in (7, 15)] == [(7, 1, 1), (15, 1, 1)]
+    assert ticks == [2, 3, 4, 5, 16, 17, 18, 19, 20, 21]
+    assert [entry[0] for entry in planned["unpaired"]] == list(range(8, 16))
+    assert all(entry[3] == 1 for entry in planned["unpaired"]) and planned["assembler"].dropped == 8
+    assert (1, 1) not in {(line, rev) for line, rev, _, _ in datagrams}
 
 
 @pytest.mark.parametrize("fault, message", [
