@@ -18,6 +18,7 @@ COMMAND_CYCLES = commands.COMMAND_SYMBOLS * commands.SYMBOL_BITS
 SYMBOL_CYCLES = commands.SYMBOL_BITS
 LINES_PER_REVOLUTION = 512
 TIME_MASK = (1 << 32) - 1
+TAG_MASK = (1 << 16) - 1
 
 # PIM timing assumed by the model
 PIM_DELAY = 50
@@ -135,6 +136,7 @@ class Sequencer:
 
         self.commands = []
         self.records = []
+        self.armed = 0
         self.skipped = 0
         self.stops = []
         self.last_heartbeat = 0
@@ -256,7 +258,8 @@ class Sequencer:
 
         if self.firing and self.line_valid:
             entry = self.fire_table[self.line]
-            common = {"line": self.line, "rev": self.revolution,
+            self.armed = (self.armed + 1) & TAG_MASK
+            common = {"line": self.line, "rev": self.revolution, "tag": self.armed,
                       "weight_bank": self.weights.active, "spare": 0}
             low = dict(common, band=LOW, code=(entry >> 4) & 7, code_bank=self.lcode.active)
             high = dict(common, band=HIGH, code=entry & 7, code_bank=self.hcode.active)
@@ -342,15 +345,8 @@ class RecordMatcher:
         return queue.popleft()
 
 
-def same_firing(low, high):
-    """Tell whether a low-band and a high-band record come from the firing of one tick.
-
-    Lines that share a number and revolution on either side of a ctrl reset are told apart
-    by their FIRE times, since a line's high-band FIRE follows its low-band FIRE by less
-    than the minimum line period.
-    """
-    return ((low["line"], low["rev"]) == (high["line"], high["rev"])
-            and ((high["fire_time"] - low["fire_time"]) & TIME_MASK) < MIN_PERIOD)
+def identity(record):
+    return record["line"], record["rev"], record["tag"]
 
 
 class LineAssembler:
@@ -366,7 +362,7 @@ class LineAssembler:
     def high_done(self, record, abort=False):
         low = self.low
         self.low = None
-        if low is None or abort or low[1] or not same_firing(low[0], record):
+        if low is None or abort or low[1] or identity(low[0]) != identity(record):
             self.dropped += 1
             return None
         return low[0]

@@ -841,7 +841,7 @@ def build(case):
         if band == records.LOW:
             low = (chain.low(window, record), abort)
             continue
-        paired = low is not None and records.same_firing(low[0].record, record)
+        paired = low is not None and records.identity(low[0].record) == records.identity(record)
 
         # Start a restarted line from the LAG_INIT written before its tick, as written
         tick = _record_tick(planned["ticks"], record)
