@@ -21,7 +21,7 @@ name go to the simulation, for example ``bash tb/run_top.sh smoke +verbose``. Se
 ``TOP_BUILD`` to build and run in another folder than ``build/tb-top``, and ``TOP_RUN``
 to keep a run in a folder of its own name instead of the case name.
 
-``make test`` runs nine cases: ``make smoke`` with four clean lines, ``make faults``
+``make test`` runs ten cases: ``make smoke`` with four clean lines, ``make faults``
 with the fault case, ``make recovery`` with lane holds and Ethernet resets,
 ``make back-to-back``, ``make code-commit``, ``make power-on`` (``ci_power_on``),
 ``make start-arp`` (``ci_start_arp``) and ``make ctrl-resets`` with the three ctrl
@@ -71,8 +71,8 @@ cases outside CI.
    * - ``ci_held_low``
      - two ctrl resets between revolutions of two lines, a low-band result held while
        eight low-band windows are lost, drop counters checked, see below
-     - 1.31 ms
-     - 34 s
+     - 1.34 ms
+     - 25 s
    * - ``ci_power_on``
      - bank 1 of the codes and weights loaded and committed, ``RESET_N`` held low for
        25 µs, lines on the defaults, see below
