@@ -21,10 +21,10 @@ name go to the simulation, for example ``bash tb/run_top.sh smoke +verbose``. Se
 ``TOP_BUILD`` to build and run in another folder than ``build/tb-top``, and ``TOP_RUN``
 to keep a run in a folder of its own name instead of the case name.
 
-``make test`` runs nine cases: ``make smoke`` with four clean lines, ``make faults``
+``make test`` runs ten cases: ``make smoke`` with four clean lines, ``make faults``
 with the fault case, ``make recovery`` with lane holds and Ethernet resets,
 ``make back-to-back``, ``make code-commit``, ``make power-on`` (``ci_power_on``),
-``make start-arp`` (``ci_start_arp``) and ``make ctrl-resets`` with the two ctrl
+``make start-arp`` (``ci_start_arp``) and ``make ctrl-resets`` with the three ctrl
 reset cases, all described below. ``make code-commit`` runs ``ci_code_commit``,
 which loads and commits high-band codes in mid-traffic, and then the same case with
 its last commit sent a line late, which must fail. ``make rgmii-check`` adds eleven
@@ -68,6 +68,11 @@ cases outside CI.
        then -20,000, see below
      - 1.28 ms
      - 32 s
+   * - ``ci_held_low``
+     - two ctrl resets between revolutions of two lines, a low-band result held while
+       eight low-band windows are lost, drop counters checked, see below
+     - 1.34 ms
+     - 25 s
    * - ``ci_power_on``
      - bank 1 of the codes and weights loaded and committed, ``RESET_N`` held low for
        25 µs, lines on the defaults, see below
@@ -255,6 +260,9 @@ in ``model/vectors.py``.
      - ``true`` to poll the lane status through the start-up sweep
    * - ``arp_bursts``
      - pairs of ARP requests from two other hosts, see *CI start-up and ARP case*
+   * - ``counters``
+     - ``true`` to compare the drop counters 0x00A0 to 0x00A5 with the model at the
+       end, accepted only with dropped and back-to-back windows and ctrl resets
 
 Each fault names its kind and the line it acts on.
 
@@ -265,8 +273,9 @@ Each fault names its kind and the line it acts on.
      - Fields
      - Effect
    * - ``drop_window``
-     - ``line``, ``band``
-     - the PIM does not send that window
+     - ``line``, ``band``, ``by_tick``
+     - the PIM does not send that window, of every firing of that line number, or with
+       ``by_tick`` only of the firing of tick ``line``
    * - ``flip_band``
      - ``line``, ``band``, ``group``, ``lane``, ``packet``
      - the PIM inverts a band bit before it forms the parity, never in the start packet
@@ -337,8 +346,13 @@ name overrides a setting. Repeated keys form a list.
      - link clock offset and ramp, jitter and lane delays
    * - ``windows``, ``datagrams``
      - counts of ``windows.txt`` and ``expected.txt``, checked at the start
-   * - ``drop_window``
-     - ``line:band`` of a window that the PIM does not send
+   * - ``drop_window``, ``drop_window_tick``
+     - ``line:band`` of a window that the PIM does not send, and ``tick:band`` of a
+       window that it does not send in that tick's firing only
+   * - ``unpaired_line``
+     - ``tick:line:rev:unsent`` of a line that the writer drops for lack of its
+       low-band result, ``unsent`` 1 where the PIM never sent that window. The
+       testbench names that firing when such a line arrives
    * - ``flip_band``, ``parity_error``
      - ``line:band:group:lane:packet`` of a band bit inverted before the parity is formed,
        or of a sent parity bit inverted
@@ -697,7 +711,7 @@ plusargs ``+code_step_late_tick=T +code_step_late_us=U`` send the steps of tick 
 CI ctrl reset cases
 -------------------
 
-Both cases run at the nominal 39.0625 µs line period with an index tick every other
+The three cases run at the nominal 39.0625 µs line period with an index tick every other
 tick, so a revolution has two lines and every line 0 is a restarted line. After a ctrl
 reset lines are numbered again from the next index tick, and the revolution number
 starts again at 1, so the same line and revolution numbers are fired many times.
@@ -705,7 +719,7 @@ starts again at 1, so the same line and revolution numbers are fired many times.
 For each ctrl reset the host reads ``STOP_NUMBER`` at the tick, sends the ``RESET``
 write and then ``RESUME`` with the next stop number, without waiting for the reply to
 the reset, which can wait behind a line's datagrams. The start of the reset is taken
-from the design (``ctrl_rst`` of ``ivus_top``), since no pin shows it, so both cases
+from the design (``ctrl_rst`` of ``ivus_top``), since no pin shows it, so the cases
 need the design probes. The ``RESET`` reply and the resume must both give status 0.
 
 ``ci_ctrl_fire`` first pulses the reset 22 µs after tick 3 to measure the delay from
@@ -728,6 +742,41 @@ is 20,000 before firing and -20,000 from the ctrl reset of tick 9 on, beyond the
 ±8,192 of the lag, so every restarted line must carry that value as its lag at block
 0, use it for blocks 0 and 1 and carry the lag-saturated flag from its first update.
 The case checks 14 lines.
+
+``ci_held_low`` keeps a low-band result waiting while eight lines are armed after it,
+the last of them with the same line and revolution number. The reset 22 µs after tick 5
+(line 1 of revolution 3) resumes late, so tick 7 is line 1 of revolution 1. The PIM
+sends the low-band window of tick 7 but not its high-band window, and then only the
+high-band windows of ticks 8 to 15. A second reset after tick 13 resumes at once, so
+ticks 14 and 15 are lines 0 and 1 of revolution 1 again, and tick 15 is the eighth line
+armed after tick 7. The drops name their tick with ``by_tick``, because line 1 of
+revolution 1 fires at both ticks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ticks
+     - Windows sent
+     - Expected lines
+   * - 2 to 5
+     - both
+     - sent, ctrl reset after tick 5, tick 6 not fired
+   * - 7
+     - low band only
+     - not sent, the low-band result pairs with no later line
+   * - 8 to 15
+     - high band only
+     - dropped as unpaired, ctrl reset after tick 13
+   * - 16 to 21
+     - both
+     - sent, each line 0 restarted
+
+A datagram of a dropped line fails as unexpected, and the testbench names the firing
+that the vectors drop, for example ``line 1 rev 1 of tick 15 sent although its
+low-band window was never sent``. The case sets ``counters``, because a ctrl reset
+keeps the proc counters. At the end 0x00A5 must read 8 and 0x00A1 9 (the high-band
+record of tick 7 and the eight low-band records without a window), and the other
+drop counters 0. The case checks 10 lines.
 CI power-on case
 ----------------
 
