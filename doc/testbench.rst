@@ -777,6 +777,7 @@ low-band window was never sent``. The case sets ``counters``, because a ctrl res
 keeps the proc counters. At the end 0x00A5 must read 8 and 0x00A1 9 (the high-band
 record of tick 7 and the eight low-band records without a window), and the other
 drop counters 0. The case checks 10 lines.
+
 CI power-on case
 ----------------
 
@@ -917,6 +918,12 @@ clock row at ``d174bf1``.
        000003bf at 159.04 us after power-on shows lane 0 locked while it trains``,
        ``CAUSE_ACTIVE 00 at 179.04 us``, ``LED[1] shows every lane locked at 166.24 us``
        and ``STOP_NUMBER reads 21 after the start-up sweep``
+   * - held low-band result, no pairing with a line of another firing
+     - ``ci_held_low`` on the RTL of ``a2f2f63``, whose 3-bit tag recurs at the eighth
+       line armed
+     - ``unexpected datagram line 1 rev 1 part 0, line 1 rev 1 of tick 15 sent
+       although its low-band window was never sent``, the same for part 1, and
+       ``counter 00a5 (unpaired) reads 7, the model gives 8``, 3 errors
    * - ARP requests from two hosts 0.67 µs apart
      - ``ci_start_arp`` on the RTL of ``3f9fb49``, which keeps one waiting request
      - ``ARP request from 02:49:56:55:53:10 after tick 3, 2 us into a line datagram got
