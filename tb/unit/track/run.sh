@@ -167,38 +167,31 @@ sed -e "s/^  \/\/ Add both steps, and beside each add the same step to the state
     -e "s/^\(    lag_step      <= SUM_BITS'(\)state_lag)/\1lag_late[2])/" \
     rtl/track/tracker.sv > "$restart"
 
-if [ "$(diff rtl/track/tracker.sv "$slow" | grep -c '^>')" -eq 12 ]; then
-  build track_schedule_tb track_schedule_tb-slow "$slow"
-  run_tb track_schedule_tb-slow bad_slow_loop +vectors="$vectors/carry" +mode=array
-  [ $? -eq 1 ] && grep -q "^FAIL track_schedule_tb" "$out/bad_slow_loop.log" \
-    && grep -q "blocks started more than 21 cycles" "$out/bad_slow_loop.log"
-  record $? "schedule fails on a loop one cycle too slow"
-else
-  echo "track: the lag push lines of rtl/track/tracker.sv were not found"
-  record 1 "schedule fails on a loop one cycle too slow"
-fi
+# Build a planted copy, run one case on it and require the named failure
+planted() {
+  local label=$1 changed=$2 original=$3 copy=$4 tb=$5 run=$6 pattern=$7
+  shift 7
+  if [ "$(diff "$original" "$copy" | grep -c '^>')" -ne "$changed" ]; then
+    echo "track: the planted lines of $original were not found"
+    record 1 "$label"
+    return
+  fi
+  if [ "$original" = rtl/track/tracker.sv ]; then
+    build "$tb" "$tb-$run" "$copy"
+  else
+    build "$tb" "$tb-$run" rtl/track/tracker.sv "$copy"
+  fi
+  run_tb "$tb-$run" "$run" "$@"
+  [ $? -eq 1 ] && grep -q "^FAIL $tb" "$out/$run.log" && grep -q "$pattern" "$out/$run.log"
+  record $? "$label"
+}
 
-if [ "$(diff rtl/track/tracker.sv "$stale" | grep -c '^>')" -eq 4 ]; then
-  build track_schedule_tb track_schedule_tb-stale "$stale"
-  run_tb track_schedule_tb-stale bad_stale_held +vectors="$vectors/knots" +mode=held
-  [ $? -eq 1 ] && grep -q "^FAIL track_schedule_tb" "$out/bad_stale_held.log" \
-    && grep -q "aligned low" "$out/bad_stale_held.log"
-  record $? "held line starts fail on a stale correction"
-else
-  echo "track: the correction read of rtl/track/tracker.sv was not found"
-  record 1 "held line starts fail on a stale correction"
-fi
-
-if [ "$(diff rtl/track/tracker.sv "$restart" | grep -c '^>')" -eq 9 ]; then
-  build track_schedule_tb track_schedule_tb-restart "$restart"
-  run_tb track_schedule_tb-restart bad_restart_held +vectors="$vectors/gap" +mode=held
-  [ $? -eq 1 ] && grep -q "^FAIL track_schedule_tb" "$out/bad_restart_held.log" \
-    && grep -q "aligned low" "$out/bad_restart_held.log"
-  record $? "held line starts fail on a stale restart lag"
-else
-  echo "track: the restart loop reads of rtl/track/tracker.sv were not found"
-  record 1 "held line starts fail on a stale restart lag"
-fi
+planted "schedule fails on a loop one cycle too slow" 12 rtl/track/tracker.sv "$slow" track_schedule_tb \
+  bad_slow_loop "blocks started more than 21 cycles" +vectors="$vectors/carry" +mode=array
+planted "held line starts fail on a stale correction" 4 rtl/track/tracker.sv "$stale" track_schedule_tb \
+  bad_stale_held "aligned low" +vectors="$vectors/knots" +mode=held
+planted "held line starts fail on a stale restart lag" 9 rtl/track/tracker.sv "$restart" track_schedule_tb \
+  bad_restart_held "aligned low" +vectors="$vectors/gap" +mode=held
 
 # Plant a line buffer that holds a low line for 2^24 cycles and a tag compare of
 # three bits, the width the record had before. The high line of release must
@@ -209,27 +202,10 @@ short=$out/variants/tracker_short_tag.sv
 sed -e "s/ && held_record\[b\]\.tag == hi_record\.tag;$/ \&\& held_record[b].tag[2:0] == hi_record.tag[2:0];/" \
     rtl/track/tracker.sv > "$short"
 
-if [ "$(diff rtl/track/low_line_buffer.sv "$keep" | grep -c '^>')" -eq 1 ]; then
-  build track_chain_tb track_chain_tb-keep rtl/track/tracker.sv "$keep"
-  run_tb track_chain_tb-keep bad_no_release +vectors="$vectors/release" +pace=3
-  [ $? -eq 1 ] && grep -q "^FAIL track_chain_tb" "$out/bad_no_release.log" \
-    && grep -q "^ERROR line 1: unpaired 0, model 1" "$out/bad_no_release.log"
-  record $? "release fails on a line buffer that keeps its low line"
-else
-  echo "track: the age width of rtl/track/low_line_buffer.sv was not found"
-  record 1 "release fails on a line buffer that keeps its low line"
-fi
-
-if [ "$(diff rtl/track/tracker.sv "$short" | grep -c '^>')" -eq 1 ]; then
-  build track_chain_tb track_chain_tb-short "$short"
-  run_tb track_chain_tb-short bad_short_tag +vectors="$vectors/tag" +pace=3
-  [ $? -eq 1 ] && grep -q "^FAIL track_chain_tb" "$out/bad_short_tag.log" \
-    && grep -q "^ERROR line 1: unpaired 0, model 1" "$out/bad_short_tag.log"
-  record $? "tag fails on a tag compare of three bits"
-else
-  echo "track: the tag compare of rtl/track/tracker.sv was not found"
-  record 1 "tag fails on a tag compare of three bits"
-fi
+planted "release fails on a line buffer that keeps its low line" 1 rtl/track/low_line_buffer.sv "$keep" \
+  track_chain_tb bad_no_release "^ERROR line 1: unpaired 0, model 1" +vectors="$vectors/release" +pace=3
+planted "tag fails on a tag compare of three bits" 1 rtl/track/tracker.sv "$short" track_chain_tb \
+  bad_short_tag "^ERROR line 1: unpaired 0, model 1" +vectors="$vectors/tag" +pace=3
 
 echo "track: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
