@@ -643,3 +643,34 @@ seed 3 first passes (3 of 4 runs meet every check). The routed crossings of seed
 are within every bound (largest 6.18 ns, ``ctrl_clk`` into ``link_clk`` against
 10 ns, and 6.17 ns into ``eth_tx_clk`` against 8 ns), and 6.38 ns against 8 ns on
 seed 4. The placement of seed 3 is in ``61e0545-seed3-placement.png``.
+
+Release of the pairing mend: ``30c3004``
+-----------------------------------------
+
+The tag and release of the tracker's low-band results (design review F8) changed the
+RTL, so both grades were placed and routed again. ``make pnr-both`` ran on a clean
+clone of ``30c3004`` with an empty build folder, and every grade 7 seed routed.
+Synthesis gives 22,662 LUT4, 6,072 CCU2C, 37,073 FF, 43 DP16KD and 126 MULT18X18D.
+
+==== ============ ========== ======== ========== ======= ======= ============ =============
+Seed Routed in    ``proc``   ``link`` ``eth_tx`` RXC     ctrl    Hold, margin Setup slack
+==== ============ ========== ======== ========== ======= ======= ============ =============
+3    1,691 s      119.13     121.15   167.70     166.69  72.27   0.076 ns     1.606 ns
+1    1,350 s      115.23     122.73   141.84     139.65  74.92   0.076 ns     0.839 ns
+2    3,224 s      105.64     119.66   156.52     155.76  77.56   0.076 ns     0.534 ns
+4    1,791 s      112.17     112.49   166.14     148.48  76.15   0.076 ns     1.085 ns
+==== ============ ========== ======== ========== ======= ======= ============ =============
+
+Frequencies are in MHz, after the hold repair. Seed 2, which missed hold on one arc
+into the tracker's line buffer at ``61e0545``, now meets it with 33 arcs detoured and
+no register moved. ``flow/report.py --require-pass`` with seed 3 first passes::
+
+  report: grade 7 seed 3      0.076 ns   0.126 ns        0    28        28      0      0          0
+  report: grade 7 seed 1      0.076 ns   0.126 ns        0    23        23      0      0          3
+  report: grade 7 seed 2      0.076 ns   0.126 ns        0    33        33      0      0          0
+  report: grade 7 seed 4      0.076 ns   0.126 ns        0    23        23      0      0          4
+  report: 4 of 4 runs meet every clock, hold and setup after the repair too, with every multiplier in its region
+
+The routed crossings of every seed are within their bounds. The largest against
+8 ns is 5.64 ns (seed 2, ``ctrl_clk`` into ``eth_rx_clk``), and 5.13 ns on seed 3.
+The placement of seed 3 is in ``30c3004-seed3-placement.png``.
