@@ -102,12 +102,11 @@ module low_line_buffer
   end
 
   // Age each full line
-  always_ff @(posedge clk)
-    for (int b = 0; b < 2; b++)
+  for (genvar b = 0; b < 2; b++) begin : g_age
+    always_ff @(posedge clk)
       if (rst || !held_full[b])         held_age[b] <= '0;
       else if (!held_age[b][AGE_BITS]) held_age[b] <= held_age[b] + 1'b1;
 
-  for (genvar b = 0; b < 2; b++) begin : g_expired
     assign expired[b] = held_age[b][AGE_BITS];
   end
 
