@@ -628,12 +628,13 @@ and on the release 1.0 logic. Each was worked the same way as a review finding.
        Copies of the ``eth_rx_rst`` and ``eth_tx_rst`` registers, 64 resets each,
        lengthened every placement by 4% to 8% and were not kept
      - router2 congestion maps and ``make pnr-both`` at ``e323c06``, the three
-       attempts and ``make pnr-both`` at ``6363f0c``, ``44339c7`` and ``61e0545``
-       (``runs/pnr-g8``, ``runs/pnr-g7``)
+       attempts and ``make pnr-both`` at ``6363f0c``, ``44339c7``, ``61e0545`` and
+       ``aea0b89`` (``runs/pnr-g8``, ``runs/pnr-g7``)
      - partly fixed at ``6363f0c`` and so in release 3.0 (``44339c7``): grade 8
        seeds 1 and 4 and grade 7 seeds 2, 3 and 4 meet every check, the other three
        still stall (known issues); at ``61e0545`` grade 8 seeds 3 and 4 and all four
-       grade 7 seeds route, grade 8 seeds 1 and 2 stall
+       grade 7 seeds route, grade 8 seeds 1 and 2 stall; at ``aea0b89`` every seed
+       but grade 7 seed 4 routes
    * - R46
      - medium
      - The processing chain as one out-of-context top reaches 110.84 MHz on grade 8
@@ -783,8 +784,9 @@ and on the release 1.0 logic. Each was worked the same way as a review finding.
      - fixed: both routed seeds of ``e323c06`` within every bound (largest 4.34 ns on
        grade 8 and 6.61 ns on grade 7), and the five routed seeds of ``6363f0c`` and
        of ``44339c7`` (largest 6.53 ns, ``ctrl_clk`` into ``eth_rx_clk`` on grade 7
-       seed 4), and the six routed seeds of ``61e0545`` (largest 6.38 ns, the same pair
-       and seed)
+       seed 4), the six routed seeds of ``61e0545`` (largest 6.38 ns, the same pair
+       and seed) and the seven routed seeds of ``aea0b89`` (largest 6.32 ns, the same
+       pair on grade 7 seed 3)
 
 Longer high-band code
 ---------------------

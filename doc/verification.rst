@@ -554,7 +554,9 @@ a low-band result 10,000 ``proc_clk`` cycles or more after its last point, since
 release of a held result after 32,768 cycles relies on a much shorter wait, and prints
 the largest age at the end. With the limit lowered to 100 cycles
 (``+held_age_limit=100``), ``smoke`` failed at ``210b855`` at its first pairing,
-499.94 µs into the run, at an age of 198 cycles.
+499.94 µs into the run, at an age of 198 cycles. In ``make full`` at ``aea0b89`` the
+largest age over the fourteen top-level cases was 1,161 cycles, in
+``ci_back_to_back``, whose PIM holds a window, and at most 204 cycles in the others.
 
 Ethernet domain reset checks seen to fail
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -365,3 +365,43 @@ pairing and the 16-bit lags of the tracker cost 3% on grade 8 and gave 3% on gra
 The chain as one top routes on grade 8 seed 1 again, and on grade 7 it meets 133 MHz by
 only 0.7%. ``link_rx`` on grade 7 seed 3 gave 132.91 MHz in a run of its own on the
 lane lock change (``runs/ooc-link``), which misses 133 MHz by 0.07%.
+
+Pairing mend: ``aea0b89``
+-------------------------
+
+``make ooc-both`` in ``make full`` on a clean clone of ``aea0b89``, seed 1, with the
+place and route of both grades running beside it:
+
+=============== ================== ================== ==================
+Top             Target             Grade 8            Grade 7
+=============== ================== ================== ==================
+``hc_array``    133 MHz            175.96             153.23
+``lc_array``    133 MHz            180.05             stopped
+``hfe``         133 MHz            189.75             163.24
+``lfe``         133 MHz            163.48             143.68
+``tracker``     133 MHz            158.81             137.53
+``env_cordic``  133 MHz            224.37             193.69
+``compounder``  133 MHz            181.49             153.92
+``lane_rx``     133 MHz            209.03             179.63
+``link_window`` 133 MHz            185.74, 267.59     162.36, 230.20
+``link_rx``     133 MHz            160.75, 266.95     140.31, 240.38
+``rec_match``   133 MHz            175.81, 270.49     146.54, 221.24
+``eth_core``    167 MHz            226.91, 227.22     181.72, 203.83
+``proc_chain``  133 MHz            149.75             135.59
+=============== ================== ================== ==================
+
+Every unit meets its target on grade 8, and every unit but ``lc_array`` on grade 7.
+On grade 7 seed 1 the static placer of ``lc_array`` did not leave its spreading loop,
+with the block RAMs still 50% overlapped at iteration 61,330, and was stopped at
+1,800 s with no result::
+
+  Info: overlap: COMB=0.1%, FF=0.0%, RAM=50.0%, MUL=0.0%
+  ooc: nextpnr stopped after 1800 s for lc_array, no routed result
+
+The record that the array carries beside its points is 13 bits wider, which is the
+only change to its input. ``SEED=2 RUNS=lc_array SPEED=7 bash runs/ooc-hc-array/run.sh``
+on the same sources then placed and routed it at 153.23 MHz. The tracker gives 137.53 MHz on grade 7 (3.4% over 133 MHz),
+against 138.73 MHz at ``61e0545``, and the chain as one top 135.59 MHz (1.9% over). A
+run of the tracker alone on ``30c3004`` gave 135.67 MHz on grade 7 and 150.35 MHz on
+grade 8, its worst path from the interpolator's tap select into a multiplier input,
+which the mend does not touch.

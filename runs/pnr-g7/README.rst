@@ -644,8 +644,8 @@ are within every bound (largest 6.18 ns, ``ctrl_clk`` into ``link_clk`` against
 10 ns, and 6.17 ns into ``eth_tx_clk`` against 8 ns), and 6.38 ns against 8 ns on
 seed 4. The placement of seed 3 is in ``61e0545-seed3-placement.png``.
 
-Release of the pairing mend: ``30c3004``
------------------------------------------
+Pairing mend, first layout: ``30c3004``
+----------------------------------------
 
 The tag and release of the tracker's low-band results (design review F8) changed the
 RTL, so both grades were placed and routed again. ``make pnr-both`` ran on a clean
@@ -674,3 +674,36 @@ no register moved. ``flow/report.py --require-pass`` with seed 3 first passes::
 The routed crossings of every seed are within their bounds. The largest against
 8 ns is 5.64 ns (seed 2, ``ctrl_clk`` into ``eth_rx_clk``), and 5.13 ns on seed 3.
 The placement of seed 3 is in ``30c3004-seed3-placement.png``.
+
+The four-state run then failed to build on this RTL, and the age counters moved into a
+generate loop at ``aea0b89``, which changed the netlist (``runs/pnr-g8``), so both
+grades were placed and routed again.
+
+Release of the pairing mend: ``make full`` at ``aea0b89``
+----------------------------------------------------------
+
+The same ``make full`` as in ``runs/pnr-g8`` placed and routed grade 7 on all four
+seeds. Seed 4 was stopped at 5,400 s with 32 arcs still overused at 268,000
+iterations, the last 1,000 iterations taking 1,661 s.
+
+==== ============ ========== ======== ========== ======= ======= ============ =============
+Seed Routed in    ``proc``   ``link`` ``eth_tx`` RXC     ctrl    Hold, margin Setup slack
+==== ============ ========== ======== ========== ======= ======= ============ =============
+3    999 s        118.99     113.53   165.84     149.66  73.74   0.076 ns     1.192 ns
+1    2,147 s      108.66     119.35   159.64     166.00  77.23   -0.053 ns    0.797 ns
+2    2,822 s      114.72     115.82   164.96     157.08  73.86   0.076 ns     1.283 ns
+4    stopped      none       none     none       none    none    none         none
+==== ============ ========== ======== ========== ======= ======= ============ =============
+
+Seed 1 misses hold on one arc inside the MDIO master, -0.053 ns with the 0.05 ns
+margin and -0.003 ns without it::
+
+  hold: below margin: u_ctrl.u_mdio.captured_TRELLIS_FF_Q_9/M slack -0.053 ns, -0.003 ns without the margin, from u_ctrl.u_mdio.captured_TRELLIS_FF_Q_15/Q, global clock skew 0.450 ns
+  hold_fix: not rerouted: u_ctrl.u_mdio.captured[9] -> u_ctrl.u_mdio.captured_TRELLIS_FF_Q_9/M: 0.336 ns of routing against 0.450 ns needed (short by 0.114 ns); no free detour, no route over 2 wires of other nets, and the register cannot move, it has CE, LSR; route kept
+
+It is the limit of the repair in the known issues: no free detour, and a capture
+register with a clock enable and a local reset, which the repair does not move.
+``flow/report.py --require-pass`` with seed 3 first passes (2 of 4 runs meet every
+check). The routed crossings of the three routed seeds are within every bound. The
+largest against 8 ns is 6.32 ns (seed 3, ``ctrl_clk`` into ``eth_rx_clk``). The
+placement of seed 3 is in ``aea0b89-seed3-placement.png``.
