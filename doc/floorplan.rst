@@ -241,30 +241,30 @@ seed whose routing was stopped by the 90-minute limit is placed again with
 timing cost and wire length as the stopped run. The table fails when a grade lacks the
 placement of any of seeds 1 to 4, or when a ``placed.json`` is older than the last
 nextpnr run of its folder. The table below comes from ``make pnr-both`` in ``make
-full`` at ``61e0545``; grade 8 seeds 1 and 2 are placements of stopped seeds, placed
-again on the build folder of that run.
+full`` at ``aea0b89``; grade 7 seed 4 is the placement of a stopped seed, placed again
+on the build folder of that run.
 
 .. include:: generated/multipliers.rst
 
 Every seed has every multiplier in its region and the segments alone in the right
 halves. The committed seeds (seed 3 of both grades) place them by unit as in the second
-table; grade 8 seeds 1, 2 and 4 and grade 7 seed 2 have one multiplier more in row 10
-and one fewer in row 34.
+table, and so do grade 8 seeds 1 and 2 and grade 7 seeds 2 and 4. Grade 8 seed 4 and
+grade 7 seed 1 have one multiplier fewer in row 10 and one more in row 34.
 
 On the seven routed seeds of ``706178d`` no logic cell of the tracker sat outside its
-rectangle, and zero to two cells of the matcher did; this was not counted again at ``44339c7`` or
-``61e0545``.
+rectangle, and zero to two cells of the matcher did; this was not counted again at
+``44339c7``, ``61e0545`` or ``aea0b89``.
 
 The next table gives where each unit sits on the committed seeds: the columns and rows
 that hold the middle 80% of its cells, and its multipliers and block RAMs by row,
-from the same run of ``61e0545``.
+from the same run of ``aea0b89``.
 
 .. include:: generated/placement.rst
 
-The pictures of the committed placements of ``61e0545`` are
-``runs/pnr-g8/61e0545-seed3-placement.png`` and
-``runs/pnr-g7/61e0545-seed3-placement.png``, one colour per unit as listed by
-``flow/placement_png.py``; those of ``706178d`` are beside them.
+The pictures of the committed placements of ``aea0b89`` are
+``runs/pnr-g8/aea0b89-seed3-placement.png`` and
+``runs/pnr-g7/aea0b89-seed3-placement.png``, one colour per unit as listed by
+``flow/placement_png.py``; those of earlier runs are beside them.
 
 Out-of-context runs
 -------------------
